@@ -29,7 +29,7 @@ module bist_collar #(
 
   logic       clear;
   logic       data;
-  logic [1:0] check;
+  logic [2:0] check;
   logic [1:0] expect_one;
   logic       mismatch;
 
@@ -58,13 +58,15 @@ module bist_collar #(
   assign bist_din = {WIDTH{data}};
   assign bist_bm  = {WIDTH{1'b1}};
 
-  // Delay the read check to the cycle in which dout shows the word
+  // Follow the sequencer's read schedule to the cycle in which dout shows the word
+  // The check does not use the enables driven at the macro, so a read that never
+  // reaches the memory compares stale data and fails.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check      <= '0;
       expect_one <= '0;
     end else begin
-      check      <= {check[0], bist_men & bist_ren};
+      check      <= {check[1:0], seq_men & seq_ren};
       expect_one <= {expect_one[0], data};
     end
   end
@@ -77,8 +79,8 @@ module bist_collar #(
       fail <= 1'b0;
     end else if (clear) begin
       fail <= 1'b0;
-    end else if (check[1] && mismatch) begin
-      fail <= 1'b1;
+    end else begin
+      fail <= fail | (check[2] & mismatch);
     end
   end
 
