@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+# Memory BIST fault simulation
+
+import argparse
+import glob
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BIST_LIMIT = 12000
+
+KIT_MODELS = [
+    "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    "sg13g2_io/verilog/sg13g2_io.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v",
+]
+
+BENCH_FILES = ["tb/spi_host.sv", "tb/bist_fault_tb.sv"]
+
+# Memory, BIST_FAIL bit, macro, stuck A_DOUT bit, stuck value
+MEMORIES = [
+    ("u_strip_ram0", 0, "RM_IHPSG13_1P_512x64_c2_bm_bist", 0, 0),
+    ("u_strip_ram1", 1, "RM_IHPSG13_1P_512x64_c2_bm_bist", 21, 1),
+    ("u_strip_ram2", 2, "RM_IHPSG13_1P_512x64_c2_bm_bist", 42, 0),
+    ("u_strip_ram3", 3, "RM_IHPSG13_1P_512x64_c2_bm_bist", 63, 1),
+    ("u_profile_ram0", 4, "RM_IHPSG13_1P_512x64_c2_bm_bist", 7, 1),
+    ("u_profile_ram1", 5, "RM_IHPSG13_1P_512x64_c2_bm_bist", 28, 0),
+    ("u_profile_ram2", 6, "RM_IHPSG13_1P_512x64_c2_bm_bist", 49, 1),
+    ("u_profile_ram3", 7, "RM_IHPSG13_1P_512x64_c2_bm_bist", 56, 0),
+    ("u_row_ram", 8, "RM_IHPSG13_1P_512x16_c2_bm_bist", 15, 1),
+]
+
+RESULT = re.compile(r"RESULT (pins|spi) cycles=(\d+) bist_fail=0x([0-9a-fA-F]{4}) bist_pass=([01]) "
+                    r"expected_fail=0x([0-9a-fA-F]{4})$")
+
+
+def kit_path(relative):
+    return os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", relative)
+
+
+def netlist_sites(path):
+    # Find each macro by its flat instance name, or by the wrapper's own name in a hierarchical netlist
+    instances = {}
+    pattern = re.compile(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                instances[match.group(2)] = match.group(1)
+    sites = {}
+    for memory, _, macro, _, _ in MEMORIES:
+        found = [name for name, cell in instances.items()
+                 if re.fullmatch(rf"\\(\S*[./])?u_core[./]{memory}[./]u_macro", name)]
+        if len(found) == 1 and instances[found[0]] == macro:
+            sites[memory] = f"dut.{found[0]} "
+        elif not found and instances.get("u_macro"):
+            sites[memory] = f"dut.u_core.{memory}.u_macro"
+        else:
+            raise ValueError(f"{path}: no single {macro} instance for {memory}")
+    return sites
+
+
+def run_memory(simulator, files, work, memory, site, no_fault, timeout):
+    name, bit, _, stuck_bit, stuck_value = memory
+    expected = 1 << bit
+    folder = os.path.join(work, name)
+    os.makedirs(folder, exist_ok=True)
+    log = os.path.join(folder, "sim.log")
+
+    # Run the bench with the bit forced, or with nothing forced
+    command = simulator + ["-f", files, "--top", "bist_fault_tb", f"+expect_fail={expected:04x}"]
+    if not no_fault:
+        command += [f"-DFAULT_NET={site}.A_DOUT[{stuck_bit}]", f"+stuck={stuck_value}"]
+    start = time.monotonic()
+    with open(log, "w") as output:
+        output.write(" ".join(shlex.quote(word) for word in command) + "\n")
+        output.flush()
+        try:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=folder, timeout=timeout)
+            status = result.returncode
+        except subprocess.TimeoutExpired:
+            status = None
+    seconds = time.monotonic() - start
+    with open(log) as handle:
+        lines = handle.read().splitlines()
+
+    # Judge the run by its two result lines, its verdict and its exit
+    results = {}
+    for line in lines:
+        match = RESULT.match(line.strip())
+        if match:
+            results[match.group(1)] = (int(match.group(2)), int(match.group(3), 16), match.group(4) == "1",
+                                       int(match.group(5), 16))
+    misses = []
+    if status is None:
+        misses.append(f"timed out after {timeout} s")
+    elif status != 0:
+        misses.append(f"exit {status}")
+    for run in ("pins", "spi"):
+        if run not in results:
+            misses.append(f"no {run} result")
+            continue
+        cycles, fail, passed, bench_expected = results[run]
+        if bench_expected != expected:
+            misses.append(f"{run} bench expected 0x{bench_expected:04x}")
+        if cycles > BIST_LIMIT:
+            misses.append(f"{run} BIST took {cycles} cycles")
+        if fail != expected:
+            misses.append(f"{run} BIST_FAIL 0x{fail:04x}, expected 0x{expected:04x}")
+        if passed:
+            misses.append(f"{run} BIST_PASS set")
+    if "BIST FAULT PASS" not in lines:
+        misses.append("no BIST FAULT PASS line")
+
+    fault = "no fault" if no_fault else f"A_DOUT[{stuck_bit}] stuck at {stuck_value}"
+    found = ", ".join(f"{run} 0x{results[run][1]:04x} in {results[run][0]} cycles" for run in ("pins", "spi")
+                      if run in results)
+    verdict = "PASS" if not misses else "FAIL (" + "; ".join(misses) + ")"
+    summary = f"{name:15s} bit {bit}, {fault}: {found or 'no result'}, {seconds:.1f} s, {verdict}"
+    tail = []
+    if misses:
+        tail = [line for line in lines if line.startswith("ERROR at")][:4] or lines[-8:]
+    return name, not misses, summary, tail, log
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold one memory output bit stuck and check that BIST flags that memory alone.")
+    parser.add_argument("--netlist", help="routed netlist to simulate in place of the RTL")
+    parser.add_argument("--work", default="build/checks/bist_fault")
+    parser.add_argument("--memories", help="comma-separated subset of the nine memories, all by default")
+    parser.add_argument("--no-fault", action="store_true", help="force nothing, so that every memory must miss")
+    parser.add_argument("--jobs", type=int, default=4, help="simulations at a time, at most 4")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each simulation")
+    arguments = parser.parse_args()
+
+    simulator = shlex.split(os.environ.get("SIM", ""))
+    if not simulator:
+        print("FAIL setup: SIM is not set")
+        return 1
+    memories = MEMORIES
+    if arguments.memories:
+        chosen = arguments.memories.split(",")
+        unknown = [name for name in chosen if name not in [memory[0] for memory in MEMORIES]]
+        if unknown:
+            print(f"FAIL setup: unknown memories {', '.join(unknown)}")
+            return 1
+        memories = [memory for memory in MEMORIES if memory[0] in chosen]
+    jobs = max(1, min(arguments.jobs, 4, len(memories)))
+    label = "netlist" if arguments.netlist else "RTL"
+
+    # Gather the sources and the path of each macro
+    try:
+        sources = [kit_path(model) for model in KIT_MODELS]
+        if arguments.netlist:
+            netlist = os.path.abspath(arguments.netlist)
+            if not os.path.isfile(netlist):
+                raise FileNotFoundError(netlist)
+            sources.append(netlist)
+            sites = netlist_sites(netlist)
+        else:
+            rtl = sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
+            if not rtl:
+                raise FileNotFoundError(os.path.join(ROOT, "rtl", "*.sv"))
+            sources += rtl
+            sites = {memory[0]: f"dut.u_core.{memory[0]}.u_macro" for memory in MEMORIES}
+        sources += [os.path.join(ROOT, bench) for bench in BENCH_FILES]
+        missing = [path for path in sources if not os.path.isfile(path)]
+        if missing:
+            raise FileNotFoundError(", ".join(missing))
+    except (OSError, ValueError) as error:
+        print(f"FAIL input: {error}")
+        return 1
+
+    # Write the file list
+    os.makedirs(arguments.work, exist_ok=True)
+    work = os.path.abspath(arguments.work)
+    files = os.path.join(work, "files.f")
+    with open(files, "w") as handle:
+        handle.write("+define+FUNCTIONAL\n")
+        handle.write("\n".join(sources) + "\n")
+
+    # Simulate each memory's fault
+    what = "with no fault" if arguments.no_fault else "with one stuck output bit each"
+    print(f"Simulating BIST on the {label} for {len(memories)} memories {what}, {jobs} at a time")
+    if arguments.netlist:
+        print(f"Netlist {arguments.netlist}")
+    outcomes = {}
+    start = time.monotonic()
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(run_memory, simulator, files, work, memory, sites[memory[0]],
+                               arguments.no_fault, arguments.timeout) for memory in memories]
+        for future in futures:
+            name, passed, summary, tail, log = future.result()
+            outcomes[name] = passed
+            print(summary, flush=True)
+            for line in tail:
+                print(f"  | {line}")
+            if tail:
+                print(f"  see {log}")
+    seconds = time.monotonic() - start
+
+    # Summarize
+    passed = [name for name, result in outcomes.items() if result]
+    if len(passed) != len(memories):
+        missed = [memory[0] for memory in memories if not outcomes.get(memory[0])]
+        print(f"FAIL bist fault: {len(passed)} of {len(memories)} memories flagged exactly on the {label}, "
+              f"missed {', '.join(missed)} ({seconds:.0f} s)")
+        return 1
+    print(f"BIST fault simulation passed: {len(memories)} of {len(memories)} memories flagged exactly "
+          f"on the {label}, from the pins and over SPI ({seconds:.0f} s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

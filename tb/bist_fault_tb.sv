@@ -1,0 +1,200 @@
+// Memory BIST fault testbench
+`timescale 1ns/1ps
+module bist_fault_tb;
+
+  // Registers and bits
+  localparam logic [6:0] COMMAND    = 7'h01;
+  localparam logic [6:0] STATUS     = 7'h02;
+  localparam logic [6:0] IRQ_STATUS = 7'h03;
+  localparam logic [6:0] IRQ_ENABLE = 7'h04;
+  localparam logic [6:0] BIST_FAIL  = 7'h05;
+
+  localparam logic [15:0] CMD_BIST = 16'h0004;
+
+  localparam int BIST_RUNNING = 3;
+  localparam int BIST_PASS    = 4;
+  localparam int LINK_READY   = 5;
+  localparam int BIST_DONE    = 2;
+  localparam int REFUSED      = 5;
+
+  localparam int BIST_LIMIT = 12000;
+  localparam real CORE_PERIOD = 8.333;
+  localparam real LINK_PERIOD = 20.0;
+
+  // Pins
+  logic        core_clk = 1'b0;
+  logic        li_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        test_mode = 1'b1;
+  logic        scan_en = 1'b0;
+  logic [11:0] li_data = '0;
+  logic        li_valid = 1'b0;
+  logic        li_line = 1'b0;
+  logic        li_page = 1'b0;
+  logic        lo_ready = 1'b1;
+  wire         li_ready;
+  wire         lo_clk;
+  wire  [11:0] lo_data;
+  wire         lo_valid;
+  wire         lo_line;
+  wire         lo_page;
+  wire         spi_sclk;
+  wire         spi_cs_n;
+  wire         spi_mosi;
+  wire         spi_miso;
+  wire         irq;
+  wire         bist_done;
+
+  logic [15:0] expect_fail = 16'h0000;
+  logic        stuck = 1'b0;
+  int          errors = 0;
+
+  deskew_chip dut (.*);
+
+  spi_host u_spi (
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso)
+  );
+
+  // Clocks
+  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  always #(LINK_PERIOD / 2.0) li_clk = ~li_clk;
+
+  // Hold the memory output bit named by FAULT_NET from time 0 to the end. The
+  // define carries the whole path because a flat netlist's escaped instance
+  // name must be followed by a space before .A_DOUT.
+`ifdef FAULT_NET
+  initial begin
+    void'($value$plusargs("stuck=%b", stuck));
+    force `FAULT_NET = stuck;
+  end
+`endif
+
+  // Report a failure
+  function automatic void report(input string message);
+    errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // Stop a run that hangs
+  initial begin
+    #400us;
+    report("watchdog: no verdict after 400 us");
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    total = errors + u_spi.errors;
+    $display("%0.1f us simulated, %0d SPI frames", $realtime / 1000.0, u_spi.frames);
+    if (total == 0) begin
+      $display("BIST FAULT PASS");
+    end else begin
+      $display("BIST FAULT FAIL: %0d errors", total);
+      $error("BIST fault run failed");
+    end
+    $finish;
+  endtask
+
+  // Count core cycles until bist_done rises, up to the limit
+  task automatic wait_bist(output int cycles);
+    cycles = 0;
+    while (bist_done !== 1'b1 && cycles < BIST_LIMIT) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    #1;
+    if (bist_done !== 1'b1)
+      report($sformatf("bist_done did not rise within %0d core cycles", BIST_LIMIT));
+  endtask
+
+  // Read BIST_FAIL and STATUS, check them and print one result line
+  task automatic check_result(input string run, input int cycles);
+    logic [15:0] fail;
+    logic [15:0] status;
+    logic        pass_expected;
+    pass_expected = expect_fail == 16'h0000;
+    u_spi.read(BIST_FAIL, fail);
+    u_spi.read(STATUS, status);
+    $display("RESULT %s cycles=%0d bist_fail=0x%04h bist_pass=%b expected_fail=0x%04h",
+             run, cycles, fail, status[BIST_PASS], expect_fail);
+    if (fail !== expect_fail)
+      report($sformatf("%s: BIST_FAIL reads 0x%04h, expected 0x%04h", run, fail, expect_fail));
+    if (status[BIST_PASS] !== pass_expected)
+      report($sformatf("%s: STATUS reads 0x%04h, BIST_PASS should be %b", run, status, pass_expected));
+    if (status[BIST_RUNNING] !== 1'b0)
+      report($sformatf("%s: STATUS reads 0x%04h, BIST_RUNNING is still set", run, status));
+  endtask
+
+  initial begin
+    int cycles;
+    int polls;
+    logic [15:0] value;
+
+    if (!$value$plusargs("expect_fail=%h", expect_fail))
+      report("no +expect_fail given");
+`ifdef FAULT_NET
+    $display("Fault: one A_DOUT bit held at %b, BIST_FAIL expected 0x%04h", stuck, expect_fail);
+`else
+    $display("No fault injected, BIST_FAIL expected 0x%04h", expect_fail);
+`endif
+
+    // Start BIST from the pins in bist mode
+    #200;
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    $display("At %0.1f ns: rst_n released with test_mode 1 and scan_en 0", $realtime);
+    wait_bist(cycles);
+    $display("At %0.1f ns: bist_done after %0d core cycles from the release", $realtime, cycles);
+
+    // Read the result in func mode with rst_n kept high, since a chip reset clears it
+    #100;
+    test_mode = 1'b0;
+    #500;
+    if (bist_done !== 1'b1)
+      report("bist_done fell when test_mode returned to 0");
+    check_result("pins", cycles);
+
+    // Reset the chip in func mode
+    rst_n = 1'b0;
+    #200;
+    rst_n = 1'b1;
+    $display("At %0.1f ns: chip reset in func mode", $realtime);
+    #1;
+    if (bist_done !== 1'b0)
+      report("bist_done is high after the chip reset");
+    polls = 0;
+    do begin
+      u_spi.read(STATUS, value);
+      polls++;
+    end while (!value[LINK_READY] && polls < 20);
+    if (!value[LINK_READY])
+      report($sformatf("STATUS reads 0x%04h, LINK_READY not set after reset", value));
+    u_spi.read(BIST_FAIL, value);
+    if (value !== 16'h0000)
+      report($sformatf("BIST_FAIL reads 0x%04h after the chip reset, expected 0", value));
+
+    // Start BIST over SPI
+    u_spi.write(IRQ_ENABLE, 16'h0024);
+    u_spi.write(COMMAND, CMD_BIST);
+    $display("At %0.1f ns: COMMAND.BIST written", $realtime);
+    wait_bist(cycles);
+    $display("At %0.1f ns: bist_done after %0d core cycles from the end of the frame", $realtime, cycles);
+    polls = 0;
+    while (irq !== 1'b1 && polls < 16) begin
+      @(posedge core_clk);
+      polls++;
+    end
+    if (irq !== 1'b1)
+      report("irq is low 16 core cycles after bist_done");
+    u_spi.read(IRQ_STATUS, value);
+    if (!value[BIST_DONE] || value[REFUSED])
+      report($sformatf("IRQ_STATUS reads 0x%04h, expected BIST_DONE without REFUSED", value));
+    check_result("spi", cycles);
+
+    finish_run();
+  end
+
+endmodule
