@@ -16,4 +16,9 @@ source [file join $constraints clocks.tcl]
 source [file join $constraints board.tcl]
 set test_clock_name core_clk
 source [file join $constraints ports_test.tcl]
+
+# Give the tester outputs until the second core_clk edge after a change
+# No output is strobed at speed in BIST: the tester reads bist_done as a level, and the chain outputs
+# carry nothing in this mode.
+set_output_delay -clock $test_clock -max [expr {-$test_period}] $tester_out
 source [file join $constraints reset.tcl]

@@ -79,6 +79,14 @@ modes = ["func"]
 output_ns = [0.0, 10.0]
 against = "pin"
 
+# Tester outputs in bist mode, strobed no sooner than the second core_clk edge after a change
+
+[[timing.port]]
+name = ["li_ready", "lo_data*", "spi_miso", "irq", "bist_done"]
+modes = ["bist"]
+output_ns = [0.0, -8.333]
+against = "pin"
+
 # Board load on every output pad
 
 [[timing.port]]
@@ -94,3 +102,9 @@ min = 49.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+# Outline at RTL freeze: die width from the north pads, core height from 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 7132000

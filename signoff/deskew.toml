@@ -76,6 +76,10 @@ output_ns = [0.0, 0.0]
 name = ["*"]
 modes = ["bist"]
 input_pct = [40.0, 50.0]
+
+[[timing.port]]
+name = ["lo_clk", "lo_valid", "lo_line", "lo_page"]
+modes = ["bist"]
 output_ns = [0.0, 0.0]
 
 # Pads and port registers
@@ -88,6 +92,10 @@ reason = "the output pads drive the 10 pF board load, past their Liberty limit b
 [[timing.offset]]
 name = ["u_core.u_link_rx.capture_*"]
 reason = "the input capture flops hang on a short branch of link_clk of their own to keep the 2 ns hold window"
+
+[[timing.offset]]
+name = ["u_core.u_regfile.irq$*", "u_core.u_bist_ctrl.done$*"]
+reason = "the port registers of irq and bist_done are clocked 0.5 ns ahead, since their pads take 4.5 ns of the period into 10 pF"
 
 # Crossings
 
