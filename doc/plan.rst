@@ -428,3 +428,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 236c561. It is unchanged since commit 3f09dc0, after which the bench, the whole sign-off and the layout of the first full sign-off ran on it. The freeze gives a die of 3840 x 1857.24 um (7,131,802 um2) and a core of 3120 x 1134.00 um (3,538,080 um2) from 52% starting utilization. A later change to the RTL needs a reason from a report, a review or a failing test.
+
+One change followed, at commit 20b2c56. The review of the first full pass (C-3 in the design review) found a BIST escape that the mutant check had shown: each collar qualified its compare with its own registered read enable, so a read that never reached the macro skipped its check. The collars now compare on the sequencer's read schedule. The change adds three flops to each collar and leaves the datapath as it was, and the outline stays frozen. The floorplan stage takes the die and core above as fixed values and reports the starting utilization, which the floorplan check holds to 52% within one point (51.95% with the changed RTL).

@@ -119,6 +119,23 @@ if {[llength $macro_clocks] == 0} {
 set_clock_latency -$cts_macro_offset $macro_clocks
 puts "Memory clock pins: [llength $macro_clocks], $cts_macro_offset ns ahead"
 
+# Clock the status outputs' port registers ahead of the tree
+# At the slow corner irq and bist_done take 4.5 ns through their pads into the board's 10 pF, and with
+# 2.9 ns of tree and the flop that leaves under 0.1 ns of the period. Their inputs come from a few gates.
+set status_clocks {}
+foreach instance $cts_status_pads {
+  set driver [[[[[[block] findInst $instance] findITerm c2p] getNet] getFirstOutput] getInst]
+  while {![[$driver getMaster] isSequential] && [$driver findITerm A] ne "NULL"} {
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![[$driver getMaster] isSequential]} {
+    error "no port register drives $instance"
+  }
+  lappend status_clocks [get_pins [$driver getName]/CLK]
+}
+set_clock_latency -$cts_status_offset $status_clocks
+puts "Status register clock pins: [llength $status_clocks], $cts_status_offset ns ahead"
+
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew {*}$::env(CTS_TOOL_OPTIONS)

@@ -23,48 +23,35 @@ foreach inst [[block] getInsts] {
 puts [format "Standard cells: %d, %.0f um2" $cell_count $cell_area]
 puts [format "Macros: %.0f um2" $macro_area]
 
-# Size the die across the north pads
+# Check the frozen die width against the north pads
 set db [ord::get_db]
 set pad_length 0.0
-set pad_depth 0.0
 foreach pad [read_pad_list] {
   lassign $pad edge instance cell
-  set master [$db findMaster $cell]
   if {$edge eq "north"} {
-    set pad_length [expr {$pad_length + [microns [$master getWidth]]}]
+    set pad_length [expr {$pad_length + [microns [[$db findMaster $cell] getWidth]]}]
   }
-  set pad_depth [expr {max($pad_depth, [microns [$master getHeight]])}]
 }
 set corner [microns [[$db findMaster $pads_corner] getWidth]]
 set ring_offset [expr {$floorplan_bond_pad + $floorplan_seal_ring}]
-set die_width [expr {$pad_length + 2 * $corner + 2 * $ring_offset}]
-
-# Put the core inside the pad ring on the site and row grid
-foreach lib [$db getLibs] {
-  set site [$lib findSite $flow_site]
-  if {$site ne "NULL"} {
-    break
-  }
+set pad_width [expr {$pad_length + 2 * $corner + 2 * $ring_offset}]
+lassign $floorplan_die die_width die_height
+if {abs($pad_width - $die_width) > 1e-3} {
+  error "the north pads need a die $pad_width um wide, not the frozen $die_width um"
 }
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
-set margin [expr {$ring_offset + $pad_depth + $floorplan_ring_gap}]
-set core_x [snap_up $margin $site_width]
-set core_y [snap_up $margin $row_height]
-set core_width [snap_down [expr {$die_width - 2 * $core_x}] $site_width]
 
-# Size the core height for the starting utilization
-set core_height [expr {($cell_area + $macro_area) / ($floorplan_utilization * $core_width)}]
-set core_height [snap_up $core_height $row_height]
-set die_height [snap_up [expr {$core_y + $core_height + $margin}] $flow_track_pitch_y]
-
+# Take the outline frozen with the RTL
+lassign $floorplan_core core_left core_bottom core_right core_top
 initialize_floorplan -site $flow_site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+  -core_area $floorplan_core
 
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "Die: %.2f x %.2f um" $die_width $die_height]
-puts [format "Core: %.2f x %.2f um at (%.2f, %.2f)" $core_width $core_height $core_x $core_y]
-puts [format "Utilization: %.1f%%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Core: %.2f x %.2f um at (%.2f, %.2f)" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] \
+  $core_left $core_bottom]
+puts [format "Starting utilization: %.2f%% (target %.0f%%)" $utilization [expr {100 * $floorplan_utilization}]]
 
 # Lay tracks on the cells' grid for the signal layers
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -30,6 +30,10 @@ set flow_corner_capacitance {slow 1.12 fast 0.88}
 set flow_dont_use {sg13g2_IOPad* sg13g2_sdfbbp_* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # Floorplan
+# The outline is frozen with the RTL: the die width comes from the north pads, and the core height gave 52%
+# starting utilization with the frozen netlist (see the plan, section Floorplan).
+set floorplan_die {3840.00 1857.24}
+set floorplan_core {360.00 362.88 3480.00 1496.88}
 set floorplan_utilization 0.52
 set floorplan_bond_pad 70
 set floorplan_seal_ring 70
@@ -88,6 +92,10 @@ set scan_en_trunk sg13g2_buf_4
 # Global placement
 set place_link_pads {u_pad_l[io]_*}
 set place_link_clocks {u_pad_li_clk u_pad_lo_clk}
+# Keep the status outputs' port registers within this depth of their pads, since the pads take half the period
+set place_status_pads {u_pad_irq u_pad_bist_done u_pad_spi_miso}
+set place_status_depth 40
+set place_status_span 20
 set place_density 0.62
 set place_seed 1
 set place_timing_driven 1
@@ -105,6 +113,9 @@ set cts_max_skew 0.15
 # Clock the memories 0.6 ns ahead of their flops (see flow/cts.tcl)
 set cts_macro_offset 0.6
 set cts_macro_pins {u_core.*.u_macro/A_CLK u_core.*.u_macro/A_BIST_CLK}
+# Clock the port registers of irq and bist_done 0.5 ns ahead of their flops (see flow/cts.tcl)
+set cts_status_pads {u_pad_irq u_pad_bist_done}
+set cts_status_offset 0.5
 # Give the input link's capture flops short branches of their own, 4 flops a leaf
 set cts_capture_flops {u_core.u_link_rx.capture_*}
 set cts_capture_leaf_size 4

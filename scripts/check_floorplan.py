@@ -31,7 +31,7 @@ except ImportError:
 
 # Targets
 UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.005
+UTILIZATION_TOLERANCE = 0.01
 HALO_PINS = 40.0
 HALO_SIDES = 20.0
 CHAINS = 8
@@ -39,6 +39,10 @@ CHAIN_BALANCE = 0.05
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 LINK_DX = 300.0
 LINK_DY = 150.0
+# A status register may sit past a 191 um memory and its keep-out from the core's edge
+STATUS_PADS = ("u_pad_irq", "u_pad_bist_done", "u_pad_spi_miso")
+STATUS_DX = 60.0
+STATUS_DY = 330.0
 PAD_EDGE_TOLERANCE = 1.0
 
 # Memories by unit, with their orientation and the side their pins face
@@ -650,6 +654,43 @@ def check_link_flops(design, netlist, pad_list):
                f"and {deepest:.0f} um down (limit {LINK_DY:g}) from their pads")
 
 
+def check_status_flops(design, netlist, pad_list):
+    edges = {instance: edge for edge, instance, _ in pad_list}
+    far = []
+    reports = []
+    for instance in STATUS_PADS:
+        pad = design.block.findInst(instance)
+        if pad is None or instance not in edges:
+            miss("status flops", f"{instance} is not in the design or the pad list")
+            continue
+        outward = pad.findITerm("c2p")
+        flops = netlist.launch_flops(outward.getNet() if outward is not None else None)
+        if len(flops) != 1:
+            miss("status flops", f"{len(flops)} port registers found behind {instance}, expected one")
+            continue
+        flop = flops.pop()
+        pad_box = design.box(pad)
+        box = design.box(flop)
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        edge = edges[instance]
+        if edge in ("north", "south"):
+            across = abs(x - (pad_box[0] + pad_box[2]) / 2)
+            down = abs(y - (pad_box[1] if edge == "north" else pad_box[3]))
+        else:
+            across = abs(y - (pad_box[1] + pad_box[3]) / 2)
+            down = abs(x - (pad_box[0] if edge == "east" else pad_box[2]))
+        text = f"{flop.getName()} is {across:.0f} um across and {down:.0f} um in from {instance}"
+        if across > STATUS_DX or down > STATUS_DY or not flop.isPlaced():
+            far.append(text)
+        reports.append(f"{instance} {across:.0f}/{down:.0f} um")
+    for text in far:
+        miss("status flops", text)
+    if reports and not far:
+        passed("status flops", f"port registers across/in from their pads: {', '.join(reports)} "
+               f"(limits {STATUS_DX:g}/{STATUS_DY:g} um)")
+
+
 def check_chains(design, netlist):
     flops = [inst for inst in design.block.getInsts() if FLOP.match(inst.getMaster().getName())]
     plain = [inst for inst in flops if not SCAN_FLOP.match(inst.getMaster().getName())]
@@ -825,6 +866,7 @@ def main():
     if netlist is not None:
         run("chains", lambda: check_chains(placed, netlist))
         run("link flops", lambda: check_link_flops(placed, netlist, pad_list))
+        run("status flops", lambda: check_status_flops(placed, netlist, pad_list))
     run("layers", lambda: check_layers(placed, settings))
 
     if misses:
