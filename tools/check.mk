@@ -15,7 +15,7 @@ BAD_CASES = $(notdir $(patsubst %/run.sh,%,$(sort $(wildcard tests/cases/bad_*/r
 MODES = func shift bist
 
 CHECK_STEPS = tools function flow $(addprefix placed-,layout $(MODES)) equiv early \
-  floorplan scan-shift xprop memory-paths $(addprefix case-,$(BAD_CASES))
+  floorplan scan-shift xprop memory-paths bist-fault-rtl bist-fault-netlist $(addprefix case-,$(BAD_CASES))
 
 .PHONY: check mutants $(addprefix check-,$(CHECK_STEPS))
 
@@ -97,6 +97,14 @@ check-xprop:
 
 check-memory-paths:
 	@DEF=$(CHECK_DEF) $(STA) scripts/memory_paths.tcl
+
+# Memory faults through BIST, on the RTL and on the routed netlist
+check-bist-fault-rtl:
+	@python3 scripts/bist_fault_sim.py --jobs 2 --work $(CHECKS)/bist_fault_rtl
+
+check-bist-fault-netlist:
+	@$(MAKE) --no-print-directory route
+	@python3 scripts/bist_fault_sim.py --jobs 2 --netlist $(BUILD)/final.v --work $(CHECKS)/bist_fault_netlist
 
 $(addprefix check-case-,$(BAD_CASES)): check-case-%:
 	@WORK=$(CHECKS)/$* sh tests/cases/$*/run.sh
