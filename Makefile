@@ -191,7 +191,7 @@ signoff: $(BUILD)/final.gds
 	@status=0; \
 	  signoff run signoff/deskew.toml -j $(NUM_THREADS) --out build/signoff/deskew > build/signoff/deskew.txt 2>&1 || status=1; \
 	  cat build/signoff/deskew.txt; \
-	  $(MAKE) --no-print-directory check-floorplan check-scan-shift check-xprop || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan check-scan-shift check-xprop check-bist-fault-netlist || status=1; \
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/route_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
 	  grep "^SIGNOFF" build/signoff/deskew.txt; exit $$status
 

@@ -177,8 +177,3 @@ hold = { scan_en = 0 }
 ports = ["lo_data[0]", "lo_data[1]", "lo_data[2]", "lo_data[3]", "lo_data[4]", "lo_data[5]", "lo_data[6]", "lo_data[7]"]
 stage = "layout"
 reason = "scan flops and chains come in after synthesis, and the chains end on lo_data[7:0] in test mode"
-
-# Decks: the kit's main rules and density; the extra rules take over an hour at this size and run at the release
-
-[decks]
-extra_rules = false
