@@ -11,7 +11,10 @@ CHECK_DEF = $(BUILD)/$(CHECK_STAGE).def
 CHECKS ?= $(dir $(BUILD))checks
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants
-BAD_CASES = $(notdir $(patsubst %/run.sh,%,$(sort $(wildcard tests/cases/bad_*/run.sh))))
+ALL_BAD_CASES = $(notdir $(patsubst %/run.sh,%,$(sort $(wildcard tests/cases/bad_*/run.sh))))
+# The hand-off cases read the views of a routed chip, which make signoff builds
+HANDOFF_CASES = $(filter bad_handoff_%,$(ALL_BAD_CASES))
+BAD_CASES = $(filter-out $(HANDOFF_CASES),$(ALL_BAD_CASES))
 MODES = func shift bist
 
 CHECK_STEPS = tools function flow $(addprefix placed-,layout $(MODES)) equiv early \
@@ -106,5 +109,5 @@ check-bist-fault-netlist:
 	@$(MAKE) --no-print-directory route
 	@python3 scripts/bist_fault_sim.py --jobs 2 --netlist $(BUILD)/final.v --work $(CHECKS)/bist_fault_netlist
 
-$(addprefix check-case-,$(BAD_CASES)): check-case-%:
+$(addprefix check-case-,$(ALL_BAD_CASES)): check-case-%:
 	@WORK=$(CHECKS)/$* sh tests/cases/$*/run.sh
