@@ -191,9 +191,33 @@ signoff: $(BUILD)/final.gds
 	@status=0; \
 	  signoff run signoff/deskew.toml -j $(NUM_THREADS) --out build/signoff/deskew > build/signoff/deskew.txt 2>&1 || status=1; \
 	  cat build/signoff/deskew.txt; \
-	  $(MAKE) --no-print-directory check-floorplan check-scan-shift check-xprop check-bist-fault-netlist || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan check-scan-shift check-xprop check-bist-fault-netlist check-handoff || status=1; \
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/route_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
 	  grep "^SIGNOFF" build/signoff/deskew.txt; exit $$status
+
+# Hand-off views of the routed chip; each corner's model and parasitics in a session of its own
+HANDOFF ?= build/handoff
+HANDOFF_CORNERS = slow typ fast
+export HANDOFF
+
+.PHONY: handoff check-handoff
+handoff: $(BUILD)/route.odb $(BUILD)/final.gds | $(LOGS)
+	@echo "== handoff"
+	@mkdir -p $(HANDOFF)
+	@start=$$(date +%s); \
+	  $(call layout,flow/handoff.tcl,$(LOGS)/handoff.log); \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner $(call layout,flow/handoff_corner.tcl,$(LOGS)/handoff_$$corner.log); \
+	  done; \
+	  echo "handoff $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
+
+# Read each view back, then show the check failing on a bad LEF and a bad timing model
+check-handoff: handoff
+	@python3 scripts/check_handoff.py --handoff $(HANDOFF) --build $(BUILD)
+	@for case in $(HANDOFF_CASES); do \
+	  echo "== case-$$case"; \
+	  $(MAKE) --no-print-directory check-case-$$case || exit 1; \
+	done
 
 FORCE:
 
