@@ -1,639 +1,310 @@
 Deskew coprocessor integration
 ==============================
 
-The deskew coprocessor is a standalone IHP SG13G2 die of 3840 x 1857 um with 62 pads, 44 for signals and 18 for supplies. It sits on the board beside the printer SoC, which drives its input link, reads its output link and programs it over SPI. The link pads take the north edge, the SPI port, ``rst_n`` and ``irq`` the west edge, and ``core_clk``, the test pins and ``bist_done`` the south edge. This page gives what you need to place the chip on a board and to hand its views on. Pins, registers and the arithmetic of both passes are in the interface description, and the figures behind the layout are in the specification, sections Floorplan, Power grid and Timing budgets.
-
-The die height depends on ``TAPS``, because the core is sized from the synthesized cell area. The figures on this page are for ``TAPS`` = 2, the value that ``deskew_chip`` is built with. The width, 3840 um, is set by the north pads and holds for every ``TAPS``.
+The deskew coprocessor (top level ``deskew_chip``) is a standalone IHP SG13G2 die that sits on the board beside the printer SoC. The SoC sends it pages over the input link, takes rotated strips back over the output link and programs it over SPI. The outline is frozen with a die of 3840 x 1857.24 um and a core of 3120 x 1134.00 um, whose lower left corner is at (360, 362.88) um. The die carries 62 pads, 44 for signals and 18 for supplies. Pins, registers and both passes are described in the interface description, and the way to program an analysis or a rotation pass is given there in the sections Analysis pass and Rotation pass.
 
 Pads
 ----
 
-The table lists the pads in the order of ``flow/pads.csv``, which the layout flow reads. Positions count from the west end of the north and south edges and from the south end of the east and west edges. The centre is the distance of the pad's centre from the die's south-west corner along its edge, from the pad ring of the placed run at commit ec3870d. Every pad is 80 um wide and 180 um deep. Its outer edge lies 140 um inside the die edge, which leaves 70 um for a bond pad and 70 um for the seal ring. The flow places the 70 um bond pad of the flow platform outside each pad, with the chip's port on it, and the GDS step adds the kit's seal ring. The north pads abut at an 80 um pitch, and the pads of the other edges are spread evenly between the 180 um corner cells. Centres on the east and west edges move with the die height.
+The table lists the pads in the order in which the layout flow places them. Positions count from the west end of the north and south edges and from the south end of the east and west edges. The centre is the distance of the pad's centre from the die's south-west corner along its edge, taken from ``build/deskew/final.def`` of the routed build of run R5 (commit f422c5d). The north edge holds the link pads, the input link at its west end and the output link at its east end, with pad supply pairs at both ends and between the two groups. The west edge holds the SPI port, ``rst_n`` and ``irq``, the south edge ``core_clk``, the test pins and ``bist_done``, and the east edge supplies only.
 
-.. list-table::
-   :header-rows: 1
+=====  ========  ===========  ====================  =======================  ===============
+Edge   Position  Centre (um)  Instance              Cell                     Signal
+=====  ========  ===========  ====================  =======================  ===============
+north  1         360          ``u_pad_iovss0``      ``sg13g2_IOPadIOVss``    ``IOVSS``
+north  2         440          ``u_pad_iovdd0``      ``sg13g2_IOPadIOVdd``    ``IOVDD``
+north  3         520          ``u_pad_li_ready``    ``sg13g2_IOPadOut16mA``  ``li_ready``
+north  4         600          ``u_pad_li_page``     ``sg13g2_IOPadIn``       ``li_page``
+north  5         680          ``u_pad_li_line``     ``sg13g2_IOPadIn``       ``li_line``
+north  6         760          ``u_pad_li_valid``    ``sg13g2_IOPadIn``       ``li_valid``
+north  7         840          ``u_pad_li_data_11``  ``sg13g2_IOPadIn``       ``li_data[11]``
+north  8         920          ``u_pad_li_data_10``  ``sg13g2_IOPadIn``       ``li_data[10]``
+north  9         1000         ``u_pad_li_data_9``   ``sg13g2_IOPadIn``       ``li_data[9]``
+north  10        1080         ``u_pad_li_data_8``   ``sg13g2_IOPadIn``       ``li_data[8]``
+north  11        1160         ``u_pad_li_data_7``   ``sg13g2_IOPadIn``       ``li_data[7]``
+north  12        1240         ``u_pad_li_data_6``   ``sg13g2_IOPadIn``       ``li_data[6]``
+north  13        1320         ``u_pad_li_clk``      ``sg13g2_IOPadIn``       ``li_clk``
+north  14        1400         ``u_pad_li_data_5``   ``sg13g2_IOPadIn``       ``li_data[5]``
+north  15        1480         ``u_pad_li_data_4``   ``sg13g2_IOPadIn``       ``li_data[4]``
+north  16        1560         ``u_pad_li_data_3``   ``sg13g2_IOPadIn``       ``li_data[3]``
+north  17        1640         ``u_pad_li_data_2``   ``sg13g2_IOPadIn``       ``li_data[2]``
+north  18        1720         ``u_pad_li_data_1``   ``sg13g2_IOPadIn``       ``li_data[1]``
+north  19        1800         ``u_pad_li_data_0``   ``sg13g2_IOPadIn``       ``li_data[0]``
+north  20        1880         ``u_pad_iovdd1``      ``sg13g2_IOPadIOVdd``    ``IOVDD``
+north  21        1960         ``u_pad_iovss1``      ``sg13g2_IOPadIOVss``    ``IOVSS``
+north  22        2040         ``u_pad_lo_data_0``   ``sg13g2_IOPadOut16mA``  ``lo_data[0]``
+north  23        2120         ``u_pad_lo_data_1``   ``sg13g2_IOPadOut16mA``  ``lo_data[1]``
+north  24        2200         ``u_pad_lo_data_2``   ``sg13g2_IOPadOut16mA``  ``lo_data[2]``
+north  25        2280         ``u_pad_lo_data_3``   ``sg13g2_IOPadOut16mA``  ``lo_data[3]``
+north  26        2360         ``u_pad_lo_data_4``   ``sg13g2_IOPadOut16mA``  ``lo_data[4]``
+north  27        2440         ``u_pad_lo_data_5``   ``sg13g2_IOPadOut16mA``  ``lo_data[5]``
+north  28        2520         ``u_pad_lo_clk``      ``sg13g2_IOPadOut16mA``  ``lo_clk``
+north  29        2600         ``u_pad_lo_data_6``   ``sg13g2_IOPadOut16mA``  ``lo_data[6]``
+north  30        2680         ``u_pad_lo_data_7``   ``sg13g2_IOPadOut16mA``  ``lo_data[7]``
+north  31        2760         ``u_pad_lo_data_8``   ``sg13g2_IOPadOut16mA``  ``lo_data[8]``
+north  32        2840         ``u_pad_lo_data_9``   ``sg13g2_IOPadOut16mA``  ``lo_data[9]``
+north  33        2920         ``u_pad_lo_data_10``  ``sg13g2_IOPadOut16mA``  ``lo_data[10]``
+north  34        3000         ``u_pad_lo_data_11``  ``sg13g2_IOPadOut16mA``  ``lo_data[11]``
+north  35        3080         ``u_pad_lo_valid``    ``sg13g2_IOPadOut16mA``  ``lo_valid``
+north  36        3160         ``u_pad_lo_line``     ``sg13g2_IOPadOut16mA``  ``lo_line``
+north  37        3240         ``u_pad_lo_page``     ``sg13g2_IOPadOut16mA``  ``lo_page``
+north  38        3320         ``u_pad_lo_ready``    ``sg13g2_IOPadIn``       ``lo_ready``
+north  39        3400         ``u_pad_iovdd2``      ``sg13g2_IOPadIOVdd``    ``IOVDD``
+north  40        3480         ``u_pad_iovss2``      ``sg13g2_IOPadIOVss``    ``IOVSS``
+west   1         380          ``u_pad_iovss3``      ``sg13g2_IOPadIOVss``    ``IOVSS``
+west   2         502          ``u_pad_iovdd3``      ``sg13g2_IOPadIOVdd``    ``IOVDD``
+west   3         624          ``u_pad_rst_n``       ``sg13g2_IOPadIn``       ``rst_n``
+west   4         746          ``u_pad_irq``         ``sg13g2_IOPadOut16mA``  ``irq``
+west   5         867          ``u_pad_vss0``        ``sg13g2_IOPadVss``      ``VSS``
+west   6         989          ``u_pad_vdd0``        ``sg13g2_IOPadVdd``      ``VDD``
+west   7         1111         ``u_pad_spi_miso``    ``sg13g2_IOPadOut16mA``  ``spi_miso``
+west   8         1232         ``u_pad_spi_mosi``    ``sg13g2_IOPadIn``       ``spi_mosi``
+west   9         1354         ``u_pad_spi_cs_n``    ``sg13g2_IOPadIn``       ``spi_cs_n``
+west   10        1476         ``u_pad_spi_sclk``    ``sg13g2_IOPadIn``       ``spi_sclk``
+south  1         520          ``u_pad_vdd1``        ``sg13g2_IOPadVdd``      ``VDD``
+south  2         920          ``u_pad_vss1``        ``sg13g2_IOPadVss``      ``VSS``
+south  3         1320         ``u_pad_test_mode``   ``sg13g2_IOPadIn``       ``test_mode``
+south  4         1720         ``u_pad_core_clk``    ``sg13g2_IOPadIn``       ``core_clk``
+south  5         2120         ``u_pad_scan_en``     ``sg13g2_IOPadIn``       ``scan_en``
+south  6         2520         ``u_pad_bist_done``   ``sg13g2_IOPadOut16mA``  ``bist_done``
+south  7         2920         ``u_pad_vss2``        ``sg13g2_IOPadVss``      ``VSS``
+south  8         3320         ``u_pad_vdd2``        ``sg13g2_IOPadVdd``      ``VDD``
+east   1         472          ``u_pad_vss3``        ``sg13g2_IOPadVss``      ``VSS``
+east   2         776          ``u_pad_vdd3``        ``sg13g2_IOPadVdd``      ``VDD``
+east   3         1080         ``u_pad_iovdd4``      ``sg13g2_IOPadIOVdd``    ``IOVDD``
+east   4         1385         ``u_pad_iovss4``      ``sg13g2_IOPadIOVss``    ``IOVSS``
+=====  ========  ===========  ====================  =======================  ===============
 
-   * - Side
-     - Position
-     - Centre (um)
-     - Pad instance
-     - Cell
-     - Signal
-   * - north
-     - 1
-     - 360
-     - ``u_pad_iovss0``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``
-   * - north
-     - 2
-     - 440
-     - ``u_pad_iovdd0``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``
-   * - north
-     - 3
-     - 520
-     - ``u_pad_li_ready``
-     - ``sg13g2_IOPadOut16mA``
-     - ``li_ready``
-   * - north
-     - 4
-     - 600
-     - ``u_pad_li_page``
-     - ``sg13g2_IOPadIn``
-     - ``li_page``
-   * - north
-     - 5
-     - 680
-     - ``u_pad_li_line``
-     - ``sg13g2_IOPadIn``
-     - ``li_line``
-   * - north
-     - 6
-     - 760
-     - ``u_pad_li_valid``
-     - ``sg13g2_IOPadIn``
-     - ``li_valid``
-   * - north
-     - 7
-     - 840
-     - ``u_pad_li_data_11``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[11]``
-   * - north
-     - 8
-     - 920
-     - ``u_pad_li_data_10``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[10]``
-   * - north
-     - 9
-     - 1000
-     - ``u_pad_li_data_9``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[9]``
-   * - north
-     - 10
-     - 1080
-     - ``u_pad_li_data_8``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[8]``
-   * - north
-     - 11
-     - 1160
-     - ``u_pad_li_data_7``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[7]``
-   * - north
-     - 12
-     - 1240
-     - ``u_pad_li_data_6``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[6]``
-   * - north
-     - 13
-     - 1320
-     - ``u_pad_li_clk``
-     - ``sg13g2_IOPadIn``
-     - ``li_clk``
-   * - north
-     - 14
-     - 1400
-     - ``u_pad_li_data_5``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[5]``
-   * - north
-     - 15
-     - 1480
-     - ``u_pad_li_data_4``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[4]``
-   * - north
-     - 16
-     - 1560
-     - ``u_pad_li_data_3``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[3]``
-   * - north
-     - 17
-     - 1640
-     - ``u_pad_li_data_2``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[2]``
-   * - north
-     - 18
-     - 1720
-     - ``u_pad_li_data_1``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[1]``
-   * - north
-     - 19
-     - 1800
-     - ``u_pad_li_data_0``
-     - ``sg13g2_IOPadIn``
-     - ``li_data[0]``
-   * - north
-     - 20
-     - 1880
-     - ``u_pad_iovdd1``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``
-   * - north
-     - 21
-     - 1960
-     - ``u_pad_iovss1``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``
-   * - north
-     - 22
-     - 2040
-     - ``u_pad_lo_data_0``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[0]``
-   * - north
-     - 23
-     - 2120
-     - ``u_pad_lo_data_1``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[1]``
-   * - north
-     - 24
-     - 2200
-     - ``u_pad_lo_data_2``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[2]``
-   * - north
-     - 25
-     - 2280
-     - ``u_pad_lo_data_3``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[3]``
-   * - north
-     - 26
-     - 2360
-     - ``u_pad_lo_data_4``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[4]``
-   * - north
-     - 27
-     - 2440
-     - ``u_pad_lo_data_5``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[5]``
-   * - north
-     - 28
-     - 2520
-     - ``u_pad_lo_clk``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_clk``
-   * - north
-     - 29
-     - 2600
-     - ``u_pad_lo_data_6``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[6]``
-   * - north
-     - 30
-     - 2680
-     - ``u_pad_lo_data_7``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[7]``
-   * - north
-     - 31
-     - 2760
-     - ``u_pad_lo_data_8``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[8]``
-   * - north
-     - 32
-     - 2840
-     - ``u_pad_lo_data_9``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[9]``
-   * - north
-     - 33
-     - 2920
-     - ``u_pad_lo_data_10``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[10]``
-   * - north
-     - 34
-     - 3000
-     - ``u_pad_lo_data_11``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_data[11]``
-   * - north
-     - 35
-     - 3080
-     - ``u_pad_lo_valid``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_valid``
-   * - north
-     - 36
-     - 3160
-     - ``u_pad_lo_line``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_line``
-   * - north
-     - 37
-     - 3240
-     - ``u_pad_lo_page``
-     - ``sg13g2_IOPadOut16mA``
-     - ``lo_page``
-   * - north
-     - 38
-     - 3320
-     - ``u_pad_lo_ready``
-     - ``sg13g2_IOPadIn``
-     - ``lo_ready``
-   * - north
-     - 39
-     - 3400
-     - ``u_pad_iovdd2``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``
-   * - north
-     - 40
-     - 3480
-     - ``u_pad_iovss2``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``
-   * - west
-     - 1
-     - 380
-     - ``u_pad_iovss3``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``
-   * - west
-     - 2
-     - 502
-     - ``u_pad_iovdd3``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``
-   * - west
-     - 3
-     - 624
-     - ``u_pad_rst_n``
-     - ``sg13g2_IOPadIn``
-     - ``rst_n``
-   * - west
-     - 4
-     - 746
-     - ``u_pad_irq``
-     - ``sg13g2_IOPadOut16mA``
-     - ``irq``
-   * - west
-     - 5
-     - 867
-     - ``u_pad_vss0``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``
-   * - west
-     - 6
-     - 989
-     - ``u_pad_vdd0``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``
-   * - west
-     - 7
-     - 1111
-     - ``u_pad_spi_miso``
-     - ``sg13g2_IOPadOut16mA``
-     - ``spi_miso``
-   * - west
-     - 8
-     - 1232
-     - ``u_pad_spi_mosi``
-     - ``sg13g2_IOPadIn``
-     - ``spi_mosi``
-   * - west
-     - 9
-     - 1354
-     - ``u_pad_spi_cs_n``
-     - ``sg13g2_IOPadIn``
-     - ``spi_cs_n``
-   * - west
-     - 10
-     - 1476
-     - ``u_pad_spi_sclk``
-     - ``sg13g2_IOPadIn``
-     - ``spi_sclk``
-   * - south
-     - 1
-     - 520
-     - ``u_pad_vdd1``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``
-   * - south
-     - 2
-     - 920
-     - ``u_pad_vss1``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``
-   * - south
-     - 3
-     - 1320
-     - ``u_pad_test_mode``
-     - ``sg13g2_IOPadIn``
-     - ``test_mode``
-   * - south
-     - 4
-     - 1720
-     - ``u_pad_core_clk``
-     - ``sg13g2_IOPadIn``
-     - ``core_clk``
-   * - south
-     - 5
-     - 2120
-     - ``u_pad_scan_en``
-     - ``sg13g2_IOPadIn``
-     - ``scan_en``
-   * - south
-     - 6
-     - 2520
-     - ``u_pad_bist_done``
-     - ``sg13g2_IOPadOut16mA``
-     - ``bist_done``
-   * - south
-     - 7
-     - 2920
-     - ``u_pad_vss2``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``
-   * - south
-     - 8
-     - 3320
-     - ``u_pad_vdd2``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``
-   * - east
-     - 1
-     - 472
-     - ``u_pad_vss3``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``
-   * - east
-     - 2
-     - 776
-     - ``u_pad_vdd3``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``
-   * - east
-     - 3
-     - 1080
-     - ``u_pad_iovdd4``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``
-   * - east
-     - 4
-     - 1385
-     - ``u_pad_iovss4``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``
+Every pad is 80 um wide and 180 um deep. The north pads abut at an 80 um pitch, and the pads of the other edges are spread evenly between the 180 um corner cells. The pad row stands 140 um inside the die edge. The inner 70 um of that margin holds a 70 x 70 um bond pad outside each pad, which carries the pad's port, and the outer 70 um holds the kit's seal ring, which the GDS step adds. A bond pad has the same centre along the edge as its pad, and its centre lies 105 um inside the die edge (105.24 um on the north edge, in R5).
 
-Supplies
---------
+The core runs from ``VDD`` at 1.2 V and the pad ring from ``IOVDD`` at 3.3 V. Sign-off reads the kit's libraries at 1.08 V and 3.0 V at 125 C (slow), 1.2 V and 3.3 V at 25 C (typical) and 1.32 V and 3.6 V at -40 C (fast). Each of the four core supply pairs joins the core ring through a 30 um strap of its own, so the pairs share the core current, and the grid is sized for 100 mA from an estimate of 60 mW, doubled. The pad ring's rails join the five ``IOVDD`` and ``IOVSS`` pairs by abutment, and three of those pairs stand beside the 17 outputs of the north edge that switch with the link. Every supply pad must be connected on the board.
 
-The core runs from ``VDD`` at 1.2 V and the pad ring from ``IOVDD`` at 3.3 V. Sign-off times the chip at three corners: 1.08 V and 3.0 V at 125 C (slow), 1.2 V and 3.3 V at 25 C (typical), and 1.32 V and 3.6 V at -40 C (fast). Every supply pad stands beside its return pad.
+Constraints
+-----------
 
-.. list-table::
-   :header-rows: 1
+The chip is timed in three modes, which the pins ``test_mode`` and ``scan_en`` select and case analysis holds:
 
-   * - Nets
-     - Pads
-     - Pairs (side and positions)
-   * - ``VDD``, ``VSS`` (core)
-     - ``u_pad_vdd0`` to ``u_pad_vdd3``, ``u_pad_vss0`` to ``u_pad_vss3``
-     - west 5 and 6, south 1 and 2, south 7 and 8, east 1 and 2
-   * - ``IOVDD``, ``IOVSS`` (pad ring)
-     - ``u_pad_iovdd0`` to ``u_pad_iovdd4``, ``u_pad_iovss0`` to ``u_pad_iovss4``
-     - north 1 and 2, north 20 and 21, north 39 and 40, west 1 and 2, east 3 and 4
+=====  ==========================  =============  ===========  =======================================================
+Mode   Constraints                 ``test_mode``  ``scan_en``  Use
+=====  ==========================  =============  ===========  =======================================================
+func   ``constraints/func.sdc``    0              0            normal operation
+shift  ``constraints/shift.sdc``   1              1            scan shift, every flop on ``core_clk``
+bist   ``constraints/bist.sdc``    1              0            memory BIST and scan capture, every flop on ``core_clk``
+=====  ==========================  =============  ===========  =======================================================
 
-Each core supply pad joins the core's supply ring through a 30 um strap of its own, so the four core pairs share the core current. The pad ring's supply rails join the ``IOVDD`` and ``IOVSS`` pads by abutment. Three of the five pad supply pairs stand on the north edge, at both ends and between the input and output link groups, beside the 17 output drivers that switch with the link. Connect every supply pad. The core grid is sized for 100 mA, twice an estimated 60 mW at 1.2 V. That figure is an estimate until the workload simulation gives the chip's power.
+Each file reads what it needs of the common parts in ``constraints/``, which hold the link and SPI clocks, the board, the ports of each interface and of the tester, the crossings and the chip reset. The layout flow closes the func mode and times the test modes as well from the clock tree on. Sign-off times every mode at every corner.
 
-Board interface timing
-----------------------
+Board
+~~~~~
 
-The constraints time every port against the board as listed below. Every figure applies at the pins. Every input, the clocks included, is timed with a 1.2 ns transition, and every output drives 10 pF. Keep the board's input edges at least that fast, those of ``li_clk`` above all, because the input pads pass a falling edge far more slowly than a rising one and the falling edge of ``li_clk`` captures half of each pixel.
+Every figure below applies at the pins. Every input, the clocks included, is timed with a 1.2 ns transition, because the input pads pass a falling edge up to ten times more slowly than a rising one and only a real edge rate shows it. Keep the board's edges at least that fast, those of ``li_clk`` above all, since its falling edge captures half of each pixel. Every output drives 10 pF, the specification's limit. That load is above the 2.1 pF Liberty limit of the 16 mA output pads, so sign-off holds those pads to the range of their delay tables instead. Every delay is derated by 5% early and late.
+
+Clocks
+~~~~~~
+
+Each setup uncertainty is 3% of the period, the specification's limit, and every hold uncertainty is 50 ps.
+
+============  =============================================  =================  ======================  ==========
+Clock         Source                                         Period (ns)        Setup uncertainty (ns)  Modes
+============  =============================================  =================  ======================  ==========
+``core_clk``  pin ``core_clk``                               8.333 (120 MHz)    0.25                    func, bist
+``scan_clk``  pin ``core_clk``                               40.0 (25 MHz)      1.2                     shift
+``link_clk``  pin ``li_clk``, both edges used                20.0 (50 MHz)      0.6                     all
+``lo_clk``    generated on pin ``lo_clk`` from ``li_clk``    20.0               0.6                     func
+``spi_sclk``  pin ``spi_sclk``                               50.0 (20 MHz)      1.5                     all
+============  =============================================  =================  ======================  ==========
+
+``lo_clk`` is ``li_clk`` returned through the same kind of multiplexer and 16 mA pad as the output data, so their delays track. In the test modes the test clock multiplexers put every flop on ``core_clk``, and ``link_clk`` and ``spi_sclk`` reach no register.
+
+Port budgets in func mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Reference
-     - Requirement
+     - Delay min, max (ns)
+     - At the pins
+     - Source and reason
    * - ``li_data[11:0]``
      - each edge of ``li_clk``
+     - input 2.0, 7.0
      - valid from 3 ns before to 2 ns after the edge
+     - the specification's input link window
    * - ``li_valid``, ``li_line``, ``li_page``
      - rising edge of ``li_clk``
+     - input 2.0, 17.0
      - valid from 3 ns before to 2 ns after the edge
+     - the specification's input link window
    * - ``li_ready``
      - rising edge of ``li_clk``
-     - settles within one ``li_clk`` period of the edge that launches it
+     - output 0.0, 0.0
+     - settles before the next rising edge
+     - the chip's own budget, so that the SoC samples it on the next edge
    * - ``lo_data[11:0]``
      - each edge of ``lo_clk``
-     - changes within 1.5 ns before or after the edge
+     - output 1.5, -1.5
+     - changes within 1.5 ns of the edge
+     - the specification's output link window, edge-aligned, and the SoC samples with a delay of its own
    * - ``lo_valid``, ``lo_line``, ``lo_page``
      - rising edge of ``lo_clk``
-     - changes within 1.5 ns before or after the edge
-   * - ``lo_ready``
-     - none
-     - asynchronous, reaches its synchronizer within 10 ns
+     - output 1.5, -1.5
+     - changes within 1.5 ns of the edge
+     - as for ``lo_data``
    * - ``spi_mosi``, ``spi_cs_n``
      - falling edge of ``spi_sclk``
+     - input 0.0, 5.0
      - change 0 to 5 ns after the edge
+     - the chip's own budget for a mode 0 host, which changes its outputs on the falling edge
    * - ``spi_miso``
-     - falling edge of ``spi_sclk``
-     - valid 15 ns after the edge, for the host to sample at the next rising edge at 20 MHz
+     - rising edge of ``spi_sclk``
+     - output 0.0, 10.0
+     - valid 15 ns after the falling edge
+     - the specification's limit, so that the host samples it on the next rising edge at 20 MHz
    * - ``irq``, ``bist_done``
      - ``core_clk``
-     - settle within one ``core_clk`` period, so treat them as asynchronous levels
+     - output 0.0, 0.0
+     - settle before the next ``core_clk`` edge
+     - the chip's own budget, and both are levels that you can read as asynchronous
+   * - ``lo_ready``
+     - none
+     - max delay 10.0
+     - asynchronous
+     - reaches only a synchronizer, bounded to half a link cycle in place of an input delay
    * - ``rst_n``
      - none
-     - asynchronous, reaches every flop within 8.333 ns
+     - max delay 8.333 (every mode)
+     - asynchronous
+     - bounded to one core cycle in place of an input delay, see the exceptions below
 
-On top of these, the constraints keep a setup uncertainty of 0.6 ns on the link clocks, 1.5 ns on ``spi_sclk`` and 0.25 ns on ``core_clk`` (50 ps for hold on each), and derate every delay by 5%. ``lo_clk`` is ``li_clk`` returned through the same kind of multiplexer and the same 16 mA output pad as the output data, so their delays track each other across corners. The SoC samples the output link with a delay of its own.
+The port registers of ``irq`` and ``bist_done`` are placed beside their pads and clocked 0.5 ns ahead of the other registers, because their pads take 4.5 ns of the period into 10 pF. The input link's capture flops hang on a short branch of ``link_clk`` of their own to keep the 2 ns hold window. Sign-off lists both as registers clocked apart for pin timing.
 
-At 10 pF the 16 mA output pads drive more than their Liberty limit of 2.1 pF, and their edges reach 3.75 ns at the pins against a limit of 1.2 ns. Their delays still come from the pads' delay tables, and sign-off records the overload as a known exception. A lighter board load gives faster edges.
+Port budgets in the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the first clock-tree run, with wires estimated from the placement, every port requirement was met at the slow and fast corners. The smallest margins were 0.13 ns of hold on the input link and 0.11 ns on the output link window. The specification, section Timing budgets, gives the figures.
+The tester drives its inputs (``li_data[11:0]``, ``li_valid``, ``li_line``, ``li_page``, ``lo_ready``, ``spi_cs_n`` and ``spi_mosi``) from 40% to 50% of a test clock period after the rising edge of ``core_clk``. Its outputs are ``li_ready``, ``lo_data[7:0]``, ``spi_miso``, ``irq`` and ``bist_done``. The test multiplexers hold ``lo_data[11:8]``, ``lo_clk``, ``lo_valid``, ``lo_line`` and ``lo_page`` low, so those carry no timing.
 
-Clocks
-------
+=====  ==========================  ===========================================================================
+Mode   Inputs after the edge (ns)  Outputs
+=====  ==========================  ===========================================================================
+shift  16.0 to 20.0                settle before the next rising edge (output delay 0.0, 0.0)
+bist   3.33 to 4.17                settle by the second rising edge after a change (output delay 0.0, -8.333)
+=====  ==========================  ===========================================================================
 
-.. list-table::
-   :header-rows: 1
+The bist budget is the specification's limit. No output is strobed at speed in BIST, because the tester reads ``bist_done`` as a level and the chain outputs carry nothing in that mode. In func mode ``irq`` and ``bist_done`` keep the next-edge budget above.
 
-   * - Pin
-     - Frequency
-     - Must run
-   * - ``core_clk``
-     - 120 MHz (8.333 ns), or 25 MHz in shift mode
-     - whenever the chip is in use, and through every chip reset
-   * - ``li_clk``
-     - 50 MHz, both edges used
-     - without a break from before ``rst_n`` is released until the SoC has taken the last output pixel of a rotation pass, and through every chip reset
-   * - ``spi_sclk``
-     - up to 20 MHz
-     - only within frames, idle low between them
-
-The rule for ``li_clk`` lets the chip see ``lo_ready``. The output link and the link side of both FIFOs run on ``li_clk``, so while it is stopped the chip can neither take nor return pixels. If the SoC stops ``li_clk`` while it holds ``lo_ready`` low, the chip never sees ``lo_ready`` rise and keeps its output rows. In test mode every flop runs on ``core_clk``, and ``li_clk`` and ``spi_sclk`` are not used.
-
-Reset
------
-
-1. Hold ``spi_cs_n`` high and ``spi_sclk`` low, and keep ``test_mode`` and ``scan_en`` low.
-2. Drive ``rst_n`` low for at least 100 ns, with ``core_clk`` and ``li_clk`` running.
-3. Release ``rst_n``. Keep ``spi_cs_n`` high and ``spi_sclk`` low until after the release, because the SPI logic's reset from ``rst_n`` is not synchronized to ``spi_sclk``.
-4. Read ``STATUS`` until ``LINK_READY`` is 1 before you start a pass. The first SPI frame can follow the release at once, because the SPI logic leaves reset when ``spi_cs_n`` falls.
-
-A chip reset clears every register, the coefficient table and the BIST result. ``COMMAND.CORE_RESET`` and ``COMMAND.LINK_RESET`` abandon a pass and keep the registers, as the interface description, section Resets, explains. Tie ``test_mode`` and ``scan_en`` low on the board unless a tester drives them.
-
-Analysis pass
--------------
-
-Start with the chip idle (``STATUS.BUSY`` = 0) and ``STATUS.LINK_READY`` = 1. Configuration registers may only be written while the chip is idle.
+Exceptions
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Register
-     - Value
-   * - 1
-     - ``IRQ_ENABLE`` (0x04)
-     - 0x00F1: ``ANALYSIS_DONE``, ``ABORTED``, ``REFUSED``, ``PROTOCOL_ERROR``, ``LINK_OVERRUN``
-   * - 2
-     - ``LINE_PIXELS`` (0x08), ``PAGE_LINES`` (0x09)
-     - the page size (4960 x 7016 after reset)
-   * - 3
-     - ``THRESHOLD`` (0x0A), ``BIN_OFFSET`` (0x0B), ``TAN0`` to ``TAN15`` (0x40 to 0x4F)
-     - only where the reset values do not suit
-   * - 4
-     - ``COMMAND`` (0x01)
-     - 0x0001 (``ANALYSIS``)
+   * - Exception
+     - Modes
+     - Reason
+   * - case analysis on ``test_mode`` and ``scan_en``
+     - all
+     - selects the mode, as the table above gives
+   * - max delay 8.333 ns without clock latency, and no hold check, between ``link_clk`` and ``core_clk`` both ways
+     - func
+     - the link and the core meet only in the two FIFOs and in a few levels and toggles, each behind a synchronizer, and a bound of one core cycle keeps any Gray pointer bit from lagging a whole cycle behind the others
+   * - max delay 8.333 ns without clock latency, and no hold check, between ``spi_sclk`` and ``core_clk`` both ways
+     - func
+     - SPI and core meet in a toggle handshake whose address and data are held until the other side answers
+   * - max delay 10.0 ns without clock latency from ``lo_ready``, and no hold check
+     - func
+     - the SoC's ready is asynchronous and reaches only a synchronizer
+   * - max delay 8.333 ns without clock latency from ``rst_n``, and no hold check
+     - all
+     - ``rst_n`` is asserted at once and released through a synchronizer in each domain, and in test mode it reaches every flop directly and the tester releases it between clock pulses
+   * - multicycle 0 for setup and -1 for hold from ``link_clk`` through the output multiplexer selects of the link to ``lo_clk``, rising to rising and falling to falling
+     - func, from the clock tree on
+     - every link output, ``lo_clk`` included, changes when its multiplexer select follows ``li_clk``, so each output is compared with ``lo_clk`` on the same edge, which only tightens the setup check
 
-The core takes the command at most 6 ``core_clk`` periods (50 ns) after the 24th rising edge of the frame. Send the first pixel only after that, because pixels that arrive while the chip is idle are dropped. A read of ``STATUS`` with ``ANALYSIS`` at 1 confirms the start. Then send ``PAGE_LINES`` lines of ``LINE_PIXELS`` pixels, with ``li_page`` and ``li_line`` on the first pixel and ``li_line`` on the first pixel of every other line, and follow ``li_ready``. The chip first clears its profiles for 512 core cycles and holds ``li_ready`` low while it does.
+The constraints disable no timing arc and set no clock groups.
 
-When ``irq`` rises, read ``IRQ_STATUS`` and write the value back to clear the bits that you have seen. After ``ANALYSIS_DONE``, read ``PEAK`` (0x30) and, where you want them, the scores at 0x31 to 0x3C. To straighten the page, rotate it by theta = 4 - 8 ``PEAK`` / 15 degrees.
+Clocks and reset
+----------------
 
-Rotation pass
--------------
+``core_clk`` runs the core, the memories and the register file at 120 MHz. ``li_clk`` runs the input capture, the output link and the link side of both FIFOs, and ``spi_sclk`` runs the SPI port. The three clocks are asynchronous to each other. Keep ``core_clk`` running whenever the chip is in use and through every reset. Keep ``li_clk`` running without a break from before ``rst_n`` is released until the SoC has taken the last output pixel of a rotation pass. The chip samples ``lo_ready`` on ``li_clk``, so if you stop ``li_clk`` while ``lo_ready`` is low, the chip never sees it rise and keeps its output rows. ``spi_sclk`` runs only within frames and idles low between them.
 
-Start with the chip idle and ``STATUS.LINK_READY`` = 1. Write each 32-bit pair low half first, because the write of the high half updates the pair.
+To reset the chip, hold ``rst_n`` low for at least 100 ns with ``core_clk`` and ``li_clk`` running. Keep ``spi_cs_n`` high and ``spi_sclk`` low from before ``rst_n`` falls until after it rises, because the SPI logic's reset from ``rst_n`` is not synchronized to ``spi_sclk``. A chip reset clears every register, the coefficient table and the BIST result. ``STATUS.LINK_READY`` and ``li_ready`` are 1 again within 10 ``li_clk`` periods, and you may then start a pass. The soft resets ``COMMAND.CORE_RESET`` and ``COMMAND.LINK_RESET`` keep the registers, as the interface description, section Resets, explains.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Register
-     - Value
-   * - 1
-     - ``IRQ_ENABLE`` (0x04)
-     - 0x00FA: ``ROTATION_DONE``, ``STRIP_TAKEN``, ``ABORTED``, ``REFUSED``, ``PROTOCOL_ERROR``, ``LINK_OVERRUN``
-   * - 2
-     - ``COEF_INDEX`` (0x20), then ``COEF_DATA`` (0x21) 32 x ``TAPS`` times
-     - 0, then the coefficients from phase 0 tap 0 on, each write stepping the index (only where nearest-neighbour interpolation does not suit)
-   * - 3
-     - ``STRIP_ROWS`` (0x10), ``STRIP_COUNT`` (0x11)
-     - output rows per strip + 16, and the number of strips
-   * - 4
-     - ``STEP1`` (0x12, 0x13), ``STEP2`` (0x14, 0x15), ``STEP3`` (0x16, 0x17)
-     - -tan(theta/2), sin(theta), -tan(theta/2) in Q12.20
-   * - 5
-     - ``START1`` (0x18, 0x19), ``START2`` (0x1A, 0x1B), ``START3`` (0x1C, 0x1D)
-     - the start values of strip 0
-   * - 6
-     - ``COMMAND`` (0x01)
-     - 0x0002 (``ROTATION``)
-
-Wait for the core to take the command as in the analysis pass, and send strip 0 as ``STRIP_ROWS`` rows of 128 pixels, with ``li_page`` and ``li_line`` on its first pixel and ``li_line`` on the first pixel of every other row. The chip copies the three start values when it takes the first pixel of a strip and then raises ``STRIP_TAKEN``. After ``STRIP_TAKEN`` of strip k, write the start values of strip k + 1, and send the first pixel of strip k + 1 only after that. The interface description, section Rotation pass, shows how to compute the steps and start values.
-
-For each strip the chip returns ``STRIP_ROWS`` - 16 rows of 130 - 2 ``TAPS`` pixels, with ``lo_page`` on the first pixel of the strip and ``lo_line`` on the first pixel of each row. ``ROTATION_DONE`` is set when the last pixel of the last strip has left the output FIFO. Keep ``li_clk`` running until you have taken that pixel.
-
-The other interrupt bits report faults in either pass:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bit
-     - Cause
-   * - ``ABORTED``
-     - a core or link reset ended a running pass
-   * - ``REFUSED``
-     - a command came while the chip was busy or BIST ran, or two commands came in one write
-   * - ``PROTOCOL_ERROR``
-     - ``li_line`` or ``li_page`` disagreed with the chip's count and the pass was abandoned, or the vertical shear clamped k(j)
-   * - ``LINK_OVERRUN``
-     - a pixel arrived at a full input FIFO and was dropped, because more than 8 pixels followed the fall of ``li_ready``
+Tie ``test_mode`` and ``scan_en`` low on the board unless a tester drives them.
 
 Hand-off views
 --------------
 
-``make`` writes everything it builds into ``build/deskew`` (``BUILD`` moves it), with the logs in ``build/deskew/logs``. ``make gds`` builds the routed chip from the RTL in about five minutes on 8 threads.
+``make handoff`` writes the views of the routed chip into ``build/handoff`` (``HANDOFF`` moves it) in about 20 seconds, and ``make check-handoff`` reads each one back in about two and a half minutes. ``make signoff`` runs both. CORNER stands for ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and MODE for ``func``, ``shift`` or ``bist``.
 
-.. list-table::
-   :header-rows: 1
+=============  ===========================  =======================================================  =========================================================================
+View           File in ``build/handoff``    How it is made                                           How it is checked
+=============  ===========================  =======================================================  =========================================================================
+layout         ``deskew_chip.gds``          a copy of the sealed and filled GDS that sign-off reads  the same bytes, with one top cell over the die
+abstract       ``deskew_chip.lef``          every port moved onto its bond pads, bond pads left out  a port on each of the 62 bond pads, named as in the pad list, none extra
+netlists       ``deskew_chip.v``,           the routed netlist, and the same with its supplies       both link against the cell, pad and memory views with no unresolved cell,
+               ``deskew_chip_power.v``                                                               and every supply pin is on its supply net
+timing models  ``deskew_chip_CORNER.lib``   the functional mode on the extracted chip, each corner   setup and hold slack of every port with a port delay, and the arrival at
+                                            in a session of its own                                  each output, within 25 ps of the routed chip with the same parasitics
+parasitics     ``deskew_chip_CORNER.spef``  extraction with capacitance scaled by 1.12, 1 and 0.88   every driver annotated
+constraints    ``deskew_chip_MODE.sdc``     each mode's constraints as the routed chip's timing      the same clocks and the same worst and total slack as the mode's own file
+                                            reads them
+=============  ===========================  =======================================================  =========================================================================
 
-   * - View
-     - File
-     - State
-   * - layout, sealed and filled
-     - ``build/deskew/final.gds``
-     - built by ``make gds``
-   * - routed design
-     - ``build/deskew/final.def``, ``final.odb``
-     - built by ``make route``
-   * - netlist with scan
-     - ``build/deskew/final.v``
-     - built by ``make route``
-   * - parasitics
-     - ``build/deskew/route_slow.spef``, ``route_fast.spef``, ``route.spef``
-     - built by ``make route``
-   * - constraints
-     - ``constraints/func.sdc``, ``shift.sdc``, ``bist.sdc``
-     - committed; the flow and sign-off read them as they are
-   * - abstract and timing models
-     - a LEF and a Liberty view for each corner
-     - not built yet: the chip is a top level, and no target writes them so far
+The timing model carries no path exception. Time the output link against ``lo_clk`` with a multicycle of 0 for setup and -1 for hold from ``link_clk``, edge to edge, as the functional constraints do inside the chip. ``lo_ready`` and ``rst_n`` have no port delay, and their setup arcs in the model do not stand for the ``set_max_delay`` that bounds them inside the chip. The 74 unloaded flop outputs have no metal, and the SPEF lists them with no capacitance.
+
+On the routed build of run R5 the models came within 21.0 ps (slow), 11.8 ps (typical) and 5.3 ps (fast) of the routed chip. The largest difference is the removal check of ``spi_cs_n`` at the slow corner, through a reset tree of about 30 buffers that the model reduces to one table. Every other port came within 6 ps. The check fails on a LEF with a pin removed and another renamed, and on a model with 0.1 ns added to one output.
 
 BIST and scan access
 --------------------
 
-The memory BIST runs a March C- over all nine memories, as the interface description, section Memory BIST, gives. You can start it from the pins or over SPI.
+The memory BIST runs a March C- over all nine memories in parallel and finishes within 12,000 ``core_clk`` periods, the specification's limit. The interface description, section Memory BIST, gives the algorithm. Bit m of ``BIST_FAIL`` is 1 when memory m failed, and ``STATUS.BIST_PASS`` is 1 when BIST has finished and all nine passed.
 
-To run it from the pins:
+===================  ==========================================
+``BIST_FAIL`` bit    Memory
+===================  ==========================================
+0 to 3               ``u_strip_ram0`` to ``u_strip_ram3``
+4 to 7               ``u_profile_ram0`` to ``u_profile_ram3``
+8                    ``u_row_ram``
+===================  ==========================================
 
-1. Set ``test_mode`` = 1 and ``scan_en`` = 0 (bist mode), and hold ``rst_n`` low for at least 100 ns with ``core_clk`` running at up to 120 MHz. Hold ``spi_cs_n`` high, ``spi_sclk`` low, ``spi_mosi`` low and the link inputs low.
+To run BIST from the pins:
+
+1. Set ``test_mode`` = 1 and ``scan_en`` = 0, and hold ``rst_n`` low for at least 100 ns with ``core_clk`` running at up to 120 MHz. Hold ``spi_cs_n`` high and ``spi_sclk``, ``spi_mosi`` and the link inputs low.
 2. Release ``rst_n`` between two rising edges of ``core_clk``. BIST starts two ``core_clk`` periods later.
-3. Wait for ``bist_done`` to rise, within 12,000 ``core_clk`` periods.
-4. Keep ``rst_n`` high, because a chip reset clears the result, and set ``test_mode`` = 0. ``bist_done`` stays high.
-5. Read ``BIST_FAIL`` (0x05) over SPI. Bit m is 1 if memory m failed, and ``STATUS.BIST_PASS`` is 1 when all nine passed.
+3. Wait for ``bist_done`` to rise. It is a level and stays high until the next BIST or reset.
+4. Keep ``rst_n`` high, because a chip reset clears the result, and set ``test_mode`` = 0. The result and ``bist_done`` are kept.
+5. Read ``BIST_FAIL`` (0x05) and ``STATUS`` (0x02) over SPI.
 
 The result must be read in func mode, because in test mode the SPI logic runs on ``core_clk``. In that mode the SPI frame logic is reset by ``rst_n`` alone and shifts ``spi_mosi`` in on ``core_clk``. With ``spi_mosi`` held low, the only frame it can assemble is a write to the read-only ``ID`` register, which changes nothing.
 
-To run it over SPI, in func mode with the chip idle and the SoC sending nothing, write 0x0024 to ``IRQ_ENABLE`` (``BIST_DONE`` and ``REFUSED``) and 0x0004 to ``COMMAND``. Wait for ``BIST_DONE`` or for ``bist_done``, and read ``BIST_FAIL`` and ``STATUS.BIST_PASS``. The command is refused unless both FIFOs are empty. While BIST runs, ``li_ready`` is low and passes are refused. BIST overwrites every memory, so profiles and strip data are lost.
+To run BIST over SPI in func mode, with the chip idle and both FIFOs empty, write 0x0024 to ``IRQ_ENABLE`` (``BIST_DONE`` and ``REFUSED``) and 0x0004 to ``COMMAND`` (``COMMAND.BIST``). Wait for the ``BIST_DONE`` interrupt or for ``bist_done``, and read ``BIST_FAIL`` and ``STATUS.BIST_PASS``. The command is refused unless the chip is idle and both FIFOs are empty. While BIST runs, ``li_ready`` is low and passes are refused. BIST overwrites every memory, so profiles and strip data are lost.
 
-Scan replaces every flop. In test mode the clock multiplexers put every flop on ``core_clk`` and bypass the inverted link and SPI clocks, so every chain shifts on the rising edge of one clock. Both clock gates are open, and every reset synchronizer passes ``rst_n`` straight through. Hold ``rst_n`` high while you shift and capture, because ``rst_n`` low clears every flop at once, and change it only between clock pulses.
+``scripts/bist_fault_sim.py`` holds one output bit of each memory stuck in turn and checks that BIST flags exactly that memory, started from the pins and over SPI. It runs on the RTL and on the routed netlist in ``make check``, and on the routed netlist in ``make signoff``.
 
-.. list-table::
-   :header-rows: 1
+Scan replaces every flop. In test mode the clock multiplexers put every flop on ``core_clk`` and bypass the inverted link and SPI clocks, so every chain shifts on the rising edge of one clock, and both clock gates are open. Every reset synchronizer passes ``rst_n`` straight through. Hold ``rst_n`` high while you shift and capture, because ``rst_n`` low clears every flop at once, and change it only between clock pulses.
 
-   * - Mode
-     - ``test_mode``
-     - ``scan_en``
-     - ``core_clk``
-   * - shift
-     - 1
-     - 1
-     - scan clock, 25 MHz (40 ns)
-   * - capture (bist mode)
-     - 1
-     - 0
-     - up to 120 MHz
+===================  =============  ===========  ============================
+Step                 ``test_mode``  ``scan_en``  ``core_clk``
+===================  =============  ===========  ============================
+shift                1              1            scan clock, 25 MHz (40 ns)
+capture (bist mode)  1              0            up to 120 MHz
+===================  =============  ===========  ============================
 
-Eight chains run from ``li_data[7:0]`` to ``lo_data[7:0]``, chain i from ``li_data[i]`` to ``lo_data[i]``. In test mode ``lo_data[11:8]``, ``lo_clk``, ``lo_valid``, ``lo_line`` and ``lo_page`` are held low. The tester drives its inputs 40% to 50% of a test clock period after the rising edge and reads the outputs at the next rising edge.
+Chain i runs from ``li_data[i]`` to ``lo_data[i]``. The lengths below come from ``build/deskew/scan_chains.txt`` of run R5 (commit f422c5d), which holds the order of every chain from scan in to scan out, and ``python3 scripts/check_floorplan.py --placed build/deskew/detail_place.def`` reports the same lengths for that build. They change with each synthesis, so take them from the build that you test.
 
-At ``TAPS`` = 2, the placed run at commit ec3870d stitched 7,312 scan flops into eight chains of exactly 914 flops each. The lengths change with ``TAPS`` and with each synthesis, so take the lengths, and the order of every chain from scan in to scan out, from ``build/deskew/scan_chains.txt`` of the build that you hand off. No chain ends on the first stage of a synchronizer, and ``scan_en`` drives a tree of 1,046 buffers. A simulation of that placed netlist in shift mode shifted 1,892 random bits through each chain at 25 MHz and unloaded them unchanged. Shift and capture timing on the layout have not yet been checked. Sign-off times both modes.
+=====  ================  ================  =====
+Chain  Scan in           Scan out          Flops
+=====  ================  ================  =====
+0      ``li_data[0]``    ``lo_data[0]``    917
+1      ``li_data[1]``    ``lo_data[1]``    916
+2      ``li_data[2]``    ``lo_data[2]``    916
+3      ``li_data[3]``    ``lo_data[3]``    916
+4      ``li_data[4]``    ``lo_data[4]``    913
+5      ``li_data[5]``    ``lo_data[5]``    912
+6      ``li_data[6]``    ``lo_data[6]``    915
+7      ``li_data[7]``    ``lo_data[7]``    916
+=====  ================  ================  =====
+
+The eight chains hold all 7,321 flops. ``scripts/scan_shift_sim.py`` writes the stitched netlist of the placed design (``build/deskew/scan_stitch.def``) out as Verilog, shifts random bits into every chain at 25 MHz for twice the longest chain plus 64 cycles, and checks that each chain unloads them unchanged. It runs in ``make check`` and ``make signoff``. On the R5 build it passed with 1,898 shifts through chains of 912 to 917 flops.
