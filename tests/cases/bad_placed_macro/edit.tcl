@@ -1,20 +1,6 @@
 # Slide strip3 half onto strip2, 1 nm off the manufacturing grid, and lower strip1 onto placed cells
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-foreach lef {
-  sg13g2_stdcell/lef/sg13g2_tech.lef sg13g2_stdcell/lef/sg13g2_stdcell.lef sg13g2_io/lef/sg13g2_io.lef
-  sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
-} {
-  read_lef $kit/$lef
-}
-
-# Read the bond pads where the flow places them
-source flow/settings.tcl
-if {[info exists pads_bond_lef]} {
-  read_lef $::env(FLOW_HOME)/$pads_bond_lef
-}
-read_def $::env(INPUT)
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. read_layout.tcl]
 
 set moved [$block findInst u_core.u_strip_ram3.u_macro]
 set fixed [$block findInst u_core.u_strip_ram2.u_macro]
