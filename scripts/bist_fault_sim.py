@@ -11,17 +11,10 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
+from kit_models import model_files, write_file_list
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BIST_LIMIT = 12000
-
-KIT_MODELS = [
-    "sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    "sg13g2_io/verilog/sg13g2_io.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v",
-]
 
 BENCH_FILES = ["tb/spi_host.sv", "tb/bist_fault_tb.sv"]
 
@@ -40,10 +33,6 @@ MEMORIES = [
 
 RESULT = re.compile(r"RESULT (pins|spi) cycles=(\d+) bist_fail=0x([0-9a-fA-F]{4}) bist_pass=([01]) "
                     r"expected_fail=0x([0-9a-fA-F]{4})$")
-
-
-def kit_path(relative):
-    return os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", relative)
 
 
 def netlist_sites(path):
@@ -158,7 +147,7 @@ def main():
 
     # Gather the sources and the path of each macro
     try:
-        sources = [kit_path(model) for model in KIT_MODELS]
+        sources = model_files()
         if arguments.netlist:
             netlist = os.path.abspath(arguments.netlist)
             if not os.path.isfile(netlist):
@@ -183,9 +172,7 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
     work = os.path.abspath(arguments.work)
     files = os.path.join(work, "files.f")
-    with open(files, "w") as handle:
-        handle.write("+define+FUNCTIONAL\n")
-        handle.write("\n".join(sources) + "\n")
+    write_file_list(files, sources)
 
     # Simulate each memory's fault
     what = "with no fault" if arguments.no_fault else "with one stuck output bit each"

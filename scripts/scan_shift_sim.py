@@ -8,18 +8,11 @@ import shlex
 import subprocess
 import sys
 
+from kit_models import kit_path, model_files, write_file_list
+
 CHAINS = 8
 PERIOD_NS = 40.0
 EXTRA_SHIFTS = 64
-
-KIT_MODELS = [
-    "sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    "sg13g2_io/verilog/sg13g2_io.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v",
-]
 
 LEF_FILES = [
     "sg13g2_stdcell/lef/sg13g2_tech.lef",
@@ -53,10 +46,6 @@ PORTS = """
   logic        scan_en = 1'b1;
   wire         bist_done;
 """
-
-
-def kit_path(relative):
-    return os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", relative)
 
 
 def read_chain_record(path):
@@ -224,9 +213,9 @@ def main():
             netlist = os.path.join(work, "scan_stitch.v")
             print(f"Writing {arguments.def_path} out as {netlist}")
             write_netlist(arguments.def_path, netlist, work, read_settings(arguments.settings))
-        for model in KIT_MODELS:
-            if not os.path.isfile(kit_path(model)):
-                raise FileNotFoundError(kit_path(model))
+        for model in model_files():
+            if not os.path.isfile(model):
+                raise FileNotFoundError(model)
     except (OSError, ValueError, RuntimeError) as error:
         print(f"FAIL input: {error}")
         return 1
@@ -236,12 +225,7 @@ def main():
     bench = os.path.join(work, "tb_scan_shift.sv")
     cycles = write_bench(bench, lengths, arguments.seed)
     files = os.path.join(work, "files.f")
-    with open(files, "w") as handle:
-        handle.write("+define+FUNCTIONAL\n")
-        for model in KIT_MODELS:
-            handle.write(kit_path(model) + "\n")
-        handle.write(netlist + "\n")
-        handle.write(bench + "\n")
+    write_file_list(files, model_files() + [netlist, bench])
 
     # Run the simulator
     command = simulator + ["-f", files, "--top", "tb_scan_shift", f"+seed={arguments.seed}"]

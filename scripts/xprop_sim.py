@@ -8,17 +8,9 @@ import shlex
 import subprocess
 import sys
 
+from kit_models import model_files, write_file_list
+
 OUTPUTS = ["li_ready", "lo_clk", "lo_valid", "lo_line", "lo_page", "spi_miso", "irq", "bist_done"]
-
-KIT_MODELS = [
-    "sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    "sg13g2_io/verilog/sg13g2_io.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v",
-]
-
 
 def main():
     build = os.environ.get("BUILD", "build/deskew")
@@ -32,8 +24,7 @@ def main():
     if not simulator:
         print("FAIL setup: SIM is not set")
         return 1
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-    sources = [os.path.join(kit, model) for model in KIT_MODELS]
+    sources = model_files()
     sources += [os.path.abspath(arguments.netlist), os.path.abspath(arguments.bench)]
     missing = [path for path in sources if not os.path.isfile(path)]
     if missing:
@@ -44,9 +35,7 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
     work = os.path.abspath(arguments.work)
     files = os.path.join(work, "files.f")
-    with open(files, "w") as handle:
-        handle.write("+define+FUNCTIONAL\n")
-        handle.write("\n".join(sources) + "\n")
+    write_file_list(files, sources)
 
     # Run the simulator from X
     command = simulator + ["-f", files, "--top", "tb_xprop"]
