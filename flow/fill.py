@@ -17,9 +17,10 @@ output = globals().get("output") or fail("give -rd output=GDS")
 # Fill rules of the kit's DRC deck, in um, and the patterns
 # Each metal square keeps 0.5 um from drawn metal (MFil.c, 0.42) and 0.6 um from the next (MFil.b, 0.42).
 # Activ and GatPoly fill stays out of every cell's outline by 1.1 um (AFil.c, GFil.d) and lies only in the
-# open ground around the core, the memories and the pads. A 2 um GatPoly stripe crosses each Activ square with
-# 0.75 um to spare at both ends (GFil.j, 0.18), and stripes stand 0.85 um apart (GFil.c, 0.8). Stripes as
-# narrow as the kit's own (1.4 um) left GatPoly at 15.5% against the 15% minimum (GFil.g).
+# open ground around the core, the memories and the pads. A 2.4 um GatPoly stripe crosses each Activ square with
+# 0.375 um to spare at both ends (GFil.j, 0.18), and the stripes of one row stand 0.85 um apart end to end
+# (GFil.c, 0.8). Stripes as narrow as the kit's own (1.4 um) left GatPoly at 15.5% against the 15% minimum
+# (GFil.g), so these keep the area of the earlier 4.9 x 2 um stripes.
 SEAL_MARGIN = 40.0
 SEAL_SPACE = 5.0
 # Metal2 carries the least routing, so it gets larger squares and a second pass of 1 um squares in the gaps.
@@ -35,7 +36,7 @@ METALS = {
 FEOL_KEEPOUT = 1.1
 ACTIV_SQUARE = 3.4
 FEOL_PITCH = 5.0
-GATPOLY_BOX = (-0.75, 0.7, 4.15, 2.7)
+GATPOLY_BOX = (-0.375, 0.5, 3.775, 2.9)
 FILL_DATATYPE = 22
 PIN_DATATYPE = 2
 NOFILL_DATATYPE = 23
