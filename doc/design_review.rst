@@ -93,3 +93,53 @@ Second review
      - minor
      - The interface description names the edge for each half and for ``li_valid``, and for the output link, with a waveform of two pixels.
      - Deskew coprocessor interface, sections Input link and Output link; every bench run sends pixels that way
+
+Review of the first full pass
+-----------------------------
+
+The third review read the layout and the whole sign-off of run R4, the first full pass of the frozen RTL, and worked each miss back to its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - ``irq`` and ``bist_done`` missed the next ``core_clk`` edge by 0.284 ns in func mode. Their port registers sat 1.3 and 1.8 mm from their pads, behind chains of repair inverters, and the pads take 4.5 ns into 10 pF after 2.3 to 3.0 ns of clock tree.
+     - serious
+     - Placement finds the port registers of ``irq``, ``bist_done`` and ``spi_miso`` behind their pads and keeps each in a box at its pad, past any macro's keep-out. The clock tree takes the ``irq`` and ``bist_done`` registers 0.5 ns ahead of the other flops, since placement alone left 0.07 ns at global route. The output delay stays 0.
+     - sign-off ``output_setup/func``; the floorplan check holds the registers within 60 um across and 330 um in from their pads (``bad_status_flop`` fails it)
+   * - C-2
+     - The 12 tester outputs missed the next ``core_clk`` edge by 1.50 ns in bist mode. On the routed layout of run R5 the worst, ``lo_data[0]``, arrives at 9.73 ns: 3.00 ns of clock tree, 0.48 ns from clock to output at the chain end, 0.78 ns of wire from the chain end to the test multiplexer, 0.61 ns through it and 4.86 ns through the pad into 10 pF. The pad and the tree dominate, so no placement of the chain ends meets the next edge.
+     - minor
+     - No output is strobed at speed in BIST, and the tester reads ``bist_done`` as a level. The specification's limits now give these outputs until the second ``core_clk`` edge, which the bist constraints adopt with a comment giving the reason.
+     - sign-off ``output_setup/bist``
+   * - C-3
+     - Each BIST collar qualified its compare with its own registered read enable. A read enable stuck at 0 at ``u_profile_ram0``, or inverted at ``u_profile_ram2``, removed the reads and their checks together, and BIST passed memories that were never read (surviving mutants 6 and one of the control draw).
+     - serious
+     - Each collar compares on the sequencer's read schedule, delayed to the cycle in which the word returns, independently of the enable applied at the macro. A lost read compares stale data and fails. The read path into the datapath is unchanged.
+     - bench run ``bist``; the mutant check, same draw: 26 of 30 and 18 of 20 caught, both collar mutants fail ``bist``
+   * - C-4
+     - ``BIST_FAIL`` had only been read as 0, so the per-macro result over SPI was never seen to work.
+     - serious
+     - A fault-injection bench holds one read-data bit of each memory stuck in turn, runs BIST from the pins and over ``COMMAND.BIST``, and checks that ``BIST_FAIL`` reads exactly that memory's bit, ``STATUS.BIST_PASS`` is clear and ``bist_done`` rises within 12,000 cycles.
+     - ``scripts/bist_fault_sim.py`` in ``make check`` on the RTL and the routed netlist, 9 of 9; it fails with no fault injected (``bad_bist_fault_none``)
+   * - C-5
+     - The floorplan derived the core height from each synthesis, so a change of the RTL would have moved the frozen outline.
+     - minor
+     - The floorplan stage takes the frozen die and core and prints the starting utilization. The derivation stays in the plan.
+     - the floorplan check (52% within one point, 51.95% measured); sign-off goal ``die_area_um2``
+   * - C-6
+     - Sign-off left out the kit's extra DRC rules. Run R5 ran them and found 42,719 markers of GFil.c (0.8 um between GatPoly fill shapes): the fill's 4.9 um stripes on a 5 um pitch stood 0.1 um apart end to end.
+     - serious
+     - ``make signoff`` runs the extra rules. The fill stripes are 4.15 x 2.4 um, 0.85 um apart end to end, with the same area.
+     - sign-off ``drc`` with the extra rules in run R6
+   * - C-7
+     - The flow adds about 8,000 cells after synthesis with no record of why, and the fast-corner hold margin at the memory inputs was only 9.8 ps.
+     - minor
+     - The run record breaks the added cells down by kind and stage (``scripts/cell_breakdown.py``) and names the settings behind each, and records the fast-corner hold margin.
+     - the run records of R5 and R6
