@@ -317,6 +317,8 @@ The top row hangs below the link band, a 60 um band of rows under the core's nor
 
 The link band holds the link's capture and launch flops and DDR multiplexers, each group held under its own pad. In the placed run they lie at most 32 um across and 95 um down from their pads. Input pixels arrive under the west half of the north edge. In the rotation pass they pass the input FIFO and ``u_pass_ctrl`` and go east through ``u_hshear1``, the strip buffer of ``u_vshear`` in channel U between the four strip memories, and ``u_hshear2`` into ``u_out_fifo``, whose pixels leave through ``u_link_tx`` under the east half. In the analysis pass the stream drops through the 100 um gap west of the strip columns into channel L, where ``u_decimator`` works beside ``u_row_ram`` at the west end and ``u_profile_acc`` and ``u_scorer`` between the four profile memories. Placement is free outside the link band and the halos, so this is the arrangement that the rows are laid out for, not a fence.
 
+The port registers of ``irq``, ``bist_done`` and ``spi_miso`` are held in a box at their pads, as wide as the pad and 40 um deep from the core's edge. The box of ``bist_done`` lies past the keep-out of ``u_profile_ram2``, which stands between its pad and the open rows.
+
 The pads stand on all four sides. The north edge holds the 34 link pads, the input link in its west half and the output link in its east half, and three pad supply pairs. The west edge holds ``rst_n``, ``irq``, the SPI port, one core supply pair and one pad supply pair. The south edge holds ``core_clk``, ``test_mode``, ``scan_en``, ``bist_done`` and two core supply pairs, and the east edge one core and one pad supply pair. The integration notes, section Pads, list them in order.
 
 Power grid
@@ -363,7 +365,7 @@ The grid is sized from an estimate of the current, doubled for margin. The core 
    core current   = 60 mW / 1.2 V x 2 = 100 mA
    memory current = 91.4 pJ x 120 MHz / 1.2 V x 2 = 18.3 mA
 
-Every drawn width is the least width of the settings, which is well above what the DC current limits of the technology LEF ask. One side of the ring carries half the core current, 50 mA, and needs 3.3 um of TopMetal1. A TopMetal1 strap carries 100 / 20 = 5 mA and needs 0.33 um, and a TopMetal2 strap 100 / 7 = 14.3 mA and needs 0.89 um. A memory's seven Metal5 straps carry 2.6 mA each and need 1.3 um. A Metal1 rail carries 0.006 mA on each side of a strap against its limit of 0.44 mA. A pad strap carries 50 mA and needs 3.1 um. The voltage drop has not yet been analysed against its 3% limit.
+Every drawn width is the least width of the settings, which is well above what the DC current limits of the technology LEF ask. One side of the ring carries half the core current, 50 mA, and needs 3.3 um of TopMetal1. A TopMetal1 strap carries 100 / 20 = 5 mA and needs 0.33 um, and a TopMetal2 strap 100 / 7 = 14.3 mA and needs 0.89 um. A memory's seven Metal5 straps carry 2.6 mA each and need 1.3 um. A Metal1 rail carries 0.006 mA on each side of a strap against its limit of 0.44 mA. A pad strap carries 50 mA and needs 3.1 um. Sign-off of run R5 found a static drop of 0.33% on ``VDD`` and 0.39% on ``VSS`` (4.7 mV) at 43.7 mW on the workload, against the 3% limit.
 
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um need 5 um between them (rule TM2.bR). The ring and the straps keep that spacing, and the power grid stage counts the wide TopMetal2 pairs that come closer and stops on any. The clock-tree run found none among its 27 TopMetal2 lines, and every shape of ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` was connected.
 
@@ -401,6 +403,12 @@ Input link hold window. The SoC holds ``li_data`` for 2 ns after each edge of ``
 
 At the fast corner the same path keeps 0.68 ns. Setup on the input link keeps 1.12 ns at the slow corner, where the data arrives 3 ns before the capturing edge. The markers keep 1.35 ns of setup and 1.46 ns of hold.
 
+Status outputs. ``irq`` and ``bist_done`` must settle at the pins before the next ``core_clk`` edge into 10 pF. The 16 mA pad takes about 4.5 ns into that load and the flop 0.45 ns, and the tree reaches its registers after about 2.9 ns::
+
+   8.333 - 0.25 - 1.05 x (2.9 + 0.45 + 4.5) = -0.16 ns
+
+so placement beside the pads alone cannot meet the edge. The tree clocks both registers 0.5 ns ahead of the others, which their inputs, a few gates from other registers, can spare. Sign-off of run R5 found +0.688 ns at ``bist_done`` and +0.742 ns at ``irq``. In bist mode the tester outputs may settle by the second edge, as the specification's limits allow, because no output is strobed at speed in BIST.
+
 Output link window. Every output of the link changes within 1.5 ns of the edge of ``lo_clk`` at the pins. The setup uncertainty of 0.6 ns leaves 0.9 ns for an output that lags ``lo_clk``, and the hold uncertainty leaves 1.45 ns for one that leads it. ``lo_clk`` leaves through the same kind of multiplexer and output pad as the data, so the two track.
 
 .. list-table::
@@ -422,7 +430,7 @@ Output link window. Every output of the link changes within 1.5 ns of the edge o
      - ``lo_data[5]``, 0.64 ns
      - 0.81 ns
 
-``spi_miso`` is valid 8.5 ns after the falling edge of ``spi_sclk``, 4.97 ns inside its 15 ns. After repair in the clock-tree run every setup and hold check of the functional mode met at both corners. The shift and bist modes have not been timed on the layout.
+``spi_miso`` is valid 8.5 ns after the falling edge of ``spi_sclk``, 4.97 ns inside its 15 ns. After repair in the clock-tree run every setup and hold check of the functional mode met at both corners. Sign-off of run R5 timed all three modes on the routed layout at three corners and found every check met, with +0.111 ns of setup and +0.058 ns of hold at worst.
 
 RTL freeze
 ----------
