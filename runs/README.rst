@@ -61,3 +61,14 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 32,822 synthesized, 40,979 placed
      - 780,130
      - signoff_r4.rst
+   * - R5 whole sign-off with the extra rules
+     - f422c5d
+     - GDS, whole sign-off
+     - +0.111 / +1.612 / +0.827
+     - 0
+     - +0.058
+     - 0
+     - 42,719 (GFil.c, fill)
+     - 32,854 synthesized, 41,033 routed
+     - 779,680
+     - signoff_r5.rst
