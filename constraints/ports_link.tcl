@@ -31,7 +31,8 @@ set_output_delay -clock lo_clk -clock_fall -max -1.5 -add_delay $pixel_out
 
 # Every link output, lo_clk included, changes when its multiplexer select follows li_clk.
 # Compare each output with lo_clk on that same edge, rising with rising and falling with falling.
-# This only tightens the setup check, which the default would make against the next edge.
+# This only tightens the setup check, which the default would make against the next edge. The testbench
+# asserts that no link output moves between two edges of lo_clk while pixels flow.
 # Before the clock tree lo_clk has no latency, so the comparison waits for the tree.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set output_select [get_pins u_core.u_link_tx.*_mux.u_mux/S]

@@ -325,6 +325,25 @@ module soc_link (
     end
   endtask
 
+  // Check that no link output moves between two edges of lo_clk while pixels flow
+  // The constraints time each output against the lo_clk edge that the same li_clk edge makes (a
+  // multicycle of 0 from link_clk to lo_clk), which holds only if every change falls on such an edge.
+  real last_lo_edge = -100.0;
+  always @(posedge lo_clk or negedge lo_clk)
+    last_lo_edge = $realtime;
+
+  always @(lo_data or lo_valid or lo_line or lo_page) begin
+    real since;
+    since = $realtime - last_lo_edge;
+    #0.01;
+    if ($realtime - 0.01 == last_lo_edge)
+      since = 0.0;
+    if (checking && lo_valid === 1'b1 && since > 1.5 && since < 8.5) begin
+      errors++;
+      $display("ERROR at %0.1f ns: a link output changed %0.1f ns after the last edge of lo_clk", $realtime, since);
+    end
+  end
+
   // Check that lo_valid stays low while lo_clk is held
   always @(posedge li_clk) begin
     #6;
