@@ -137,9 +137,14 @@ The third review read the layout and the whole sign-off of run R4, the first ful
      - Sign-off left out the kit's extra DRC rules. Run R5 ran them and found 42,719 markers of GFil.c (0.8 um between GatPoly fill shapes): the fill's 4.9 um stripes on a 5 um pitch stood 0.1 um apart end to end.
      - serious
      - ``make signoff`` runs the extra rules. The fill stripes are 4.15 x 2.4 um, 0.85 um apart end to end, with the same area.
-     - sign-off ``drc`` with the extra rules in run R6
+     - sign-off ``drc`` with the extra rules in runs R6 and R7
    * - C-7
      - The flow adds about 8,000 cells after synthesis with no record of why, and the fast-corner hold margin at the memory inputs was only 9.8 ps.
      - minor
      - The run record breaks the added cells down by kind and stage (``scripts/cell_breakdown.py``) and names the settings behind each, and records the fast-corner hold margin.
-     - the run records of R5 and R6
+     - the run record of R5
+   * - C-8
+     - Found after run R6, from sign-off's note on exceptions. The functional constraints compare each link output with the ``lo_clk`` edge of the same ``li_clk`` edge (a multicycle of 0 from ``link_clk`` to ``lo_clk``), and sign-off leaves such an exception to the project to prove. Nothing asserted it, so a design whose outputs moved half a cycle after ``lo_clk`` would have been timed against the wrong edge.
+     - minor
+     - The testbench asserts that no link output changes between 1.5 ns after one ``lo_clk`` edge and 1.5 ns before the next while ``lo_valid`` is high.
+     - every bench run; a copy of the RTL with the data multiplexers 4 ns late fails the eleven runs that return pixels

@@ -20,7 +20,7 @@ Every other check passed, and so did the project's own checks on the same build:
 
 Slack. Both output groups that R4 missed now pass, so their pending rows failed as stale and were removed. ``bist_done`` keeps +0.688 ns and ``irq`` +0.742 ns in func mode at the slow corner. At global route, placement beside the pads alone had left ``bist_done`` at +0.070 ns behind 2.9 ns of clock tree and 4.5 ns of pad, and the 0.5 ns clock offset took it to +0.759 ns. In bist mode the worst tester output, ``lo_data[0]``, arrives 9.73 ns after the edge: 3.00 ns of tree, 0.48 ns from the chain end, 0.78 ns of wire to the test multiplexer, 0.61 ns through it and 4.86 ns through the pad. It keeps +7.10 ns against the second edge.
 
-DRC. The extra rules hold GatPoly fill shapes 0.8 um apart (GFil.c). The fill's 4.9 um stripes on a 5 um pitch stood 0.1 um apart end to end. The stripes are now 4.15 x 2.4 um, of the same area, 0.85 um apart and 0.375 um past each Activ square (GFil.j asks 0.18). A probe of the filler rules on the new GDS found no GFil.a, b, c or j and no AFil.b marker, where the old GDS gave 42,867 GFil.c. The global GatPoly density was 17.14% against the 15% minimum. No other rule of the extra set fired.
+DRC. The extra rules hold GatPoly fill shapes 0.8 um apart (GFil.c). The fill's 4.9 um stripes on a 5 um pitch stood 0.1 um apart end to end. The stripes are now 4.15 x 2.4 um, of the same area, 0.85 um apart and 0.375 um past each Activ square (GFil.j asks 0.18). A short KLayout probe of the filler rules (GFil.a, b, c and j, AFil.b) found no marker on the new GDS, and 42,867 GFil.c markers on a GDS of the previous session's build with the old stripes. The global GatPoly density was 17.14% against the 15% minimum. No other rule of the extra set fired.
 
 Record. The two figures that moved were recorded again from the same build (``signoff run --only slack,exceptions --record``), commit f8b46a3.
 
