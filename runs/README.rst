@@ -72,3 +72,25 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 32,854 synthesized, 41,033 routed
      - 779,680
      - signoff_r5.rst
+   * - R6 clean checkout, make signoff and --release
+     - 931f2d8
+     - GDS, whole sign-off, release run
+     - +0.111 / +1.612 / +0.827
+     - 0
+     - +0.058
+     - 0
+     - 0 (extra rules included)
+     - 32,854 synthesized, 41,033 routed
+     - 779,680
+     - signoff_r6.rst
+   * - R7 release 1.0
+     - 5fda440
+     - GDS, whole sign-off, release run
+     - +0.111 / +1.612 / +0.827
+     - 0
+     - +0.058
+     - 0
+     - 0 (extra rules included)
+     - 32,854 synthesized, 41,033 routed
+     - 779,680
+     - signoff_r7.rst

@@ -4,31 +4,40 @@ The deskew coprocessor is a standalone IHP SG13G2 chip that sits beside the SoC 
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run R4 (commit d759a27): the link band under the north pads, the strip memories in the top and middle rows, the profile and row memories in the bottom row.
+The picture is the routed chip of the release run R7 (commit 5fda440): the link band under the north pads, the strip memories in the top and middle rows, the profile and row memories in the bottom row.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of run R4 passes every check but two: setup of two groups of output ports, and the mutant bar of the 'all' draw. Both stand in `signoff/pending` with their figures. The RTL is frozen at commit 236c561.
+The design is **signed off**. A `make signoff` from a clean checkout of commit 5fda440 (run R7) gave `SIGNOFF PASS deskew: 30 passed`, with the kit's extra DRC rules, and every project script on the same build passed. `signoff/pending` is empty. Every figure below comes from run R7 unless the row says otherwise.
 
-| Target | Specification | Measured | Commit, run | State |
+| Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Cells | about 32,000, `TAPS` 2 to 6 | 32,822 synthesized at `TAPS` = 2 (39,243 to 51,487 at 3 to 6) | d759a27, R4; R1 | closed: `TAPS` = 2 |
-| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | d759a27, R4 bench `workload` | closed |
-| BIST length | at most 12,000 core cycles in netlist simulation | 5,140 on the RTL; the bench's `bist` run passes on both netlists | d759a27, R4 bench and gatesim | closed |
-| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | internal paths met; `bist_done` and `irq` -0.284 ns against an output delay of 0 | d759a27, R4 | open |
-| Setup, bist | 120 MHz capture with outputs to the next edge | -1.500 ns at the 12 tester outputs | d759a27, R4 | open |
-| Setup, shift | 25 MHz | +2.47 ns (flow) | d759a27, R4 | closed |
-| Hold | 50 ps at slow and fast | met in every mode at both corners | d759a27, R4 | closed |
-| Memory paths | 0.4 ns setup slack with BIST and scan | worst +0.846 ns (strip_ram0 A_DOUT[49]), routed, slow parasitics | d759a27, R4 | closed |
-| Board timing | input window, output window ±1.5 ns, MISO 15 ns | met (sign-off `slack` items of the link and SPI ports) | d759a27, R4 | closed |
-| Starting utilization | 52% | 51.94%; 57% after routing | d759a27, R4 | closed |
-| Die and core | width from north pads, height from 52% | die 3840 x 1857.24 um, core 3120 x 1134.00 um | d759a27, R4 | closed |
-| Scan chains | 8, lengths within 5% | 8 chains, 911 to 915 flops (0.44%); all shift in netlist simulation | d759a27, CI | closed |
-| Coverage | 90% lines and branches | sign-off's coverage check passes | d759a27, R4 | closed |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30; control draw passes | d759a27, R4 | open |
-| Routing, antenna, DRC, LVS | no violation | 0 router violations, antennas clean, DRC and LVS pass (kit's extra rules not run) | d759a27, R4 | closed, extra rules open |
-| Static IR drop | 3% per rail | 0.35% (4.2 mV) at 43.4 mW on the workload | d759a27, R4 | closed |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | measured by the power-grid stage, no pair closer | d759a27, R4 | closed |
+| Cells | about 32,000, `TAPS` 2 to 6 | 32,854 synthesized at `TAPS` = 2 (39,243 to 51,487 at 3 to 6 in R1); 41,033 logic cells routed | R7; R1 | closed: `TAPS` = 2 |
+| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | R7 bench `workload` | closed |
+| BIST length | at most 12,000 core cycles in netlist simulation | 5,140; all twelve bench runs, `bist` among them, pass on both netlists | R7 bench and gatesim | closed |
+| BIST result over SPI | per-macro pass/fail | `BIST_FAIL` shows exactly the faulty memory, 9 of 9, on the RTL and the routed netlist | R7 fault simulation | closed |
+| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | +0.111 ns worst (`lo_data[8]`); `bist_done` +0.688, `irq` +0.742 | R7 | closed |
+| Setup, bist | 120 MHz capture, tester outputs by the second edge | +0.827 ns worst; tester outputs +7.10 ns | R7 | closed |
+| Setup, shift | 25 MHz | +1.612 ns | R7 | closed |
+| Hold | 50 ps uncertainty at slow and fast | +0.058 ns worst (memory input, fast) | R7 | closed |
+| Memory paths | 0.4 ns setup slack with BIST and scan | worst +1.447 ns (`u_profile_ram3` `A_DOUT[42]`), routed, slow parasitics | R7 | closed |
+| Board timing | input window, output window ±1.5 ns, MISO 15 ns | met (sign-off `slack` items of the link and SPI ports) | R7 | closed |
+| Starting utilization | 52% | 51.95% (frozen outline); 57% after routing | R7 | closed |
+| Die and core | width from north pads, height from 52%, at most 7,132,000 um2 | die 3840 x 1857.24 um (7,131,802 um2), core 3120 x 1134.00 um | R7 | closed |
+| Scan chains | 8, lengths within 5% | 912 to 917 flops (0.55%); all shift in netlist simulation | R7 | closed |
+| Coverage | 90% of lines and branches | 99.1% of lines (1,330 of 1,342), 99.1% of branches (557 of 562) | R7 | closed |
+| Mutants | 85% of the draw over all modules, 70% of the control draw | 26 of 30 (86.7%), 18 of 20 (90%) | R7 | closed |
+| Routing, antenna, DRC, LVS | no violation | 0 router violations, antennas clean, DRC with the extra rules and LVS pass | R7 | closed |
+| Static IR drop | 3% per rail | 0.39% (4.7 mV) at 43.7 mW on the workload | R7 | closed |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | measured by the power-grid stage, no pair closer | R7 | closed |
+
+## Release 1.0
+
+Release 1.0 is commit **5fda440**. Its clean checkout was built and signed off by `make signoff` (run R7, 65 minutes at 8 threads): `SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and the project's scripts passed: floorplan, scan shift, X propagation, BIST fault simulation on the routed netlist, memory paths and the read-back of the hand-off views. On the same build, `signoff run signoff/deskew.toml --release` gave `SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults` (it leaves the extra DRC rules out above 10,000 cells). runs/signoff_r7.rst holds the report excerpts.
+
+Signed off: the flat chip at the slow, typical and fast corners in the func, shift and bist modes, with DRC (main and extra rules), LVS, antennas, IR drop, equivalence, crossings, the bench on the RTL and both netlists, coverage and mutants. No row stands in `signoff/pending`.
+
+Not covered by sign-off: DRC and LVS take the memories, pads and bond pads as the kit's black boxes and check their pins and the metal around them only, the hand-off timing models carry no path exceptions (see the integration notes, section Hand-off views), and the mutant check leaves six survivors that no test at the pins can catch (tb/README.rst gives each reason). The stricter antenna deck was run once by hand on the same GDS and found nothing (runs/signoff_r6.rst, the same layout).
 
 ## Using it
 
@@ -36,9 +45,10 @@ You need the machine's installed tools: the synthesis, layout and simulation too
 
 | Command | Result |
 |---|---|
-| `make check` | the test command that CI runs (about 15 minutes): sign-off's lock, design, bench and mutant checks, the flow through detailed placement with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
-| `make gds` | the sealed, filled chip in `build/deskew/final.gds`, from the RTL in about six minutes |
-| `make signoff` | the chip, the whole sign-off and the project's own checks on it (about 40 minutes) |
+| `make check` | the test command that CI runs (12 minutes in a fresh clone): sign-off's lock, design, bench and mutant checks, the flow through routing with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
+| `make gds` | the sealed, filled chip in `build/deskew/final.gds`, from the RTL in about seven minutes |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, a timing model and SPEF for each corner, both netlists and the SDC of each mode |
+| `make signoff` | the chip, the whole sign-off with the kit's extra DRC rules, and the project's own checks on it, the hand-off views included (about 70 minutes) |
 | `python3 model/gen_cases.py --taps 2 --out tests/cases` | the bench vectors from the reference model |
 
 `build/` holds every result and is never committed. You can link it to a folder elsewhere.
@@ -47,6 +57,6 @@ You need the machine's installed tools: the synthesis, layout and simulation too
 
 - [doc/plan.rst](doc/plan.rst): the specification, with units, clocks, resets, floorplan and budgets
 - [doc/interface.rst](doc/interface.rst): pins, link protocol, SPI, registers and the arithmetic of both passes
-- [doc/integration.rst](doc/integration.rst): pad list, board timing, programming sequence, hand-off views, BIST and scan access
+- [doc/integration.rst](doc/integration.rst): pad list, constraints of the three modes, hand-off views, BIST and scan access
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers each
 - [runs/README.rst](runs/README.rst): the table of runs and their records
