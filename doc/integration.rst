@@ -6,7 +6,7 @@ The deskew coprocessor (top level ``deskew_chip``) is a standalone IHP SG13G2 di
 Pads
 ----
 
-The table lists the pads in the order in which the layout flow places them. Positions count from the west end of the north and south edges and from the south end of the east and west edges. The centre is the distance of the pad's centre from the die's south-west corner along its edge, taken from ``build/deskew/final.def`` of the routed build of run R5 (commit f422c5d). The north edge holds the link pads, the input link at its west end and the output link at its east end, with pad supply pairs at both ends and between the two groups. The west edge holds the SPI port, ``rst_n`` and ``irq``, the south edge ``core_clk``, the test pins and ``bist_done``, and the east edge supplies only.
+The table lists the pads in the order in which the layout flow places them. Positions count from the west end of the north and south edges and from the south end of the east and west edges. The centre is the distance of the pad's centre from the die's south-west corner along its edge, taken from ``build/deskew/final.def`` of the routed build of run R5 (commit f422c5d), whose layout the release run R7 built again unchanged. The north edge holds the link pads, the input link at its west end and the output link at its east end, with pad supply pairs at both ends and between the two groups. The west edge holds the SPI port, ``rst_n`` and ``irq``, the south edge ``core_clk``, the test pins and ``bist_done``, and the east edge supplies only.
 
 =====  ========  ===========  ====================  =======================  ===============
 Edge   Position  Centre (um)  Instance              Cell                     Signal
@@ -254,7 +254,7 @@ constraints    ``deskew_chip_MODE.sdc``     each mode's constraints as the route
 
 The timing model carries no path exception. Time the output link against ``lo_clk`` with a multicycle of 0 for setup and -1 for hold from ``link_clk``, edge to edge, as the functional constraints do inside the chip. ``lo_ready`` and ``rst_n`` have no port delay, and their setup arcs in the model do not stand for the ``set_max_delay`` that bounds them inside the chip. The 74 unloaded flop outputs have no metal, and the SPEF lists them with no capacitance.
 
-On the routed build of run R5 the models came within 21.0 ps (slow), 11.8 ps (typical) and 5.3 ps (fast) of the routed chip. The largest difference is the removal check of ``spi_cs_n`` at the slow corner, through a reset tree of about 30 buffers that the model reduces to one table. Every other port came within 6 ps. The check fails on a LEF with a pin removed and another renamed, and on a model with 0.1 ns added to one output.
+On the routed builds of runs R5 and R7 (release 1.0) the models came within 21.0 ps (slow), 11.8 ps (typical) and 5.3 ps (fast) of the routed chip. The largest difference is the removal check of ``spi_cs_n`` at the slow corner, through a reset tree of about 30 buffers that the model reduces to one table. Every other port came within 6 ps. The check fails on a LEF with a pin removed and another renamed, and on a model with 0.1 ns added to one output.
 
 BIST and scan access
 --------------------
