@@ -108,3 +108,14 @@ max = 12000
 [[goal]]
 figure = "die_area_um2"
 max = 7132000
+
+# Power on the whole workload run, functional mode, typical corner: 20% below release 1.0
+
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 35.0
