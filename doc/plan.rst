@@ -230,6 +230,67 @@ The core, link and SPI domains meet only in these places:
    * - ``lo_ready``, BIST hold of ``li_ready``, link overrun toggle
      - ``sync_2ff``
 
+Clock gating
+------------
+
+Release 1.0 drew 43.7 mW on the workload run, and half of it was the clock pins of registers that are clocked in every core cycle but change only on a register write, a coefficient write, a FIFO push, a scoring window or a BIST run. Release 1.1 stops those clocks with ten more kinds of clock gate, 40 gates in all. Each gate is a ``clock_gate`` wrapper around the kit's latch-based gate with a test enable (``sg13g2_slgcp_1``). Its latch is open while the clock is low, so an enable that is asserted in a cycle passes the rising edge at the end of that cycle, as the enable of a register with a load enable would. Every write therefore takes effect in the same cycle as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock in
+     - Enable
+     - Registers behind it
+   * - ``u_regfile.u_request_gate``
+     - ``core_clk``
+     - a new SPI request (synchronized toggle differs from the taken one)
+     - ``req_taken``, ``op_write``, ``op_addr``, ``op_wdata`` (25)
+   * - ``u_regfile.u_answer_gate``
+     - ``core_clk``
+     - ``op_valid``
+     - ``rdata``, ``ack_toggle`` (17)
+   * - ``u_regfile.u_settings_gate``
+     - ``core_clk``
+     - the register write strobe
+     - analysis and strip settings, step and start pairs and their low halves, ``coef_index``, ``irq_enable`` (363)
+   * - ``u_regfile.u_tan_gate``
+     - ``core_clk``
+     - a write to addresses 0x40 to 0x4f
+     - the 16 tangents (256)
+   * - ``u_regfile.u_result_gate``
+     - ``core_clk``
+     - the analysis-done event
+     - the captured peak and scores (157)
+   * - ``u_coef_table.u_write_gate``
+     - ``core_clk``
+     - a coefficient write
+     - the 64 coefficients (576)
+   * - ``u_scorer.u_window_gate``
+     - analysis clock
+     - the scoring window: ``start``, reading, any valid flag of the pipeline, a score step or ``score_done``
+     - every register of the scorer (590)
+   * - ``u_bist_ctrl.u_sequence_gate``
+     - ``core_clk``
+     - a start that is taken, or a state other than idle and finished
+     - sequencer state, counters, broadcast registers and the nine collars (about 220)
+   * - ``u_in_fifo.gen_word[i].u_word_gate``
+     - link clock
+     - a push to word ``i``
+     - word ``i`` (26 each, 16 words)
+   * - ``u_out_fifo.gen_word[i].u_word_gate``
+     - ``core_clk``
+     - a push to word ``i``
+     - word ``i`` (26 each, 16 words)
+
+The registers behind a gate keep their own load enables, except the FIFO words, which lose their write decode to the gates. Every gate but the FIFO words' is also open while its registers' reset is asserted. The registers then also reset on a clock edge, which a simulator needs when the reset is held low from power-up and never falls. The BIST controller's ``running`` and ``done`` registers and its start synchronizer stay on the free clock, so ``bist_done`` keeps its clock offset and a test start is seen while the sequencer is stopped. The scorer's window covers every cycle in which one of its registers can change. Outside it the registers that hold data for the next stage (read tags, bin values, sums) keep their last values in place of following the profile memories' outputs, which no valid flag lets through. ``command``, ``command_valid``, ``irq_status``, ``irq``, the synchronizers, the pass control and the datapath pipelines stay as they were. The analysis and rotation gates of release 1.0 are unchanged.
+
+Every new gate takes ``scan_en`` as its test enable. In shift mode every gate is open and the chains shift as before. In capture each gate follows its functional enable, which scan loads like any other register, so a closed gate holds its registers' shifted values and the enable logic can be tested. In bist mode ``scan_en`` is 0, and the sequencer gate opens on the synchronized test start, as it does on the SPI command in functional mode. The memory wrappers and collars' memories stay behind the analysis and rotation gates, which open while BIST runs.
+
+Each gate stands beside its registers, and the tree below a gate is built from the gate's output, so it stops with the gate. The timer checks each gate's enable against the rising edge at its clock pin (a clock gating check) in every mode at every corner. The enables come from registers in the same domain through a few gates, and the gate's clock arrives ahead of its registers' clocks by the depth of the tree below it, which the check allows for.
+
+The breakdown of the 1.0 workload run by unit (run record of release 1.0 power) puts about 11 mW in the registers behind these gates and about 3 mW in the tree below them. The goal is 35.0 mW.
+
 Resets
 ------
 
