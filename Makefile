@@ -193,7 +193,17 @@ signoff: $(BUILD)/final.gds
 	  cat build/signoff/deskew.txt; \
 	  $(MAKE) --no-print-directory check-floorplan check-scan-shift check-xprop check-bist-fault-netlist check-handoff || status=1; \
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/route_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
+	  $(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/deskew || status=1; \
 	  grep "^SIGNOFF" build/signoff/deskew.txt; exit $$status
+
+# Power of the last sign-off run by kind and by unit, against release 1.0
+POWER_OUT ?= build/signoff/deskew
+POWER_BEFORE ?= runs/power_r7.csv
+
+.PHONY: power-breakdown
+power-breakdown:
+	@python3 scripts/power_breakdown.py $(POWER_OUT)/power/instances.tsv --report $(POWER_OUT)/report.json \
+	  --netlist $(BUILD)/final.v --before $(POWER_BEFORE) --csv $(POWER_OUT)/power_breakdown.csv
 
 # Hand-off views of the routed chip; each corner's model and parasitics in a session of its own
 HANDOFF ?= build/handoff
