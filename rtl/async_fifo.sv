@@ -17,7 +17,8 @@ module async_fifo #(
   output logic             rd_alive,
   input  logic             rst_req_n,
   input  logic             test_rst_n,
-  input  logic             test_mode
+  input  logic             test_mode,
+  input  logic             scan_en
 );
 
   logic             wr_rst_n;
@@ -88,11 +89,23 @@ module async_fifo #(
     end
   end
 
-  // Storage
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_bin[3:0]] <= wr_data;
+  // Clock each word only for its own push
+  for (genvar i = 0; i < 16; i++) begin : gen_word
+    logic             word_clk;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_word_gate (
+      .clk        (wr_clk),
+      .enable     (wr_push && wr_bin[3:0] == 4'(i)),
+      .test_enable(scan_en),
+      .clk_out    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= wr_data;
     end
+
+    assign storage[i] = word;
   end
 
   // Bring the read pointer to the write side

@@ -2,6 +2,7 @@
 module bist_ctrl (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic         test_start,
   output logic         running,
@@ -68,6 +69,8 @@ module bist_ctrl (
   logic       seq_ren;
   logic [8:0] seq_addr;
   logic       seq_data;
+  logic       sequencing;
+  logic       sequence_clk;
 
   // Synchronize the test start. Resets are bypassed in test mode, so the
   // flops leave reset in different cycles. Everything else here idles with
@@ -92,16 +95,39 @@ module bist_ctrl (
   assign op_data = write ? element == 3'd1 || element == 3'd3
                          : element == 3'd2 || element == 3'd4;
 
-  // Step through the elements
+  // Clock the sequencer and collars from a taken start to the finished state, and in reset
+  // The collars' pipelines settle within the eight cycles of FINISH.
+  assign sequencing = go || state != IDLE && state != FINISHED || !rst_n;
+
+  clock_gate u_sequence_gate (
+    .clk        (clk),
+    .enable     (sequencing),
+    .test_enable(scan_en),
+    .clk_out    (sequence_clk)
+  );
+
+  // Report the run on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      done    <= 1'b0;
+    end else if (go) begin
+      running <= 1'b1;
+      done    <= 1'b0;
+    end else if (state == FINISH && timer == 3'd7) begin
+      running <= 1'b0;
+      done    <= 1'b1;
+    end
+  end
+
+  // Step through the elements
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state   <= IDLE;
       timer   <= '0;
       element <= '0;
       second  <= 1'b0;
       count   <= '0;
-      running <= 1'b0;
-      done    <= 1'b0;
     end else begin
       case (state)
         IDLE, FINISHED: begin
@@ -111,8 +137,6 @@ module bist_ctrl (
             element <= '0;
             second  <= 1'b0;
             count   <= '0;
-            running <= 1'b1;
-            done    <= 1'b0;
           end
         end
         SETUP: begin
@@ -136,9 +160,7 @@ module bist_ctrl (
         FINISH: begin
           timer <= timer + 3'd1;
           if (timer == 3'd7) begin
-            state   <= FINISHED;
-            running <= 1'b0;
-            done    <= 1'b1;
+            state <= FINISHED;
           end
         end
         default: state <= IDLE;
@@ -150,7 +172,7 @@ module bist_ctrl (
 
   // Register the broadcast. A_BIST_EN switches four cycles away from any
   // enabled access on either port.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_clear <= 1'b0;
       seq_en    <= 1'b0;
@@ -175,7 +197,7 @@ module bist_ctrl (
     bist_collar #(
       .WIDTH(64)
     ) u_collar (
-      .clk      (clk),
+      .clk      (sequence_clk),
       .rst_n    (rst_n),
       .seq_clear(seq_clear),
       .seq_en   (seq_en),
@@ -200,7 +222,7 @@ module bist_ctrl (
     bist_collar #(
       .WIDTH(64)
     ) u_collar (
-      .clk      (clk),
+      .clk      (sequence_clk),
       .rst_n    (rst_n),
       .seq_clear(seq_clear),
       .seq_en   (seq_en),
@@ -224,7 +246,7 @@ module bist_ctrl (
   bist_collar #(
     .WIDTH(16)
   ) u_row_collar (
-    .clk      (clk),
+    .clk      (sequence_clk),
     .rst_n    (rst_n),
     .seq_clear(seq_clear),
     .seq_en   (seq_en),

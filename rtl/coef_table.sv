@@ -5,6 +5,7 @@ module coef_table #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               write,
   input  logic [7:0]         index,
@@ -22,9 +23,18 @@ module coef_table #(
   localparam int CENTRE = (TAPS - 1) / 2;
 
   logic [31:0][TAPS-1:0][8:0] coef_q;
+  logic                       write_clk;
+
+  // Clock the table only for a write and in reset
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write | ~rst_n),
+    .test_enable(scan_en),
+    .clk_out    (write_clk)
+  );
 
   // Write one coefficient, starting from nearest-neighbour interpolation
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 32; p++) begin
         for (int t = 0; t < TAPS; t++) begin

@@ -338,7 +338,8 @@ module deskew_core #(
     .rd_alive  (in_rd_alive),
     .rst_req_n (rst_n & ~fifo_reset_req),
     .test_rst_n(rst_n),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   // Output FIFO, core to link
@@ -362,7 +363,8 @@ module deskew_core #(
     .rd_alive  (out_rd_alive),
     .rst_req_n (rst_n & ~fifo_reset_req),
     .test_rst_n(rst_n),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   assign link_ready = in_rd_alive & out_wr_alive;
@@ -460,6 +462,7 @@ module deskew_core #(
   ) u_regfile (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .req_toggle   (req_toggle),
     .req_write    (req_write),
     .req_addr     (req_addr),
@@ -607,6 +610,7 @@ module deskew_core #(
   scorer u_scorer (
     .clk       (analysis_clk),
     .rst_n     (pipe_rst_n),
+    .scan_en   (scan_en),
     .start     (start_score),
     .ram_men   (score_men),
     .ram_ren   (score_ren),
@@ -706,6 +710,7 @@ module deskew_core #(
   ) u_coef_table (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .write     (coef_write),
     .index     (coef_index),
     .write_data(coef_wdata),
@@ -722,6 +727,7 @@ module deskew_core #(
   bist_ctrl u_bist_ctrl (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .start            (bist_start),
     .test_start       (test_mode & ~scan_en),
     .running          (bist_running),

@@ -4,6 +4,7 @@ module regfile #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // SPI request and answer
   input  logic         req_toggle,
@@ -78,6 +79,14 @@ module regfile #(
   logic [6:0]  op_addr;
   logic [15:0] op_wdata;
   logic        write_strobe;
+  logic        in_reset;
+  logic        request_new;
+  logic        tan_write;
+  logic        request_clk;
+  logic        answer_clk;
+  logic        settings_clk;
+  logic        tan_clk;
+  logic        result_clk;
   logic [15:0] step1_low;
   logic [15:0] step2_low;
   logic [15:0] step3_low;
@@ -103,26 +112,70 @@ module regfile #(
     .q    (req_seen)
   );
 
+  // Gate the request, answer and written registers
+  // Every gate is open in reset, so that a reset held from power-up also acts on a clock edge.
+  assign in_reset     = ~rst_n;
+  assign request_new  = req_seen != req_taken;
+  assign write_strobe = op_valid & op_write;
+  assign tan_write    = write_strobe && op_addr[6:4] == 3'b100;
+
+  clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_new | in_reset),
+    .test_enable(scan_en),
+    .clk_out    (request_clk)
+  );
+
+  clock_gate u_answer_gate (
+    .clk        (clk),
+    .enable     (op_valid | in_reset),
+    .test_enable(scan_en),
+    .clk_out    (answer_clk)
+  );
+
+  clock_gate u_settings_gate (
+    .clk        (clk),
+    .enable     (write_strobe | in_reset),
+    .test_enable(scan_en),
+    .clk_out    (settings_clk)
+  );
+
+  clock_gate u_tan_gate (
+    .clk        (clk),
+    .enable     (tan_write | in_reset),
+    .test_enable(scan_en),
+    .clk_out    (tan_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (irq_events[0] | in_reset),
+    .test_enable(scan_en),
+    .clk_out    (result_clk)
+  );
+
   // Take the request. The SPI side holds it stable until acknowledged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_taken <= 1'b0;
-      op_valid  <= 1'b0;
-      op_write  <= 1'b0;
-      op_addr   <= '0;
-      op_wdata  <= '0;
+      op_valid <= 1'b0;
     end else begin
-      op_valid <= req_seen != req_taken;
-      if (req_seen != req_taken) begin
-        req_taken <= req_seen;
-        op_write  <= req_write;
-        op_addr   <= req_addr;
-        op_wdata  <= req_wdata;
-      end
+      op_valid <= request_new;
     end
   end
 
-  assign write_strobe = op_valid & op_write;
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_taken <= 1'b0;
+      op_write  <= 1'b0;
+      op_addr   <= '0;
+      op_wdata  <= '0;
+    end else if (request_new) begin
+      req_taken <= req_seen;
+      op_write  <= req_write;
+      op_addr   <= req_addr;
+      op_wdata  <= req_wdata;
+    end
+  end
 
   // Pulse the commands
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,7 +189,7 @@ module regfile #(
   end
 
   // Write the analysis settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_pixels <= 14'd4960;
       page_lines  <= 14'd7016;
@@ -154,10 +207,10 @@ module regfile #(
   end
 
   // Write the tangents
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tan_clk or negedge rst_n) begin
     if (!rst_n) begin
       tan <= TAN_RESET;
-    end else if (write_strobe && op_addr[6:4] == 3'b100) begin
+    end else if (tan_write) begin
       for (int angle = 0; angle < 16; angle++) begin
         if (op_addr[3:0] == 4'(angle)) begin
           tan[16*angle +: 16] <= op_wdata;
@@ -167,7 +220,7 @@ module regfile #(
   end
 
   // Write the strip geometry
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       strip_rows  <= 14'd64;
       strip_count <= 8'd1;
@@ -181,7 +234,7 @@ module regfile #(
   end
 
   // Store low halves, update the pair on the high half
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       step1_low  <= '0;
       step2_low  <= '0;
@@ -227,7 +280,7 @@ module regfile #(
   assign coef_write = write_strobe && op_addr == 7'h21;
   assign coef_wdata = op_wdata[8:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_index <= '0;
     end else if (write_strobe && op_addr == 7'h20) begin
@@ -244,19 +297,23 @@ module regfile #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
-      irq_enable <= '0;
       irq        <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_events;
-      if (write_strobe && op_addr == 7'h04) begin
-        irq_enable <= op_wdata[7:0];
-      end
       irq <= |(irq_status & irq_enable);
     end
   end
 
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else if (write_strobe && op_addr == 7'h04) begin
+      irq_enable <= op_wdata[7:0];
+    end
+  end
+
   // Capture the analysis results when the pass ends
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_q       <= '0;
       score_prev_q <= '0;
@@ -337,7 +394,7 @@ module regfile #(
   end
 
   // Answer the request
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge answer_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata      <= '0;
       ack_toggle <= 1'b0;

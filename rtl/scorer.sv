@@ -3,6 +3,7 @@
 module scorer (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              start,
 
@@ -18,13 +19,16 @@ module scorer (
   output logic              score_done
 );
 
+  logic        window;
+  logic        window_clk;
+
   // Read every bin, one angle at a time
   // Index bits 12:11 pick the memory, 10:9 the lane and 8:0 the bin, so
   // angles come in order 0 to 15.
   logic        reading;
   logic [12:0] read_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       read_index <= 13'd0;
@@ -40,7 +44,7 @@ module scorer (
   end
 
   // Memory requests
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_men <= 4'd0;
       ram_ren <= 4'd0;
@@ -60,7 +64,7 @@ module scorer (
   logic [3:0]      token_last;
   logic [3:0][3:0] token_angle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       token_valid <= 4'd0;
     end else if (start) begin
@@ -70,7 +74,7 @@ module scorer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     token_first <= {token_first[2:0], read_index[8:0] == 9'd0};
     token_last <= {token_last[2:0], read_index[8:0] == 9'h1FF};
     token_angle <= {token_angle[2:0], read_index[12:9]};
@@ -85,7 +89,7 @@ module scorer (
 
   assign read_word = ram_dout[token_angle[3][3:2]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       value_valid <= 1'b0;
     end else if (start) begin
@@ -95,7 +99,7 @@ module scorer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     value_first <= token_first[3];
     value_last <= token_last[3];
     value <= read_word[16 * token_angle[3][1:0] +: 16];
@@ -107,7 +111,7 @@ module scorer (
 
   assign sum_total = (value_first ? 25'd0 : sum) + {9'd0, value};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (value_valid) begin
       sum <= sum_total;
     end
@@ -120,12 +124,12 @@ module scorer (
   logic [1:0]  square_last;
 
   squarer u_squarer (
-    .clk    (clk),
+    .clk    (window_clk),
     .value  (value),
     .square (square)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 2'd0;
     end else if (start) begin
@@ -135,7 +139,7 @@ module scorer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     square_first <= {square_first[0], value_first};
     square_last <= {square_last[0], value_last};
   end
@@ -147,7 +151,7 @@ module scorer (
 
   assign square_total = (square_first[1] ? 41'd0 : square_sum) + {9'd0, square};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (square_valid[1]) begin
       square_sum <= square_total;
     end
@@ -171,7 +175,7 @@ module scorer (
 
   assign begin_score = value_valid & value_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       score_phase <= SCORE_IDLE;
       steps <= 5'd0;
@@ -211,7 +215,7 @@ module scorer (
 
   assign partial = {1'b0, product[49:25]} + (product[0] ? {1'b0, multiplicand} : 26'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if ((score_phase == SCORE_IDLE) & begin_score) begin
       multiplicand <= sum_total;
       product <= {25'd0, sum_total};
@@ -232,7 +236,7 @@ module scorer (
 
   assign better = (score_angle == 4'd0) | (product > peak_score);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       score_angle <= 4'd0;
       score_done <= 1'b0;
@@ -262,11 +266,24 @@ module scorer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (score_phase == SCORE_COMPARE) begin
       last_score <= product;
     end
   end
+
+  // Clock the scorer only in its window and in reset
+  // The window covers every cycle in which a register here can change. Outside it
+  // the data registers would only follow memory words that no valid flag passes on.
+  assign window = start | reading | (|token_valid) | value_valid | (|square_valid)
+                | score_phase != SCORE_IDLE | score_done | ~rst_n;
+
+  clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (window),
+    .test_enable(scan_en),
+    .clk_out    (window_clk)
+  );
 
   assign score_prev = {1'b0, prev_score};
   assign score_peak = {1'b0, peak_score};

@@ -113,7 +113,7 @@ reason = "the reset state of each FIFO side, a level that the other side waits f
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_in_fifo.storage*", "u_core.u_out_fifo.storage*"]
+from = ["u_core.u_in_fifo.gen_word*", "u_core.u_out_fifo.gen_word*"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
