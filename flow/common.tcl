@@ -124,6 +124,12 @@ proc clock_latency {pin corner} {
   return [list $clock [expr {($early + $late) / 2.0 - $edge_time}]]
 }
 
+# Give the centre of an instance in database units
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -207,4 +213,62 @@ proc repair_design_free {} {
   unset_case_analysis $port
   repair_design
   set_case_analysis 0 $port
+}
+
+# Gather the register clock pins below a clock net, through the tree's buffers and inverters
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || ![$master isCore]} {
+      lappend sinks $iterm
+    } elseif {[$master getName] ni $::flow_clock_gate_cells} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Report each clock gate's registers, its distance from them, its clock lead and its enable slack
+proc report_clock_gates {} {
+  set corners [lmap scene [sta::scenes] {$scene name}]
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::flow_clock_gate_cells} {
+      continue
+    }
+    set name [$inst getName]
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0} {
+      error "clock gate $name drives no register"
+    }
+    lassign [center $inst] gate_x gate_y
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [center [$sink getInst]] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set units [[[block] getDb] getDbuPerMicron]
+    set distance [expr {hypot($x / [llength $sinks] - $gate_x, $y / [llength $sinks] - $gate_y) / $units}]
+    set line [format "%-48s %4d registers, %6.1f um from their centre" $name [llength $sinks] $distance]
+    foreach corner $corners {
+      set own [lindex [clock_latency [get_pins $name/CLK] $corner] 1]
+      set others [lmap sink $sinks {lindex [clock_latency [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] $corner] 1}]
+      append line [format ", %s %.3f ns ahead" $corner [expr {[mean $others] - $own}]]
+    }
+    set path [lindex [find_timing_paths -to [get_pins $name/GATE] -path_delay max] 0]
+    if {$path ne ""} {
+      append line [format ", enable slack %.3f ns" [get_property $path slack]]
+    }
+    puts $line
+  }
 }

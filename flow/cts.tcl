@@ -11,11 +11,6 @@ set db [ord::get_db]
 # Its nets are constant in every mode, so timing repair would shrink the buffers for area past their slew limits.
 set_dont_touch [get_cells $cts_keep_cells]
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc place_at {inst x y} {
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -180,6 +175,7 @@ set clock_groups {
 }
 report_clock_groups $clock_groups
 report_macro_offsets $macro_clocks
+report_clock_gates
 report_clock_skew
 report_corners "Repaired"
 report_design_area

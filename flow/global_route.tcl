@@ -35,6 +35,7 @@ check_antennas
 # Report the slack on the global routes
 estimate_parasitics -global_routing
 report_corners "Repaired"
+report_clock_gates
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   report_checks -path_delay max -scenes $scene -group_path_count 1 -format end

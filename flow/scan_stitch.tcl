@@ -7,11 +7,6 @@ open_stage place
 set db [ord::get_db]
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Follow a net back through buffers and inverters to the tie cell that holds it
 proc tie_behind {net} {
   set cells {}

@@ -27,6 +27,7 @@ set flow_test_modes {bist shift}
 # Extraction rules, and the scale on capacitance by which sign-off reads the slow and fast corners
 set flow_extraction_rules ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set flow_corner_capacitance {slow 1.12 fast 0.88}
+set flow_clock_gate_cells {sg13g2_slgcp_1}
 set flow_dont_use {sg13g2_IOPad* sg13g2_sdfbbp_* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # Floorplan
