@@ -192,6 +192,17 @@ module bist_ctrl (
     end
   end
 
+  // Check that the sequencer stops only with the broadcast idle and every collar's compare done
+  wire in_reset = !rst_n;
+
+  property collars_quiet_when_stopped;
+    @(posedge clk) disable iff (in_reset)
+      !sequencing |-> !seq_clear && !seq_en && !seq_men && !$past(seq_en)
+                      && !$past(seq_men) && !$past(seq_men, 2) && !$past(seq_men, 3);
+  endproperty
+
+  assert property (collars_quiet_when_stopped);
+
   // Collar each memory
   for (genvar m = 0; m < 4; m++) begin : gen_strip
     bist_collar #(

@@ -285,6 +285,16 @@ module scorer (
     .clk_out    (window_clk)
   );
 
+  // Check that the shared memory port is idle whenever the window is closed
+  wire in_reset = !rst_n;
+
+  property requests_idle_outside_window;
+    @(posedge clk) disable iff (in_reset)
+      !window |-> ram_men == '0 && ram_ren == '0 && ram_addr == '0;
+  endproperty
+
+  assert property (requests_idle_outside_window);
+
   assign score_prev = {1'b0, prev_score};
   assign score_peak = {1'b0, peak_score};
   assign score_next = {1'b0, next_score};
