@@ -148,3 +148,78 @@ The third review read the layout and the whole sign-off of run R4, the first ful
      - minor
      - The testbench asserts that no link output changes between 1.5 ns after one ``lo_clk`` edge and 1.5 ns before the next while ``lo_valid`` is high.
      - every bench run; a copy of the RTL with the data multiplexers 4 ns late fails the eleven runs that return pixels
+
+Review of the clock gating plan
+-------------------------------
+
+The fourth review read only the requirements and the specification with its new section Clock gating, before the layout of release 1.1, and worked writes, resets, scan, BIST, the scorer's window and the gating checks through it cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The sequencer gate's enable follows the sequencer alone. If the sequencer reached its finished state in the cycle of its last read, the collars would never compare word 511 of the last element, a pending compare would fire after the next start against profile data, and a memory could stay on its BIST port after ``bist_done``.
+     - serious
+     - The specification now states that the last read leaves the broadcast at the start of the eight FINISH cycles and that every compare and the fall of ``A_BIST_EN`` come within four. An assertion in the controller checks that the broadcast has been idle for four cycles whenever the gate is closed.
+     - every bench run, the bist run in particular; a copy with FINISH cut to two cycles fails the bist run on the assertion; BIST fault simulation on the RTL and the routed netlist
+   * - G-2
+     - One gate feeds the sequencer and the nine collars beside nine memories, so its tree spans the memory rows, and each collar's clock moves against its own memory at the ``A_BIST_*`` inputs, whose hold the 1.0 offset was set against.
+     - minor
+     - None to the structure. The tree builder builds and balances the tree below the gate, and the specification states that the hold of each ``A_BIST_*`` input is timed like the functional inputs at every corner.
+     - sign-off ``slack`` hold in bist and func modes at the fast and slow corners
+   * - G-3
+     - The FIFO words lose their write decode to the gates, so an enable without the FIFO's ready would overwrite the oldest unread word on a push to a full FIFO.
+     - serious
+     - The enable is a push, valid and not full, to the word's index, as the table now says.
+     - the FIFO's assertion ``no_push_when_full``; the backpressure and random runs fill the input FIFO
+   * - G-4
+     - The scorer's data registers now change only inside the window, and the profile memories' request lines are shared with the accumulator by an OR, so a window that closed one cycle early would leave a request standing on the accumulator's port.
+     - serious
+     - An assertion in the scorer checks that its requests are 0 whenever the window is closed. The window holds the four-stage read tags, so it covers the memory's read delay.
+     - every bench run; a copy whose window is only ``start`` and reading fails eleven runs on the assertion
+   * - G-5
+     - A gate whose registers keep their own load enables adds nothing to the function, so a mutant that widens its enable changes no pin, and no test can catch it.
+     - minor
+     - None to the design. Sign-off replaces a mutant that a proof shows changes no output, and a survivor that the locked testbench cannot catch is listed in the testbench notes with its reason.
+     - sign-off ``mutants``
+   * - G-6
+     - In shift and bist modes the reset term of the gate enables comes from the ``rst_n`` pin through the bypassed reset synchronizers, which the tester releases at any time against ``core_clk``.
+     - minor
+     - None. The path is an input path, timed as a clock gating check with the test modes' input budget, and every register behind those gates holds its reset value with its load enable off in the cycle of release. The specification says so.
+     - sign-off ``slack`` in shift and bist modes
+   * - G-7
+     - The plan did not say why the FIFO word gates stay closed in reset.
+     - minor
+     - The words have no reset, and no output takes a word outside a transfer. The specification says so.
+     - the X-propagation check after reset; gate-level runs reset_link and reset_core
+   * - G-8
+     - The settings registers listed add up to 371 bits, not 363.
+     - minor
+     - The figure is corrected.
+     - the clock gate report of the layout flow (371 registers below ``u_settings_gate``)
+   * - G-9
+     - The plan's share of the power did not match its breakdown, and the goal named no run.
+     - minor
+     - The plan quotes the release 1.0 breakdown (21.6 mW in the flip-flops, 10.0 mW in the tree) and the specification's goal of 35.0 mW on the workload run in functional mode at the typical corner.
+     - sign-off ``power`` and the power breakdown in the run records
+   * - G-10
+     - The coefficient count of 576 bits holds only for ``TAPS`` = 2.
+     - minor
+     - The table gives the count with ``TAPS`` = 2, which is what is built.
+     - synthesis
+   * - G-11
+     - The sections Clocks, BIST and scan, and RTL freeze still described two gates, every gate open during BIST, and one change after the freeze.
+     - minor
+     - The three sections are brought in line.
+     - this document
+   * - G-12
+     - The input FIFO's word gates must take the link clock behind the test clock mux, or their words get no clock in shift and bist modes.
+     - minor
+     - They do, and the specification says so.
+     - the scan shift simulation of every chain on the routed netlist

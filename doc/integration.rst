@@ -283,7 +283,7 @@ To run BIST over SPI in func mode, with the chip idle and both FIFOs empty, writ
 
 ``scripts/bist_fault_sim.py`` holds one output bit of each memory stuck in turn and checks that BIST flags exactly that memory, started from the pins and over SPI. It runs on the RTL and on the routed netlist in ``make check``, and on the routed netlist in ``make signoff``.
 
-Scan replaces every flop. In test mode the clock multiplexers put every flop on ``core_clk`` and bypass the inverted link and SPI clocks, so every chain shifts on the rising edge of one clock, and both clock gates are open. Every reset synchronizer passes ``rst_n`` straight through. Hold ``rst_n`` high while you shift and capture, because ``rst_n`` low clears every flop at once, and change it only between clock pulses.
+Scan replaces every flop. In test mode the clock multiplexers put every flop on ``core_clk`` and bypass the inverted link and SPI clocks, so every chain shifts on the rising edge of one clock. The analysis and rotation clock gates are open in test mode, and the forty gates of seldom-changing registers are open while ``scan_en`` is high. In capture those follow their functional enables, so a register behind a closed gate keeps its shifted value. Every reset synchronizer passes ``rst_n`` straight through. Hold ``rst_n`` high while you shift and capture, because ``rst_n`` low clears every flop at once, and change it only between clock pulses.
 
 ===================  =============  ===========  ============================
 Step                 ``test_mode``  ``scan_en``  ``core_clk``

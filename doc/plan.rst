@@ -210,7 +210,7 @@ Clocks
      - func
      - ``spi_slave``
 
-The kit has no falling-edge flop, so the link and SPI domains use rising-edge flops on an inverted clock (``clock_inv``) for their falling-edge registers. In test mode the test clock muxes (``clock_mux``) put every flop on ``core_clk`` and bypass those inverters, so every scan chain shifts on one edge of one clock. Two clock gates (``clock_gate``) stop the analysis units in the rotation pass and the shears in the analysis pass. Both are open while BIST runs and in test mode.
+The kit has no falling-edge flop, so the link and SPI domains use rising-edge flops on an inverted clock (``clock_inv``) for their falling-edge registers. In test mode the test clock muxes (``clock_mux``) put every flop on ``core_clk`` and bypass those inverters, so every scan chain shifts on one edge of one clock. Two clock gates (``clock_gate``) stop the analysis units in the rotation pass and the shears in the analysis pass. Both are open while BIST runs and in test mode. Forty more stop registers that seldom change (section Clock gating).
 
 The core, link and SPI domains meet only in these places:
 
@@ -233,7 +233,7 @@ The core, link and SPI domains meet only in these places:
 Clock gating
 ------------
 
-Release 1.0 drew 43.7 mW on the workload run, and half of it was the clock pins of registers that are clocked in every core cycle but change only on a register write, a coefficient write, a FIFO push, a scoring window or a BIST run. Release 1.1 stops those clocks with ten more kinds of clock gate, 40 gates in all. Each gate is a ``clock_gate`` wrapper around the kit's latch-based gate with a test enable (``sg13g2_slgcp_1``). Its latch is open while the clock is low, so an enable that is asserted in a cycle passes the rising edge at the end of that cycle, as the enable of a register with a load enable would. Every write therefore takes effect in the same cycle as in release 1.0.
+Release 1.0 drew 43.7 mW on the workload run, of which 21.6 mW went to the flip-flops and 10.0 mW to the clock tree (run record of release 1.0 power). Most of the flip-flop power is the clock pins of registers that are clocked in every core cycle but change only on a register write, a coefficient write, a FIFO push, a scoring window or a BIST run. Release 1.1 stops those clocks with ten more kinds of clock gate, 40 gates in all. Each gate is a ``clock_gate`` wrapper around the kit's latch-based gate with a test enable (``sg13g2_slgcp_1``). Its latch is open while the clock is low, so an enable that is asserted in a cycle passes the rising edge at the end of that cycle, as the enable of a register with a load enable would. Every write therefore takes effect in the same cycle as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ Release 1.0 drew 43.7 mW on the workload run, and half of it was the clock pins 
    * - ``u_regfile.u_settings_gate``
      - ``core_clk``
      - the register write strobe
-     - analysis and strip settings, step and start pairs and their low halves, ``coef_index``, ``irq_enable`` (363)
+     - analysis and strip settings, step and start pairs and their low halves, ``coef_index``, ``irq_enable`` (371)
    * - ``u_regfile.u_tan_gate``
      - ``core_clk``
      - a write to addresses 0x40 to 0x4f
@@ -265,7 +265,7 @@ Release 1.0 drew 43.7 mW on the workload run, and half of it was the clock pins 
    * - ``u_coef_table.u_write_gate``
      - ``core_clk``
      - a coefficient write
-     - the 64 coefficients (576)
+     - the coefficients (576 with ``TAPS`` = 2)
    * - ``u_scorer.u_window_gate``
      - analysis clock
      - the scoring window: ``start``, reading, any valid flag of the pipeline, a score step or ``score_done``
@@ -276,20 +276,20 @@ Release 1.0 drew 43.7 mW on the workload run, and half of it was the clock pins 
      - sequencer state, counters, broadcast registers and the nine collars (about 220)
    * - ``u_in_fifo.gen_word[i].u_word_gate``
      - link clock
-     - a push to word ``i``
+     - a push (valid and not full) to word ``i``
      - word ``i`` (26 each, 16 words)
    * - ``u_out_fifo.gen_word[i].u_word_gate``
      - ``core_clk``
-     - a push to word ``i``
+     - a push (valid and not full) to word ``i``
      - word ``i`` (26 each, 16 words)
 
-The registers behind a gate keep their own load enables, except the FIFO words, which lose their write decode to the gates. Every gate but the FIFO words' is also open while its registers' reset is asserted. The registers then also reset on a clock edge, which a simulator needs when the reset is held low from power-up and never falls. The BIST controller's ``running`` and ``done`` registers and its start synchronizer stay on the free clock, so ``bist_done`` keeps its clock offset and a test start is seen while the sequencer is stopped. The scorer's window covers every cycle in which one of its registers can change. Outside it the registers that hold data for the next stage (read tags, bin values, sums) keep their last values in place of following the profile memories' outputs, which no valid flag lets through. ``command``, ``command_valid``, ``irq_status``, ``irq``, the synchronizers, the pass control and the datapath pipelines stay as they were. The analysis and rotation gates of release 1.0 are unchanged.
+The registers behind a gate keep their own load enables, except the FIFO words, which lose their write decode to the gates. Every gate but the FIFO words' is also open while its registers' reset is asserted. The FIFO words have no reset. The registers then also reset on a clock edge, which a simulator needs when the reset is held low from power-up and never falls. The BIST controller's ``running`` and ``done`` registers and its start synchronizer stay on the free clock, so ``bist_done`` keeps its clock offset and a test start is seen while the sequencer is stopped. The sequencer's last read leaves the broadcast at the start of the eight FINISH cycles, and a collar compares it four cycles later, so every compare and the fall of ``A_BIST_EN`` are done before the gate closes. An assertion checks that the broadcast has been idle for four cycles whenever the gate is closed. The scorer's window covers every cycle in which one of its registers can change. Outside it the registers that hold data for the next stage (read tags, bin values, sums) keep their last values in place of following the profile memories' outputs, which no valid flag lets through. The scorer shares the profile memories' request lines with the accumulator by an OR, so an assertion checks that its requests are 0 whenever its window is closed. ``command``, ``command_valid``, ``irq_status``, ``irq``, the synchronizers, the pass control and the datapath pipelines stay as they were. The analysis and rotation gates of release 1.0 are unchanged.
 
 Every new gate takes ``scan_en`` as its test enable. In shift mode every gate is open and the chains shift as before. In capture each gate follows its functional enable, which scan loads like any other register, so a closed gate holds its registers' shifted values and the enable logic can be tested. In bist mode ``scan_en`` is 0, and the sequencer gate opens on the synchronized test start, as it does on the SPI command in functional mode. The memory wrappers and collars' memories stay behind the analysis and rotation gates, which open while BIST runs.
 
-Each gate stands beside its registers, and the tree below a gate is built from the gate's output, so it stops with the gate. The timer checks each gate's enable against the rising edge at its clock pin (a clock gating check) in every mode at every corner. The enables come from registers in the same domain through a few gates, and the gate's clock arrives ahead of its registers' clocks by the depth of the tree below it, which the check allows for.
+Each gate stands beside its registers, and the tree below a gate is built from the gate's output, so it stops with the gate. The input FIFO's word gates take the link clock behind the test clock mux, so their words shift on ``core_clk`` in test mode. The sequencer gate feeds the nine collars beside their memories, so its tree spans the memory rows, and the hold of each ``A_BIST_*`` input is timed like the functional inputs at every corner. The timer checks each gate's enable against the rising edge at its clock pin (a clock gating check) in every mode at every corner. The enables come from registers in the same domain through a few gates, and the gate's clock arrives ahead of its registers' clocks by the depth of the tree below it, which the check allows for. In shift and bist modes the reset term comes from the ``rst_n`` pin through the bypassed reset synchronizers, and is timed as an input path with the test modes' input budget. No gate needs a timing exception.
 
-The breakdown of the 1.0 workload run by unit (run record of release 1.0 power) puts about 11 mW in the registers behind these gates and about 3 mW in the tree below them. The goal is 35.0 mW.
+The breakdown of the 1.0 workload run by unit puts about 11 mW in the registers behind these gates and about 3 mW in the tree below them. The specification's goal is 35.0 mW on the same run, 20% below release 1.0.
 
 Resets
 ------
@@ -310,7 +310,7 @@ The strip buffer holds 32 rows, and the input may run at most 31 rows ahead of t
 BIST and scan
 -------------
 
-One March C- runs on all nine memories in parallel, 10 operations per word on 512 words, about 5,200 core cycles. The sequencer broadcasts through one pipeline register per collar, and each collar compares its memory's output register one cycle after it loads. While BIST runs, ``li_ready`` is low, every functional ``A_MEN`` is held low at the D input of its register, and every clock gate is open. ``A_MEN`` and ``A_BIST_MEN`` are low for a cycle before and after each change of ``A_BIST_EN``, and an assertion in each wrapper checks it.
+One March C- runs on all nine memories in parallel, 10 operations per word on 512 words, about 5,200 core cycles. The sequencer broadcasts through one pipeline register per collar, and each collar compares its memory's output register one cycle after it loads. While BIST runs, ``li_ready`` is low, every functional ``A_MEN`` is held low at the D input of its register, and the analysis, rotation and sequencer gates are open. ``A_MEN`` and ``A_BIST_MEN`` are low for a cycle before and after each change of ``A_BIST_EN``, and an assertion in each wrapper checks it.
 
 Scan replaces every flop. Eight chains run from ``li_data[7:0]`` to ``lo_data[7:0]`` at 25 MHz, stitched by placement, with lengths within 5% of each other. No chain ends on the first stage of a synchronizer, and ``scan_en`` gets a buffer tree.
 
@@ -499,3 +499,5 @@ RTL freeze
 The RTL is frozen at commit 236c561. It is unchanged since commit 3f09dc0, after which the bench, the whole sign-off and the layout of the first full sign-off ran on it. The freeze gives a die of 3840 x 1857.24 um (7,131,802 um2) and a core of 3120 x 1134.00 um (3,538,080 um2) from 52% starting utilization. A later change to the RTL needs a reason from a report, a review or a failing test.
 
 One change followed, at commit 20b2c56. The review of the first full pass (C-3 in the design review) found a BIST escape that the mutant check had shown: each collar qualified its compare with its own registered read enable, so a read that never reached the macro skipped its check. The collars now compare on the sequencer's read schedule. The change adds three flops to each collar and leaves the datapath as it was, and the outline stays frozen. The floorplan stage takes the die and core above as fixed values and reports the starting utilization, which the floorplan check holds to 52% within one point (51.95% with the changed RTL).
+
+Release 1.1 changes the clock structure for power, as the section Clock gating describes, from commit ae29a2e. Its reason is the release 1.0 power breakdown. No function, throughput, register or pin behaviour changes, and the outline stays frozen.
