@@ -172,7 +172,7 @@ The fourth review read only the requirements and the specification with its new 
      - One gate feeds the sequencer and the nine collars beside nine memories, so its tree spans the memory rows, and each collar's clock moves against its own memory at the ``A_BIST_*`` inputs, whose hold the 1.0 offset was set against.
      - minor
      - None to the structure. The tree builder builds and balances the tree below the gate, and the specification states that the hold of each ``A_BIST_*`` input is timed like the functional inputs at every corner.
-     - sign-off ``slack`` hold in bist and func modes at the fast and slow corners
+     - sign-off ``slack`` hold in every mode at every corner; the worst hold of run R8, +0.041 ns, is at ``A_BIST_ADDR[2]`` of the row memory
    * - G-3
      - The FIFO words lose their write decode to the gates, so an enable without the FIFO's ready would overwrite the oldest unread word on a push to a full FIFO.
      - serious

@@ -94,3 +94,14 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 32,854 synthesized, 41,033 routed
      - 779,680
      - signoff_r7.rst
+   * - R8 clock gating, make signoff
+     - cf8bcbf
+     - GDS, whole sign-off
+     - +0.083 / +2.733 / +0.866
+     - 0
+     - +0.041
+     - 0
+     - 0 (extra rules included)
+     - 30,861 synthesized
+     - 766,936
+     - signoff_r8.rst
