@@ -500,4 +500,4 @@ The RTL is frozen at commit 236c561. It is unchanged since commit 3f09dc0, after
 
 One change followed, at commit 20b2c56. The review of the first full pass (C-3 in the design review) found a BIST escape that the mutant check had shown: each collar qualified its compare with its own registered read enable, so a read that never reached the macro skipped its check. The collars now compare on the sequencer's read schedule. The change adds three flops to each collar and leaves the datapath as it was, and the outline stays frozen. The floorplan stage takes the die and core above as fixed values and reports the starting utilization, which the floorplan check holds to 52% within one point (51.95% with the changed RTL).
 
-Release 1.1 changes the clock structure for power, as the section Clock gating describes, from commit ae29a2e. Its reason is the release 1.0 power breakdown. No function, throughput, register or pin behaviour changes, and the outline stays frozen.
+Release 1.1 changes the clock structure for power, as the section Clock gating describes, from commit ae29a2e. Its reason is the release 1.0 power breakdown. No function, throughput, register or pin behaviour changes, and the outline stays frozen, at 51.51% starting utilization with the gated RTL.

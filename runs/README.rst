@@ -105,3 +105,14 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 30,861 synthesized
      - 766,936
      - signoff_r8.rst
+   * - R9 release 1.1
+     - 737578f
+     - GDS, whole sign-off, release run
+     - +0.083 / +2.733 / +0.866
+     - 0
+     - +0.041
+     - 0
+     - 0 (extra rules included)
+     - 30,861 synthesized
+     - 766,936
+     - signoff_r9.rst

@@ -21,7 +21,7 @@ The flow placed every new gate beside its registers without help. The clock-tree
 
 The 32 FIFO word gates stand 1 to 26 um from their 26 registers, with 3.4 to 15.4 ns of enable slack. The sequencer gate and the settings gate stand farther from the centre of their registers because these are spread out: the nine collars lie beside their memories, and the settings feed both passes. The tree below each gate is built from its output, and every gate's clock leads its registers' by the depth of that tree, 0.5 to 1.3 ns at the slow corner, which the enable slack already allows for.
 
-Synthesis gave 30,861 cells (32,854 in release 1.0), because the 832 FIFO word registers lost their write multiplexers to the gates. Global routing left the same 10 tracks of overflow on 10 edges as release 1.0, and the router ended with no violation.
+Synthesis gave 30,861 cells in sign-off's count (32,854 in release 1.0), because the 832 FIFO word registers lost their write multiplexers to the gates. Global routing left the same 10 tracks of overflow on 10 edges as release 1.0, and the router ended with no violation.
 
 Power
 -----
