@@ -26,7 +26,7 @@ Synthesis gave 30,861 cells in sign-off's count (32,854 in release 1.0), because
 Power
 -----
 
-``make power-breakdown`` sums sign-off's power table by kind and by unit and compares it with release 1.0. The flip-flops fell from 21.6 to 9.6 mW and the clock tree from 10.0 to 5.6 mW, while the 42 gates take 0.07 mW. The pads, which drive the board's 10 pF, are unchanged.
+The power was first measured on this layout by sign-off's power check alone, in an output folder of its own (``--only power``, 27.316 mW), before the whole sign-off ran. ``make power-breakdown`` sums sign-off's power table by kind and by unit and compares it with release 1.0. The flip-flops fell from 21.6 to 9.6 mW and the clock tree from 10.0 to 5.6 mW, while the 42 gates take 0.07 mW. The pads, which drive the board's 10 pF, are unchanged.
 
 .. code-block:: text
 
