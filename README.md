@@ -49,7 +49,7 @@ You need the machine's installed tools: the synthesis, layout and simulation too
 
 | Command | Result |
 |---|---|
-| `make check` | the test command that CI runs (12 minutes in a fresh clone): sign-off's lock, design, bench and mutant checks, the flow through routing with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
+| `make check` | the test command that CI runs (15 minutes in a fresh clone): sign-off's lock, design, bench and mutant checks, the flow through routing with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
 | `make gds` | the sealed, filled chip in `build/deskew/final.gds`, from the RTL in about seven minutes |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, a timing model and SPEF for each corner, both netlists and the SDC of each mode |
 | `make signoff` | the chip, the whole sign-off with the kit's extra DRC rules, and the project's own checks on it, the hand-off views and the power breakdown against release 1.0 included (about 70 minutes) |
