@@ -36,6 +36,9 @@ read_sdc $::env(SDC)
 # Keep every pad, read or not
 set_dont_touch [get_cells u_pad_*]
 
+# Keep both ties of each revision bit for a metal-only change
+set_dont_touch [get_cells -hierarchical *u_revision*]
+
 synthesize
 write_netlist $output
 
