@@ -4,6 +4,8 @@
     "rtl/clock_mux.sv",
     "rtl/clock_inv.sv",
     "rtl/clock_gate.sv",
+    "rtl/revision_tie.sv",
+    "rtl/revision.sv",
     "rtl/ddr_out_mux.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",

@@ -152,6 +152,11 @@ Registers are 16 bits wide. Bits outside a register's fields read 0, and so does
      - RO
      - 0
      - bit m is 1 if macro m failed the last BIST (see `Memory BIST`_)
+   * - 0x06
+     - ``REVISION``
+     - RO
+     - revision
+     - 7:0, metal revision of the layout, 0 in release 1.2 (see `Revision`_)
    * - 0x08
      - ``LINE_PIXELS``
      - RW
@@ -350,3 +355,10 @@ BIST runs a March C- over all nine memories in parallel: (w0) up; (r0, w1) up; (
      - ``u_row_ram``
 
 BIST starts over SPI (``COMMAND.BIST``) or, with ``test_mode`` = 1 and ``scan_en`` = 0, two ``core_clk`` periods after ``rst_n`` is released. While it runs, ``li_ready`` is low and passes are refused. BIST overwrites all memories, so profiles and strip data are lost.
+
+The run takes a fixed number of cycles. Started from the pins, BIST starts at the third rising edge of ``core_clk`` after the release of ``rst_n``, and ``bist_done`` rises at the 5,139th, counting the first rising edge after the release as the first. Started by ``COMMAND.BIST``, ``bist_done`` falls as the run starts and rises exactly 5,136 ``core_clk`` periods after its fall, whatever the phase of the command. Each BIST clears the results of the one before as it starts, so that afterwards ``BIST_FAIL`` gives only the memories that failed this run, even if an earlier run failed others.
+
+Revision
+--------
+
+``REVISION`` gives the metal revision of the layout. Release 1.2 reads 0, and each revision made by a change of metal and via masks alone counts it up by one. ``ID`` does not change with it, so firmware can tell two revisions of one release apart by ``REVISION`` alone. Writes to ``REVISION`` are ignored.

@@ -199,6 +199,9 @@ module deskew_core #(
   logic        bist_running;
   logic [8:0]  bist_fail;
   logic        bist_hold;
+
+  // Metal revision
+  logic [7:0]  revision;
   logic [3:0]        strip_bist_en;
   logic [3:0]        strip_bist_men;
   logic [3:0]        strip_bist_wen;
@@ -456,6 +459,11 @@ module deskew_core #(
     .rdata     (rdata)
   );
 
+  // Metal revision
+  revision u_revision (
+    .value(revision)
+  );
+
   // Registers
   regfile #(
     .TAPS(TAPS)
@@ -497,6 +505,7 @@ module deskew_core #(
     .bist_running (bist_running),
     .bist_done    (bist_done),
     .bist_fail    (bist_fail),
+    .revision     (revision),
     .irq_events   (irq_events),
     .peak         (peak),
     .score_prev   (score_prev),

@@ -51,6 +51,7 @@ module regfile #(
   input  logic         bist_running,
   input  logic         bist_done,
   input  logic [8:0]   bist_fail,
+  input  logic [7:0]   revision,
   input  logic [7:0]   irq_events,
 
   // Analysis results
@@ -348,6 +349,7 @@ module regfile #(
       7'h03: read_value = {8'h00, irq_status};
       7'h04: read_value = {8'h00, irq_enable};
       7'h05: read_value = {7'h00, bist_fail};
+      7'h06: read_value = {8'h00, revision};
       7'h08: read_value = {2'b00, line_pixels};
       7'h09: read_value = {2'b00, page_lines};
       7'h0a: read_value = {8'h00, threshold};
