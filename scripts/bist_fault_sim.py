@@ -31,7 +31,9 @@ MEMORIES = [
     ("u_row_ram", 8, "RM_IHPSG13_1P_512x16_c2_bm_bist", 15, 1),
 ]
 
-RESULT = re.compile(r"RESULT (pins|spi) cycles=(\d+) bist_fail=0x([0-9a-fA-F]{4}) bist_pass=([01]) "
+RUNS = ("pins", "spi", "clear")
+
+RESULT = re.compile(r"RESULT (pins|spi|clear) cycles=(\d+) bist_fail=0x([0-9a-fA-F]{4}) bist_pass=([01]) "
                     r"expected_fail=0x([0-9a-fA-F]{4})$")
 
 
@@ -81,7 +83,8 @@ def run_memory(simulator, files, work, memory, site, no_fault, timeout):
     with open(log) as handle:
         lines = handle.read().splitlines()
 
-    # Judge the run by its two result lines, its verdict and its exit
+    # Judge the run by its three result lines, its verdict and its exit. The
+    # clear run follows the release of the fault and must find every memory good.
     results = {}
     for line in lines:
         match = RESULT.match(line.strip())
@@ -93,24 +96,25 @@ def run_memory(simulator, files, work, memory, site, no_fault, timeout):
         misses.append(f"timed out after {timeout} s")
     elif status != 0:
         misses.append(f"exit {status}")
-    for run in ("pins", "spi"):
+    for run in RUNS:
         if run not in results:
             misses.append(f"no {run} result")
             continue
         cycles, fail, passed, bench_expected = results[run]
-        if bench_expected != expected:
+        run_expected = 0 if run == "clear" else expected
+        if bench_expected != run_expected:
             misses.append(f"{run} bench expected 0x{bench_expected:04x}")
         if cycles > BIST_LIMIT:
             misses.append(f"{run} BIST took {cycles} cycles")
-        if fail != expected:
-            misses.append(f"{run} BIST_FAIL 0x{fail:04x}, expected 0x{expected:04x}")
-        if passed:
-            misses.append(f"{run} BIST_PASS set")
+        if fail != run_expected:
+            misses.append(f"{run} BIST_FAIL 0x{fail:04x}, expected 0x{run_expected:04x}")
+        if passed != (run_expected == 0):
+            misses.append(f"{run} BIST_PASS {'set' if passed else 'clear'}")
     if "BIST FAULT PASS" not in lines:
         misses.append("no BIST FAULT PASS line")
 
     fault = "no fault" if no_fault else f"A_DOUT[{stuck_bit}] stuck at {stuck_value}"
-    found = ", ".join(f"{run} 0x{results[run][1]:04x} in {results[run][0]} cycles" for run in ("pins", "spi")
+    found = ", ".join(f"{run} 0x{results[run][1]:04x} in {results[run][0]} cycles" for run in RUNS
                       if run in results)
     verdict = "PASS" if not misses else "FAIL (" + "; ".join(misses) + ")"
     summary = f"{name:15s} bit {bit}, {fault}: {found or 'no result'}, {seconds:.1f} s, {verdict}"
@@ -121,7 +125,8 @@ def run_memory(simulator, files, work, memory, site, no_fault, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold one memory output bit stuck and check that BIST flags that memory alone.")
+    parser = argparse.ArgumentParser(description="Hold one memory output bit stuck, check that BIST flags that memory alone, "
+                                                 "and that the next BIST clears it.")
     parser.add_argument("--netlist", help="routed netlist to simulate in place of the RTL")
     parser.add_argument("--work", default="build/checks/bist_fault")
     parser.add_argument("--memories", help="comma-separated subset of the nine memories, all by default")
@@ -202,7 +207,7 @@ def main():
               f"missed {', '.join(missed)} ({seconds:.0f} s)")
         return 1
     print(f"BIST fault simulation passed: {len(memories)} of {len(memories)} memories flagged exactly "
-          f"on the {label}, from the pins and over SPI ({seconds:.0f} s)")
+          f"on the {label}, from the pins and over SPI, and cleared by the next BIST ({seconds:.0f} s)")
     return 0
 
 

@@ -18,6 +18,8 @@ module bist_fault_tb;
   localparam int REFUSED      = 5;
 
   localparam int BIST_LIMIT = 12000;
+  localparam int BIST_PIN_EDGES = 5139;
+  localparam int BIST_COMMAND_PERIODS = 5136;
   localparam real CORE_PERIOD = 8.333;
   localparam real LINK_PERIOD = 20.0;
 
@@ -62,8 +64,8 @@ module bist_fault_tb;
   always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   always #(LINK_PERIOD / 2.0) li_clk = ~li_clk;
 
-  // Hold the memory output bit named by FAULT_NET from time 0 to the end. The
-  // define carries the whole path because a flat netlist's escaped instance
+  // Hold the memory output bit named by FAULT_NET from time 0 until the last
+  // BIST. The define carries the whole path because a flat netlist's escaped instance
   // name must be followed by a space before .A_DOUT.
 `ifdef FAULT_NET
   initial begin
@@ -71,6 +73,13 @@ module bist_fault_tb;
     force `FAULT_NET = stuck;
   end
 `endif
+
+  // Let the memory output follow the macro again
+  task automatic release_fault();
+`ifdef FAULT_NET
+    release `FAULT_NET;
+`endif
+  endtask
 
   // Report a failure
   function automatic void report(input string message);
@@ -98,30 +107,36 @@ module bist_fault_tb;
     $finish;
   endtask
 
-  // Count core cycles until bist_done rises, up to the limit
+  // Count the rising edges of core_clk up to the one that raises bist_done.
+  // Sample at falling edges, so that the count does not depend on the order
+  // of events at a rising edge.
   task automatic wait_bist(output int cycles);
     cycles = 0;
     while (bist_done !== 1'b1 && cycles < BIST_LIMIT) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       cycles++;
     end
-    #1;
     if (bist_done !== 1'b1)
       report($sformatf("bist_done did not rise within %0d core cycles", BIST_LIMIT));
   endtask
 
+  task automatic check_length(input string run, input int cycles, input int expected);
+    if (cycles != expected)
+      report($sformatf("%s: bist_done rose %0d core cycles after the start, expected %0d", run, cycles, expected));
+  endtask
+
   // Read BIST_FAIL and STATUS, check them and print one result line
-  task automatic check_result(input string run, input int cycles);
+  task automatic check_result(input string run, input int cycles, input logic [15:0] expected);
     logic [15:0] fail;
     logic [15:0] status;
     logic        pass_expected;
-    pass_expected = expect_fail == 16'h0000;
+    pass_expected = expected == 16'h0000;
     u_spi.read(BIST_FAIL, fail);
     u_spi.read(STATUS, status);
     $display("RESULT %s cycles=%0d bist_fail=0x%04h bist_pass=%b expected_fail=0x%04h",
-             run, cycles, fail, status[BIST_PASS], expect_fail);
-    if (fail !== expect_fail)
-      report($sformatf("%s: BIST_FAIL reads 0x%04h, expected 0x%04h", run, fail, expect_fail));
+             run, cycles, fail, status[BIST_PASS], expected);
+    if (fail !== expected)
+      report($sformatf("%s: BIST_FAIL reads 0x%04h, expected 0x%04h", run, fail, expected));
     if (status[BIST_PASS] !== pass_expected)
       report($sformatf("%s: STATUS reads 0x%04h, BIST_PASS should be %b", run, status, pass_expected));
     if (status[BIST_RUNNING] !== 1'b0)
@@ -148,6 +163,7 @@ module bist_fault_tb;
     $display("At %0.1f ns: rst_n released with test_mode 1 and scan_en 0", $realtime);
     wait_bist(cycles);
     $display("At %0.1f ns: bist_done after %0d core cycles from the release", $realtime, cycles);
+    check_length("pins", cycles, BIST_PIN_EDGES);
 
     // Read the result in func mode with rst_n kept high, since a chip reset clears it
     #100;
@@ -155,7 +171,7 @@ module bist_fault_tb;
     #500;
     if (bist_done !== 1'b1)
       report("bist_done fell when test_mode returned to 0");
-    check_result("pins", cycles);
+    check_result("pins", cycles, expect_fail);
 
     // Reset the chip in func mode
     rst_n = 1'b0;
@@ -192,7 +208,24 @@ module bist_fault_tb;
     u_spi.read(IRQ_STATUS, value);
     if (!value[BIST_DONE] || value[REFUSED])
       report($sformatf("IRQ_STATUS reads 0x%04h, expected BIST_DONE without REFUSED", value));
-    check_result("spi", cycles);
+    check_result("spi", cycles, expect_fail);
+
+    // Release the fault and run BIST again, which must clear the last result
+    release_fault();
+    u_spi.write(IRQ_STATUS, 16'h00FF);
+    u_spi.write(COMMAND, CMD_BIST);
+    $display("At %0.1f ns: fault released, COMMAND.BIST written", $realtime);
+    polls = 0;
+    while (bist_done !== 1'b0 && polls < 100) begin
+      @(negedge core_clk);
+      polls++;
+    end
+    if (bist_done !== 1'b0)
+      report("bist_done did not fall within 100 core cycles of COMMAND.BIST");
+    wait_bist(cycles);
+    $display("At %0.1f ns: bist_done after %0d core cycles from its fall", $realtime, cycles);
+    check_length("clear", cycles, BIST_COMMAND_PERIODS);
+    check_result("clear", cycles, 16'h0000);
 
     finish_run();
   end

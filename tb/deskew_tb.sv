@@ -9,6 +9,7 @@ module deskew_tb;
   localparam logic [6:0] IRQ_STATUS  = 7'h03;
   localparam logic [6:0] IRQ_ENABLE  = 7'h04;
   localparam logic [6:0] BIST_FAIL   = 7'h05;
+  localparam logic [6:0] REVISION    = 7'h06;
   localparam logic [6:0] LINE_PIXELS = 7'h08;
   localparam logic [6:0] PAGE_LINES  = 7'h09;
   localparam logic [6:0] THRESHOLD   = 7'h0A;
@@ -46,6 +47,10 @@ module deskew_tb;
   localparam int REFUSED        = 5;
   localparam int PROTOCOL_ERROR = 6;
   localparam int OVERRUN_EVENT  = 7;
+
+  // BIST length, to the rise of bist_done
+  localparam int BIST_PIN_EDGES       = 5139;
+  localparam int BIST_COMMAND_PERIODS = 5136;
 
   localparam logic [23:0] END_ENTRY   = 24'hFFFFFF;
   localparam logic [23:0] EMPTY_ENTRY = 24'hEEEEEE;
@@ -88,6 +93,7 @@ module deskew_tb;
   int    errors = 0;
   bit    checks_on = 1'b0;
   int    taps = 4;
+  int    revision = 0;
 
   // Case files
   logic [23:0] regs_entries [ENTRIES];
@@ -687,24 +693,57 @@ module deskew_tb;
       report($sformatf("bist_done did not rise within %0d core cycles", limit + 1000));
   endtask
 
-  // Time each BIST from the fall of bist_done to its rise
-  int core_cycles = 0;
-  int bist_fell_at = -1;
-  int bist_lengths [$];
+  // Count the rising edges of core_clk. An edge of bist_done is placed after
+  // the last rising edge at or before it, read at the next falling edge, so
+  // that the count does not depend on the order of events at one time.
+  int  core_cycles = 0;
+  real core_rise_time = 0.0;
+  int  bist_fall_edge = -1;
+  real bist_fall_phase = 0.0;
+  int  bist_rise_edge = -1;
+  int  bist_rises = 0;
+  int  bist_lengths [$];
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     core_cycles++;
+    core_rise_time = $realtime;
+  end
+
+  task automatic place_event(output int edge_count, output real phase);
+    real seen;
+    seen = $realtime;
+    @(negedge core_clk);
+    edge_count = core_cycles;
+    phase = seen - core_rise_time;
+  endtask
 
   always @(negedge rst_n)
-    bist_fell_at = -1;
+    bist_fall_edge = -1;
 
-  always @(negedge bist_done)
-    bist_fell_at = (rst_n === 1'b1) ? core_cycles : -1;
+  always @(negedge bist_done) begin
+    int  edge_count;
+    real phase;
+    bit  counted;
+    counted = (rst_n === 1'b1);
+    place_event(edge_count, phase);
+    bist_fall_edge = (counted && rst_n === 1'b1) ? edge_count : -1;
+    bist_fall_phase = phase;
+  end
 
   always @(posedge bist_done) begin
-    if (bist_fell_at >= 0)
-      bist_lengths.push_back(core_cycles - bist_fell_at);
-    bist_fell_at = -1;
+    int  edge_count;
+    real phase;
+    place_event(edge_count, phase);
+    bist_rise_edge = edge_count;
+    bist_rises++;
+    $display("NOTE at %0.1f ns: bist_done rose %0.3f ns after rising edge %0d of core_clk", $realtime, phase, edge_count);
+    if (bist_fall_edge >= 0) begin
+      bist_lengths.push_back(edge_count - bist_fall_edge);
+      if (phase != bist_fall_phase)
+        report($sformatf("bist_done fell %0.3f ns and rose %0.3f ns after an edge of core_clk",
+                         bist_fall_phase, phase));
+    end
+    bist_fall_edge = -1;
   end
 
   // Trace li_ready while BIST runs
@@ -715,6 +754,8 @@ module deskew_tb;
   // BIST in bist mode, then from COMMAND.BIST
   task automatic test_bist();
     int cycles;
+    int release_edge;
+    int rises_before;
     logic [15:0] value;
 
     // Start BIST at reset release in bist mode
@@ -727,12 +768,21 @@ module deskew_tb;
     #100;
     @(negedge core_clk);
     rst_n = 1'b1;
+    release_edge = core_cycles;
+    rises_before = bist_rises;
     trace_ready = 1'b1;
     count_bist(12000, 6.0 * core_period, cycles);
     trace_ready = 1'b0;
-    $display("FIGURE bist_cycles %0d", cycles);
-    if (cycles > 12000)
-      report($sformatf("BIST took %0d core cycles, over 12000", cycles));
+    @(negedge core_clk);
+    if (bist_rises != rises_before + 1) begin
+      report($sformatf("bist_done rose %0d times in bist mode", bist_rises - rises_before));
+    end else begin
+      cycles = bist_rise_edge - release_edge;
+      $display("FIGURE bist_cycles %0d", cycles);
+      if (cycles != BIST_PIN_EDGES)
+        report($sformatf("bist_done rose at rising edge %0d of core_clk after the release of rst_n, expected %0d",
+                         cycles, BIST_PIN_EDGES));
+    end
 
     // Read the results in func mode
     #200;
@@ -792,14 +842,16 @@ module deskew_tb;
     if ((value & 16'h0039) != 16'h0030)
       report($sformatf("STATUS reads 0x%04h after a refused ANALYSIS, expected BIST_PASS alone", value));
 
-    // Check that every BIST from COMMAND.BIST took as long as the others
+    // Check that every BIST from COMMAND.BIST took exactly its length. The
+    // first one after power_up has no fall to time, since bist_done is
+    // already low, which leaves three.
     if (bist_lengths.size() != 3)
       report($sformatf("%0d falls and rises of bist_done seen, expected 3", bist_lengths.size()));
     foreach (bist_lengths[i]) begin
       $display("NOTE: BIST %0d took %0d core cycles from the fall of bist_done", i, bist_lengths[i]);
-      if (bist_lengths[i] != bist_lengths[0])
-        report($sformatf("BIST took %0d core cycles from the fall of bist_done, an earlier one %0d",
-                         bist_lengths[i], bist_lengths[0]));
+      if (bist_lengths[i] != BIST_COMMAND_PERIODS)
+        report($sformatf("bist_done rose %0d core_clk periods after its fall, expected %0d",
+                         bist_lengths[i], BIST_COMMAND_PERIODS));
     end
   endtask
 
@@ -1022,6 +1074,7 @@ module deskew_tb;
     masks[IRQ_STATUS] = 16'h00FF;
     masks[IRQ_ENABLE] = 16'h00FF;
     masks[BIST_FAIL] = 16'h01FF;
+    masks[REVISION] = 16'h00FF;
     masks[LINE_PIXELS] = 16'h3FFF;
     masks[PAGE_LINES] = 16'h3FFF;
     masks[THRESHOLD] = 16'h00FF;
@@ -1045,6 +1098,7 @@ module deskew_tb;
     expect_register("IRQ_STATUS", IRQ_STATUS, 16'h0000, 16'hFFFF);
     expect_register("IRQ_ENABLE", IRQ_ENABLE, 16'h0000, 16'hFFFF);
     expect_register("BIST_FAIL", BIST_FAIL, 16'h0000, 16'hFFFF);
+    expect_register("REVISION", REVISION, 16'(revision), 16'hFFFF);
     expect_register("LINE_PIXELS", LINE_PIXELS, 16'd4960, 16'hFFFF);
     expect_register("PAGE_LINES", PAGE_LINES, 16'd7016, 16'hFFFF);
     expect_register("THRESHOLD", THRESHOLD, 16'd128, 16'hFFFF);
@@ -1113,7 +1167,7 @@ module deskew_tb;
     foreach (defined[i]) begin
       int a;
       a = defined[i];
-      if (a == COMMAND || a == IRQ_STATUS || a == COEF_DATA || a == ID || a == STATUS || a == BIST_FAIL || a >= 'h30 && a <= 'h3C)
+      if (a == COMMAND || a == IRQ_STATUS || a == COEF_DATA || a == ID || a == STATUS || a == BIST_FAIL || a == REVISION || a >= 'h30 && a <= 'h3C)
         continue;
       for (int p = 0; p < 4; p++) begin
         logic [15:0] pattern;
@@ -1135,7 +1189,7 @@ module deskew_tb;
       logic [6:0] other;
       logic [15:0] pattern;
       a = defined[i];
-      if (a == COMMAND || a == IRQ_STATUS || a == COEF_DATA || a == ID || a == STATUS || a == BIST_FAIL || a >= 'h30 && a <= 'h3C)
+      if (a == COMMAND || a == IRQ_STATUS || a == COEF_DATA || a == ID || a == STATUS || a == BIST_FAIL || a == REVISION || a >= 'h30 && a <= 'h3C)
         continue;
       other = (a == THRESHOLD) ? BIN_OFFSET : THRESHOLD;
       pattern = (a == COEF_INDEX) ? 16'h0039 : 16'h1C63 ^ 16'(a * 16'h0101);
@@ -1151,7 +1205,7 @@ module deskew_tb;
     foreach (defined[i])
       u_spi.read(7'(defined[i]), snapshot[defined[i]]);
     for (int a = 0; a < 128; a++)
-      if (a == ID || a == STATUS || a == BIST_FAIL || (a >= 'h30 && a <= 'h3C) || masks[a] == 16'h0000 && a != COMMAND)
+      if (a == ID || a == STATUS || a == BIST_FAIL || a == REVISION || (a >= 'h30 && a <= 'h3C) || masks[a] == 16'h0000 && a != COMMAND)
         u_spi.write(7'(a), 16'hFFFF);
     foreach (defined[i])
       if (defined[i] != COMMAND)
@@ -1159,6 +1213,15 @@ module deskew_tb;
     for (int a = 0; a < 128; a++)
       if (masks[a] == 16'h0000 && a != COMMAND)
         expect_register("undefined address after a write", 7'(a), 16'h0000, 16'hFFFF);
+
+    // A write of every bit to REVISION changes neither it nor anything else
+    u_spi.write(REVISION, ~16'(revision));
+    expect_register("REVISION after a write", REVISION, 16'(revision), 16'hFFFF);
+    expect_register("ID after a write to REVISION", ID, 16'hD5C0 + 16'(taps), 16'hFFFF);
+    expect_register("undefined address after a write to REVISION", 7'h07, 16'h0000, 16'hFFFF);
+    foreach (defined[i])
+      if (defined[i] != COMMAND && defined[i] != REVISION)
+        expect_register("register after a write to REVISION", 7'(defined[i]), snapshot[defined[i]], 16'hFFFF);
 
     // A 32-bit pair changes only when its high half is written
     for (int pair = 0; pair < 6; pair++) begin
@@ -1433,10 +1496,12 @@ module deskew_tb;
     int kinds [4];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("revision=%d", revision));
     void'($urandom(seed));
     trials = 6;
     void'($value$plusargs("trials=%d", trials));
-    $display("NOTE: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    $display("NOTE: test %s, seed %0d, core period %0.3f ns, REVISION expected %0d", test_name, seed, core_period,
+             revision);
     case (test_name)
       "workload":      test_workload();
       "bist":          test_bist();
