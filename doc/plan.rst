@@ -76,7 +76,7 @@ Units
      - 512 x 16 memory with its input and output registers
      - core
 
-Wrappers around kit cells: ``clock_mux``, ``clock_inv``, ``clock_gate``, ``ddr_out_mux``, ``sync_2ff``, ``reset_sync``, ``sram_512x64`` and ``sram_512x16``. No other module instantiates a kit cell.
+Wrappers around kit cells: ``clock_mux``, ``clock_inv``, ``clock_gate``, ``revision_tie``, ``ddr_out_mux``, ``sync_2ff``, ``reset_sync``, ``sram_512x64`` and ``sram_512x16``. No other module instantiates a kit cell.
 
 Unit interfaces
 ---------------
@@ -312,7 +312,7 @@ BIST and scan
 
 One March C- runs on all nine memories in parallel, 10 operations per word on 512 words, about 5,200 core cycles. The sequencer broadcasts through one pipeline register per collar, and each collar compares its memory's output register one cycle after it loads. While BIST runs, ``li_ready`` is low, every functional ``A_MEN`` is held low at the D input of its register, and the analysis, rotation and sequencer gates are open. ``A_MEN`` and ``A_BIST_MEN`` are low for a cycle before and after each change of ``A_BIST_EN``, and an assertion in each wrapper checks it.
 
-Scan replaces every flop. Eight chains run from ``li_data[7:0]`` to ``lo_data[7:0]`` at 25 MHz, stitched by placement, with lengths within 5% of each other. No chain ends on the first stage of a synchronizer, and ``scan_en`` gets a buffer tree.
+Scan replaces every functional flop, and the spare flops stay out of the chains (section Engineering changes). Eight chains run from ``li_data[7:0]`` to ``lo_data[7:0]`` at 25 MHz, stitched by placement, with lengths within 5% of each other. No chain ends on the first stage of a synchronizer, and ``scan_en`` gets a buffer tree.
 
 Floorplan
 ---------
@@ -501,3 +501,99 @@ The RTL is frozen at commit 236c561. It is unchanged since commit 3f09dc0, after
 One change followed, at commit 20b2c56. The review of the first full pass (C-3 in the design review) found a BIST escape that the mutant check had shown: each collar qualified its compare with its own registered read enable, so a read that never reached the macro skipped its check. The collars now compare on the sequencer's read schedule. The change adds three flops to each collar and leaves the datapath as it was, and the outline stays frozen. The floorplan stage takes the die and core above as fixed values and reports the starting utilization, which the floorplan check holds to 52% within one point (51.95% with the changed RTL).
 
 Release 1.1 changes the clock structure for power, as the section Clock gating describes, from commit ae29a2e. Its reason is the release 1.0 power breakdown. No function, throughput, register or pin behaviour changes, and the outline stays frozen, at 51.51% starting utilization with the gated RTL.
+
+Engineering changes
+-------------------
+
+The masks are made once. A fault found after first silicon must then be fixed by changing metal and via masks alone, and firmware must be able to tell the parts apart. Release 1.2 makes the layout ready for that with spare cells, a revision register whose bits are chosen in metal, and a flow stage that changes metal only.
+
+Frozen and free layers
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change may alter only the metal and via masks, with every datatype that the kit's layer table gives them (drawing, pin, fill, text, resistor marks): ``Metal1`` to ``Metal5``, ``Via1`` to ``Via4``, ``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2``. Every other layer and datatype in the GDS is frozen, whether the table names it or not. That covers the wells (``NWell``, ``PWell``, ``nBuLay``), ``Activ``, ``GatPoly``, the implants (``nSD``, ``pSD``), ``ThickGateOx``, ``SalBlock`` and ``Cont`` with their fill, the recognition layers that LVS reads (``Recog``, ``PolyRes``, ``HeatRes``, ``Substrate``), the memories' marks and the layers of the seal ring and pads (``EdgeSeal``, ``Passiv``, ``prBoundary``). ``MIM`` and ``Vmim`` are frozen too, although the chip holds none. A change therefore uses only cells that are already placed, and moves, adds, removes or resizes none. The metal fill is drawn again around the new wires. The ``Activ`` and ``GatPoly`` fill lies in the open ground outside the outlines of cells, memories and pads, and vias are not counted as outlines, so a wire that moves leaves that fill where it was.
+
+Spare cells
+~~~~~~~~~~~
+
+A late fix adds a gate or two to a decode, inverts or delays a signal, or restores a lost state bit. The spare mix follows the design's own cells and the repairs that its history needed. The most common logic cells are the AND-OR-invert ``a22oi`` (6,107 in the netlist of release 1.1), inverters, ``o21ai``, ``nand2`` and ``nor2``, and XOR and XNOR (1,378) in the datapaths. Hold repair used ``dlygate4sd3`` more than any other delay cell (943 in the routed netlist of run R10), and the flow's antenna repair puts diodes on long nets. Each group holds these 17 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 2 each
+     - inversion, buffering of a long new wire
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold delay
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - qualifying a term
+   * - ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - a small decode or select
+   * - ``sg13g2_xor2_1``
+     - 1
+     - an inverted or compared bit
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a changed select
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a state bit or pipeline stage with reset, like the design's registers, as a scan flop that a change can also stitch into a chain
+   * - ``sg13g2_antennanp``
+     - 1
+     - a diode for a long new wire, which a metal-only change cannot otherwise add
+
+The groups are placed after global placement by ``flow/spares.tcl``, which finds the logic by query. It divides the core into 250 um squares and, from the square with most logic cells down, anchors a group at the logic cell nearest the square's centre of logic. A square with fewer than 20 logic cells gets no group, and neither does one whose anchor lies within 150 um of a group already taken, because logic that straddles a square's edge would otherwise get two groups side by side. Further groups then go to the logic cell farthest from any group until every logic cell lies within 250 um, in x plus y, of a group. The anchors lie in rows that carry logic, so the groups stay clear of the memories' keep-outs, and detailed placement spreads each group's cells around its anchor.
+
+With the release 1.2 netlist this gives 51 groups: 816 spare logic cells, 51 diodes and 255 tie cells, 15,731 um2 in all, 0.44% of the core. The spare logic cells are 2.8% of the 28,712 logic cells of the synthesized netlist. A metal fix rarely needs more than a few dozen gates in one place, so the count is set by the reach and not by the number of gates. The farthest logic cell of each region lies this far from a group (run R10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Farthest cell
+   * - link band (``u_link_rx``, ``u_link_tx``, the link multiplexers)
+     - 215 um
+   * - pass control (``u_pass_ctrl``, resets)
+     - 191 um
+   * - register file and SPI (``u_regfile``, ``u_spi_slave``)
+     - 228 um
+   * - BIST controller (``u_bist_ctrl``) and the collars in the memory wrappers
+     - 224 um
+   * - analysis datapath (``u_decimator``, ``u_profile_acc``, ``u_scorer``)
+     - 236 um
+   * - rotation datapath (``u_hshear1``, ``u_vshear``, ``u_hshear2``, ``u_coef_table``)
+     - 216 um
+
+Every input of a spare is tied low through a tie cell, at most 8 inputs on each tie, the fan-out limit of the kit's timing views, and every output is open. The spare flops' data, scan, clock and reset pins are tied low too, so they sit in reset with Q at 0, never clock and never read as X in netlist simulation. The spares are made after scan insertion and the chain stitching leaves cells named as spares out, so no chain takes them, and with a tied clock pin no clock tree reaches them. Every spare but the flops and every tie net is kept (``set_dont_touch``), so repair neither resizes, buffers nor removes them. Hold repair adds new buffers and never reuses a placed cell. The flops stay free, because a kept flop stops the clock tree builder. The floorplan check holds every group to the mix, every spare input to a tie, every output open and every logic cell to the reach. A group holds two flops, and a change that needs more, such as a stage on a 5-bit bus, takes them from the neighbouring groups.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` (0x06, read-only) gives the metal revision in bits 7:0, 0 in release 1.2. Each bit comes from a ``revision_tie`` wrapper, one file like the clock gate's, which places a tie-high cell (``sg13g2_tiehi``) and a tie-low cell (``sg13g2_tielo``) and drives the bit from one of them. Synthesis keeps both cells, and the layout keeps both with the bit's net (``set_dont_touch``), because repair otherwise merges ties that drive the same value. The unused tie has no net, so the spare cell stage puts it beside the used one, and the floorplan check holds each pair within 10 um with exactly one tie driving the bit's net into the register file's read multiplexer. A revision moves the net from one tie's output to the other's. The new wire runs on Metal2 to Metal5 with vias from ``Via1``, and the metal fill around it is drawn again, so the change touches the metal and via masks only and leaves the other tie's output open. The bits have no flops, so the value holds from power-up and is the same in every mode. ``ID`` keeps its value. The RTL of a revision is the base RTL with the revision's fix, if it has one, and the constant ``REVISION`` of the ``revision`` module raised, and the changed layout is proved equal to it. A revision that only counts up the register changes that constant alone. The testbench takes the expected value of ``REVISION`` from its ``+revision`` argument, 0 by default, so the same bench checks a revision's netlist.
+
+The change stage
+~~~~~~~~~~~~~~~~
+
+``make eco`` applies a change to the routed layout of a build. It reads the base's routed database and its parasitics, and sources the change scripts named in ``ECO_SCRIPTS``, one readable script for each change under ``eco/``. A script uses only named edits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Action
+   * - ``eco_use_spare NAME``
+     - frees a spare's inputs from their tie and drops its keep attribute
+   * - ``eco_disconnect INSTANCE PIN``, ``eco_connect INSTANCE PIN NET``
+     - moves a pin between nets
+   * - ``eco_create_net NAME``
+     - adds a net for a spare's output
+   * - ``eco_revision_bit BIT VALUE``
+     - moves a revision bit to the tie of that value
+
+The stage stops on any input that the change leaves open or on a net that nothing drives, since a floating gate draws current in silicon. It records every net whose pins change, removes their wires, routes them again incrementally on Metal2 to Metal5 and checks antennas and the router's rules. A long new wire that breaks an antenna rule takes the group's spare diode. The stage compares every cell's master, place and orientation with the base and reports any that changed. It writes the routed database, DEF, netlist and parasitics, and reports the worst hold and setup paths through each changed net at both corners before and after. Sign-off's ``slack`` then times every path at all three corners, those launched or captured on a changed clock net among them. The GDS is then merged, sealed and filled as for the base, and the RTL of the revision is synthesized for the logic checks. A changed layout passes only if the frozen-layer check finds its frozen layers equal to the base's, shape for shape, and sign-off's ``slack``, ``drc`` with the extra rules, ``lvs`` and ``antenna``, the equivalence with the RTL at its revision and the testbench on its netlist all pass.

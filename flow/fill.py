@@ -68,10 +68,15 @@ def shapes(layer, datatype, depth=None):
 
 # Sort the placed cells into kinds and take their outlines
 # The seal ring's corners reach further in than its sides, so its drawn shapes are kept out too.
-outlines = {"cell": db.Region(), "memory": db.Region(), "pad": db.Region()}
+outlines = {"cell": db.Region(), "via": db.Region(), "memory": db.Region(), "pad": db.Region()}
 seal = db.Region()
 for instance in top.each_inst():
     name = instance.cell.name
+
+    # Keep vias apart, since they hold only metal and cuts and a metal-only change moves them
+    if name.startswith("VIA"):
+        outlines["via"].insert(instance.bbox())
+        continue
     if name.startswith("sealring"):
         for index in layout.layer_indexes():
             if layout.get_info(index).datatype == 0:
@@ -122,7 +127,7 @@ for name, (layer, square, pitch, second, space, over_cells, over_memories) in ME
     begun = time.time()
     keepout = outlines["pad"].sized(um(space))
     if not over_cells:
-        keepout += outlines["cell"].sized(um(space))
+        keepout += (outlines["cell"] + outlines["via"]).sized(um(space))
     if not over_memories:
         keepout += outlines["memory"].sized(um(space))
     region = inside - keepout

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-open_stage place
+open_stage spares
 
 set db [ord::get_db]
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
@@ -69,7 +69,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # Gather the scan flops with their places
 set flops {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_g* [$inst getName]]} {
     if {![$inst isPlaced]} {
       error "scan flop [$inst getName] is not placed"
     }

@@ -101,6 +101,30 @@ set place_density 0.62
 set place_seed 1
 set place_timing_driven 1
 
+# Spare cells
+# One group in each 250 um square of the core that holds logic; the mix follows the design's own cells.
+set spares_tile 250
+set spares_min_cells 20
+set spares_spacing 150
+# Every logic cell lies within this distance, in x plus y, of a group
+set spares_reach 250
+set spares_group {
+  sg13g2_inv_2 2
+  sg13g2_buf_2 2
+  sg13g2_dlygate4sd3_1 1
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a22oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_xor2_1 1
+  sg13g2_mux2_1 1
+  sg13g2_sdfrbpq_1 2
+  sg13g2_antennanp 1
+}
+set spares_tie sg13g2_tielo
+set spares_tie_fanout 8
+
 # Detailed placement
 set detail_max_displacement 200
 

@@ -44,6 +44,7 @@ STATUS_PADS = ("u_pad_irq", "u_pad_bist_done", "u_pad_spi_miso")
 STATUS_DX = 60.0
 STATUS_DY = 330.0
 PAD_EDGE_TOLERANCE = 1.0
+REVISION_PAIR_GAP = 10.0
 
 # Memories by unit, with their orientation and the side their pins face
 MEMORIES = {
@@ -89,10 +90,9 @@ def passed(check, text):
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}").strip()
+        text = handle.read()
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{[^{}]*\}|\S+)", text, re.MULTILINE):
+        settings[match.group(1)] = match.group(2).strip("{}").strip()
     return settings
 
 
@@ -157,6 +157,10 @@ class Design:
 
     def die_box(self):
         return [self.um(self.die.xMin()), self.um(self.die.yMin()), self.um(self.die.xMax()), self.um(self.die.yMax())]
+
+    def find(self, name):
+        # A name read from DEF keeps the escapes of its brackets
+        return self.block.findInst(name) or self.block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
 
     def pin_net(self, instance, pin):
         inst = self.block.findInst(instance)
@@ -691,8 +695,128 @@ def check_status_flops(design, netlist, pad_list):
                f"(limits {STATUS_DX:g}/{STATUS_DY:g} um)")
 
 
+def spare_mix(settings):
+    values = settings.get("spares_group", "").split()
+    if not values or len(values) % 2:
+        raise ValueError("spares_group in the settings is not a list of cells and counts")
+    return {cell: int(count) for cell, count in zip(values[0::2], values[1::2])}
+
+
+def check_spares(design, settings):
+    mix = spare_mix(settings)
+    tie = settings["spares_tie"]
+    reach = float(settings["spares_reach"])
+    fanout = int(settings["spares_tie_fanout"])
+
+    # Sort the spares and their ties into groups
+    groups = {}
+    ties = {}
+    for inst in design.block.getInsts():
+        match = re.match(r"^(spare_g\d+)_", inst.getName())
+        if not match:
+            continue
+        if inst.getMaster().getName() == tie:
+            ties.setdefault(match.group(1), []).append(inst)
+        else:
+            groups.setdefault(match.group(1), []).append(inst)
+    if not groups:
+        miss("spares", "the layout holds no spare cells")
+        return
+
+    # Hold each group to the mix, its inputs on ties and its outputs open
+    faults = 0
+    for group, cells in sorted(groups.items()):
+        counts = {}
+        for inst in cells:
+            counts[inst.getMaster().getName()] = counts.get(inst.getMaster().getName(), 0) + 1
+        if counts != mix:
+            miss("spares", f"{group} holds {counts}, not the mix {mix}")
+            faults += 1
+        for inst in cells:
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                if iterm.isInputSignal():
+                    driver = design.driver(net) if net is not None else None
+                    if driver is None or driver.getInst().getMaster().getName() != tie:
+                        miss("spares", f"{pin} is not tied low through {tie}")
+                        faults += 1
+                elif iterm.isOutputSignal() and net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+                    miss("spares", f"{pin} drives {net.getName()}")
+                    faults += 1
+        for inst in ties.get(group, []):
+            net = inst.findITerm("L_LO").getNet()
+            loads = 0 if net is None else len(net.getITerms()) - 1
+            if loads > fanout:
+                miss("spares", f"{inst.getName()} ties {loads} inputs, over the fan-out limit of {fanout}")
+                faults += 1
+
+    # Hold every logic cell within reach of a group, in x plus y
+    centres = []
+    for cells in groups.values():
+        boxes = [design.box(inst) for inst in cells]
+        centres.append((sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
+                        sum(box[1] + box[3] for box in boxes) / (2 * len(boxes))))
+    farthest = {}
+    for inst in design.block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if not master.isCore() or name.startswith(("sg13g2_tie", "sg13g2_fill", "sg13g2_decap")) or inst.getName().startswith("spare_g"):
+            continue
+        box = design.box(inst)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        match = re.match(r"^u_core\.(u_[a-z_]+\d*)", inst.getName())
+        unit = match.group(1) if match else "outside the core units"
+        if distance > farthest.get(unit, (0.0, None))[0]:
+            farthest[unit] = (distance, inst.getName())
+    for unit, (distance, name) in sorted(farthest.items()):
+        if distance > reach:
+            miss("spares", f"{name} in {unit} lies {distance:.0f} um from the nearest spare group, over {reach:.0f} um")
+            faults += 1
+    worst = max(farthest.values())
+    if not faults:
+        spares = sum(len(cells) for cells in groups.values())
+        passed("spares", f"{len(groups)} groups of {sum(mix.values())} cells ({spares} spares, "
+               f"{sum(len(cells) for cells in ties.values())} ties), inputs tied and outputs open, "
+               f"every logic cell within {worst[0]:.0f} um of a group ({worst[1]})")
+
+
+def check_revision(design):
+    # Hold each revision bit to a pair of ties side by side, one of them driving the bit's net
+    pairs = 0
+    faults = 0
+    for bit in range(8):
+        prefix = f"u_core.u_revision.gen_bit[{bit}].u_tie"
+        high, low = (design.find(f"{prefix}.{name}") for name in ("u_high", "u_low"))
+        if high is None or low is None:
+            miss("revision", f"bit {bit} lacks its tie-high or tie-low cell")
+            faults += 1
+            continue
+        drivers = []
+        for tie, pin in ((high, "L_HI"), (low, "L_LO")):
+            net = tie.findITerm(pin).getNet()
+            if net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+                drivers.append(net)
+        if len(drivers) != 1:
+            miss("revision", f"bit {bit} is driven from {len(drivers)} of its ties, not 1")
+            faults += 1
+            continue
+        gap = max(abs(a - b) for a, b in zip(design.box(high)[:2], design.box(low)[:2]))
+        if gap > REVISION_PAIR_GAP:
+            miss("revision", f"the ties of bit {bit} lie {gap:.1f} um apart, over {REVISION_PAIR_GAP} um")
+            faults += 1
+            continue
+        pairs += 1
+    if not faults:
+        passed("revision", f"{pairs} bits, each a tie-high and tie-low pair within {REVISION_PAIR_GAP} um, one driving the bit")
+
+
 def check_chains(design, netlist):
-    flops = [inst for inst in design.block.getInsts() if FLOP.match(inst.getMaster().getName())]
+    flops = [inst for inst in design.block.getInsts()
+             if FLOP.match(inst.getMaster().getName()) and not inst.getName().startswith("spare_g")]
     plain = [inst for inst in flops if not SCAN_FLOP.match(inst.getMaster().getName())]
     for inst in plain[:10]:
         miss("chains", f"{inst.getName()} ({inst.getMaster().getName()}) is not a scan flop")
@@ -867,6 +991,8 @@ def main():
         run("chains", lambda: check_chains(placed, netlist))
         run("link flops", lambda: check_link_flops(placed, netlist, pad_list))
         run("status flops", lambda: check_status_flops(placed, netlist, pad_list))
+    run("spares", lambda: check_spares(placed, settings))
+    run("revision", lambda: check_revision(placed))
     run("layers", lambda: check_layers(placed, settings))
 
     if misses:
