@@ -16,7 +16,7 @@ export SYNTH_CELLS = $(BUILD)/synth.cells.txt
 export FLOW_DIR = flow
 
 LOGS = $(BUILD)/logs
-STAGES = floorplan pads macros pdn scan_insert place scan_stitch detail_place cts global_route route
+STAGES = floorplan pads macros pdn scan_insert place spares scan_stitch detail_place cts global_route route
 
 .PHONY: all synth $(STAGES) gds picture routed_picture clean versions FORCE
 all: picture
@@ -28,6 +28,7 @@ macros: $(BUILD)/macros.odb
 pdn: $(BUILD)/pdn.odb
 scan_insert: $(BUILD)/scan_insert.odb
 place: $(BUILD)/place.odb
+spares: $(BUILD)/spares.odb
 scan_stitch: $(BUILD)/scan_stitch.odb
 detail_place: $(BUILD)/detail_place.odb
 cts: $(BUILD)/cts.odb
@@ -111,9 +112,16 @@ $(BUILD)/place.sha256: $(BUILD)/scan_insert.odb flow/place.tcl $(SDC_FILES) FORC
 $(BUILD)/place.odb: $(BUILD)/place.sha256
 	$(call run_stage,place)
 
+# Spare cells
+$(BUILD)/spares.sha256: $(BUILD)/place.odb flow/spares.tcl FORCE
+	$(call stamp,$(BUILD)/place.odb flow/spares.tcl flow/common.tcl tools/hooks.tcl,spares)
+
+$(BUILD)/spares.odb: $(BUILD)/spares.sha256
+	$(call run_stage,spares)
+
 # Scan chains
-$(BUILD)/scan_stitch.sha256: $(BUILD)/place.odb flow/scan_stitch.tcl FORCE
-	$(call stamp,$(BUILD)/place.odb flow/scan_stitch.tcl flow/common.tcl tools/hooks.tcl,scan)
+$(BUILD)/scan_stitch.sha256: $(BUILD)/spares.odb flow/scan_stitch.tcl FORCE
+	$(call stamp,$(BUILD)/spares.odb flow/scan_stitch.tcl flow/common.tcl tools/hooks.tcl,scan)
 
 $(BUILD)/scan_stitch.odb: $(BUILD)/scan_stitch.sha256
 	$(call run_stage,scan_stitch)
@@ -189,12 +197,67 @@ clean:
 signoff: $(BUILD)/final.gds
 	@mkdir -p build/signoff
 	@status=0; \
+	  $(MAKE) --no-print-directory check-antenna-strict > build/signoff/antenna_strict.txt 2>&1 & antenna=$$!; \
 	  signoff run signoff/deskew.toml -j $(NUM_THREADS) --out build/signoff/deskew > build/signoff/deskew.txt 2>&1 || status=1; \
 	  cat build/signoff/deskew.txt; \
 	  $(MAKE) --no-print-directory check-floorplan check-scan-shift check-xprop check-bist-fault-netlist check-handoff || status=1; \
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/route_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/deskew || status=1; \
+	  wait $$antenna || status=1; \
+	  cat build/signoff/antenna_strict.txt; \
 	  grep "^SIGNOFF" build/signoff/deskew.txt; exit $$status
+
+# Strict antenna deck on the final GDS
+# The kit's antenna deck counts a diode that only a higher metal joins, which protects no gate while the lower
+# metals are etched. This copy, made at run time, counts a diode only where it is joined at the same level.
+STRICT_ANTENNA ?= build/signoff/antenna_strict
+ANTENNA_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: check-antenna-strict
+check-antenna-strict: $(BUILD)/final.gds
+	@mkdir -p $(STRICT_ANTENNA)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_RULES)'|" $(ANTENNA_RULES)/antenna.drc > $(STRICT_ANTENNA)/strict.drc
+	@if cmp -s $(ANTENNA_RULES)/antenna.drc $(STRICT_ANTENNA)/strict.drc; then \
+	  echo "FAIL strict antenna deck: the kit's deck no longer has the lines to change"; exit 1; fi
+	@echo "== strict antenna deck on $(BUILD)/final.gds"
+	@start=$$(date +%s); \
+	  klayout -b -r $(STRICT_ANTENNA)/strict.drc -rd input=$(BUILD)/final.gds -rd topcell=$(TOP) \
+	    -rd report=$(STRICT_ANTENNA)/antenna.lyrdb > $(STRICT_ANTENNA)/antenna.log 2>&1 || { tail -n 20 $(STRICT_ANTENNA)/antenna.log; exit 1; }; \
+	  echo "strict antenna deck $$(( $$(date +%s) - start )) s"
+	@python3 scripts/count_markers.py $(STRICT_ANTENNA)/antenna.lyrdb --title "Strict antenna deck"
+
+# Metal-only engineering change on the routed layout
+# The change scripts edit the routed base; the RTL of the change differs from the base's in the revision alone.
+ECO_BUILD ?= build/$(DESIGN)_eco
+ECO_SCRIPTS ?= eco/revision_1.tcl eco/hold_strip_ram2_din.tcl
+ECO_REVISION ?= 1
+ECO_RTL = $(filter-out rtl/revision.sv,$(RTL)) $(ECO_BUILD)/rtl/revision.sv
+
+.PHONY: eco check-eco-frozen check-eco-equiv
+eco: $(BUILD)/route.odb $(BUILD)/final.gds
+	@echo "== eco $(ECO_SCRIPTS)"
+	@mkdir -p $(ECO_BUILD)/rtl $(ECO_BUILD)/logs
+	@sed -E "s/(localparam logic \[7:0\] REVISION = )8'h[0-9a-f]+;/\18'h$$(printf %02x $(ECO_REVISION));/" \
+	  rtl/revision.sv > $(ECO_BUILD)/rtl/revision.sv
+	@grep -q "REVISION = 8'h$$(printf %02x $(ECO_REVISION));" $(ECO_BUILD)/rtl/revision.sv || \
+	  { echo "FAIL eco: cannot set the revision in rtl/revision.sv"; exit 1; }
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
+	@start=$$(date +%s); \
+	  ECO_BASE=$(BUILD) ECO_SCRIPTS="$(ECO_SCRIPTS)" BUILD=$(ECO_BUILD) \
+	    $(call layout,flow/eco.tcl,$(ECO_BUILD)/logs/eco.log); \
+	  echo "eco $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/times.txt
+	@grep -E "^(ECO|Before|After)" $(ECO_BUILD)/logs/eco.log
+	@$(MAKE) --no-print-directory gds BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/route.odb
+
+# Compare the frozen layers of the changed GDS with the base
+check-eco-frozen:
+	@$(MAKE) --no-print-directory check-frozen-layers CHANGED_GDS=$(ECO_BUILD)/final.gds
+
+# Prove the changed layout equal to the RTL at its revision
+check-eco-equiv:
+	@BUILD=$(ECO_BUILD) EQUIV_DEF=$(ECO_BUILD)/final.def EQUIV_WORK=$(ECO_BUILD)/checks/equiv RTL_FILES="$(ECO_RTL)" \
+	  bash tools/equiv.sh
 
 # Power of the last sign-off run by kind and by unit, against release 1.0
 POWER_OUT ?= build/signoff/deskew
@@ -232,3 +295,17 @@ check-handoff: handoff
 FORCE:
 
 include tools/check.mk
+
+# Frozen layers after a metal-only change, against the layout it started from
+BASE_GDS ?= $(BUILD)/final.gds
+CHANGED_GDS ?=
+export BASE_GDS
+
+.PHONY: check-frozen-layers
+check-frozen-layers:
+	@test -n "$(CHANGED_GDS)" || { echo "FAIL input: give CHANGED_GDS"; echo "FROZEN LAYERS FAIL"; exit 1; }
+	@python3 scripts/check_frozen_layers.py --threads $(NUM_THREADS) $(BASE_GDS) $(CHANGED_GDS)
+
+# The frozen layer cases read a sealed and filled GDS, which the CI stage does not reach
+FROZEN_CASES = $(filter bad_frozen_%,$(ALL_BAD_CASES))
+BAD_CASES = $(filter-out $(HANDOFF_CASES) $(FROZEN_CASES),$(ALL_BAD_CASES))

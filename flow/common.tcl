@@ -272,3 +272,45 @@ proc report_clock_gates {} {
     puts $line
   }
 }
+
+# Write the routed layout, its netlist and its parasitics by corner
+# The layout is written before extraction, which drops the router's patches. Cells without a timing view (fill,
+# pad ring fillers, corners, bond pads) stay out of the netlist. The ports sit on the pads' own pins and have no
+# wire, which extraction takes for opens. Capacitance is scaled by corner as sign-off reads it.
+proc write_routed {} {
+  global flow_extraction_rules flow_corner_capacitance
+  save_stage route
+  write_db $::env(BUILD)/final.odb
+  write_def $::env(BUILD)/final.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(BUILD)/final.v
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/$flow_extraction_rules -allow_connection_faults
+  write_spef $::env(BUILD)/route.spef
+  set channel [open $::env(BUILD)/route.spef]
+  set parasitics [read $channel]
+  close $channel
+  foreach {corner scale} $flow_corner_capacitance {
+    set channel [open $::env(BUILD)/route_$corner.spef w]
+    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $parasitics "*C_UNIT $scale PF"]
+    close $channel
+  }
+}
+
+# Read a routed layout's parasitics into the scenes of each corner
+proc read_parasitics {folder} {
+  global flow_corner_capacitance
+  foreach {corner scale} $flow_corner_capacitance {
+    foreach scene [sta::scenes] {
+      if {[string match *$corner [$scene name]]} {
+        read_spef -corner [$scene name] $folder/route_$corner.spef
+      }
+    }
+  }
+}

@@ -21,40 +21,9 @@ set antennas [check_antennas -report_file $::env(BUILD)/route_antennas.rpt]
 drt::check_drc -output_file $::env(BUILD)/route_drc_check.rpt
 puts "Antenna violations: $antennas"
 
-# Write the layout before extraction, which drops the router's patches
-save_stage route
-write_db $::env(BUILD)/final.odb
-write_def $::env(BUILD)/final.def
-
-# Leave cells without a timing view (fill, pad ring fillers, corners, bond pads) out of the netlist
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[llength [get_lib_cells -quiet */[$master getName]]] == 0} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $::env(BUILD)/final.v
-
-# Time the extracted layout at both corners, with capacitance scaled as sign-off reads it
-# The ports sit on the pads' own pins and have no wire, which extraction takes for opens.
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/$flow_extraction_rules -allow_connection_faults
-write_spef $::env(BUILD)/route.spef
-set channel [open $::env(BUILD)/route.spef]
-set parasitics [read $channel]
-close $channel
-foreach {corner scale} $flow_corner_capacitance {
-  set channel [open $::env(BUILD)/route_$corner.spef w]
-  puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $parasitics "*C_UNIT $scale PF"]
-  close $channel
-  foreach scene [sta::scenes] {
-    if {[string match *$corner [$scene name]]} {
-      read_spef -corner [$scene name] $::env(BUILD)/route_$corner.spef
-    }
-  }
-}
-unset parasitics
+# Write the layout, its netlist and parasitics, and time them at both corners
+write_routed
+read_parasitics $::env(BUILD)
 report_corners "Routed"
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators

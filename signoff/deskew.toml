@@ -1,10 +1,14 @@
 include = "signoff/deskew.limits.toml"
 design = "design.json"
 
+# The layout under sign-off; an ECO's layout is judged with -D build=its folder
+[vars]
+build = "build/deskew"
+
 [files]
-synth = "build/deskew/synth.v"
-def = "build/deskew/final.def"
-gds = "build/deskew/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Cell views as the layout flow reads them, the pad ring's included
 

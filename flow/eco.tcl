@@ -1,0 +1,246 @@
+# Metal-only engineering change
+
+source $::env(FLOW_DIR)/common.tcl
+
+# Open the routed base layout with both corners and its own parasitics
+read_db $::env(ECO_BASE)/route.odb
+define_corners {*}[dict keys $flow_corners]
+dict for {corner files} $flow_corners {
+  foreach file $files {
+    read_liberty -corner $corner $flow_kit/$file
+  }
+}
+read_modes
+
+read_parasitics $::env(ECO_BASE)
+
+# Named edits for the change scripts
+# Each edit checks its objects and records the nets whose pins change, which alone are routed again.
+set ::eco_nets {}
+set ::eco_cells {}
+set ::eco_edits 0
+
+proc eco_net {name} {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  return $net
+}
+
+# Find an instance by either spelling of the brackets in its name
+proc eco_instance {instance} {
+  set inst [[block] findInst $instance]
+  if {$inst eq "NULL"} {
+    set inst [[block] findInst [string map {[ \\[ ] \\]} $instance]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $instance"
+  }
+  return $inst
+}
+
+proc eco_iterm {instance pin} {
+  set inst [eco_instance $instance]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "$instance has no pin $pin"
+  }
+  return $iterm
+}
+
+proc eco_touch_cell {inst} {
+  if {[lsearch -exact $::eco_cells [$inst getName]] < 0} {
+    lappend ::eco_cells [$inst getName]
+  }
+}
+
+proc eco_touch {net} {
+  if {$net ne "NULL" && [lsearch -exact $::eco_nets [$net getName]] < 0} {
+    lappend ::eco_nets [$net getName]
+  }
+}
+
+# Give the name of the net on a pin, for a script that follows a path from a named pin
+proc eco_pin_net {instance pin} {
+  set net [[eco_iterm $instance $pin] getNet]
+  if {$net eq "NULL"} {
+    error "$instance/$pin is not connected"
+  }
+  return [$net getName]
+}
+
+# Take a spare cell out of its group: free its inputs from the ties and drop its keep attribute
+proc eco_use_spare {instance} {
+  if {![string match spare_g* $instance] || [string match *_tie_* $instance]} {
+    error "$instance is not a spare cell"
+  }
+  set inst [eco_instance $instance]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      eco_touch [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  $inst setDoNotTouch 0
+  eco_touch_cell $inst
+  incr ::eco_edits
+  puts "ECO: use spare $instance ([[$inst getMaster] getName])"
+}
+
+proc eco_disconnect {instance pin} {
+  set iterm [eco_iterm $instance $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "$instance/$pin is not connected"
+  }
+  eco_touch $net
+  eco_touch_cell [$iterm getInst]
+  $iterm disconnect
+  incr ::eco_edits
+  puts "ECO: disconnect $instance/$pin from [$net getName]"
+}
+
+proc eco_connect {instance pin name} {
+  set iterm [eco_iterm $instance $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    error "$instance/$pin is still on [[$iterm getNet] getName]"
+  }
+  set net [eco_net $name]
+  $iterm connect $net
+  eco_touch $net
+  eco_touch_cell [$iterm getInst]
+  incr ::eco_edits
+  puts "ECO: connect $instance/$pin to $name"
+}
+
+proc eco_create_net {name} {
+  if {[[block] findNet $name] ne "NULL"} {
+    error "net $name exists"
+  }
+  odb::dbNet_create [block] $name
+  incr ::eco_edits
+  puts "ECO: create net $name"
+}
+
+# Move a revision bit to the other tie of its pair
+proc eco_revision_bit {bit value} {
+  set prefix "u_core.u_revision.gen_bit\[$bit\].u_tie"
+  set high [eco_iterm $prefix.u_high L_HI]
+  set low [eco_iterm $prefix.u_low L_LO]
+  lassign [expr {$value ? [list $low $high] : [list $high $low]}] from to
+  set net [$from getNet]
+  if {$net eq "NULL"} {
+    error "revision bit $bit already reads $value"
+  }
+  $from disconnect
+  $to connect $net
+  eco_touch $net
+  incr ::eco_edits
+  puts "ECO: revision bit $bit to $value on [$net getName]"
+}
+
+# Report the worst hold and setup path through each net at both corners
+proc report_eco_nets {title} {
+  foreach name $::eco_nets {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+      puts "$title: $name has no path"
+      continue
+    }
+    foreach {delay scene} {min fast min slow max slow max fast} {
+      set paths [find_timing_paths -path_delay $delay -through [get_nets $name] -scenes $scene]
+      if {[llength $paths] == 0} {
+        puts [format "%s: %-48s %s at %s: no path" $title $name [expr {$delay eq "min" ? "hold" : "setup"}] $scene]
+        continue
+      }
+      set path [lindex $paths 0]
+      puts [format "%s: %-48s %s at %s: slack %.3f ns to %s" $title $name [expr {$delay eq "min" ? "hold" : "setup"}] \
+        $scene [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+# Remember every cell's master and place, which a metal-only change keeps
+set cells_before [dict create]
+foreach inst [[block] getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Apply the change scripts
+global_route -start_incremental
+foreach script $::env(ECO_SCRIPTS) {
+  puts "== $script"
+  source $script
+}
+if {$::eco_edits == 0} {
+  error "the change scripts made no edit"
+}
+
+# Stop on an input that a change left open or on a net without a driver, which floats in silicon
+set open {}
+foreach name $::eco_cells {
+  foreach iterm [[eco_instance $name] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend open "$name/[[$iterm getMTerm] getName] has no net"
+    } elseif {[llength [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]] == 0 &&
+              [llength [$net getBTerms]] == 0} {
+      lappend open "$name/[[$iterm getMTerm] getName] is on [$net getName], which nothing drives"
+    }
+  }
+}
+if {[llength $open] > 0} {
+  error "the change leaves inputs open: [join $open {; }]"
+}
+report_eco_nets "Before"
+
+# Route the changed nets again on the base layers
+foreach name $::eco_nets {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_routing_layers -signal $flow_signal_layers -clock $flow_signal_layers
+global_route -end_incremental
+lassign [split $flow_signal_layers -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  -output_drc $::env(BUILD)/route_drc.rpt -verbose 1
+
+# Count the cells that moved, changed or came and went
+set changed 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name]} {
+    puts "ECO: $name was added"
+    incr changed
+  } elseif {[dict get $cells_before $name] ne $now} {
+    puts "ECO: $name moved or changed from [dict get $cells_before $name] to $now"
+    incr changed
+  }
+  dict unset cells_before $name
+}
+foreach name [dict keys $cells_before] {
+  puts "ECO: $name was removed"
+  incr changed
+}
+puts "ECO: $::eco_edits edits, [llength $::eco_nets] nets routed again, $changed cells changed or moved"
+puts "ECO nets: [join $::eco_nets { }]"
+
+# Check the new wires
+set antennas [check_antennas -report_file $::env(BUILD)/route_antennas.rpt]
+drt::check_drc -output_file $::env(BUILD)/route_drc_check.rpt
+puts "Antenna violations: $antennas"
+
+# Write the layout, the netlist and the parasitics as the routing stage does
+write_routed
+read_parasitics $::env(BUILD)
+
+# Report the changed paths and the worst of each corner
+report_eco_nets "After"
+report_corners "Changed"
