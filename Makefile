@@ -306,6 +306,13 @@ check-frozen-layers:
 	@test -n "$(CHANGED_GDS)" || { echo "FAIL input: give CHANGED_GDS"; echo "FROZEN LAYERS FAIL"; exit 1; }
 	@python3 scripts/check_frozen_layers.py --threads $(NUM_THREADS) $(BASE_GDS) $(CHANGED_GDS)
 
-# The frozen layer cases read a sealed and filled GDS, which the CI stage does not reach
-FROZEN_CASES = $(filter bad_frozen_%,$(ALL_BAD_CASES))
-BAD_CASES = $(filter-out $(HANDOFF_CASES) $(FROZEN_CASES),$(ALL_BAD_CASES))
+# The frozen layer and change stage cases read a routed, sealed and filled layout, which the CI stage does not reach
+LAYOUT_CASES = $(filter bad_frozen_% bad_eco_%,$(ALL_BAD_CASES))
+BAD_CASES = $(filter-out $(HANDOFF_CASES) $(LAYOUT_CASES),$(ALL_BAD_CASES))
+
+.PHONY: check-layout-cases
+check-layout-cases:
+	@for case in $(LAYOUT_CASES); do \
+	  echo "== case-$$case"; \
+	  $(MAKE) --no-print-directory check-case-$$case || exit 1; \
+	done

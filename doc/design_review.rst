@@ -223,3 +223,83 @@ The fourth review read only the requirements and the specification with its new 
      - minor
      - They do, and the specification says so.
      - the scan shift simulation of every chain on the routed netlist
+
+Review of the engineering change plan
+-------------------------------------
+
+The fifth review read only the specification with its new section Engineering changes, before the layout of release 1.2, and worked spare cells, the revision register, the frozen layers and the change stage through the kit's views and layer table. Two more faults came from the first layout with spares (run R10) and from reading the fill script, and are listed last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The unused tie of a revision bit has no net, so placement may put it far from its pair. A swap then needs a wire of over 1 mm, which cannot cross a memory on Metal2 to Metal5. Tie repair may also delete or rename a tie, and no check would see it.
+     - serious
+     - Both ties and the bit's net are kept from the spare cell stage on, and the unused tie goes beside the used one. The floorplan check holds all 16 ties, each pair within 10 um and one tie driving each bit.
+     - the floorplan check (``bad_revision_apart`` fails it), the change stage run with revision 1
+   * - E-2
+     - Synthesis that propagated the ties' constant functions would leave the kept ties driving no multiplexer input, and a revision would need new gates.
+     - moderate
+     - Synthesis keeps the ties, whose nets reach the read multiplexer in the netlist. The floorplan check holds each bit to one driving tie with loads.
+     - the change stage run with revision 1: equivalence with the RTL at revision 1 and the bench reading 1
+   * - E-3
+     - The register table gave ``REVISION`` a reset value of 0, so the bench on a revision's netlist could never pass.
+     - moderate
+     - The table gives the reset value by revision, and the bench takes the expected value from ``+revision``.
+     - ``spi`` with ``+revision=1`` on the changed netlist, and failing on the base
+   * - E-4
+     - Test patterns made from the base netlist capture ``rdata`` at address 0x06 and fail every part of a later revision.
+     - minor
+     - The hand-off carries no test patterns. The integration notes say that a revision's patterns must come from its own netlist.
+     - not tested, since the project makes no patterns
+   * - E-5
+     - A change that frees a spare's inputs and leaves one open, or disconnects a pin and forgets it, passes equivalence, LVS, antenna, the bench and timing, and floats in silicon.
+     - serious
+     - The change stage stops on any input of a changed cell that has no net or a net that nothing drives.
+     - the stage's own stop, run once on a change that leaves an input open
+   * - E-6
+     - One plain spare flop a group can be neither scanned nor used for a stage on a bus of several bits.
+     - minor
+     - Two scan flops a group, with data, scan and clock pins tied low and outside the chains, and the chain stitching leaves spares out. Wider changes draw on neighbouring groups.
+     - the floorplan check (group mix) and the chain check (912 to 917 flops a chain, no spare in a chain)
+   * - E-7
+     - The stage reported hold only at the fast corner, but the link capture and memory inputs have their tightest hold at the slow corner, and a change on a clock net moves other paths.
+     - minor
+     - The stage reports hold and setup through each changed net at both corners. Sign-off's ``slack`` times every path at all three corners.
+     - sign-off ``slack`` on the changed layout
+   * - E-8
+     - The frozen list named too few layers: the layout also holds ``Substrate``, ``HeatRes``, ``PolyRes``, ``EXTBlock``, ``Recog`` and the memories' marks, which LVS reads.
+     - moderate
+     - Frozen is every layer and datatype but the metal and via layers, whether the table names it or not, and the check compares them all.
+     - the frozen-layer check, which fails on a moved cell (``bad_frozen_moved_cell``)
+   * - E-9
+     - A revision that fixes logic differs from the base in more than the revision constant, and would fail equivalence against base plus constant.
+     - minor
+     - The RTL of a revision is the base with its fix and the raised constant.
+     - the equivalence step of the change stage
+   * - E-10
+     - The list of wrappers around kit cells left out ``revision_tie``.
+     - minor
+     - Added.
+     - reading
+   * - E-11
+     - The plan said a swap changes Metal1 to Metal5, but the stage routes on Metal2 to Metal5, with new vias from ``Via1``.
+     - minor
+     - The plan gives the layers that a change touches.
+     - the frozen-layer check on the changed layout
+   * - E-12
+     - Repair merges tie cells that drive the same value: the first layout with spares kept the tie-low of revision bit 6 and moved the other seven bits onto it, so no bit but 6 could change alone.
+     - serious
+     - As E-1: the ties and their nets are kept.
+     - run R10 and the floorplan check
+   * - E-13
+     - The fill script counted every via as a cell outline in the ``Activ`` and ``GatPoly`` keep-out, so a metal change that moved a via in open ground would move base-layer fill.
+     - serious
+     - Vias are kept out of the outlines for the base-layer fill, and still keep the Metal1 fill away.
+     - the frozen-layer check on the changed layout
