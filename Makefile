@@ -234,7 +234,7 @@ ECO_SCRIPTS ?= eco/revision_1.tcl eco/hold_strip_ram2_din.tcl
 ECO_REVISION ?= 1
 ECO_RTL = $(filter-out rtl/revision.sv,$(RTL)) $(ECO_BUILD)/rtl/revision.sv
 
-.PHONY: eco check-eco-frozen check-eco-equiv
+.PHONY: eco check-eco-frozen check-eco-bench check-eco-equiv
 eco: $(BUILD)/route.odb $(BUILD)/final.gds
 	@echo "== eco $(ECO_SCRIPTS)"
 	@mkdir -p $(ECO_BUILD)/rtl $(ECO_BUILD)/logs
@@ -253,6 +253,11 @@ eco: $(BUILD)/route.odb $(BUILD)/final.gds
 # Compare the frozen layers of the changed GDS with the base
 check-eco-frozen:
 	@$(MAKE) --no-print-directory check-frozen-layers CHANGED_GDS=$(ECO_BUILD)/final.gds
+
+# Run the testbench on the changed netlist, which must read its own revision
+check-eco-bench:
+	@python3 scripts/netlist_bench.py --netlist $(ECO_BUILD)/final.v --work $(ECO_BUILD)/checks/bench --jobs 2 \
+	  --run "+test=spi +revision=$(ECO_REVISION)" --run "+test=bist"
 
 # Prove the changed layout equal to the RTL at its revision
 check-eco-equiv:
