@@ -23,10 +23,17 @@ CHECK_STEPS = tools function flow $(addprefix placed-,layout $(MODES)) equiv ear
 .PHONY: check mutants $(addprefix check-,$(CHECK_STEPS))
 
 # Run every step, count passes and failures, and fail at the end if any step failed
+# The function step simulates on its own and takes half the time, so it runs beside the others and is
+# reported last.
 check:
 	@mkdir -p $(CHECKS)
 	@passed=0; failed=0; missed=""; : >$(CHECKS)/times.txt; \
-	for step in $(CHECK_STEPS); do \
+	start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory check-function >$(CHECKS)/function.log 2>&1; echo $$? >$(CHECKS)/function.status; \
+	  echo "function $$(( $$(date +%s) - start )) s" >$(CHECKS)/function.time; } & \
+	function=$$!; \
+	echo "== function, beside the other steps, logged in $(CHECKS)/function.log"; \
+	for step in $(filter-out function,$(CHECK_STEPS)); do \
 	  echo "== $$step"; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory check-$$step; then \
@@ -38,6 +45,16 @@ check:
 	  echo "$$step $$result $$seconds s" >>$(CHECKS)/times.txt; \
 	  echo "-- $$step $$result in $$seconds s"; \
 	done; \
+	wait $$function; \
+	echo "== function"; cat $(CHECKS)/function.log; \
+	seconds=$$(awk '{ print $$2 }' $(CHECKS)/function.time 2>/dev/null); \
+	if [ "$$(cat $(CHECKS)/function.status 2>/dev/null)" = 0 ]; then \
+	  result=passed; passed=$$((passed + 1)); \
+	else \
+	  result=FAILED; failed=$$((failed + 1)); missed="$$missed function"; \
+	fi; \
+	echo "function $$result $$seconds s" >>$(CHECKS)/times.txt; \
+	echo "-- function $$result in $$seconds s"; \
 	if [ -n "$$missed" ]; then echo "Failed steps:$$missed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
