@@ -16,9 +16,12 @@ read_parasitics $::env(ECO_BASE)
 
 # Named edits for the change scripts
 # Each edit checks its objects and records the nets whose pins change, which alone are routed again.
+# The scripts run twice: first without editing, to gather the pins whose paths are reported before and after
 set ::eco_nets {}
 set ::eco_cells {}
+set ::eco_pins {}
 set ::eco_edits 0
+set ::eco_dry 1
 
 proc eco_net {name} {
   set net [[block] findNet $name]
@@ -49,6 +52,27 @@ proc eco_iterm {instance pin} {
   return $iterm
 }
 
+# Connect or disconnect a pin, lifting the keep attribute of its cell and net for the edit alone
+proc eco_rewire {iterm action {net NULL}} {
+  set inst [$iterm getInst]
+  set kept_net [expr {$action eq "connect" ? $net : [$iterm getNet]}]
+  set inst_kept [$inst isDoNotTouch]
+  set net_kept [expr {$kept_net ne "NULL" && [$kept_net isDoNotTouch]}]
+  $inst setDoNotTouch 0
+  if {$net_kept} {
+    $kept_net setDoNotTouch 0
+  }
+  if {$action eq "connect"} {
+    $iterm connect $net
+  } else {
+    $iterm disconnect
+  }
+  $inst setDoNotTouch $inst_kept
+  if {$net_kept} {
+    $kept_net setDoNotTouch 1
+  }
+}
+
 proc eco_touch_cell {inst} {
   if {[lsearch -exact $::eco_cells [$inst getName]] < 0} {
     lappend ::eco_cells [$inst getName]
@@ -76,10 +100,13 @@ proc eco_use_spare {instance} {
     error "$instance is not a spare cell"
   }
   set inst [eco_instance $instance]
+  if {$::eco_dry} {
+    return
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       eco_touch [$iterm getNet]
-      $iterm disconnect
+      eco_rewire $iterm disconnect
     }
   }
   $inst setDoNotTouch 0
@@ -90,24 +117,32 @@ proc eco_use_spare {instance} {
 
 proc eco_disconnect {instance pin} {
   set iterm [eco_iterm $instance $pin]
+  if {$::eco_dry} {
+    lappend ::eco_pins $instance/$pin
+    return
+  }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     error "$instance/$pin is not connected"
   }
   eco_touch $net
   eco_touch_cell [$iterm getInst]
-  $iterm disconnect
+  eco_rewire $iterm disconnect
   incr ::eco_edits
   puts "ECO: disconnect $instance/$pin from [$net getName]"
 }
 
 proc eco_connect {instance pin name} {
   set iterm [eco_iterm $instance $pin]
+  if {$::eco_dry} {
+    lappend ::eco_pins $instance/$pin
+    return
+  }
   if {[$iterm getNet] ne "NULL"} {
     error "$instance/$pin is still on [[$iterm getNet] getName]"
   }
   set net [eco_net $name]
-  $iterm connect $net
+  eco_rewire $iterm connect $net
   eco_touch $net
   eco_touch_cell [$iterm getInst]
   incr ::eco_edits
@@ -117,6 +152,9 @@ proc eco_connect {instance pin name} {
 proc eco_create_net {name} {
   if {[[block] findNet $name] ne "NULL"} {
     error "net $name exists"
+  }
+  if {$::eco_dry} {
+    return
   }
   odb::dbNet_create [block] $name
   incr ::eco_edits
@@ -133,30 +171,37 @@ proc eco_revision_bit {bit value} {
   if {$net eq "NULL"} {
     error "revision bit $bit already reads $value"
   }
-  $from disconnect
-  $to connect $net
+  if {$::eco_dry} {
+    return
+  }
+  eco_rewire $from disconnect
+  eco_rewire $to connect $net
   eco_touch $net
   incr ::eco_edits
   puts "ECO: revision bit $bit to $value on [$net getName]"
 }
 
-# Report the worst hold and setup path through each net at both corners
-proc report_eco_nets {title} {
-  foreach name $::eco_nets {
-    set net [[block] findNet $name]
-    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
-      puts "$title: $name has no path"
-      continue
+# Report the worst hold and setup path through each changed pin at both corners
+proc report_eco_pins {title} {
+  foreach name [lsort -unique $::eco_pins] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [file dirname $name]]/[file tail $name]]
+    if {[llength $pin] == 0} {
+      set pin [get_pins -quiet $name]
     }
     foreach {delay scene} {min fast min slow max slow max fast} {
-      set paths [find_timing_paths -path_delay $delay -through [get_nets $name] -scenes $scene]
+      set check [expr {$delay eq "min" ? "hold" : "setup"}]
+      set paths {}
+      if {[llength $pin] > 0} {
+        set paths [find_timing_paths -path_delay $delay -through $pin -scenes $scene]
+      }
       if {[llength $paths] == 0} {
-        puts [format "%s: %-48s %s at %s: no path" $title $name [expr {$delay eq "min" ? "hold" : "setup"}] $scene]
+        puts [format "%s: %-44s %-5s at %s: no path" $title $name $check $scene]
         continue
       }
       set path [lindex $paths 0]
-      puts [format "%s: %-48s %s at %s: slack %.3f ns to %s" $title $name [expr {$delay eq "min" ? "hold" : "setup"}] \
-        $scene [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+      puts [format "%s: %-44s %-5s at %s: slack %.3f ns from %s to %s" $title $name $check $scene \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
     }
   }
 }
@@ -167,7 +212,14 @@ foreach inst [[block] getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Gather the changed pins and report their paths on the base
+foreach script $::env(ECO_SCRIPTS) {
+  source $script
+}
+report_eco_pins "Before"
+
 # Apply the change scripts
+set ::eco_dry 0
 global_route -start_incremental
 foreach script $::env(ECO_SCRIPTS) {
   puts "== $script"
@@ -196,7 +248,6 @@ foreach name $::eco_cells {
 if {[llength $open] > 0} {
   error "the change leaves inputs open: [join $open {; }]"
 }
-report_eco_nets "Before"
 
 # Route the changed nets again on the base layers
 foreach name $::eco_nets {
@@ -242,5 +293,5 @@ write_routed
 read_parasitics $::env(BUILD)
 
 # Report the changed paths and the worst of each corner
-report_eco_nets "After"
+report_eco_pins "After"
 report_corners "Changed"
