@@ -18,7 +18,7 @@ export FLOW_DIR = flow
 LOGS = $(BUILD)/logs
 STAGES = floorplan pads macros pdn scan_insert place spares scan_stitch detail_place cts global_route route
 
-.PHONY: all synth $(STAGES) gds picture routed_picture clean versions FORCE
+.PHONY: all synth $(STAGES) gds picture routed_picture spares_picture clean versions FORCE
 all: picture
 
 synth: $(BUILD)/synth.v
@@ -185,6 +185,13 @@ $(BUILD)/route.png: $(BUILD)/route.odb scripts/layout_png.tcl
 	@$(call draw,scripts/layout_png.tcl,$(LOGS)/routed_picture.log)
 	@$(call few_colors,$@)
 
+# Picture of the spare cell groups and revision ties on the placed layout
+spares_picture: $(BUILD)/spares.png
+
+$(BUILD)/spares.png: $(BUILD)/detail_place.odb scripts/spares_png.py
+	@echo "== spares picture"
+	@python3 scripts/spares_png.py $(BUILD)/detail_place.def $@
+
 versions:
 	@$(tool_versions)
 
@@ -214,7 +221,8 @@ STRICT_ANTENNA ?= build/signoff/antenna_strict
 ANTENNA_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 .PHONY: check-antenna-strict
-check-antenna-strict: $(BUILD)/final.gds
+check-antenna-strict:
+	@test -s $(BUILD)/final.gds || { echo "FAIL strict antenna deck: no $(BUILD)/final.gds"; exit 1; }
 	@mkdir -p $(STRICT_ANTENNA)
 	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_RULES)'|" $(ANTENNA_RULES)/antenna.drc > $(STRICT_ANTENNA)/strict.drc
@@ -235,7 +243,11 @@ ECO_REVISION ?= 1
 ECO_RTL = $(filter-out rtl/revision.sv,$(RTL)) $(ECO_BUILD)/rtl/revision.sv
 
 .PHONY: eco check-eco-frozen check-eco-bench check-eco-equiv
-eco: $(BUILD)/route.odb $(BUILD)/final.gds
+# The base is taken as built, at its own thread count, and never rebuilt here.
+eco:
+	@for file in route.odb route_slow.spef route_fast.spef final.gds; do \
+	  test -s $(BUILD)/$$file || { echo "FAIL eco: no routed base, $(BUILD)/$$file is missing"; exit 1; }; \
+	done
 	@echo "== eco $(ECO_SCRIPTS)"
 	@mkdir -p $(ECO_BUILD)/rtl $(ECO_BUILD)/logs
 	@sed -E "s/(localparam logic \[7:0\] REVISION = )8'h[0-9a-f]+;/\18'h$$(printf %02x $(ECO_REVISION));/" \

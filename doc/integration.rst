@@ -272,8 +272,8 @@ The memory BIST runs a March C- over all nine memories in parallel and finishes 
 To run BIST from the pins:
 
 1. Set ``test_mode`` = 1 and ``scan_en`` = 0, and hold ``rst_n`` low for at least 100 ns with ``core_clk`` running at up to 120 MHz. Hold ``spi_cs_n`` high and ``spi_sclk``, ``spi_mosi`` and the link inputs low.
-2. Release ``rst_n`` between two rising edges of ``core_clk``. BIST starts two ``core_clk`` periods later.
-3. Wait for ``bist_done`` to rise. It is a level and stays high until the next BIST or reset.
+2. Release ``rst_n`` between two rising edges of ``core_clk``. BIST starts at the third rising edge after the release.
+3. Wait for ``bist_done`` to rise, at the 5,139th rising edge after the release. It is a level and stays high until the next BIST or reset.
 4. Keep ``rst_n`` high, because a chip reset clears the result, and set ``test_mode`` = 0. The result and ``bist_done`` are kept.
 5. Read ``BIST_FAIL`` (0x05) and ``STATUS`` (0x02) over SPI.
 
@@ -283,7 +283,7 @@ To run BIST over SPI in func mode, with the chip idle and both FIFOs empty, writ
 
 ``scripts/bist_fault_sim.py`` holds one output bit of each memory stuck in turn and checks that BIST flags exactly that memory, started from the pins and over SPI. It runs on the RTL and on the routed netlist in ``make check``, and on the routed netlist in ``make signoff``.
 
-Scan replaces every flop. In test mode the clock multiplexers put every flop on ``core_clk`` and bypass the inverted link and SPI clocks, so every chain shifts on the rising edge of one clock. The analysis and rotation clock gates are open in test mode, and the forty gates of seldom-changing registers are open while ``scan_en`` is high. In capture those follow their functional enables, so a register behind a closed gate keeps its shifted value. Every reset synchronizer passes ``rst_n`` straight through. Hold ``rst_n`` high while you shift and capture, because ``rst_n`` low clears every flop at once, and change it only between clock pulses.
+Scan replaces every functional flop, and the 102 spare flops stay out of the chains. In test mode the clock multiplexers put every flop on ``core_clk`` and bypass the inverted link and SPI clocks, so every chain shifts on the rising edge of one clock. The analysis and rotation clock gates are open in test mode, and the forty gates of seldom-changing registers are open while ``scan_en`` is high. In capture those follow their functional enables, so a register behind a closed gate keeps its shifted value. Every reset synchronizer passes ``rst_n`` straight through. Hold ``rst_n`` high while you shift and capture, because ``rst_n`` low clears every flop at once, and change it only between clock pulses.
 
 ===================  =============  ===========  ============================
 Step                 ``test_mode``  ``scan_en``  ``core_clk``
@@ -308,3 +308,24 @@ Chain  Scan in           Scan out          Flops
 =====  ================  ================  =====
 
 The eight chains hold all 7,321 flops. ``scripts/scan_shift_sim.py`` writes the stitched netlist of the placed design (``build/deskew/scan_stitch.def``) out as Verilog, shifts random bits into every chain at 25 MHz for twice the longest chain plus 64 cycles, and checks that each chain unloads them unchanged. It runs in ``make check`` and ``make signoff``. On the R5 build it passed with 1,898 shifts through chains of 912 to 917 flops.
+
+Engineering changes
+-------------------
+
+Release 1.2 can be revised by a change of the metal and via masks alone. The specification's section Engineering changes gives the plan. Frozen are every layer but ``Metal1`` to ``Metal5``, ``TopMetal1``, ``TopMetal2`` and their vias, that is the wells, ``Activ``, ``GatPoly``, the implants, ``Cont``, their fill, the recognition layers and the seal ring. A revision therefore uses only cells that are already placed.
+
+Spare cells stand in 51 groups of 17, named ``spare_gNN_<cell>_<k>``, with their tie cells ``spare_gNN_tie_<k>``. Each group holds two ``inv_2``, two ``buf_2``, one ``dlygate4sd3_1``, two ``nand2_1``, two ``nor2_1``, one each of ``a22oi_1``, ``o21ai_1``, ``a21oi_1``, ``xor2_1`` and ``mux2_1``, two ``sdfrbpq_1`` and one ``antennanp`` diode. Every logic cell lies within 250 um, in x plus y, of a group. Every spare input is tied low, every output is open, and the spare flops sit in reset outside the chains. ``grep spare_g spares.log`` in ``build/deskew/logs`` lists each group with its place, and the routed picture of run R11 (``runs/spares.png``) marks them.
+
+``REVISION`` (0x06) reads the metal revision, 0 in release 1.2. Each of its eight bits is drawn as a tie-high and a tie-low cell side by side (``u_core.u_revision.gen_bit[i].u_tie.u_high`` and ``u_low``), and the bit's net runs from the tie of its value. ``ID`` does not change with a revision, so firmware tells the parts apart by ``REVISION``.
+
+To make a metal-only revision:
+
+1. Write one script for each change under ``eco/``, with the named edits ``eco_use_spare``, ``eco_create_net``, ``eco_connect``, ``eco_disconnect`` and ``eco_revision_bit``, and ``eco_pin_net`` to find a net by a pin. Raise ``REVISION`` with ``eco_revision_bit``. A change that fixes logic must also change the RTL, and the revision's RTL is the base RTL with the fix and the raised constant in ``rtl/revision.sv``.
+2. Run ``make eco ECO_SCRIPTS="eco/a.tcl eco/b.tcl" ECO_REVISION=N`` on the routed base in ``build/deskew``. The changed layout goes to ``build/deskew_eco``: the routed database, DEF, netlist, parasitics and GDS, and the synthesis of the RTL at revision N. The stage stops on an input that the change leaves open, and reports the hold and setup paths through each changed pin at both corners before and after.
+3. Check the changed layout: ``make check-eco-frozen`` compares its frozen layers with the base's and must print ``FROZEN LAYERS PASS``, ``make check-eco-equiv`` proves its netlist equal to the RTL at revision N, and ``make check-eco-bench`` runs the ``spi`` and ``bist`` tests on its netlist with ``+revision=N``.
+4. Run sign-off on it in a folder of its own: ``signoff run signoff/deskew.toml -D build=build/deskew_eco --only slack,drc,lvs,antenna --out build/signoff/eco``, and the strict antenna deck with ``make check-antenna-strict BUILD=build/deskew_eco STRICT_ANTENNA=build/signoff/eco_antenna``.
+
+A test program made from the base netlist fails on a revised part, because it captures ``REVISION`` and any logic that the change touched. Make the patterns of a revision from its own netlist.
+
+The stage was run once on release 1.2, with revision 1 and a spare delay cell on the worst hold path of its sign-off (run R12, runs/eco_r12.rst).
+
