@@ -502,6 +502,8 @@ One change followed, at commit 20b2c56. The review of the first full pass (C-3 i
 
 Release 1.1 changes the clock structure for power, as the section Clock gating describes, from commit ae29a2e. Its reason is the release 1.0 power breakdown. No function, throughput, register or pin behaviour changes, and the outline stays frozen, at 51.51% starting utilization with the gated RTL.
 
+Release 1.2 adds the read-only ``REVISION`` register and its ``revision`` and ``revision_tie`` modules, as the section Engineering changes describes, from commit 5e64cfc. Its reason is that a fix after first silicon must be possible in metal alone and firmware must tell the revisions apart. No other register, function or pin changes. The outline stays frozen, at 51.51% starting utilization, since the 16 tie cells add 116 um2 and the spares come in after the floorplan.
+
 Engineering changes
 -------------------
 
