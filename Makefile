@@ -217,6 +217,7 @@ signoff: $(BUILD)/final.gds
 # Strict antenna deck on the final GDS
 # The kit's antenna deck counts a diode that only a higher metal joins, which protects no gate while the lower
 # metals are etched. This copy, made at run time, counts a diode only where it is joined at the same level.
+# The deck takes relative paths from the GDS's folder, so both paths are given whole.
 STRICT_ANTENNA ?= build/signoff/antenna_strict
 ANTENNA_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
@@ -230,8 +231,9 @@ check-antenna-strict:
 	  echo "FAIL strict antenna deck: the kit's deck no longer has the lines to change"; exit 1; fi
 	@echo "== strict antenna deck on $(BUILD)/final.gds"
 	@start=$$(date +%s); \
-	  klayout -b -r $(STRICT_ANTENNA)/strict.drc -rd input=$(BUILD)/final.gds -rd topcell=$(TOP) \
-	    -rd report=$(STRICT_ANTENNA)/antenna.lyrdb > $(STRICT_ANTENNA)/antenna.log 2>&1 || { tail -n 20 $(STRICT_ANTENNA)/antenna.log; exit 1; }; \
+	  klayout -b -r $(STRICT_ANTENNA)/strict.drc -rd input=$(abspath $(BUILD)/final.gds) -rd topcell=$(TOP) \
+	    -rd report=$(abspath $(STRICT_ANTENNA))/antenna.lyrdb > $(STRICT_ANTENNA)/antenna.log 2>&1 || { tail -n 20 $(STRICT_ANTENNA)/antenna.log; exit 1; }; \
+	  ! grep -q "^ERROR" $(STRICT_ANTENNA)/antenna.log || { grep -A2 "^ERROR" $(STRICT_ANTENNA)/antenna.log; exit 1; }; \
 	  echo "strict antenna deck $$(( $$(date +%s) - start )) s"
 	@python3 scripts/count_markers.py $(STRICT_ANTENNA)/antenna.lyrdb --title "Strict antenna deck"
 
