@@ -1,7 +1,7 @@
 Metal-only change on release 1.2
 ================================
 
-Run R12 made one metal-only revision of the release 1.2 layout with the change stage, and judged the changed layout. The base is the routed build of the release 1.2 flow, whose ``final.def`` is byte for byte the one of the release run R11. The change has two edits, each with a reason in the release's own sign-off:
+Run R12 made one metal-only revision of the release 1.2 layout with the change stage, and judged the changed layout. The base is the routed build of the release 1.2 flow, whose ``final.def`` is byte for byte the one of the release run R11. The stage ran on that base at commit 3085e4f, and again on the release checkout of commit 182ee7b, where it gave the same ``final.def``, byte for byte, and the frozen-layer check passed against the release GDS. The change has two edits, each with a reason in the release's own sign-off:
 
 - ``eco/revision_1.tcl`` sets ``REVISION`` to 1 by moving bit 0 from its tie-low to its tie-high cell.
 - ``eco/hold_strip_ram2_din.tcl`` puts the spare delay cell ``spare_g18_dlygate4sd3_1_0`` between ``din_q[17]`` and ``A_DIN[17]`` of ``u_strip_ram2``. That is the worst hold path of the release sign-off, +0.024 ns at the fast corner in every mode, and its setup slack at the slow corner is 7.5 ns. The spare stands 134 um from the memory pin.
@@ -67,16 +67,13 @@ Verdicts on the changed layout:
    * - testbench on the changed netlist
      - ``make check-eco-bench``
      - ``spi`` with ``+revision=1`` and ``bist`` pass
-   * - sign-off ``slack``, ``antenna``
+   * - sign-off ``slack``, ``drc`` with the extra rules, ``lvs``, ``antenna``
      - ``signoff run signoff/deskew.toml -D build=build/deskew_eco --only slack,drc,lvs,antenna --out build/signoff/eco``
-     - PASS, 57 of 57 slack items; worst setup +0.132 ns, hold +0.048 ns
-   * - sign-off ``drc`` with the extra rules, ``lvs``
-     - the same run
-     - see below
+     - ``SIGNOFF PARTIAL``, 4 passed and none failed: slack 57 of 57 items (worst setup +0.132 ns, hold +0.048 ns), lvs 25 of 25, drc 3 of 3 with the extra rules (67 minutes), antenna 1 of 1
    * - strict antenna deck
-     - ``make check-antenna-strict BUILD=build/deskew_eco``
-     - see below
+     - ``make check-antenna-strict BUILD=build/deskew_eco STRICT_ANTENNA=build/signoff/eco_antenna``
+     - no markers in 31 rules (33 minutes)
 
-Each check was also seen to fail on a bad input. The frozen-layer check fails on a change that moves one spare inverter by one site (``bad_eco_moved_cell``: ``Activ``, ``GatPoly``, ``Cont`` and ``pSD`` differ within 2 um of the cell), and on a GDS copy with one cell moved (``bad_frozen_moved_cell``). The stage stops on a change that leaves a spare's input open (``bad_eco_open_input``). The bench on the release netlist fails ``spi`` with ``+revision=1``, which reads 0.
+Each check was also seen to fail on a bad input. The frozen-layer check fails on a change that moves one spare inverter by one site (``bad_eco_moved_cell``: ``Activ``, ``GatPoly``, ``Cont`` and ``pSD`` differ within 2 um of the cell), and on a GDS copy with one cell moved (``bad_frozen_moved_cell``). The stage stops on a change that leaves a spare's input open (``bad_eco_open_input``). The bench fails ``spi`` with ``+revision=1`` on the netlist of run R10, the release layout, which reads 0.
 
 Not run on the changed layout: the power, IR drop, gate-level simulation and mutant checks, which the change does not touch beyond one delay cell, and the hand-off views.
