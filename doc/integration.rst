@@ -252,9 +252,9 @@ constraints    ``deskew_chip_MODE.sdc``     each mode's constraints as the route
                                             reads them
 =============  ===========================  =======================================================  =========================================================================
 
-The timing model carries no path exception. Time the output link against ``lo_clk`` with a multicycle of 0 for setup and -1 for hold from ``link_clk``, edge to edge, as the functional constraints do inside the chip. ``lo_ready`` and ``rst_n`` have no port delay, and their setup arcs in the model do not stand for the ``set_max_delay`` that bounds them inside the chip. The 74 unloaded flop outputs have no metal, and the SPEF lists them with no capacitance.
+The timing model carries no path exception. Time the output link against ``lo_clk`` with a multicycle of 0 for setup and -1 for hold from ``link_clk``, edge to edge, as the functional constraints do inside the chip. ``lo_ready`` and ``rst_n`` have no port delay, and their setup arcs in the model do not stand for the ``set_max_delay`` that bounds them inside the chip. The 74 unloaded flop outputs have no metal, and the SPEF lists them with no capacitance. The 816 outputs of the spare cells are on no net, so they have no parasitics, and a timer that reads the SPEF reports them as unannotated drivers.
 
-On the routed builds of runs R5 and R7 (release 1.0) the models came within 21.0 ps (slow), 11.8 ps (typical) and 5.3 ps (fast) of the routed chip. The largest difference is the removal check of ``spi_cs_n`` at the slow corner, through a reset tree of about 30 buffers that the model reduces to one table. Every other port came within 6 ps. The check fails on a LEF with a pin removed and another renamed, and on a model with 0.1 ns added to one output.
+On the routed builds of runs R5 and R7 (release 1.0) the models came within 21.0 ps (slow), 11.8 ps (typical) and 5.3 ps (fast) of the routed chip. The largest difference is the removal check of ``spi_cs_n`` at the slow corner, through a reset tree of about 30 buffers that the model reduces to one table. Every other port came within 6 ps. The check fails on a LEF with a pin removed and another renamed, on a model with 0.1 ns added to one output, and on parasitics that lack one net. It passes drivers on no net, the open spare outputs, and counts them.
 
 BIST and scan access
 --------------------

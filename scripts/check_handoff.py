@@ -424,17 +424,36 @@ proc measure {ports} {
   }
 }
 
-# Report the drivers without parasitics
+# Report the drivers without parasitics, and how many of them are outputs on no net
+# A spare cell's output is left open, so it drives nothing and has no wire to annotate.
 proc report_annotation {} {
   utl::teeStringBegin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set text [utl::teeStringEnd]
   if {![regexp {Found ([0-9]+) unannotated drivers} $text -> open] ||
       ![regexp {Found ([0-9]+) partially unannotated drivers} $text -> partial]} {
     puts "HANDOFF annotation unread"
     return
   }
-  puts "HANDOFF annotation $open $partial"
+  set unconnected 0
+  set listed 0
+  set section [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found [0-9]+ partially} $text] 1]
+  foreach name [split $section "\n"] {
+    set name [string trim $name]
+    if {$name eq ""} {
+      continue
+    }
+    incr listed
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+  if {$listed != $open} {
+    puts "HANDOFF annotation unread"
+    return
+  }
+  puts "HANDOFF annotation $open $partial $unconnected"
 }
 
 # Report the worst and total negative slack of setup and hold
@@ -848,14 +867,16 @@ report_slack
             if session_failed("spef", f"the routed chip with {views[f'spef {corner}']}", session):
                 continue
             annotation = [record for record in session["records"] if record[0] == "annotation"]
-            if not annotation or len(annotation[0]) != 3:
+            if not annotation or len(annotation[0]) != 4:
                 miss("spef", f"{corner}: the timer's annotation report could not be read")
                 continue
-            open_drivers, partial = int(annotation[0][1]), int(annotation[0][2])
-            if open_drivers or partial:
-                miss("spef", f"{corner}: {open_drivers} drivers without parasitics and {partial} in part")
+            open_drivers, partial, unconnected = (int(value) for value in annotation[0][1:])
+            if open_drivers - unconnected or partial:
+                miss("spef", f"{corner}: {open_drivers - unconnected} drivers on a net without parasitics and "
+                             f"{partial} in part")
             else:
-                passed("spef", f"{corner}: capacitance at {scale} of nominal, every driver annotated")
+                passed("spef", f"{corner}: capacitance at {scale} of nominal, every driver on a net annotated "
+                               f"({unconnected} outputs on no net)")
 
     # Compare the timing model with the routed chip, port by port
     if "liberty" in only:
