@@ -116,3 +116,37 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 30,861 synthesized
      - 766,936
      - signoff_r9.rst
+   * - R10 spares and revision ties, sign-off checks in parts
+     - 1d10344
+     - GDS; slack, record and layout checks
+     - +0.132 / +2.585 / +1.027
+     - 0
+     - +0.024
+     - 0
+     - not run
+     - 30,869 synthesized
+     - 776,720
+     - (figures in signoff.csv)
+   * - R11 release 1.2
+     - 34b7297
+     - GDS, whole sign-off, release run
+     - +0.132 / +2.585 / +1.027
+     - 0
+     - +0.024
+     - 0
+     - 0 (extra rules included)
+     - 30,869 synthesized
+     - 776,720
+     - signoff_r11.rst
+   * - R12 metal-only change on the R11 layout
+     - 3085e4f, again at 182ee7b
+     - changed GDS; slack, drc, lvs, antenna
+     - +0.132 / +2.585 / +1.027
+     - 0
+     - +0.048
+     - 0
+     - 0 (extra rules included)
+     - 30,869 synthesized and one spare used
+     - 776,720
+     - eco_r12.rst
+

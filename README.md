@@ -4,44 +4,58 @@ The deskew coprocessor is a standalone IHP SG13G2 chip that sits beside the SoC 
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of the release 1.1 run R9 (commit 737578f): the link band under the north pads, the strip memories in the top and middle rows, the profile and row memories in the bottom row.
+The picture is the routed chip of the release 1.2 run R11 (commit 34b7297): the link band under the north pads, the strip memories in the top and middle rows, the profile and row memories in the bottom row. [runs/spares.png](runs/spares.png) shows where its spare cell groups and revision ties stand.
 
 ## Status
 
-Release 1.1 is **signed off**. A `make signoff` from a clean checkout of commit 737578f (run R9) gave `SIGNOFF PASS deskew: 30 passed`, with the kit's extra DRC rules and the power goal, and every project script on the same build passed. `signoff run --release` on that build passed too. `signoff/pending` is empty. Every figure below comes from run R9 unless the row says otherwise.
+Release 1.2 is **signed off**. A `make signoff` from a clean checkout of commit 34b7297 (run R11) gave `SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the kit's extra DRC rules, the power goal and the strict antenna deck, and every project script on the same build passed. `signoff run --release` on that build gave the same verdict. runs/signoff_r11.rst holds the report excerpts. `signoff/pending` is empty. Every figure below comes from run R11 unless the row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Power | at most 35.0 mW on the workload run, func mode, typical corner | 27.3 mW (release 1.0: 43.7 mW) | R9 | closed |
-| Cells | about 32,000, `TAPS` 2 to 6 | 30,861 synthesized at `TAPS` = 2 (39,243 to 51,487 at 3 to 6 in R1); 28,632 logic cells and 38,657 placed cells in sign-off | R9; R1 | closed: `TAPS` = 2 |
-| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | R9 bench `workload` | closed |
-| BIST length | at most 12,000 core cycles in netlist simulation | 5,140; all twelve bench runs, `bist` among them, pass on both netlists | R9 bench and gatesim | closed |
-| BIST result over SPI | per-macro pass/fail | `BIST_FAIL` shows exactly the faulty memory, 9 of 9, on the RTL and the routed netlist | R9 fault simulation | closed |
-| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | +0.083 ns worst (`lo_data[7]`, output link window) | R9 | closed |
-| Setup, bist | 120 MHz capture, tester outputs by the second edge | +0.866 ns worst; tester outputs +7.25 ns | R9 | closed |
-| Setup, shift | 25 MHz | +2.733 ns | R9 | closed |
-| Hold | 50 ps uncertainty at slow and fast | +0.041 ns worst (row memory `A_BIST_ADDR[2]`, fast) | R9 | closed |
-| Clock gating checks | every gate's enable timed in every mode and corner | met in sign-off; the global-route report gives every enable 3.0 ns of slack or more at the slow corner | R9 | closed |
-| Memory paths | 0.4 ns setup slack with BIST and scan | worst +1.503 ns (`u_strip_ram0` `A_DOUT[47]`), routed, slow parasitics | R9 | closed |
-| Board timing | input window, output window ±1.5 ns, MISO 15 ns | met (sign-off `slack` items of the link and SPI ports) | R9 | closed |
-| Starting utilization | 52% | 51.51% (frozen outline); 57% after routing | R9 | closed |
-| Die and core | width from north pads, height from 52%, at most 7,132,000 um2 | die 3840 x 1857.24 um (7,131,802 um2), core 3120 x 1134.00 um | R9 | closed |
-| Scan chains | 8, lengths within 5% | 912 to 917 flops (0.55%); all shift in netlist simulation | R9 | closed |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.5% of branches | R9 | closed |
-| Mutants | 85% of the draw over all modules, 70% of the control draw | 28 of 30 (93.3%), 15 of 20 (75%); 14 of 20 in R8 on the same RTL | R9, R8 | closed |
-| Routing, antenna, DRC, LVS | no violation | 0 router violations, antennas clean, DRC with the extra rules and LVS pass | R9 | closed |
-| Static IR drop | 3% per rail | 0.18% (2.2 mV) at 27.3 mW on the workload | R9 | closed |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | measured by the power-grid stage, no pair closer | R9 | closed |
+| Power | at most 35.0 mW on the workload run, func mode, typical corner | 26.1 mW (release 1.1: 27.3 mW, release 1.0: 43.7 mW) | R11 | closed |
+| Cells | about 32,000, `TAPS` 2 to 6 | 30,869 synthesized at `TAPS` = 2 (39,243 to 51,487 at 3 to 6 in R1); 28,712 logic cells in sign-off | R11; R1 | closed: `TAPS` = 2 |
+| Spare cells | groups within reach of every logic region, kept through every step | 51 groups: 816 spare logic cells (2.8% of logic cells), 51 diodes and 255 ties, 15,731 um2 (0.44% of the core); every logic cell within 242 um of a group | R11 floorplan check | closed |
+| Revision | `REVISION` at 0x06 reads 0, changeable in metal | reads 0 in `spi`; a metal-only change to revision 1 passed the frozen-layer check, equivalence, the bench and sign-off's slack, drc, lvs and antenna | R11; R12 | closed |
+| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | R11 bench `workload` | closed |
+| BIST length | at most 12,000 core cycles; exact lengths in the interface description | 5,139 from the pins, 5,136 from `COMMAND.BIST`, checked to the cycle; all twelve bench runs pass on both netlists | R11 bench and gatesim | closed |
+| BIST result over SPI | per-macro pass/fail, cleared by the next BIST | `BIST_FAIL` shows exactly the faulty memory, 9 of 9, and reads 0 after a second, clean BIST, on the RTL and the routed netlist | R11 fault simulation | closed |
+| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | +0.132 ns worst (`lo_data[3]`, output link window); inside the chip +0.197 ns (`li_data[6]` capture) | R11 | closed |
+| Setup, bist | 120 MHz capture, tester outputs by the second edge | +1.027 ns worst (`u_strip_ram0` `A_DOUT[59]`); tester outputs +7.74 ns | R11 | closed |
+| Setup, shift | 25 MHz | +2.585 ns | R11 | closed |
+| Hold | 50 ps uncertainty at slow and fast | +0.024 ns worst (`u_strip_ram2` `din_q[17]` to `A_DIN[17]`, fast); the change stage's test raised it to +0.356 ns (R12) | R11 | closed |
+| Clock gating checks | every gate's enable timed in every mode and corner | met in sign-off | R11 | closed |
+| Memory paths | 0.4 ns setup slack with BIST and scan | worst +1.039 ns (`u_strip_ram0` `A_DOUT[59]`), routed, slow parasitics | R11 | closed |
+| Board timing | input window, output window ±1.5 ns, MISO 15 ns | met (sign-off `slack` items of the link and SPI ports) | R11 | closed |
+| Starting utilization | 52% | 51.51% (frozen outline, spares come later); 57.2% placed with spares, repair and tree | R11 | closed |
+| Die and core | width from north pads, height from 52%, at most 7,132,000 um2 | die 3840 x 1857.24 um (7,131,802 um2), core 3120 x 1134.00 um | R11 | closed |
+| Scan chains | 8, lengths within 5% | 912 to 917 flops (0.55%), no spare in a chain; all shift in netlist simulation | R11 | closed |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.5% of branches | R11 | closed |
+| Mutants | 85% of the draw over all modules, 70% of the control draw | 28 of 30 (93.3%), 15 of 20 (75%) | R11 | closed |
+| Routing, antenna, DRC, LVS | no violation | 0 router violations, antennas clean, DRC with the extra rules and LVS pass | R11 | closed |
+| Strict antenna deck | no marker | no marker in 31 rules, in `make signoff` | R11 | closed |
+| Static IR drop | 3% per rail | 0.16% (1.95 mV) at 26.1 mW on the workload | R11 | closed |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | measured by the power-grid stage, no pair closer | R11 | closed |
+| CI | `.ci/run` within 15 minutes | 37 of 37 steps in 12.4 minutes in a fresh clone of 182ee7b, with an empty `HOME`, beside the release run | CI | closed |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit **737578f**. It adds forty clock gates to the registers that are clocked in every cycle but seldom change: the register file's request, answer, settings, tangent and result registers, the coefficient table, the scorer outside its window, the BIST sequencer and collars outside a run, and each word of both FIFOs outside its push (the specification's section Clock gating). Every write takes effect in the same cycle as before, and no function, throughput, register or pin behaviour changed. The workload power fell from 43.7 to 27.3 mW, of which the flip-flops fell from 21.6 to 9.6 mW and the clock tree from 10.0 to 5.6 mW (runs/signoff_r8.rst has the table by unit). The gating plan was reviewed before the layout, and the fourth table of doc/design_review.rst lists its findings.
+Release 1.2 is commit **34b7297**. It prepares the chip for a fix after first silicon in metal and via masks alone (the specification's section Engineering changes):
 
-Its clean checkout was built and signed off by `make signoff` (run R9): `SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with every project script passing, and `signoff run signoff/deskew.toml --release` on the same build gave the same verdict. runs/signoff_r9.rst holds the report excerpts.
+- 51 groups of 17 spare cells, the design's own cell mix with two scan flops, a hold delay cell and a diode, placed by `flow/spares.tcl` so that every logic cell lies within 250 um of a group, their inputs tied low, their outputs open, and kept through repair, outside the chains and the clock trees.
+- The read-only `REVISION` register at 0x06, whose eight bits are drawn as tie-high and tie-low pairs side by side (`rtl/revision_tie.sv`), so that a revision is a change of metal alone. It reads 0, and `ID` is unchanged.
+- The change stage `make eco`, which applies the named edits of `eco/*.tcl` to a routed build, routes the changed nets again and writes the changed layout, with the checks of a changed layout: the frozen-layer comparison of two GDS files, equivalence with the RTL at the new revision and the bench on the changed netlist.
+- The strict antenna deck in `make signoff`, failing on any marker.
+- Bench checks of `REVISION`, of both BIST lengths to the cycle and of a clean BIST after a failing one.
 
-Release 1.0 stays at commit **5fda440** (run R7, 43.7 mW).
+A first clean checkout, of commit 182ee7b, also gave `SIGNOFF PASS`, but its hand-off check failed on the open outputs of the spares, which have no net to annotate. The check was corrected in b68eaa4 with a bad case of its own, and the layout did not change (runs/signoff_r11.rst).
 
-Not covered by sign-off: DRC and LVS take the memories, pads and bond pads as the kit's black boxes and check their pins and the metal around them only, the hand-off timing models carry no path exceptions (see the integration notes, section Hand-off views), and the mutant check leaves seven or eight survivors that no test at the pins can catch, four of them logic that acts only behind a closed gate (tb/README.rst gives each reason). The control draw caught 15 of 20 in R9 and exactly the 14 that sign-off asks for in R8, because sign-off's rule for RAM pins set one survivor aside in R9 only. The stricter antenna deck was run once by hand on the gated layout (run R8, the same DEF as R9) and found nothing (runs/signoff_r9.rst).
+The plan was reviewed before the layout, and the fifth table of doc/design_review.rst lists its findings. Two of them changed the layout: repair had merged seven of the eight revision bits' tie-low cells into one, so the ties are now kept and placed in pairs, and the GDS fill had counted vias as cell outlines, which would have let a metal change move `Activ` fill.
+
+The stage was tested once on the release 1.2 layout (run R12, runs/eco_r12.rst): `REVISION` set to 1, and a spare delay cell on the worst hold path of the release sign-off, `din_q[17]` to `A_DIN[17]` of `u_strip_ram2`, which rose from +0.024 to +0.356 ns of hold at the fast corner while its setup slack at the slow corner fell from 7.53 to 6.59 ns. No cell moved, the frozen layers matched the base's, the netlist was proved equal to the RTL at revision 1, the bench read revision 1, and sign-off's slack, drc with the extra rules, lvs and antenna passed. Release 1.2 itself stays at revision 0, and the changed layout is the stage's test.
+
+Release 1.1 stays at commit **737578f** (run R9, 27.3 mW) and release 1.0 at **5fda440** (run R7, 43.7 mW).
+
+Not covered by sign-off: DRC and LVS take the memories, pads and bond pads as the kit's black boxes and check their pins and the metal around them only, the hand-off timing models carry no path exceptions (see the integration notes, section Hand-off views), and the mutant check leaves survivors that no test at the pins can catch, five of them in the control draw (tb/README.rst gives each reason). The control draw catches 15 of 20 against a bar of 14, so it is one mutant above its bar and no test at the pins can add to it. The worst hold margin of the release is +0.024 ns, below the 41 ps of release 1.1, on a memory data input that the change stage's test then raised. No test patterns are delivered, so a revision's patterns must come from its own netlist.
 
 ## Using it
 
@@ -49,10 +63,11 @@ You need the machine's installed tools: the synthesis, layout and simulation too
 
 | Command | Result |
 |---|---|
-| `make check` | the test command that CI runs (15 minutes in a fresh clone): sign-off's lock, design, bench and mutant checks, the flow through routing with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
+| `make check` | the test command that CI runs (12 minutes in a fresh clone): sign-off's lock, design, bench and mutant checks beside the flow through routing with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
 | `make gds` | the sealed, filled chip in `build/deskew/final.gds`, from the RTL in about seven minutes |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, a timing model and SPEF for each corner, both netlists and the SDC of each mode |
-| `make signoff` | the chip, the whole sign-off with the kit's extra DRC rules, and the project's own checks on it, the hand-off views and the power breakdown against release 1.0 included (about 70 minutes) |
+| `make signoff` | the chip, the whole sign-off with the kit's extra DRC rules, the strict antenna deck, and the project's own checks on it, the hand-off views and the power breakdown against release 1.0 included (about 80 minutes) |
+| `make eco ECO_SCRIPTS=... ECO_REVISION=N` | a metal-only change of the routed chip in `build/deskew_eco`; `make check-eco-frozen check-eco-equiv check-eco-bench` check it (see the integration notes, section Engineering changes) |
 | `python3 model/gen_cases.py --taps 2 --out tests/cases` | the bench vectors from the reference model |
 
 `build/` holds every result and is never committed. You can link it to a folder elsewhere.
