@@ -2,6 +2,7 @@
 # Frozen layer check
 
 import argparse
+import collections
 import os
 import re
 import sys
@@ -133,6 +134,41 @@ def xor_layer(base, changed, key, dbu, threads, tile):
     return difference
 
 
+# Collect the flat labels of one layer as a multiset
+def read_labels(layout, top, key, dbu):
+    shapes = top.begin_shapes_rec(layer_index(layout, *key))
+    shapes.shape_flags = db.Shapes.STexts
+    texts = db.Texts(shapes)
+    if layout.dbu != dbu:
+        texts.transform_icplx(db.ICplxTrans(layout.dbu / dbu))
+    # The text form holds the string, orientation, position, size, font and alignment
+    return collections.Counter(map(db.Text.to_s, texts.each()))
+
+
+def describe_label(side, form, dbu):
+    try:
+        text = db.Text.from_s(form)
+    except RuntimeError:
+        return f"{side} only: {form}"
+    return (f"{side} only: {text.string!r} at ({text.x * dbu:.3f}, {text.y * dbu:.3f}) um "
+            f"{text.trans.to_s().split()[0]} size {text.size * dbu:g} um")
+
+
+# Compare the flat labels of one layer, both ways
+def compare_labels(base, changed, key, dbu, expected):
+    found = []
+    for layout, side in zip((base, changed), ("base", "changed")):
+        labels = read_labels(*layout, key, dbu)
+        count = sum(labels.values())
+        if count != expected[side]:
+            raise RuntimeError(f"read {count} labels in {side} against {expected[side]} counted")
+        found.append(labels)
+    if found[0] == found[1]:
+        return []
+    return [("base", form, number) for form, number in (found[0] - found[1]).items()] + \
+           [("changed", form, number) for form, number in (found[1] - found[0]).items()]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the frozen (non-metal) layers of two GDS files")
     parser.add_argument("base", help="GDS before the metal-only ECO")
@@ -173,7 +209,7 @@ def main():
     keys = sorted(set(base_counts) | set(changed_counts))
     frozen = [key for key in keys if key[0] not in metal_numbers]
     skipped = [key for key in keys if key[0] in metal_numbers]
-    print(f"Not compared, metal and via: {', '.join(label(key) for key in skipped) or 'none'}")
+    print(f"Not compared, metal and via shapes and labels: {', '.join(label(key) for key in skipped) or 'none'}")
     unknown = [key for key in frozen if key not in names]
     if unknown:
         print(f"Not in the layer table, compared as frozen: {', '.join(f'{key[0]}/{key[1]}' for key in unknown)}")
@@ -183,7 +219,11 @@ def main():
           flush=True)
     failures = []
     differences = {}
+    label_differences = {}
     totals = [0, 0]
+    label_totals = [0, 0]
+    label_seconds = 0.0
+    unlabelled = []
     compare_begun = time.time()
     for key in frozen:
         base_shapes, base_texts = base_counts.get(key, (0, 0))
@@ -200,13 +240,11 @@ def main():
         area = difference.area() * dbu * dbu
         text = (f"{label(key)}: shapes {base_shapes} base, {changed_shapes} changed, "
                 f"XOR {area:.6f} um2")
-        if base_texts or changed_texts:
-            text += f", texts {base_texts} base, {changed_texts} changed (not compared)"
         problems = []
-        if not (base_shapes or base_texts):
-            problems.append("only in changed")
-        elif not (changed_shapes or changed_texts):
+        if base_shapes and not changed_shapes:
             problems.append("only in base")
+        elif changed_shapes and not base_shapes:
+            problems.append("only in changed")
         if not difference.is_empty():
             corner = difference.bbox()
             count = difference.count()
@@ -219,8 +257,43 @@ def main():
             print(f"FAIL {text}, {', '.join(problems)}, {seconds}", flush=True)
         else:
             print(f"ok   {text}, {seconds}", flush=True)
+
+        # Compare the labels of the layer
+        if not (base_texts or changed_texts):
+            unlabelled.append(key)
+            continue
+        label_totals[0] += base_texts
+        label_totals[1] += changed_texts
+        begun = time.time()
+        try:
+            mismatches = compare_labels(base, changed, key, dbu, {"base": base_texts, "changed": changed_texts})
+        except RuntimeError as error:
+            print(f"FAIL {label(key)}: labels not compared: {error}")
+            if key not in failures:
+                failures.append(key)
+            continue
+        label_seconds += time.time() - begun
+        text = f"labels {base_texts} base, {changed_texts} changed, {time.time() - begun:.1f} s"
+        if not mismatches:
+            print(f"ok   {label(key)}: {text}", flush=True)
+            continue
+        count = sum(number for _, _, number in mismatches)
+        print(f"FAIL {label(key)}: {count} label{'s differ' if count != 1 else ' differs'}, {text}")
+        mismatches.sort(key=lambda mismatch: (mismatch[1], mismatch[0]))
+        for side, form, number in mismatches[:6]:
+            print(f"     {describe_label(side, form, dbu)}{f' ({number} times)' if number > 1 else ''}")
+        if len(mismatches) > 6:
+            print(f"     and {len(mismatches) - 6} more")
+        sys.stdout.flush()
+        if key not in failures:
+            failures.append(key)
+        label_differences[key] = mismatches
+    if unlabelled:
+        print(f"No labels in either GDS on {len(unlabelled)} frozen layer{'s' if len(unlabelled) != 1 else ''}: "
+              f"{', '.join(label(key) for key in unlabelled)}")
     print(f"Compared in {time.time() - compare_begun:.1f} s: {totals[0]} frozen shapes in base, "
-          f"{totals[1]} in changed")
+          f"{totals[1]} in changed, {label_totals[0]} frozen labels in base, {label_totals[1]} in changed, "
+          f"labels in {label_seconds:.1f} s")
 
     # An empty file would compare clean against another empty one
     for name, total in zip(("base", "changed"), totals):
@@ -228,12 +301,16 @@ def main():
             print(f"FAIL frozen: no frozen shapes in the {name} GDS")
             failures.append(name)
 
-    if arguments.xor_gds and differences:
+    if arguments.xor_gds and (differences or label_differences):
         output = db.Layout()
         output.dbu = dbu
         cell = output.create_cell(base[1].name)
         for key, difference in differences.items():
             cell.shapes(output.layer(*key)).insert(difference)
+        for key, mismatches in label_differences.items():
+            shapes = cell.shapes(output.layer(*key))
+            for _, form, _ in mismatches:
+                shapes.insert(db.Text.from_s(form))
         output.write(arguments.xor_gds)
         print(f"Wrote the differences to {arguments.xor_gds}")
 
