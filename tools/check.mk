@@ -107,7 +107,7 @@ check-early:
 
 # Own checks
 check-floorplan:
-	@python3 scripts/check_floorplan.py --placed $(CHECK_DEF)
+	@python3 scripts/check_floorplan.py --placed $(CHECK_DEF) $(if $(CHECK_ROUTED),--routed $(CHECK_ROUTED))
 
 check-scan-shift:
 	@python3 scripts/scan_shift_sim.py --work $(CHECKS)/scan_shift
