@@ -16,9 +16,9 @@ export SYNTH_CELLS = $(BUILD)/synth.cells.txt
 export FLOW_DIR = flow
 
 LOGS = $(BUILD)/logs
-STAGES = floorplan pads macros pdn scan_insert place spares scan_stitch detail_place cts global_route route
+STAGES = floorplan pads macros pdn scan_insert place spares scan_stitch detail_place cts global_route decap route
 
-.PHONY: all synth $(STAGES) gds picture routed_picture spares_picture clean versions FORCE
+.PHONY: all synth $(STAGES) gds picture routed_picture spares_picture decap_picture clean versions FORCE
 all: picture
 
 synth: $(BUILD)/synth.v
@@ -33,6 +33,7 @@ scan_stitch: $(BUILD)/scan_stitch.odb
 detail_place: $(BUILD)/detail_place.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
+decap: $(BUILD)/decap.odb
 route: $(BUILD)/route.odb
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/detail_place.png
@@ -147,9 +148,16 @@ $(BUILD)/global_route.sha256: $(BUILD)/cts.odb flow/global_route.tcl $(SDC_FILES
 $(BUILD)/global_route.odb: $(BUILD)/global_route.sha256
 	$(call run_stage,global_route)
 
+# Decoupling capacitance
+$(BUILD)/decap.sha256: $(BUILD)/global_route.odb flow/decap.tcl flow/common.tcl FORCE
+	$(call stamp,$(BUILD)/global_route.odb flow/decap.tcl flow/common.tcl tools/hooks.tcl,decap|macros)
+
+$(BUILD)/decap.odb: $(BUILD)/decap.sha256
+	$(call run_stage,decap)
+
 # Detailed routing, fill and the final layout
-$(BUILD)/route.sha256: $(BUILD)/global_route.odb flow/route.tcl $(SDC_FILES) flow/common.tcl FORCE
-	$(call stamp,$(BUILD)/global_route.odb flow/route.tcl $(SDC_FILES) flow/common.tcl tools/hooks.tcl,route|pdn|scan)
+$(BUILD)/route.sha256: $(BUILD)/decap.odb flow/route.tcl $(SDC_FILES) flow/common.tcl FORCE
+	$(call stamp,$(BUILD)/decap.odb flow/route.tcl $(SDC_FILES) flow/common.tcl tools/hooks.tcl,route|pdn|scan)
 
 $(BUILD)/route.odb: $(BUILD)/route.sha256
 	$(call run_stage,route)
@@ -192,6 +200,13 @@ $(BUILD)/spares.png: $(BUILD)/detail_place.odb scripts/spares_png.py
 	@echo "== spares picture"
 	@python3 scripts/spares_png.py $(BUILD)/detail_place.def $@
 
+# Picture of the decap regions on the routed layout
+decap_picture: $(BUILD)/decap.png
+
+$(BUILD)/decap.png: $(BUILD)/route.odb scripts/decap_png.py
+	@echo "== decap picture"
+	@python3 scripts/decap_png.py $(BUILD)/final.def $@
+
 versions:
 	@$(tool_versions)
 
@@ -207,7 +222,8 @@ signoff: $(BUILD)/final.gds
 	  $(MAKE) --no-print-directory check-antenna-strict > build/signoff/antenna_strict.txt 2>&1 & antenna=$$!; \
 	  signoff run signoff/deskew.toml -j $(NUM_THREADS) --out build/signoff/deskew > build/signoff/deskew.txt 2>&1 || status=1; \
 	  cat build/signoff/deskew.txt; \
-	  $(MAKE) --no-print-directory check-floorplan check-scan-shift check-xprop check-bist-fault-netlist check-handoff || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_ROUTED=$(BUILD)/final.def || status=1; \
+	  $(MAKE) --no-print-directory check-scan-shift check-xprop check-bist-fault-netlist check-handoff || status=1; \
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/route_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/deskew || status=1; \
 	  wait $$antenna || status=1; \

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-open_stage_corners global_route
+open_stage_corners decap
 read_modes
 
 # Route signals on Metal2 to Metal5
@@ -11,10 +11,27 @@ lassign [split $flow_signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $::env(BUILD)/route_drc.rpt -verbose 1
 
-# Fill the rows
+# Fill the gaps between the decap with plain fill cells, and stop if a decap moved or went
+proc decap_places {} {
+  set places {}
+  foreach inst [[block] getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $places
+}
+set decap_before [decap_places]
 filler_placement $route_fillers
 global_connect
 check_placement -verbose
+set decap_after [decap_places]
+dict for {name place} $decap_before {
+  if {![dict exists $decap_after $name] || [dict get $decap_after $name] ne $place} {
+    error "filling the rows moved or removed $name"
+  }
+}
+puts "Decap cells kept: [dict size $decap_before]"
 
 # Check the routes
 set antennas [check_antennas -report_file $::env(BUILD)/route_antennas.rpt]

@@ -162,6 +162,18 @@ set grt_antenna_margin 30
 set grt_setup_margin 0.15
 set grt_hold_margin 0.05
 
+# Decoupling capacitance
+# Capacitance in fF of each decap cell, largest first, by ngspice AC at 1.2 V, typical models
+set decap_cells {sg13g2_decap_8 35.46 sg13g2_decap_4 17.92}
+set decap_clock_radius 10
+# Share of the rows with registers that count as busy, densest first
+set decap_busy_share 0.25
+set decap_link_band 60
+# Plain fill sites kept on each side of a spare cell
+set decap_spare_sites 1
+
 # Detailed routing
-# Fill the rows with plain fill cells: decap cells break Metal1 spacing (M1.b) beside some neighbours.
+# Fill the gaps that the decap stage left with plain fill cells after routing.
+# Decap goes in before detailed routing, so that the router keeps its Via1 landings clear of the decap's Metal1.
+# Decap added after routing broke no Metal1 rule on release 1.2, where no landing reached past its cell.
 set route_fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

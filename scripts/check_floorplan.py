@@ -919,6 +919,59 @@ def check_chains(design, netlist):
             passed("chains", f"{CHAINS} chains hold all {len(flops)} flops, {text}, every scan enable on scan_en")
 
 
+def is_routed(design):
+    return any(net.getWire() is not None for net in design.block.getNets()
+               if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"))
+
+
+def check_decap(design, memories, sides, settings):
+    if "decap_spare_sites" not in settings:
+        miss("decap", "decap_spare_sites is not set")
+        return
+    rows = design.block.getRows()
+    gap = int(settings["decap_spare_sites"]) * design.um(rows[0].getSite().getWidth())
+    regions = {key: keep_out(design.box(inst), sides.get(key)) for key, inst in memories.items()}
+
+    # Keep decap out of the halos
+    decap = [inst for inst in design.block.getInsts() if inst.getMaster().getName().startswith("sg13g2_decap")]
+    faults = 0
+    by_row = {}
+    area = 0.0
+    for inst in decap:
+        box = design.box(inst)
+        area += (box[2] - box[0]) * (box[3] - box[1])
+        by_row.setdefault(round(box[1], 3), []).append(box)
+        for key, region in regions.items():
+            if overlap(box, region):
+                miss("decap", f"{inst.getName()} at ({box[0]:.2f}, {box[1]:.2f}) lies in the halo of {key}")
+                faults += 1
+
+    # Keep plain fill sites between decap and every spare and revision tie
+    spares = 0
+    for inst in design.block.getInsts():
+        if not inst.getName().startswith(("spare_g", "u_core.u_revision.")):
+            continue
+        spares += 1
+        box = design.box(inst)
+        for other in by_row.get(round(box[1], 3), []):
+            if other[2] > box[0] - gap + 1e-6 and other[0] < box[2] + gap - 1e-6:
+                side = "left" if other[0] < box[0] else "right"
+                miss("decap", f"a decap at ({other[0]:.2f}, {other[1]:.2f}) abuts {inst.getName()} on its {side}, "
+                     f"with less than {settings['decap_spare_sites']} fill site between them")
+                faults += 1
+
+    # Expect decap once the layout is routed
+    if not decap:
+        if is_routed(design):
+            miss("decap", "the routed layout holds no decap")
+        else:
+            passed("decap", "no decap before the decap stage")
+        return
+    if not faults:
+        passed("decap", f"{len(decap)} decap cells ({area:.0f} um2), none in a memory halo, "
+               f"{gap:.2f} um or more from each of {spares} spares and revision ties")
+
+
 def check_layers(design, settings):
     used = {}
     for net in design.block.getNets():
@@ -952,6 +1005,7 @@ def main():
     parser.add_argument("--placed", default=os.path.join(build, "detail_place.def"))
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pads", default="flow/pads.csv")
+    parser.add_argument("--routed", help="routed DEF whose spares, revision ties, decap and wiring are held too")
     arguments = parser.parse_args()
 
     try:
@@ -962,15 +1016,22 @@ def main():
         floorplan = Design(load(arguments.floorplan, lefs))
         print(f"Placed design: {arguments.placed}")
         placed = Design(load(arguments.placed, lefs))
+        routed = None
+        if arguments.routed:
+            print(f"Routed design: {arguments.routed}")
+            routed = Design(load(arguments.routed, lefs))
     except (OSError, ValueError, RuntimeError, KeyError) as error:
         print(f"FAIL input: {error}")
         return 1
 
     # Take the core from the floorplan, whose rows are not yet cut around the macros
-    if floorplan.die_box() != placed.die_box():
-        print(f"FAIL input: the die of {arguments.placed} differs from the floorplan's")
-        return 1
-    placed.core = floorplan.core
+    for design, path in ((placed, arguments.placed), (routed, arguments.routed)):
+        if design is None:
+            continue
+        if floorplan.die_box() != design.die_box():
+            print(f"FAIL input: the die of {path} differs from the floorplan's")
+            return 1
+        design.core = floorplan.core
 
     # Run every check, and count a crash as a miss
     def run(name, step):
@@ -993,7 +1054,17 @@ def main():
         run("status flops", lambda: check_status_flops(placed, netlist, pad_list))
     run("spares", lambda: check_spares(placed, settings))
     run("revision", lambda: check_revision(placed))
+    run("decap", lambda: check_decap(placed, memories, sides, settings))
     run("layers", lambda: check_layers(placed, settings))
+
+    # Hold the routed layout's spares, revision ties, decap and wiring, which later stages could have moved
+    if routed is not None:
+        routed_memories = run("routed macros", lambda: find_memories(routed)) or {}
+        routed_sides = run("routed macros", lambda: check_macros(routed, routed_memories)) or {}
+        run("routed spares", lambda: check_spares(routed, settings))
+        run("routed revision", lambda: check_revision(routed))
+        run("routed decap", lambda: check_decap(routed, routed_memories, routed_sides, settings))
+        run("routed layers", lambda: check_layers(routed, settings))
 
     if misses:
         print(f"Floorplan check failed: {len(misses)} misses in {', '.join(sorted(set(misses)))}")
