@@ -226,6 +226,7 @@ signoff: $(BUILD)/final.gds
 	  $(MAKE) --no-print-directory check-scan-shift check-xprop check-bist-fault-netlist check-handoff || status=1; \
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/route_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/deskew || status=1; \
+	  $(MAKE) --no-print-directory check-droop check-droop-without-decap POWER_OUT=build/signoff/deskew || status=1; \
 	  wait $$antenna || status=1; \
 	  cat build/signoff/antenna_strict.txt; \
 	  grep "^SIGNOFF" build/signoff/deskew.txt; exit $$status
@@ -302,6 +303,63 @@ POWER_BEFORE ?= runs/power_r7.csv
 power-breakdown:
 	@python3 scripts/power_breakdown.py $(POWER_OUT)/power/instances.tsv --report $(POWER_OUT)/report.json \
 	  --netlist $(BUILD)/final.v --before $(POWER_BEFORE) --csv $(POWER_OUT)/power_breakdown.csv
+
+# Dynamic droop of the core supply by tile, from the last sign-off run and the gates and memories of the workload
+DROOP_OUT ?= $(dir $(POWER_OUT))droop
+DROOP_DEF ?= $(BUILD)/final.def
+DROOP_NETLIST ?= $(BUILD)/final.v
+DROOP_TABLE ?= $(POWER_OUT)/power/instances.tsv
+DROOP_ACTIVITY ?= $(POWER_OUT)/activity/activity.tcl
+DROOP_SPEF ?= $(POWER_OUT)/parasitics/typ_1p20V_25C.spef
+DROOP_PERIOD_NS ?= 8.333
+DROOP_BUDGET_MV ?= 18.0
+DROOP_OPTIONS ?=
+DROOP_SOURCES = $(RTL) $(wildcard tb/*.sv) $(wildcard tests/cases/*/*.hex) design.json
+
+.PHONY: droop-trace check-droop check-droop-without-decap
+droop-trace: $(DROOP_OUT)/gates.trace
+
+$(DROOP_OUT)/gates.sha256: $(DROOP_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@sum=$$(cat $(DROOP_SOURCES) | sha256sum | cut -c1-64); \
+	  if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; echo "$(@F) changed"; fi
+
+# The bench opens its vectors by relative path, so its folder links them
+$(DROOP_OUT)/gates.trace: $(DROOP_OUT)/gates.sha256
+	@echo "== workload with the gate trace"
+	@mkdir -p $(DROOP_OUT)/trace/tests
+	@ln -sfn $(CURDIR)/tests/cases $(DROOP_OUT)/trace/tests/cases
+	@python3 -c 'import json, os, sys; sys.path.insert(0, "scripts"); import kit_models; \
+	  files = sys.argv[2:] + json.load(open("design.json"))["bench"]["files"] + ["tb/gate_trace.sv"]; \
+	  kit_models.write_file_list(sys.argv[1], kit_models.model_files() + [os.path.abspath(path) for path in files])' \
+	  $(DROOP_OUT)/trace/files.f $(RTL)
+	@start=$$(date +%s); \
+	  cd $(DROOP_OUT)/trace && rm -f gates.trace && \
+	  $(SIM) -f files.f --top deskew_tb +test=workload +period_ns=$(DROOP_PERIOD_NS) +gate_trace=gates.trace \
+	    >sim.log 2>&1 && grep -qx "BENCH PASS" sim.log && grep -q "^end " gates.trace || \
+	    { tail -n 20 sim.log; echo "FAIL droop trace: the workload did not pass, see $(DROOP_OUT)/trace/sim.log"; exit 1; }; \
+	  echo "workload with the gate trace $$(( $$(date +%s) - start )) s"
+	@mv $(DROOP_OUT)/trace/gates.trace $@
+
+# The lumped model's windows run in ngspice, at most four at a time
+check-droop: droop-trace
+	@python3 scripts/cell_caps.py --def $(DROOP_DEF) --out $(DROOP_OUT)/cell_caps.csv --jobs $(NUM_THREADS)
+	@python3 scripts/droop_estimate.py --table $(DROOP_TABLE) --activity $(DROOP_ACTIVITY) --def $(DROOP_DEF) \
+	  --netlist $(DROOP_NETLIST) --spef $(DROOP_SPEF) --trace $(DROOP_OUT)/gates.trace \
+	  --caps $(DROOP_OUT)/cell_caps.csv --budget-mv $(DROOP_BUDGET_MV) --csv $(DROOP_OUT)/droop.csv \
+	  --png $(DROOP_OUT)/droop.png --work $(DROOP_OUT)/decks --jobs $(NUM_THREADS) $(DROOP_OPTIONS)
+
+# The same layout with its decap left out must fail the estimate
+check-droop-without-decap: check-droop
+	@echo "== droop estimate without the decap"
+	@python3 scripts/droop_estimate.py --table $(DROOP_TABLE) --activity $(DROOP_ACTIVITY) --def $(DROOP_DEF) \
+	  --netlist $(DROOP_NETLIST) --spef $(DROOP_SPEF) --trace $(DROOP_OUT)/gates.trace \
+	  --caps $(DROOP_OUT)/cell_caps.csv --budget-mv $(DROOP_BUDGET_MV) --work $(DROOP_OUT)/decks_without_decap \
+	  --jobs $(NUM_THREADS) --without-decap all > $(DROOP_OUT)/without_decap.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|DROOP|Worst tiles)" $(DROOP_OUT)/without_decap.log; \
+	  if [ $$status -eq 1 ] && grep -q "^DROOP FAIL" $(DROOP_OUT)/without_decap.log; then \
+	    echo "droop estimate without the decap: failed, as it must"; \
+	  else echo "FAIL droop estimate without the decap: it did not fail (exit $$status)"; exit 1; fi
 
 # Hand-off views of the routed chip; each corner's model and parasitics in a session of its own
 HANDOFF ?= build/handoff
