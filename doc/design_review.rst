@@ -303,3 +303,98 @@ The fifth review read only the specification with its new section Engineering ch
      - serious
      - Vias are kept out of the outlines for the base-layer fill, and still keep the Metal1 fill away.
      - the frozen-layer check on the changed layout
+
+Review of the power integrity plan
+----------------------------------
+
+The sixth review read only the specification, with its first draft of the section Power integrity, before any decap was placed, and worked the budget, the estimate and the decap stage through the kit's views, netlists and models. That draft charged each tile the whole charge of its worst cycle against its own capacitance alone. The section now carries the fixes below. One more finding came from the layout, and is listed last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - A memory access takes 57 to 76 pC (the macro's timing view gives 68.9 to 91.4 pJ). Charged at the clock edge against one tile's capacitance, no amount of decap could hold a tile that holds most of a macro, and the grid could give nothing during the access.
+     - serious
+     - The estimate is a lumped model of the grid and the package, solved in a circuit simulator. A memory draws its access evenly over its clock-to-output time, 1.0 to 4.8 ns, and the grid and the supply pairs deliver current while it does.
+     - the estimate in ``make signoff``, and ``bad_droop_tile``, which fails on a tile far from any supply pair and passes once a pair stands below it
+   * - P-2
+     - The draft expected the busiest tiles to miss the budget even with decap in every free site, and said nothing of what happens then.
+     - serious
+     - The check fails ``make signoff`` on any tile over its budget, with no waiver. The model of P-1 with every free site holding decap meets the budget.
+     - the estimate on the release layout
+   * - P-3
+     - BIST accesses all nine memories in every cycle with every gate open, far more current than the workload. A gate that never opens on the workload had a duty of 0, and its charge was divided by it.
+     - serious
+     - The clock charge of each gate's tree comes from its extracted nets and the timing views, so nothing is divided by a duty. The estimate also runs BIST, and reports its figure beside the workload's without judging it, because BIST is not part of the workload.
+     - the estimate's BIST line; the BIST figure stands among the open points of the release
+   * - P-4
+     - Logic at its mean charge, and memories weighted by their mean access rate, understate the worst cycle. Four memories written in the same cycle were never put together.
+     - serious
+     - The workload simulation records every memory access in every cycle with its operation. Data is drawn with the tile's clocked registers, in every second cycle at twice its mean. Charge from each net's own transitions in each cycle is not computed.
+     - the trace check (each memory's traced access share equals its ``A_MEN`` activity) and the charge check (the model's mean within 0.8 to 1.25 of the power tool's)
+   * - P-5
+     - The board requirement held the pads, beyond the package, and decap moves the resonance of the die and the package towards the chip's own frequencies.
+     - serious
+     - The board holds the package's supply pins. The package is in the model at the integration notes' limit for each supply pair, and the estimate reports the resonance with and without decap.
+     - the estimate's resonance line
+   * - P-6
+     - Link registers toggle on both edges of a 50 MHz clock, and were charged at the core's rate.
+     - moderate
+     - The link registers count one rising and one falling edge in every core cycle, which overstates them. SPI registers count at their clock's rate.
+     - the estimate
+   * - P-7
+     - The budget gives 72 mV to a static drop that measures under 10 mV, and splits the droop equally between the rails, which adds nothing.
+     - moderate
+     - Not changed. The budget follows from the limits, not from measured figures, and the grid draws both rails alike. The integration notes say what a board with a wider tolerance leaves.
+     - not applicable
+   * - P-8
+     - A droop slows the clock buffers of the tile that droops, so it acts as skew on hold paths that leave the tile.
+     - moderate
+     - Not counted. A droop at the budget slows a buffer by about 5%, the size of the timing derate, and the derate is not split between variation and droop.
+     - open, listed among the release's weak points
+   * - P-9
+     - Held nets were counted with their coupling, nets held low were counted though they decouple nothing, the input gates of a cell measured with its inputs low belong to its input nets, a memory could count as a cell, and decap was taken at the typical corner only.
+     - moderate
+     - Held nets count their ground capacitance alone, weighted by the share of time they are high and do not toggle. Cells count only if no pin toggles on the workload. Memories count as memories. Decap takes the lower of its typical and slow figures.
+     - the estimate's capacitance table
+   * - P-10
+     - The tile size rested on the resistance of one net and an assumed 0.5 ns, and a tile average hides the grid.
+     - moderate
+     - One node for each strap pitch, joined by the loop resistance of both rails, with the package at the supply pairs.
+     - the estimate
+   * - P-11
+     - With decap in every free site, no site is left for a repair after routing.
+     - serious
+     - The release routes with decap in every free site and needs no repair after routing. A later repair would have to take out named decap in a stage of its own, which does not exist.
+     - sign-off ``slack`` of the release; open as a weak point
+   * - P-12
+     - Decap cells are fill-class cells, and a netlist for LVS that leaves them out fails on some 84,000 device pairs.
+     - moderate
+     - Sign-off's LVS reads the routed DEF with every decap, and no step after the decap stage removes spacer cells. The change stage adds and removes no cell.
+     - sign-off ``lvs`` of the release and of the changed layout
+   * - P-13
+     - The draft said nothing of unmatched names, a duty of 0, a missing analysis, an untraced clock pin or a short trace.
+     - moderate
+     - The check fails on each of them with its own message.
+     - ``bad_droop_activity``, ``bad_droop_trace`` (an unknown memory, a trace cut short), ``bad_droop_tile``
+   * - P-14
+     - The fill site beside each spare missed the revision ties, which a revision rewires, and the change stage does not run the estimate again.
+     - minor
+     - The revision ties keep the same fill site. A change adds no cell, and a spare flop that it takes adds one register's clock charge, so the change stage does not run the estimate, and the notes say so.
+     - the decap stage's own check
+   * - P-15
+     - The oxide argument cited a timing corner, not a reliability limit, and the added oxide area was not weighed.
+     - minor
+     - The kit's process specification could not be read on this machine, so no reliability limit is cited. The decap count, area and leakage at the typical and fast corners are reported beside release 1.2.
+     - open, listed among the release's weak points
+   * - P-16
+     - The note that decap breaks Metal1 spacing (M1.b) was never shown. Decap put in every free site of the release 1.2 layout after routing gave no Metal1 marker: the kit's cells keep their Metal1 at least 0.105 um from their edges and the router's Via1 landings stayed inside their cells, the nearest 0.260 um from a decap's Metal1.
+     - minor
+     - Decap goes in before detailed routing, so that the router sees its Metal1, and no neighbour or orientation is barred.
+     - the Metal1 probe (runs/decap_m1b.rst), which was seen to find an added shape, and sign-off ``drc`` with the extra rules on the release

@@ -430,6 +430,104 @@ Every drawn width is the least width of the settings, which is well above what t
 
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um need 5 um between them (rule TM2.bR). The ring and the straps keep that spacing, and the power grid stage counts the wide TopMetal2 pairs that come closer and stops on any. The clock-tree run found none among its 27 TopMetal2 lines, and every shape of ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` was connected.
 
+Power integrity
+---------------
+
+The cells are timed at 1.08 V, 10% below the nominal 1.20 V, so the supply that a cell sees may fall 120 mV before its timing no longer holds. Three things share that margin: the tolerance of the supply that the board gives the package, the static drop of the grid, and the dynamic droop when a clock edge draws its charge. Release 1.3 adds decoupling capacitance (decap) to the rows, plans it from the design's own current, and checks the droop of every part of the core against its share.
+
+Supply budget
+~~~~~~~~~~~~~
+
+The board must hold ``VDD`` - ``VSS`` at the package's core supply pins within 1.20 V +-1% (12 mV), regulator accuracy and ripple included. This is a board requirement, stated in the integration notes. The package lies between those pins and the pads, and the estimate below takes its inductance from a package requirement of the integration notes. The static drop may reach its limit of 3% on each rail (36 mV on ``VDD`` and 36 mV on ``VSS``), whatever the measured figure. The dynamic droop takes the rest, and because the grid's ``VDD`` and ``VSS`` halves are drawn alike it is shared equally by the two rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - ``VDD`` - ``VSS``
+     - Each rail
+   * - margin from 1.20 V to 1.08 V
+     - 120 mV
+     - 60 mV
+   * - board tolerance at the package pins (+-1%)
+     - 12 mV
+     - 6 mV
+   * - static drop at its limit (3% per rail)
+     - 72 mV
+     - 36 mV
+   * - dynamic droop budget
+     - 36 mV
+     - 18 mV
+
+The budget follows from the limits alone. A board that holds its pins to +-2% leaves 12 mV a rail, and the integration notes say so.
+
+Estimate
+~~~~~~~~
+
+The estimate is first order. It builds a lumped model of the core's supply, one node for each tile of the grid, drives it with the charge that each tile draws in the cycles of the workload, and solves it in a circuit simulator. It is not a dynamic voltage-drop analysis of the layout, which no tool on this machine performs. It leaves out the resistance of the rails inside a tile, the inductance of the grid, glitches, the pads' own supplies, coupling capacitance between nets, and any cell's capacitance while that cell switches.
+
+Tiles. A tile is about one pitch of the TopMetal straps, so the core is cut into 24 columns and 8 rows of 130 x 141.75 um. Between neighbouring tiles the model has the loop resistance of ``VDD`` and ``VSS`` together: TopMetal1 straps of 6 um at a 150 um pitch across the rows (0.021 ohm per square, 0.525 per square of core for each net) and TopMetal2 straps of 6 um at 150 um along the rows (0.0145 ohm per square) in parallel with the Metal1 rails (0.135 ohm per square, 0.44 um every 7.56 um per net), 0.31 ohm per square of core for each net. Over the memories the model keeps the same sheet, which their Metal5 straps join to TopMetal1.
+
+Package. Each of the four core supply pairs joins its tile through the package to the board. The integration notes require at most 1.0 nH of loop inductance and 0.1 ohm of loop resistance for each pair, bond wires and package together, and the model takes those values.
+
+Charge. Each tile draws three kinds of charge in a cycle, each with its own shape in time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Charge
+     - Amount in a cycle
+     - Shape
+   * - clock edge
+     - for every clock net of the tree whose gate is open in that cycle, its extracted capacitance times 1.20 V, and the internal energy of each clock pin and tree cell on it over 1.20 V, from the typical timing views. The root's tree is open in every cycle. The link clock's registers count one rising and one falling edge in every core cycle, which overstates them, since the link clock has one edge in most core cycles, and the SPI registers count at their own clock's rate.
+     - a triangle from 0.5 to 2.0 ns after the edge
+   * - memory access
+     - the macro's access energy in its timing view for the operation, read, write or both, over 1.20 V, in each cycle in which the simulation shows ``A_MEN`` asserted
+     - even, from 1.0 to 4.8 ns, the macro's clock-to-output time
+   * - data
+     - the power tool's mean charge of the tile's instances on the workload, (internal + switching) / (1.20 V x 120 MHz), less the clock charge above at each gate's mean duty. It is drawn with the tile's clocked registers, in proportion to their clock charge in that cycle, and in every second cycle at twice the mean, because a pixel is taken every second cycle. Its mean stays the power tool's.
+     - even, from 1.5 to 5.5 ns
+
+A simulation of the workload records which gates pass each edge and which memories are accessed, so the model is driven with the cycles that the workload really runs. For every tile the model runs its worst cycle with the 64 cycles before it and 8 after it. The droop is the fall of ``VDD`` - ``VSS`` below the tile's static level at the mean current of the worst cycle and the 8 after it. The static level moves with the mean current, and the static drop belongs to its own share of the budget, so the droop is measured from the level of the same current. The mean charge of the model must lie within 0.8 to 1.25 times the power tool's, or the check fails.
+
+Capacitance. Only capacitance between ``VDD`` and ``VSS`` counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Value
+   * - decap cells
+     - each cell's capacitance from an AC analysis of the kit's transistor netlist with its device models, the lower of the typical (1.20 V) and slow (1.08 V) figures (``sg13g2_decap_8``: 35.5 fF at 1.20 V in 12.7 um2)
+   * - cells that never switch on the workload
+     - spares, tie cells and cells whose pins have no toggle on the workload, from the same AC analysis of each cell with its inputs low. A cell that switches gives none, a memory is counted below and not as a cell, and a decap cell is counted once, as decap.
+   * - held nets
+     - the ground capacitance of each extracted net, without its coupling capacitance, times the share of cycles in which its driver's output holds
+   * - memories
+     - the macro's own decoupling cells (``FILLCAP``) and its bit cells, each holding a 1 with its word lines low and bit lines precharged (2.0 fF), from an AC analysis of each and their counts in the macro's netlist. An analysis of the whole macro did not finish in 15 minutes, so the periphery is taken as zero.
+   * - the grid
+     - the area and edge capacitance of the ``VDD`` shapes to the substrate, from the technology LEF
+
+Every input is joined by instance name, and the check fails on an instance of the power table that the layout lacks or the reverse, on a master without an AC result, on a clock pin that the trace of the netlist cannot follow to a gate or the root, on a simulation that does not span the workload, and on a tile without capacitance.
+
+The same model runs BIST, in which every gate is open and all nine memories are accessed in every cycle (the write energy). BIST is not part of the workload, and its figure is reported beside it.
+
+Decoupling cells
+~~~~~~~~~~~~~~~~
+
+The kit's decap cells are ``sg13g2_decap_8`` and ``sg13g2_decap_4``, thin-oxide MOS capacitors between the rails with no signal pin. Their oxide is the logic cells' own, which the kit's cell library characterizes up to its 1.65 V corner, so the fast corner's 1.32 V is within it. Their leakage is 0.79 nW a ``decap_8`` at the typical corner, 2.9 nW at the fast corner and 0.20 nW at the slow corner (125 C), whose lower voltage lowers the gate leakage that dominates.
+
+Release 1.2 filled the rows with plain fill cells after detailed routing. A decap placed there breaks the Metal1 spacing rule M1.b beside some neighbours. The decap stage runs after global routing and before detailed routing, so the router sees the decap's Metal1 and keeps its own shapes clear of it. The plain fill cells then fill the gaps that remain after routing.
+
+The decap stage fills the free sites of the rows in this order:
+
+1. around the clock tree's buffers and the clock gates, whose charge falls on every edge,
+2. the rows with most registers per unit of length (the busy datapath rows),
+3. the link band along the north edge of the core, under the output pads,
+4. the rest of the free row area.
+
+Every free site takes decap, because the busiest tiles need more capacitance than their free area can hold, and the order decides only where the larger ``decap_8`` goes first. Two exceptions stand. A decap never abuts a spare cell: one plain fill site stays on each side of a spare, so that a later metal-only change can still reach every spare pin. Decap never enters a memory's halo, which holds no rows. Decap is base-layer content. The change stage adds, moves and removes no cell, so it never touches decap, and the frozen-layer check compares every decap's shapes with the base.
+
 Timing budgets
 --------------
 
