@@ -3,10 +3,8 @@
 
 import argparse
 import os
-import struct
 import subprocess
 import sys
-import zlib
 
 try:
     import odb
@@ -16,13 +14,7 @@ except ImportError:
     command = [openroad, "-python", "-no_splash", "-exit", os.path.abspath(__file__), *sys.argv[1:]]
     sys.exit(subprocess.call(command))
 
-LEF_FILES = [
-    "sg13g2_stdcell/lef/sg13g2_tech.lef",
-    "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-    "sg13g2_io/lef/sg13g2_io.lef",
-    "sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
-    "sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef",
-]
+from layout_picture import DieCanvas, read_block
 
 # Colours
 BACKGROUND = (255, 255, 255)
@@ -39,19 +31,6 @@ REGIONS = {
 }
 
 
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        handle.write(chunk(b"IEND", b""))
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="DEF of the decap stage or a later one")
@@ -60,30 +39,12 @@ def main():
     arguments = parser.parse_args()
 
     # Read the views and the layout
-    database = odb.dbDatabase.create()
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    for lef in LEF_FILES:
-        odb.read_lef(database, os.path.join(kit, lef))
-    bond = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef/bondpad_70x70.lef")
-    odb.read_lef(database, bond)
-    if odb.read_def(database.getTech(), arguments.def_file) is None:
+    block = read_block(odb, arguments.def_file)
+    if block is None:
         print(f"FAIL cannot read {arguments.def_file}")
         return 1
-    block = database.getChip().getBlock()
-    die = block.getDieArea()
-    scale = arguments.width / die.dx()
-    width = arguments.width
-    height = int(die.dy() * scale) + 1
-    pixels = bytearray(BACKGROUND * (width * height))
-
-    def fill(box, colour, grow=0):
-        left = max(0, int((box.xMin() - die.xMin()) * scale) - grow)
-        right = min(width - 1, int((box.xMax() - die.xMin()) * scale) + grow)
-        top = min(height - 1, int((box.yMax() - die.yMin()) * scale) + grow)
-        bottom = max(0, int((box.yMin() - die.yMin()) * scale) - grow)
-        for y in range(bottom, top + 1):
-            row = (height - 1 - y) * width
-            pixels[(row + left) * 3:(row + right + 1) * 3] = bytes(colour) * (right - left + 1)
+    canvas = DieCanvas(block.getDieArea(), arguments.width, BACKGROUND)
+    fill = canvas.fill
 
     # Draw the core, the memories and pads and the logic, then the decap by region and the spares on top
     fill(block.getCoreArea(), CORE)
@@ -112,7 +73,7 @@ def main():
             fill(inst.getBBox(), REGIONS[region])
     for inst in spares:
         fill(inst.getBBox(), SPARE, 1)
-    write_png(arguments.png, width, height, pixels)
+    canvas.write(arguments.png)
     counts = ", ".join(f"{len(insts)} {region}" for region, insts in decap.items())
     print(f"Wrote {arguments.png}: decap by region {counts} (red clock, orange busy rows, green link band, "
           f"blue rest), {len(spares)} spares in black")

@@ -1,7 +1,6 @@
 # Droop map picture
 
-import struct
-import zlib
+from layout_picture import write_png
 
 WIDTH = 1400
 TILE_WIDTH = 100
@@ -34,19 +33,6 @@ GLYPHS = {
     "f": ["00110", "01001", "01000", "11100", "01000", "01000", "01000"],
     " ": ["00000"] * 7,
 }
-
-
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        handle.write(chunk(b"IEND", b""))
 
 
 # Green at no droop, yellow at half the budget, red at the budget and beyond

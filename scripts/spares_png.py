@@ -3,10 +3,8 @@
 
 import argparse
 import os
-import struct
 import subprocess
 import sys
-import zlib
 
 try:
     import odb
@@ -16,13 +14,7 @@ except ImportError:
     command = [openroad, "-python", "-no_splash", "-exit", os.path.abspath(__file__), *sys.argv[1:]]
     sys.exit(subprocess.call(command))
 
-LEF_FILES = [
-    "sg13g2_stdcell/lef/sg13g2_tech.lef",
-    "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-    "sg13g2_io/lef/sg13g2_io.lef",
-    "sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
-    "sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef",
-]
+from layout_picture import DieCanvas, read_block
 
 # Colours
 BACKGROUND = (255, 255, 255)
@@ -34,19 +26,6 @@ SPARE = (210, 30, 30)
 REVISION = (20, 60, 220)
 
 
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        handle.write(chunk(b"IEND", b""))
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed or routed DEF")
@@ -55,31 +34,12 @@ def main():
     arguments = parser.parse_args()
 
     # Read the views and the layout
-    database = odb.dbDatabase.create()
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    for lef in LEF_FILES:
-        odb.read_lef(database, os.path.join(kit, lef))
-    bond = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef/bondpad_70x70.lef")
-    odb.read_lef(database, bond)
-    if odb.read_def(database.getTech(), arguments.def_file) is None:
+    block = read_block(odb, arguments.def_file)
+    if block is None:
         print(f"FAIL cannot read {arguments.def_file}")
         return 1
-    block = database.getChip().getBlock()
-    die = block.getDieArea()
-    scale = arguments.width / die.dx()
-    width = arguments.width
-    height = int(die.dy() * scale) + 1
-    pixels = bytearray(BACKGROUND * (width * height))
-
-    def fill(box, colour, grow=0):
-        left = max(0, int((box.xMin() - die.xMin()) * scale) - grow)
-        right = min(width - 1, int((box.xMax() - die.xMin()) * scale) + grow)
-        top = min(height - 1, int((box.yMax() - die.yMin()) * scale) + grow)
-        bottom = max(0, int((box.yMin() - die.yMin()) * scale) - grow)
-        for y in range(bottom, top + 1):
-            row = (height - 1 - y) * width
-            for x in range(left, right + 1):
-                pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(colour)
+    canvas = DieCanvas(block.getDieArea(), arguments.width, BACKGROUND)
+    fill = canvas.fill
 
     # Draw the core, the memories and pads, the logic, then the spares and revision ties on top
     fill(block.getCoreArea(), CORE)
@@ -102,7 +62,7 @@ def main():
         fill(inst.getBBox(), SPARE, 2)
     for inst in ties:
         fill(inst.getBBox(), REVISION, 3)
-    write_png(arguments.png, width, height, pixels)
+    canvas.write(arguments.png)
     groups = len({inst.getName().split("_")[1] for inst in spares})
     tie_cells = sum(1 for inst in spares if "_tie_" in inst.getName())
     print(f"Wrote {arguments.png}: {groups} spare groups ({len(spares) - tie_cells} spares and {tie_cells} ties) in red, "
