@@ -857,8 +857,8 @@ def tile_capacitance(context, arguments, dropped):
     progress("Instances: " + ", ".join(f"{number:,} {label}" for label, number in counts.items())
              + "; the pad ring draws from its own supplies and is left out")
     if counts["memories"]:
-        progress(f"Memories: {sum(tiles['c_sram']):.1f} pF of their own decoupling cells spread over their outlines; "
-                 f"the rest of each macro is taken as 0 pF")
+        progress(f"Memories: {sum(tiles['c_sram']):.1f} pF of their own decoupling and bit cells spread over their outlines; "
+                 f"the periphery of each macro is taken as 0 pF")
 
     # Count the ground capacitance of held nets in their driver's tile, weighted by the time they are high
     skipped = 0.0
