@@ -309,10 +309,122 @@ Chain  Scan in           Scan out          Flops
 
 The eight chains hold all 7,321 flops. ``scripts/scan_shift_sim.py`` writes the stitched netlist of the placed design (``build/deskew/scan_stitch.def``) out as Verilog, shifts random bits into every chain at 25 MHz for twice the longest chain plus 64 cycles, and checks that each chain unloads them unchanged. It runs in ``make check`` and ``make signoff``. On the R5 build it passed with 1,898 shifts through chains of 912 to 917 flops.
 
+Power integrity
+---------------
+
+The cells are timed at 1.08 V, so the supply may fall 120 mV below its nominal 1.20 V before timing fails. The specification's section Power integrity shares that margin out and gives the estimate in full.
+
+Board and package
+~~~~~~~~~~~~~~~~~
+
+These are requirements on the board and the package, not properties of the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - core supply at the package's ``VDD`` and ``VSS`` pins
+     - 1.20 V +-1% (1.188 to 1.212 V), regulator accuracy and ripple included
+   * - each of the four core supply pairs (``u_pad_vdd0`` to ``u_pad_vdd3`` with ``u_pad_vss0`` to ``u_pad_vss3``), bond wires and package together
+     - at most 1.0 nH of loop inductance and 0.1 ohm of loop resistance
+
+The budget below holds with those values. Each 1% of wider board tolerance takes 6 mV a rail from the dynamic droop budget, so a board at +-2% leaves 12 mV a rail against the estimate's 17.6 mV. A package with more inductance lowers the resonance of the die and the package and raises the droop, and the estimate must then be run again with that package (``DROOP_OPTIONS="--package-nh L --package-ohm R"``).
+
+Budget and estimate
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of 120 mV
+     - ``VDD`` - ``VSS``
+     - Each rail
+   * - board tolerance (+-1%)
+     - 12 mV
+     - 6 mV
+   * - static drop at its limit (3% a rail)
+     - 72 mV
+     - 36 mV
+   * - dynamic droop
+     - 36 mV
+     - 18 mV
+
+``make check-droop`` runs the estimate on the routed build after sign-off, and ``make signoff`` runs it with a second run that leaves the decap out and must fail. It traces which clock gates open and which memories are accessed in every cycle of the workload (138,110 cycles), takes each instance's charge from the power tool's table, the clock charge from the extracted clock nets and the timing views, and each memory access from the macro's timing view. The capacitance comes from AC analyses of the kit's transistor netlists in ngspice. A lumped model of the grid, one node for each of 24 x 8 tiles of 130 x 141.75 um, with the four supply pairs through the package, is solved in ngspice over each tile's worst cycle and the 64 cycles before it. The check fails where a tile droops more than 18 mV a rail below its static level.
+
+The estimate is first order and not a dynamic voltage-drop analysis of the layout, which no tool on this machine performs. It leaves out the rails' resistance inside a tile, the grid's inductance, glitches, coupling capacitance, the periphery of the memories and the pads' own supplies, and it takes each cell's capacitance in one state. BIST draws more than the workload, and its figure is reported, not judged.
+
+Run R13 gave these figures on the release 1.3 layout, and the same estimate on the release 1.2 layout and tables of run R11 the figures beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - worst tile, each rail
+     - 38.8 mV (x15y7, rotation pass)
+     - 17.6 mV (x10y0, under the profile memories as the analysis pass clears them)
+   * - capacitance between the supplies
+     - 791 pF
+     - 3,496 pF: decap 2,705, memories' own cells 636, held nets 85, idle cells 38, grid 33
+   * - resonance of die and package
+     - 358 MHz
+     - 170 MHz
+   * - mean charge of the core a cycle on the workload
+     - 105.6 pC (12.7 mA)
+     - 105.6 pC (12.7 mA)
+   * - BIST, worst tile, each rail (not judged)
+     - 93.9 mV
+     - 32.3 mV
+
+``build/signoff/droop/droop.csv`` lists every tile with its charge, capacitance by source and droop, and ``runs/droop.png`` maps them.
+
+Decap
+~~~~~
+
+The decap stage (``flow/decap.tcl``) runs after global routing and before detailed routing, so that the router keeps clear of the decap's Metal1. It fills the free sites of the rows with ``sg13g2_decap_8`` and ``sg13g2_decap_4``, first around the clock tree and the clock gates, then in the rows with most registers, then in the link band along the north edge, then everywhere else. It keeps one plain fill site beside every spare cell and every revision tie, and puts no decap in a memory's halo or a placement blockage. Decap is base-layer content: a metal-only change never moves or removes it, and the frozen-layer check compares it with the base. ``runs/decap.png`` shows where it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - ``decap_8``
+     - ``decap_4``
+     - Area (um2)
+     - Capacitance at 1.20 V (pF)
+   * - around the clock tree and gates (10 um)
+     - 5,921
+     - 2,596
+     - 94,042
+     - 256.5
+   * - busy rows (the quarter of rows with most registers per um)
+     - 12,598
+     - 1,620
+     - 171,762
+     - 475.8
+   * - link band (60 um under the north edge)
+     - 13,420
+     - 109
+     - 171,236
+     - 477.8
+   * - rest of the rows
+     - 43,880
+     - 4,150
+     - 587,430
+     - 1,630.4
+   * - total
+     - 75,819
+     - 8,475
+     - 1,024,470
+     - 2,840.4
+
+They leak 0.063 mW on the workload at the typical corner, 0.24% of the chip's 26.16 mW, and about four times as much at the fast corner. 50,063 um2 of free sites, too short for a ``decap_4``, hold plain fill cells.
+
 Engineering changes
 -------------------
 
-Release 1.2 can be revised by a change of the metal and via masks alone. The specification's section Engineering changes gives the plan. Frozen are every layer but ``Metal1`` to ``Metal5``, ``TopMetal1``, ``TopMetal2`` and their vias, that is the wells, ``Activ``, ``GatPoly``, the implants, ``Cont``, their fill, the recognition layers and the seal ring. A revision therefore uses only cells that are already placed.
+Releases 1.2 and 1.3 can be revised by a change of the metal and via masks alone. The specification's section Engineering changes gives the plan. Frozen are every layer but ``Metal1`` to ``Metal5``, ``TopMetal1``, ``TopMetal2`` and their vias, that is the wells, ``Activ``, ``GatPoly``, the implants, ``Cont``, their fill, the recognition layers and the seal ring. A revision therefore uses only cells that are already placed.
 
 Spare cells stand in 51 groups of 17, named ``spare_gNN_<cell>_<k>``, with their tie cells ``spare_gNN_tie_<k>``. Each group holds two ``inv_2``, two ``buf_2``, one ``dlygate4sd3_1``, two ``nand2_1``, two ``nor2_1``, one each of ``a22oi_1``, ``o21ai_1``, ``a21oi_1``, ``xor2_1`` and ``mux2_1``, two ``sdfrbpq_1`` and one ``antennanp`` diode. Every logic cell lies within 250 um, in x plus y, of a group. Every spare input is tied low, every output is open, and the spare flops sit in reset outside the chains. The spare cell stage's log (``build/deskew/logs/spares.log``) lists each group with its place, and ``runs/spares.png``, drawn from the placed layout of the release build, marks the groups in red and the revision ties in blue.
 
@@ -327,5 +439,5 @@ To make a metal-only revision:
 
 A test program made from the base netlist fails on a revised part, because it captures ``REVISION`` and any logic that the change touched. Make the patterns of a revision from its own netlist.
 
-The stage was run once on release 1.2, with revision 1 and a spare delay cell on the worst hold path of its sign-off (run R12, runs/eco_r12.rst).
+The stage was run on release 1.2 and again on release 1.3, each time with revision 1 and a spare delay cell on the worst hold path of its sign-off (runs R12 and R14, runs/eco_r12.rst and runs/eco_r14.rst). A change adds and removes no cell, so it leaves the decap in place, and the frozen-layer check compares the decap's base layers and the frozen layers' text labels with the base. A change is not run through the droop estimate again: the spare that it takes draws the charge of one more net.
 

@@ -526,7 +526,9 @@ The decap stage fills the free sites of the rows in this order:
 3. the link band along the north edge of the core, under the output pads,
 4. the rest of the free row area.
 
-Every free site takes decap, because the busiest tiles need more capacitance than their free area can hold, and the order decides only where the larger ``decap_8`` goes first. Two exceptions stand. A decap never abuts a spare cell: one plain fill site stays on each side of a spare, so that a later metal-only change can still reach every spare pin. Decap never enters a memory's halo, which holds no rows. Decap is base-layer content. The change stage adds, moves and removes no cell, so it never touches decap, and the frozen-layer check compares every decap's shapes with the base.
+Every free site takes decap, because the worst tiles, under and beside the memories, meet the budget only with all of it, and the order decides only where the larger ``decap_8`` goes first. Two exceptions stand. A decap never abuts a spare cell: one plain fill site stays on each side of a spare, so that a later metal-only change can still reach every spare pin. Decap never enters a memory's halo, which holds no rows. Decap is base-layer content. The change stage adds, moves and removes no cell, so it never touches decap, and the frozen-layer check compares every decap's base-layer shapes with the base.
+
+On the release 1.3 layout (run R13) the stage placed 75,819 ``decap_8`` and 8,475 ``decap_4`` cells, 1,024,470 um2 and 2.84 nF, which leak 0.063 mW at the typical corner. The worst tile droops 17.6 mV a rail against 18 mV, in the bottom row under the profile memories as the analysis pass clears them, against 38.8 mV on the release 1.2 layout. BIST reaches 32.3 mV a rail.
 
 Timing budgets
 --------------
@@ -601,6 +603,8 @@ One change followed, at commit 20b2c56. The review of the first full pass (C-3 i
 Release 1.1 changes the clock structure for power, as the section Clock gating describes, from commit ae29a2e. Its reason is the release 1.0 power breakdown. No function, throughput, register or pin behaviour changes, and the outline stays frozen, at 51.51% starting utilization with the gated RTL.
 
 Release 1.2 adds the read-only ``REVISION`` register and its ``revision`` and ``revision_tie`` modules, as the section Engineering changes describes, from commit 5e64cfc. Its reason is that a fix after first silicon must be possible in metal alone and firmware must tell the revisions apart. No other register, function or pin changes. The outline stays frozen, at 51.51% starting utilization, since the 16 tie cells add 116 um2 and the spares come in after the floorplan.
+
+Release 1.3 changes no RTL. It adds the decap stage after global routing, as the section Power integrity describes, so the netlist, the floorplan, the placement and the clock trees are those of release 1.2.
 
 Engineering changes
 -------------------
@@ -696,4 +700,4 @@ The change stage
    * - ``eco_revision_bit BIT VALUE``
      - moves a revision bit to the tie of that value
 
-The stage stops on any input that the change leaves open or on a net that nothing drives, since a floating gate draws current in silicon. It records every net whose pins change, removes their wires, routes them again incrementally on Metal2 to Metal5 and checks antennas and the router's rules. A long new wire that breaks an antenna rule takes the group's spare diode. The stage compares every cell's master, place and orientation with the base and reports any that changed. It writes the routed database, DEF, netlist and parasitics, and reports the worst hold and setup paths through each changed net at both corners before and after. Sign-off's ``slack`` then times every path at all three corners, those launched or captured on a changed clock net among them. The GDS is then merged, sealed and filled as for the base, and the RTL of the revision is synthesized for the logic checks. A changed layout passes only if the frozen-layer check finds its frozen layers equal to the base's, shape for shape, and sign-off's ``slack``, ``drc`` with the extra rules, ``lvs`` and ``antenna``, the equivalence with the RTL at its revision and the testbench on its netlist all pass.
+The stage stops on any input that the change leaves open or on a net that nothing drives, since a floating gate draws current in silicon. It records every net whose pins change, removes their wires, routes them again incrementally on Metal2 to Metal5 and checks antennas and the router's rules. A long new wire that breaks an antenna rule takes the group's spare diode. The stage compares every cell's master, place and orientation with the base and reports any that changed. It writes the routed database, DEF, netlist and parasitics, and reports the worst hold and setup paths through each changed net at both corners before and after. Sign-off's ``slack`` then times every path at all three corners, those launched or captured on a changed clock net among them. The GDS is then merged, sealed and filled as for the base, and the RTL of the revision is synthesized for the logic checks. A changed layout passes only if the frozen-layer check finds its frozen layers equal to the base's, shape for shape and label for label, and sign-off's ``slack``, ``drc`` with the extra rules, ``lvs`` and ``antenna``, the equivalence with the RTL at its revision and the testbench on its netlist all pass.

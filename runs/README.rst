@@ -150,3 +150,25 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 776,720
      - eco_r12.rst
 
+   * - R13 release 1.3
+     - a743c93
+     - GDS with decap, whole sign-off, droop estimate, release run
+     - +0.132 / +2.585 / +1.027
+     - 0
+     - +0.024
+     - 0
+     - 0 (extra rules included)
+     - 30,869 synthesized, 84,294 decap
+     - 776,717
+     - signoff_r13.rst
+   * - R14 metal-only change on the R13 layout
+     - a743c93
+     - changed GDS; slack, drc, lvs, antenna
+     - +0.132 / +2.585 / +1.027
+     - 0
+     - +0.048
+     - 0
+     - 0 (extra rules included)
+     - 30,869 synthesized and one spare used
+     - 776,717
+     - eco_r14.rst

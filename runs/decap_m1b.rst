@@ -7,8 +7,8 @@ The probe is ``scripts/decap_m1_probe.sh``. It reads a routed DEF and, in ``refi
 
 .. code-block:: text
 
-   sh scripts/decap_m1_probe.sh build/h1/deskew/final.def build/h1/probe/refill refill   # release 1.2 layout
-   sh scripts/decap_m1_probe.sh build/h1/deskew/final.def build/h1/probe/asis as-is      # decap stage layout
+   sh scripts/decap_m1_probe.sh build/decap/deskew/final.def build/decap/probe/refill refill   # release 1.2 layout
+   sh scripts/decap_m1_probe.sh build/decap/deskew/final.def build/decap/probe/asis as-is      # decap stage layout
 
 The first command ran on a copy of the release 1.2 layout of run R11, before the decap stage was built in the same folder. The second ran on the layout that the decap stage and the router made in that folder.
 
@@ -31,13 +31,13 @@ Results
      - none
      - 0.260 um (21 pairs under 0.3 um)
    * - decap stage before detailed routing
-     - 84,295
+     - 84,294
      - none
      - 0 of 143,921 shapes
      - none
      - 0.260 um (22 pairs under 0.3 um)
 
-The Metal1 table took 263 s and 245 s. The router's own rules found the same two Metal2 items (one spacing, one minimum width) on both layouts and on the R11 layout with its plain fill, so neither comes from decap. The router's own check at the end of the routing stage found none on either layout, and the two items come from reading the layout back from DEF.
+The Metal1 table took 263 s and 269 s. The router's own rules found the same two Metal2 items (one spacing, one minimum width) on both layouts and on the R11 layout with its plain fill, so neither comes from decap. The router's own check at the end of the routing stage found none on either layout, and the two items come from reading the layout back from DEF.
 
 Every one of the closest pairs is a ``sg13g2_xor2_1`` beside a ``sg13g2_decap_4``, in either row orientation::
 
@@ -59,12 +59,12 @@ Checks on the probe
 
 The probe was seen to find a break: a 0.31 by 0.40 um Metal1 box added 0.10 um from a ``decap_4``'s Metal1 in a 25 um window of the refilled GDS gave 4 M1.b markers, and the probe named the box as router Metal1 meeting and nearing a decap and reaching past the logic cells. The window also gave 8 M1.a markers where it cuts shapes at its border.
 
-Not checked by the probe: the Metal1 rules of the kit's extra deck (M1.c, M1.c1 and M1.d), which judge a cell's own contacts and areas and which an abutting decap cannot change, and shorts through other layers. Sign-off's DRC with the extra rules ran on the decap stage layout (see the decap stage's results below).
+Not checked by the probe: the Metal1 rules of the kit's extra deck (M1.c, M1.c1 and M1.d), which judge a cell's own contacts and areas and which an abutting decap cannot change, and shorts through other layers. Sign-off's DRC with the extra rules ran on the decap stage layout (below).
 
 Decap stage layout
 ------------------
 
-The decap stage layout was built in ``build/h1/deskew`` from synthesis on, because the stamps of the release build did not match this folder's thread count. Its signal routing differs from R11's on a few nets only (R11 has one antenna diode more), and the router needed the same iterations (486, 36, 19, 13, 8, then 0 violations).
+The decap stage layout was built in ``build/decap/deskew`` from synthesis on, because the release build had been made at 4 threads and this folder at 8. Its signal routing differs from R11's on a few nets only (R11 has one antenna diode more), and the router needed the same iterations (486, 36, 19, 13, 8, then 0 violations).
 
 .. list-table::
    :header-rows: 1
@@ -74,10 +74,10 @@ The decap stage layout was built in ``build/h1/deskew`` from synthesis on, becau
      - Decap stage
    * - decap cells
      - 0
-     - 75,819 ``decap_8`` and 8,476 ``decap_4``, 1,024,477 um2, 2,840 pF
+     - 75,819 ``decap_8`` and 8,475 ``decap_4``, 1,024,470 um2, 2,840 pF
    * - fill cells after routing
      - 94,033
-     - 19,125
+     - 19,128
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
@@ -93,3 +93,10 @@ The decap stage layout was built in ``build/h1/deskew`` from synthesis on, becau
    * - Metal1 markers (probe)
      - none with decap refilled
      - none
+
+Sign-off's DRC with the extra rules passed on this folder's layout, 3 of 3 items in 3,087 s, with no marker outside the kit's black boxes. The 781 markers where a bond pad meets its I/O cell (``Pad.fR_M2`` to ``Pad.fR_TM2``) lie inside black boxes and are not counted. That run read the layout of a first version of the stage, which had one ``decap_4`` more, beside a revision tie that the stage now keeps clear. The probe's figures above are from the final version.
+
+.. code-block:: text
+
+   signoff run signoff/deskew.toml --only drc -D build=build/decap/deskew --out build/decap/signoff_drc -j 8
+   PASS  drc          3 of 3 items passed, 3087 s

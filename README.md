@@ -4,38 +4,65 @@ The deskew coprocessor is a standalone IHP SG13G2 chip that sits beside the SoC 
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of the release 1.2 run R11 (commit 34b7297): the link band under the north pads, the strip memories in the top and middle rows, the profile and row memories in the bottom row. [runs/spares.png](runs/spares.png) shows where its spare cell groups and revision ties stand.
+The picture is the routed chip of the release 1.3 run R13 (commit a743c93): the link band under the north pads, the strip memories in the top and middle rows, the profile and row memories in the bottom row. [runs/decap.png](runs/decap.png) shows where its decoupling cells stand, [runs/droop.png](runs/droop.png) the estimated droop of every tile ([runs/droop_r11.png](runs/droop_r11.png) for release 1.2), and [runs/spares.png](runs/spares.png) its spare cell groups and revision ties.
 
 ## Status
 
-Release 1.2 is **signed off**. A `make signoff` from a clean checkout of commit 34b7297 (run R11) gave `SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the kit's extra DRC rules, the power goal and the strict antenna deck, and every project script on the same build passed. `signoff run --release` on that build gave the same verdict. runs/signoff_r11.rst holds the report excerpts. `signoff/pending` is empty. Every figure below comes from run R11 unless the row says otherwise.
+Release 1.3 is **signed off**. A `make signoff` from a clean checkout of commit a743c93 (run R13) gave `SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the kit's extra DRC rules, the power goal and the strict antenna deck, and every project script on the same build passed, the droop estimate and its failing run without decap included. `signoff run --release` on that build gave the same verdict. runs/signoff_r13.rst holds the report excerpts. `signoff/pending` is empty. Every figure below comes from run R13 unless the row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Power | at most 35.0 mW on the workload run, func mode, typical corner | 26.1 mW (release 1.1: 27.3 mW, release 1.0: 43.7 mW) | R11 | closed |
-| Cells | about 32,000, `TAPS` 2 to 6 | 30,869 synthesized at `TAPS` = 2 (39,243 to 51,487 at 3 to 6 in R1); 28,712 logic cells in sign-off | R11; R1 | closed: `TAPS` = 2 |
-| Spare cells | groups within reach of every logic region, kept through every step | 51 groups: 816 spare logic cells (2.8% of logic cells), 51 diodes and 255 ties, 15,731 um2 (0.44% of the core); every logic cell within 242 um of a group | R11 floorplan check | closed |
-| Revision | `REVISION` at 0x06 reads 0, changeable in metal | reads 0 in `spi`; a metal-only change to revision 1 passed the frozen-layer check, equivalence, the bench and sign-off's slack, drc, lvs and antenna | R11; R12 | closed |
-| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | R11 bench `workload` | closed |
-| BIST length | at most 12,000 core cycles; exact lengths in the interface description | 5,139 from the pins, 5,136 from `COMMAND.BIST`, checked to the cycle; all twelve bench runs pass on both netlists | R11 bench and gatesim | closed |
-| BIST result over SPI | per-macro pass/fail, cleared by the next BIST | `BIST_FAIL` shows exactly the faulty memory, 9 of 9, and reads 0 after a second, clean BIST, on the RTL and the routed netlist | R11 fault simulation | closed |
-| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | +0.132 ns worst (`lo_data[3]`, output link window); inside the chip +0.197 ns (`li_data[6]` capture) | R11 | closed |
-| Setup, bist | 120 MHz capture, tester outputs by the second edge | +1.027 ns worst (`u_strip_ram0` `A_DOUT[59]`); tester outputs +7.74 ns | R11 | closed |
-| Setup, shift | 25 MHz | +2.585 ns | R11 | closed |
-| Hold | 50 ps uncertainty at slow and fast | +0.024 ns worst (`u_strip_ram2` `din_q[17]` to `A_DIN[17]`, fast); the change stage's test raised it to +0.356 ns (R12) | R11 | closed |
-| Clock gating checks | every gate's enable timed in every mode and corner | met in sign-off | R11 | closed |
-| Memory paths | 0.4 ns setup slack with BIST and scan | worst +1.039 ns (`u_strip_ram0` `A_DOUT[59]`), routed, slow parasitics | R11 | closed |
-| Board timing | input window, output window ±1.5 ns, MISO 15 ns | met (sign-off `slack` items of the link and SPI ports) | R11 | closed |
-| Starting utilization | 52% | 51.51% (frozen outline, spares come later); 57.2% placed with spares, repair and tree | R11 | closed |
-| Die and core | width from north pads, height from 52%, at most 7,132,000 um2 | die 3840 x 1857.24 um (7,131,802 um2), core 3120 x 1134.00 um | R11 | closed |
-| Scan chains | 8, lengths within 5% | 912 to 917 flops (0.55%), no spare in a chain; all shift in netlist simulation | R11 | closed |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.5% of branches | R11 | closed |
-| Mutants | 85% of the draw over all modules, 70% of the control draw | 28 of 30 (93.3%), 15 of 20 (75%) | R11 | closed |
-| Routing, antenna, DRC, LVS | no violation | 0 router violations, antennas clean, DRC with the extra rules and LVS pass | R11 | closed |
-| Strict antenna deck | no marker | no marker in 31 rules, in `make signoff` | R11 | closed |
-| Static IR drop | 3% per rail | 0.16% (1.95 mV) at 26.1 mW on the workload | R11 | closed |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | measured by the power-grid stage, no pair closer | R11 | closed |
-| CI | `.ci/run` within 15 minutes | 37 of 37 steps in 12.4 minutes in a fresh clone of 182ee7b, with an empty `HOME`, beside the release run | CI | closed |
+| Power | at most 35.0 mW on the workload run, func mode, typical corner | 26.16 mW, 0.076 mW of it leakage (release 1.2: 26.10 mW, 1.1: 27.3 mW, 1.0: 43.7 mW) | R13 | closed |
+| Cells | about 32,000, `TAPS` 2 to 6 | 30,869 synthesized at `TAPS` = 2 (39,243 to 51,487 at 3 to 6 in R1); 28,712 logic cells in sign-off | R13; R1 | closed: `TAPS` = 2 |
+| Spare cells | groups within reach of every logic region, kept through every step | 51 groups: 816 spare logic cells (2.8% of logic cells), 51 diodes and 255 ties, 15,731 um2 (0.44% of the core); every logic cell within 242 um of a group when placed, 244 um routed | R13 floorplan check | closed |
+| Revision | `REVISION` at 0x06 reads 0, changeable in metal | reads 0 in `spi`; a metal-only change to revision 1 on the release 1.3 layout passed the frozen-layer check (shapes and labels), equivalence, the bench and sign-off's slack, drc, lvs and antenna | R13; R14 | closed |
+| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | R13 bench `workload` | closed |
+| BIST length | at most 12,000 core cycles; exact lengths in the interface description | 5,139 from the pins, 5,136 from `COMMAND.BIST`, checked to the cycle; all twelve bench runs pass on both netlists | R13 bench and gatesim | closed |
+| BIST result over SPI | per-macro pass/fail, cleared by the next BIST | `BIST_FAIL` shows exactly the faulty memory, 9 of 9, and reads 0 after a second, clean BIST, on the RTL and the routed netlist | R13 fault simulation | closed |
+| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | +0.132 ns worst (`lo_data[3]`, output link window) | R13 | closed |
+| Setup, bist | 120 MHz capture, tester outputs by the second edge | +1.027 ns worst (`u_strip_ram0` `A_DOUT[59]`) | R13 | closed |
+| Setup, shift | 25 MHz | +2.585 ns | R13 | closed |
+| Hold | 50 ps uncertainty at slow and fast | +0.024 ns worst (`u_strip_ram2` `din_q[17]` to `A_DIN[17]`, fast); the change stage's test raised it to +0.357 ns (R14) | R13 | closed |
+| Clock gating checks | every gate's enable timed in every mode and corner | met in sign-off | R13 | closed |
+| Memory paths | 0.4 ns setup slack with BIST and scan | worst +1.040 ns (`u_strip_ram0` `A_DOUT[59]`), routed, slow parasitics | R13 | closed |
+| Board timing | input window, output window ±1.5 ns, MISO 15 ns | met (sign-off `slack` items of the link and SPI ports) | R13 | closed |
+| Starting utilization | 52% | 51.51% (frozen outline, spares and decap come later); 57.2% placed with spares, repair and tree | R13 | closed |
+| Die and core | width from north pads, height from 52%, at most 7,132,000 um2 | die 3840 x 1857.24 um (7,131,802 um2), core 3120 x 1134.00 um | R13 | closed |
+| Scan chains | 8, lengths within 5% | 912 to 917 flops (0.55%), no spare or decap in a chain; all shift in netlist simulation | R13 | closed |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.5% of branches | R13 | closed |
+| Mutants | 85% of the draw over all modules, 70% of the control draw | 28 of 30 (93.3%), 15 of 20 (75%) | R13 | closed |
+| Routing, antenna, DRC, LVS | no violation | 0 router violations, antennas clean, DRC with the extra rules and LVS pass with the decap | R13 | closed |
+| Strict antenna deck | no marker | no marker in 31 rules, in `make signoff` | R13 | closed |
+| Static IR drop | 3% per rail | 0.17% (2.01 mV) at 26.16 mW on the workload | R13 | closed |
+| Decap | in the free rows, planned from the design's own charge, never moved by a metal change | 75,819 `decap_8` and 8,475 `decap_4`, 1,024,470 um2, 2.84 nF (2.70 nF at the slow corner), placed before detailed routing, one fill site beside every spare and revision tie; unmoved by the change of run R14 | R13; R14 | closed |
+| Dynamic droop | at most 18 mV a rail in every tile (specification, section Power integrity) | 17.6 mV worst (tile x10y0, under the profile memories as the analysis pass clears them), release 1.2 layout 38.8 mV; BIST 32.3 mV, reported and not judged | R13 droop estimate | closed, first-order estimate |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | measured by the power-grid stage, no pair closer | R13 | closed |
+| CI | `.ci/run` within 15 minutes | 41 of 41 steps in 12.7 minutes in a fresh clone of cf1098a, with an empty `HOME`, beside the release run | CI | closed |
+
+## Release 1.3
+
+Release 1.3 is commit **a743c93**. It adds decoupling capacitance planned from the design's own charge and keeps every target of release 1.2 (the specification's section Power integrity). The RTL, the floorplan, the outline, the spares, the revision ties, the clock gates and the trees are those of release 1.2, and the netlist is proved equal to the same RTL.
+
+- A supply budget: the 120 mV between 1.20 V and the 1.08 V of the timing corner are shared by a board tolerance of +-1% at the package's supply pins, the static drop at its limit of 3% a rail and a dynamic droop of 18 mV a rail. The board and package requirements are in the integration notes, section Power integrity.
+- A first-order droop estimate in `make signoff` (`make check-droop`): the clock gates and memory accesses of every cycle of the workload drive a lumped model of the grid and the package, with the capacitance of the decap, the idle cells, the held nets, the memories' own decoupling and bit cells and the grid from AC runs of the kit's transistor netlists. It fails where a tile droops more than 18 mV a rail, and `make signoff` runs it a second time without the decap, which must fail.
+- The decap stage (`flow/decap.tcl`) after global routing and before detailed routing: 84,294 cells in every free site outside the memory halos and placement blockages, around the clock tree first, then the busy rows and the link band, with a plain fill site beside every spare and revision tie. The route stage stops if the row fill moves or removes a decap.
+- The Metal1 spacing conflict that release 1.2 gave as its reason to leave decap out did not appear: decap in every free site of the release 1.2 layout after routing gave no Metal1 marker (runs/decap_m1b.rst). The decap still goes in before detailed routing, so that the router sees its Metal1.
+- The floorplan check also reads the routed layout in `make signoff`, and the frozen-layer check compares the frozen layers' text labels as well as their shapes.
+
+| Figure | Release 1.2 (R11) | Release 1.3 (R13) |
+|---|---|---|
+| Decap | none | 84,294 cells, 1,024,470 um2, 2.84 nF |
+| Estimated droop, worst tile, each rail | 38.8 mV | 17.6 mV (budget 18.0) |
+| Resonance of die and package | 358 MHz | 170 MHz |
+| Power on the workload (leakage) | 26.10 mW (0.013 mW) | 26.16 mW (0.076 mW) |
+| Static drop | 0.16% | 0.17% |
+| Worst setup / hold | +0.132 / +0.024 ns | +0.132 / +0.024 ns |
+
+The change stage ran again on the release 1.3 layout (run R14, runs/eco_r14.rst), with the two edits of run R12: `REVISION` to 1 and a spare delay cell on the worst hold path, which rose from +0.029 to +0.357 ns at the fast corner in the stage's timing. No cell moved, the frozen layers matched the base's shape for shape and label for label (29.4 M shapes, so every decap stayed in place), the netlist was proved equal to the RTL at revision 1, the bench read revision 1, and sign-off's slack, drc with the extra rules, lvs and antenna and the strict antenna deck passed.
+
+Not covered: the droop figure is a first-order estimate, not a dynamic voltage-drop analysis of the layout, and it rests on the package requirement of the integration notes. Its worst tile has 0.4 mV of margin. BIST, which accesses all nine memories in every cycle, is estimated at 32.3 mV a rail and is not judged against the budget, since it is not part of the workload. A droop also slows the clock buffers of the tile that droops, which the timing derate does not count apart from variation. With decap in every free site, a repair after routing would first have to take decap out, and no stage does that. The kit's process specification could not be read on this machine, so no oxide reliability limit is cited for the decap.
+
+Release 1.2 stays at commit **34b7297** (run R11), release 1.1 at **737578f** (run R9) and release 1.0 at **5fda440** (run R7).
 
 ## Release 1.2
 
@@ -53,20 +80,20 @@ The plan was reviewed before the layout, and the fifth table of doc/design_revie
 
 The stage was tested once on the release 1.2 layout (run R12, runs/eco_r12.rst): `REVISION` set to 1, and a spare delay cell on the worst hold path of the release sign-off, `din_q[17]` to `A_DIN[17]` of `u_strip_ram2`, which rose from +0.024 to +0.356 ns of hold at the fast corner while its setup slack at the slow corner fell from 7.53 to 6.59 ns. No cell moved, the frozen layers matched the base's, the netlist was proved equal to the RTL at revision 1, the bench read revision 1, and sign-off's slack, drc with the extra rules, lvs and antenna passed. Release 1.2 itself stays at revision 0, and the changed layout is the stage's test.
 
-Release 1.1 stays at commit **737578f** (run R9, 27.3 mW) and release 1.0 at **5fda440** (run R7, 43.7 mW).
 
 Not covered by sign-off: DRC and LVS take the memories, pads and bond pads as the kit's black boxes and check their pins and the metal around them only, the hand-off timing models carry no path exceptions (see the integration notes, section Hand-off views), and the mutant check leaves survivors that no test at the pins can catch, five of them in the control draw (tb/README.rst gives each reason). The control draw catches 15 of 20 against a bar of 14, so it is one mutant above its bar and no test at the pins can add to it. The worst hold margin of the release is +0.024 ns, below the 41 ps of release 1.1, on a memory data input that the change stage's test then raised. No test patterns are delivered, so a revision's patterns must come from its own netlist.
 
 ## Using it
 
-You need the machine's installed tools: the synthesis, layout and simulation tools that [tools/README.rst](tools/README.rst) names with their versions, OpenROAD, Verilator, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, the flow platform in `$FLOW_HOME` for the bond pad view, and the `signoff` command, which is the project's sign-off.
+You need the machine's installed tools: the synthesis, layout and simulation tools that [tools/README.rst](tools/README.rst) names with their versions, OpenROAD, Verilator, KLayout, ngspice with the kit's compiled device models, Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, the flow platform in `$FLOW_HOME` for the bond pad view, and the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make check` | the test command that CI runs (12 minutes in a fresh clone): sign-off's lock, design, bench and mutant checks beside the flow through routing with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
+| `make check` | the test command that CI runs (13 minutes in a fresh clone): sign-off's lock, design, bench and mutant checks beside the flow through routing with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
 | `make gds` | the sealed, filled chip in `build/deskew/final.gds`, from the RTL in about seven minutes |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, a timing model and SPEF for each corner, both netlists and the SDC of each mode |
-| `make signoff` | the chip, the whole sign-off with the kit's extra DRC rules, the strict antenna deck, and the project's own checks on it, the hand-off views and the power breakdown against release 1.0 included (about 80 minutes) |
+| `make signoff` | the chip, the whole sign-off with the kit's extra DRC rules, the strict antenna deck, and the project's own checks on it, the hand-off views, the power breakdown against release 1.0 and the droop estimate included (about 80 minutes) |
+| `make check-droop` | the droop estimate of the last sign-off run's build, with its table, map and decks in `build/signoff/droop` (about a minute) |
 | `make eco ECO_SCRIPTS=... ECO_REVISION=N` | a metal-only change of the routed chip in `build/deskew_eco`; `make check-eco-frozen check-eco-equiv check-eco-bench` check it (see the integration notes, section Engineering changes) |
 | `python3 model/gen_cases.py --taps 2 --out tests/cases` | the bench vectors from the reference model |
 
@@ -76,6 +103,6 @@ You need the machine's installed tools: the synthesis, layout and simulation too
 
 - [doc/plan.rst](doc/plan.rst): the specification, with units, clocks, resets, floorplan and budgets
 - [doc/interface.rst](doc/interface.rst): pins, link protocol, SPI, registers and the arithmetic of both passes
-- [doc/integration.rst](doc/integration.rst): pad list, constraints of the three modes, hand-off views, BIST and scan access
+- [doc/integration.rst](doc/integration.rst): pad list, constraints of the three modes, hand-off views, BIST and scan access, board and package requirements of the supply
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers each
 - [runs/README.rst](runs/README.rst): the table of runs and their records
