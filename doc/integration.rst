@@ -269,6 +269,8 @@ The memory BIST runs a March C- over all nine memories in parallel and finishes 
 8                    ``u_row_ram``
 ===================  ==========================================
 
+BIST accesses all nine memories in every cycle with every clock gate open, so it draws far more current than the workload. The droop estimate puts it at 32.3 mV a rail in its worst tile, above the 18 mV that the workload's budget allows (section Power integrity). A BIST failure at full speed with the supply at the low end of its tolerance should therefore be repeated with the supply at nominal before a memory is judged faulty.
+
 To run BIST from the pins:
 
 1. Set ``test_mode`` = 1 and ``scan_en`` = 0, and hold ``rst_n`` low for at least 100 ns with ``core_clk`` running at up to 120 MHz. Hold ``spi_cs_n`` high and ``spi_sclk``, ``spi_mosi`` and the link inputs low.
