@@ -398,3 +398,5 @@ The sixth review read only the specification, with its first draft of the sectio
      - minor
      - Decap goes in before detailed routing, so that the router sees its Metal1, and no neighbour or orientation is barred.
      - the Metal1 probe (runs/decap_m1b.rst), which was seen to find an added shape, and sign-off ``drc`` with the extra rules on the release
+
+The review also worked these points and found no fault. Decap leakage is 0.063 mW at the typical corner against the 35.0 mW goal (run R13), and about four times that at the fast corner. Decap keeps Metal1 and the base layers within the kit's density rules, which sign-off's ``drc`` with the extra rules holds on the release layout. A memory's halo holds no rows and its outline blocks Metal1, so no decap can stand there, which the floorplan check holds on the routed layout. The change stage's fill draws no cell, so it cannot move decap, and the frozen-layer check compares every decap's base layers in run R14. No kit cell's Metal1 comes within 0.18 um of a decap's across a shared edge, which the Metal1 probe confirmed. Hold paths that the router might detour around the decap's Metal1 are timed by sign-off's ``slack``, whose worst setup and hold on the release 1.3 layout equal release 1.2's to the picosecond (runs R11 and R13).
