@@ -37,7 +37,7 @@ Release 1.3 is **signed off**. A `make signoff` from a clean checkout of commit 
 | Decap | in the free rows, planned from the design's own charge, never moved by a metal change | 75,819 `decap_8` and 8,475 `decap_4`, 1,024,470 um2, 2.84 nF (2.70 nF at the slow corner), placed before detailed routing, one fill site beside every spare and revision tie; unmoved by the change of run R14 | R13; R14 | closed |
 | Dynamic droop | at most 18 mV a rail in every tile (specification, section Power integrity) | 17.6 mV worst (tile x10y0, under the profile memories as the analysis pass clears them), release 1.2 layout 38.8 mV; BIST 32.3 mV, reported and not judged | R13 droop estimate | closed, first-order estimate |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | measured by the power-grid stage, no pair closer | R13 | closed |
-| CI | `.ci/run` within 15 minutes | 41 of 41 steps in 12.7 minutes in a fresh clone of cf1098a, with an empty `HOME`, beside the release run | CI | closed |
+| CI | `.ci/run` within 15 minutes | 41 of 41 steps in 9.2 minutes in a fresh clone of 66d68e8, with an empty `HOME` (12.7 minutes at cf1098a beside the release run) | CI | closed |
 
 ## Release 1.3
 
@@ -89,7 +89,7 @@ You need the machine's installed tools: the synthesis, layout and simulation too
 
 | Command | Result |
 |---|---|
-| `make check` | the test command that CI runs (13 minutes in a fresh clone): sign-off's lock, design, bench and mutant checks beside the flow through routing with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
+| `make check` | the test command that CI runs (10 to 13 minutes in a fresh clone): sign-off's lock, design, bench and mutant checks beside the flow through routing with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
 | `make gds` | the sealed, filled chip in `build/deskew/final.gds`, from the RTL in about seven minutes |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, a timing model and SPEF for each corner, both netlists and the SDC of each mode |
 | `make signoff` | the chip, the whole sign-off with the kit's extra DRC rules, the strict antenna deck, and the project's own checks on it, the hand-off views, the power breakdown against release 1.0 and the droop estimate included (about 80 minutes) |
