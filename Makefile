@@ -226,7 +226,8 @@ signoff: $(BUILD)/final.gds
 	  $(MAKE) --no-print-directory check-scan-shift check-xprop check-bist-fault-netlist check-handoff || status=1; \
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/route_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/deskew || status=1; \
-	  $(MAKE) --no-print-directory check-droop check-droop-without-decap POWER_OUT=build/signoff/deskew || status=1; \
+	  $(MAKE) --no-print-directory check-droop check-droop-without-decap check-droop-bist-parallel \
+	    POWER_OUT=build/signoff/deskew || status=1; \
 	  wait $$antenna || status=1; \
 	  cat build/signoff/antenna_strict.txt; \
 	  grep "^SIGNOFF" build/signoff/deskew.txt; exit $$status
@@ -305,6 +306,7 @@ power-breakdown:
 	  --netlist $(BUILD)/final.v --before $(POWER_BEFORE) --csv $(POWER_OUT)/power_breakdown.csv
 
 # Dynamic droop of the core supply by tile, from the last sign-off run and the gates and memories of the workload
+# and of BIST
 DROOP_OUT ?= $(dir $(POWER_OUT))droop
 DROOP_DEF ?= $(BUILD)/final.def
 DROOP_NETLIST ?= $(BUILD)/final.v
@@ -315,51 +317,88 @@ DROOP_PERIOD_NS ?= 8.333
 DROOP_BUDGET_MV ?= 18.0
 DROOP_OPTIONS ?=
 DROOP_SOURCES = $(RTL) $(wildcard tb/*.sv) $(wildcard tests/cases/*/*.hex) design.json
+# The release 1.3 schedule, every memory in the first session, must fail the BIST judgment
+DROOP_PARALLEL_DEFINE = BIST_SECOND_SESSION=9\'h000
 
-.PHONY: droop-trace check-droop check-droop-without-decap
-droop-trace: $(DROOP_OUT)/gates.trace
+.PHONY: droop-trace check-droop check-droop-without-decap check-droop-bist-parallel
+droop-trace: $(DROOP_OUT)/gates.trace $(DROOP_OUT)/bist.trace
 
 $(DROOP_OUT)/gates.sha256: $(DROOP_SOURCES) FORCE
 	@mkdir -p $(@D)
 	@sum=$$(cat $(DROOP_SOURCES) | sha256sum | cut -c1-64); \
 	  if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; echo "$(@F) changed"; fi
 
-# The bench opens its vectors by relative path, so its folder links them
+# Run a bench test with the gate trace: $(call gate_trace,TEST,FOLDER,DEFINES)
+# The bench opens its vectors by relative path, so its folder links them. The run must pass with no error line,
+# and the number of BISTs that it ran is kept beside the trace.
+define gate_trace
+@mkdir -p $(2)/tests
+@ln -sfn $(CURDIR)/tests/cases $(2)/tests/cases
+@python3 -c 'import json, os, sys; sys.path.insert(0, "scripts"); import kit_models; \
+  files = sys.argv[2:] + json.load(open("design.json"))["bench"]["files"] + ["tb/gate_trace.sv"]; \
+  kit_models.write_file_list(sys.argv[1], kit_models.model_files() + [os.path.abspath(path) for path in files])' \
+  $(2)/files.f $(RTL)
+@start=$$(date +%s); \
+  cd $(2) && rm -f gates.trace && \
+  $(SIM) -f files.f $(3) --top deskew_tb +test=$(1) +period_ns=$(DROOP_PERIOD_NS) +gate_trace=gates.trace \
+    >sim.log 2>&1 && grep -qx "BENCH PASS" sim.log && ! grep -q "^ERROR" sim.log && grep -q "^end " gates.trace || \
+    { tail -n 20 sim.log; echo "FAIL droop trace: the $(1) run did not pass, see $(2)/sim.log"; exit 1; }; \
+  grep -c "bist_done rose" sim.log > bist_runs.txt; \
+  echo "$(1) with the gate trace $$(( $$(date +%s) - start )) s, $$(cat bist_runs.txt) BISTs"
+endef
+
 $(DROOP_OUT)/gates.trace: $(DROOP_OUT)/gates.sha256
 	@echo "== workload with the gate trace"
-	@mkdir -p $(DROOP_OUT)/trace/tests
-	@ln -sfn $(CURDIR)/tests/cases $(DROOP_OUT)/trace/tests/cases
-	@python3 -c 'import json, os, sys; sys.path.insert(0, "scripts"); import kit_models; \
-	  files = sys.argv[2:] + json.load(open("design.json"))["bench"]["files"] + ["tb/gate_trace.sv"]; \
-	  kit_models.write_file_list(sys.argv[1], kit_models.model_files() + [os.path.abspath(path) for path in files])' \
-	  $(DROOP_OUT)/trace/files.f $(RTL)
-	@start=$$(date +%s); \
-	  cd $(DROOP_OUT)/trace && rm -f gates.trace && \
-	  $(SIM) -f files.f --top deskew_tb +test=workload +period_ns=$(DROOP_PERIOD_NS) +gate_trace=gates.trace \
-	    >sim.log 2>&1 && grep -qx "BENCH PASS" sim.log && grep -q "^end " gates.trace || \
-	    { tail -n 20 sim.log; echo "FAIL droop trace: the workload did not pass, see $(DROOP_OUT)/trace/sim.log"; exit 1; }; \
-	  echo "workload with the gate trace $$(( $$(date +%s) - start )) s"
+	$(call gate_trace,workload,$(DROOP_OUT)/trace)
 	@mv $(DROOP_OUT)/trace/gates.trace $@
+
+$(DROOP_OUT)/bist.trace: $(DROOP_OUT)/gates.sha256
+	@echo "== BIST with the gate trace"
+	$(call gate_trace,bist,$(DROOP_OUT)/bist_trace)
+	@cp $(DROOP_OUT)/bist_trace/bist_runs.txt $(DROOP_OUT)/bist.runs
+	@mv $(DROOP_OUT)/bist_trace/gates.trace $@
+
+$(DROOP_OUT)/bist_parallel.trace: $(DROOP_OUT)/gates.sha256
+	@echo "== BIST on the release 1.3 schedule with the gate trace"
+	$(call gate_trace,bist,$(DROOP_OUT)/bist_parallel_trace,-D $(DROOP_PARALLEL_DEFINE))
+	@cp $(DROOP_OUT)/bist_parallel_trace/bist_runs.txt $(DROOP_OUT)/bist_parallel.runs
+	@mv $(DROOP_OUT)/bist_parallel_trace/gates.trace $@
+
+DROOP_INPUTS = --table $(DROOP_TABLE) --activity $(DROOP_ACTIVITY) --def $(DROOP_DEF) --netlist $(DROOP_NETLIST) \
+  --spef $(DROOP_SPEF) --trace $(DROOP_OUT)/gates.trace --caps $(DROOP_OUT)/cell_caps.csv \
+  --budget-mv $(DROOP_BUDGET_MV) --jobs $(NUM_THREADS)
 
 # The lumped model's windows run in ngspice, at most four at a time
 check-droop: droop-trace
 	@python3 scripts/cell_caps.py --def $(DROOP_DEF) --out $(DROOP_OUT)/cell_caps.csv --jobs $(NUM_THREADS)
-	@python3 scripts/droop_estimate.py --table $(DROOP_TABLE) --activity $(DROOP_ACTIVITY) --def $(DROOP_DEF) \
-	  --netlist $(DROOP_NETLIST) --spef $(DROOP_SPEF) --trace $(DROOP_OUT)/gates.trace \
-	  --caps $(DROOP_OUT)/cell_caps.csv --budget-mv $(DROOP_BUDGET_MV) --csv $(DROOP_OUT)/droop.csv \
-	  --png $(DROOP_OUT)/droop.png --work $(DROOP_OUT)/decks --jobs $(NUM_THREADS) $(DROOP_OPTIONS)
+	@python3 scripts/droop_estimate.py $(DROOP_INPUTS) --bist-trace $(DROOP_OUT)/bist.trace \
+	  --bist-runs $$(cat $(DROOP_OUT)/bist.runs) --csv $(DROOP_OUT)/droop.csv --png $(DROOP_OUT)/droop.png \
+	  --bist-png $(DROOP_OUT)/bist.png --work $(DROOP_OUT)/decks $(DROOP_OPTIONS)
 
 # The same layout with its decap left out must fail the estimate
 check-droop-without-decap: check-droop
 	@echo "== droop estimate without the decap"
-	@python3 scripts/droop_estimate.py --table $(DROOP_TABLE) --activity $(DROOP_ACTIVITY) --def $(DROOP_DEF) \
-	  --netlist $(DROOP_NETLIST) --spef $(DROOP_SPEF) --trace $(DROOP_OUT)/gates.trace \
-	  --caps $(DROOP_OUT)/cell_caps.csv --budget-mv $(DROOP_BUDGET_MV) --work $(DROOP_OUT)/decks_without_decap \
-	  --jobs $(NUM_THREADS) --without-decap all > $(DROOP_OUT)/without_decap.log 2>&1; \
+	@python3 scripts/droop_estimate.py $(DROOP_INPUTS) --bist-trace $(DROOP_OUT)/bist.trace \
+	  --bist-runs $$(cat $(DROOP_OUT)/bist.runs) --work $(DROOP_OUT)/decks_without_decap --without-decap all \
+	  > $(DROOP_OUT)/without_decap.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|DROOP|Worst tiles)" $(DROOP_OUT)/without_decap.log; \
 	  if [ $$status -eq 1 ] && grep -q "^DROOP FAIL" $(DROOP_OUT)/without_decap.log; then \
 	    echo "droop estimate without the decap: failed, as it must"; \
 	  else echo "FAIL droop estimate without the decap: it did not fail (exit $$status)"; exit 1; fi
+
+# BIST on the release 1.3 schedule must fail on BIST alone, with the workload within its budget
+check-droop-bist-parallel: check-droop $(DROOP_OUT)/bist_parallel.trace
+	@echo "== droop estimate of BIST on the release 1.3 schedule"
+	@python3 scripts/droop_estimate.py $(DROOP_INPUTS) --bist-trace $(DROOP_OUT)/bist_parallel.trace \
+	  --bist-runs $$(cat $(DROOP_OUT)/bist_parallel.runs) --csv $(DROOP_OUT)/bist_parallel.csv \
+	  --work $(DROOP_OUT)/decks_bist_parallel > $(DROOP_OUT)/bist_parallel.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|DROOP)" $(DROOP_OUT)/bist_parallel.log; \
+	  awk -F, -v budget=$(DROOP_BUDGET_MV) 'NR > 2 { if ($$17 > budget) workload = 1; if ($$22 > budget) bist = 1 } \
+	    END { exit !(bist && !workload) }' $(DROOP_OUT)/bist_parallel.csv; over=$$?; \
+	  if [ $$status -eq 1 ] && [ $$over -eq 0 ] && grep -q "^DROOP FAIL" $(DROOP_OUT)/bist_parallel.log; then \
+	    echo "droop estimate of BIST on the release 1.3 schedule: failed on BIST alone, as it must"; \
+	  else echo "FAIL droop estimate of BIST on the release 1.3 schedule: it did not fail on BIST alone" \
+	    "(exit $$status)"; exit 1; fi
 
 # Hand-off views of the routed chip; each corner's model and parasitics in a session of its own
 HANDOFF ?= build/handoff

@@ -45,6 +45,13 @@ ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 STRAPS_ACROSS = [("TopMetal1", 6.0, 150.0)]
 STRAPS_ALONG = [("TopMetal2", 6.0, 150.0), ("Metal1", 0.44, 7.56)]
 
+# The sequencer's clock gate is open from the start of each BIST to its end, and March C- makes ten accesses to
+# each of a memory's 512 words, half of them reads
+SEQUENCER_GATE = "u_bist_ctrl.u_sequence_gate"
+BIST_WORDS = 512
+BIST_READS = 5
+BIST_WRITES = 5
+
 ROOT = "root"
 LINK = "link"
 OPERATIONS = {"r": "read", "w": "write", "b": "both", "e": "enable alone"}
@@ -384,6 +391,59 @@ def read_trace(path):
         raise Failure(f"{path} has no end line for its {covered:,} cycles; the run was cut short")
     progress(f"Read {total:,} cycles of {len(gates)} gates and {len(memories)} memories in {len(runs):,} runs")
     return gates, memories, runs, total
+
+
+# Find the BISTs in a trace: the stretches of cycles in which the sequencer's gate is open and memories are
+# accessed. Each must give every memory the accesses of one March C-, and there must be as many as the bench ran.
+# Returns, for each run of the trace, whether it lies inside a BIST.
+def bist_stretches(trace, gate_cells, memory_cells, expected):
+    gates, memories, runs, total = trace
+    sequencer = [index for index, path in gates.items() if path.endswith("." + SEQUENCER_GATE)]
+    if len(sequencer) != 1:
+        raise Failure(f"the BIST trace lists {len(sequencer)} gates named {SEQUENCER_GATE}")
+    if len(gates) != len(gate_cells) or len(memories) != len(memory_cells):
+        raise Failure(f"the BIST trace lists {len(gates)} gates and {len(memories)} memories, the netlist "
+                      f"{len(gate_cells)} and {len(memory_cells)}")
+    if expected is None or expected < 1:
+        raise Failure("give the number of BISTs that the bench ran (--bist-runs, at least 1)")
+    stretches = []
+    current = None
+    for number, (first, _, length, opened, accesses) in enumerate(runs):
+        if sequencer[0] not in opened:
+            if current is not None:
+                current["last"] = first - 1
+            current = None
+            continue
+        if current is None:
+            current = {"first": first, "runs": [], "counts": collections.Counter()}
+            stretches.append(current)
+        current["runs"].append(number)
+        for memory, code in accesses:
+            current["counts"][(memory, code)] += length
+    if current is not None:
+        current["last"] = total - 1
+    found = [stretch for stretch in stretches if stretch["counts"]]
+    if len(found) != expected:
+        raise Failure(f"the BIST trace holds {len(found)} stretches of the sequencer with memory accesses, the "
+                      f"bench ran {expected} BISTs")
+    for stretch in found:
+        where = f"the BIST of cycles {stretch['first']:,} to {stretch['last']:,}"
+        for memory in sorted(memories):
+            reads = stretch["counts"][(memory, "r")]
+            writes = stretch["counts"][(memory, "w")]
+            other = stretch["counts"][(memory, "b")] + stretch["counts"][(memory, "e")]
+            if (reads, writes, other) != (BIST_READS * BIST_WORDS, BIST_WRITES * BIST_WORDS, 0):
+                raise Failure(f"{where} gives {memories[memory]} {reads:,} reads, {writes:,} writes and {other:,} "
+                              f"other accesses; March C- makes {BIST_READS * BIST_WORDS:,} reads and "
+                              f"{BIST_WRITES * BIST_WORDS:,} writes")
+    inside = [False] * len(runs)
+    for stretch in found:
+        for number in stretch["runs"]:
+            inside[number] = True
+    progress(f"BIST trace: {len(found)} BISTs, each with {BIST_READS * BIST_WORDS:,} reads and "
+             f"{BIST_WRITES * BIST_WORDS:,} writes of each of {len(memories)} memories, in "
+             + ", ".join(f"cycles {stretch['first']:,} to {stretch['last']:,}" for stretch in found))
+    return inside
 
 
 # Map traced paths to instances of the netlist
@@ -931,6 +991,10 @@ def main():
     parser.add_argument("--netlist", default="build/deskew/final.v")
     parser.add_argument("--spef", default="build/signoff/deskew/parasitics/typ_1p20V_25C.spef")
     parser.add_argument("--trace", required=True, help="open clock gates and memory accesses in each cycle")
+    parser.add_argument("--bist-trace", help="open clock gates and memory accesses of the bench's BIST run; required "
+                                             "where the netlist has memories")
+    parser.add_argument("--bist-runs", type=int, help="number of BISTs that the bench ran in that trace")
+    parser.add_argument("--bist-png", help="draw BIST's droop map into this PNG file")
     parser.add_argument("--caps", required=True, help="capacitance of each master (scripts/cell_caps.py)")
     parser.add_argument("--lef", action="append", help="LEF files, the kit's by default; give it once for each")
     parser.add_argument("--liberty", default=kit["stdcell_lib"], help="typical timing view of the standard cells")
@@ -982,6 +1046,7 @@ def main():
         netlist.read()
         nets = read_spef(arguments.spef)
         traced_gates, traced_memories, runs, cycles = read_trace(arguments.trace)
+        bist_trace = read_trace(arguments.bist_trace) if arguments.bist_trace else None
         components = layout["components"]
 
         # Check the clock and the length of the trace against the activity
@@ -1063,6 +1128,10 @@ def main():
         gate_of = match_paths(traced_gates, gate_cells, "clock gate", "clock gates")
         memory_cells = sorted(name for name, (cell, _) in netlist.instances.items() if power.MACRO.match(cell))
         memory_of = match_paths(traced_memories, memory_cells, "memory", "memories")
+        if memory_cells and not bist_trace:
+            raise Failure("the netlist has memories, so give the trace of the bench's BIST run (--bist-trace)")
+        if bist_trace:
+            bist_runs = bist_stretches(bist_trace, gate_cells, memory_cells, arguments.bist_runs)
         unwalked = [gate for gate in gate_cells if gate not in domains.sources]
         if unwalked:
             raise Failure(f"no clock tree reaches the clock gates {power.some(unwalked)}")
@@ -1166,14 +1235,18 @@ def main():
                     memory[tile] += energy / SUPPLY_V * share
             return clock, memory
 
-        kinds = {}
-        run_kind = []
-        for _, _, _, opened, accesses in runs:
-            key = (opened, accesses)
-            if key not in kinds:
-                kinds[key] = charges(always + [gate_of[index] for index in opened],
-                                     [(memory_of[index], code) for index, code in accesses])
-            run_kind.append(key)
+        def kinds_of(trace_runs, trace_gate_of, trace_memory_of):
+            kinds = {}
+            run_kind = []
+            for _, _, _, opened, accesses in trace_runs:
+                key = (opened, accesses)
+                if key not in kinds:
+                    kinds[key] = charges(always + [trace_gate_of[index] for index in opened],
+                                         [(trace_memory_of[index], code) for index, code in accesses])
+                run_kind.append(key)
+            return kinds, run_kind
+
+        kinds, run_kind = kinds_of(runs, gate_of, memory_of)
         starts = [run[0] for run in runs]
 
         # Check the model's mean charge against the power table's
@@ -1188,39 +1261,60 @@ def main():
             raise Failure(f"the model's mean charge is {ratio:.2f} times the power table's, outside "
                           f"{CHECK_RATIO[0]}..{CHECK_RATIO[1]}")
 
-        # Find each tile's worst cycle, the earliest of its largest charge that leaves room for the lead and tail
-        earliest = {}
-        for (first, _, length, _, _), key in zip(runs, run_kind):
-            low = max(first, LEAD_CYCLES)
-            low += low % 2
-            if key not in earliest and low <= min(first + length - 1, cycles - TAIL_CYCLES - 1):
-                earliest[key] = low
-        worst = [(-1.0, 0)] * count
-        for key, low in sorted(earliest.items(), key=lambda item: item[1]):
-            clock, memory = kinds[key]
-            for tile in range(count):
-                total = clock[tile] + memory[tile] + data_charge(tile, clock[tile], low)
-                if total > worst[tile][0] + 1e-9:
-                    worst[tile] = (total, low)
-
-        # Merge worst cycles that lie close into windows
-        windows = []
-        for cycle in sorted({cycle for _, cycle in worst}):
-            if windows and cycle - windows[-1]["last"] < MERGE_CYCLES:
-                windows[-1]["last"] = cycle
+        # Find each tile's worst cycle, the earliest of its largest charge that leaves room for the lead and tail,
+        # among the runs that may hold it, and merge worst cycles that lie close into windows
+        def find_windows(trace_runs, run_kind, kinds, total, charge_of, allowed, label):
+            earliest = {}
+            for (first, _, length, _, _), key, may in zip(trace_runs, run_kind, allowed):
+                low = max(first, LEAD_CYCLES)
+                low += low % 2
+                if may and key not in earliest and low <= min(first + length - 1, total - TAIL_CYCLES - 1):
+                    earliest[key] = low
+            if not earliest:
+                raise Failure(f"no {label} cycle leaves room for {LEAD_CYCLES} cycles before it and "
+                              f"{TAIL_CYCLES} after it")
+            worst = [(-1.0, 0)] * count
+            for key, low in sorted(earliest.items(), key=lambda item: item[1]):
+                clock, memory = kinds[key]
+                for tile in range(count):
+                    value = clock[tile] + memory[tile] + charge_of(tile, clock[tile], low)
+                    if value > worst[tile][0] + 1e-9:
+                        worst[tile] = (value, low)
+            windows = []
+            for cycle in sorted({cycle for _, cycle in worst}):
+                if windows and cycle - windows[-1]["last"] < MERGE_CYCLES:
+                    windows[-1]["last"] = cycle
+                else:
+                    windows.append({"first": cycle, "last": cycle})
+            for window in windows:
+                window["charge"] = max(worst[tile][0] for tile in range(count)
+                                       if window["first"] <= worst[tile][1] <= window["last"])
+            found = len(windows)
+            if found > arguments.max_windows:
+                windows = sorted(sorted(windows, key=lambda window: -window["charge"])[:arguments.max_windows],
+                                 key=lambda window: window["first"])
+                progress(f"{found} windows hold the tiles' worst {label} cycles; the {arguments.max_windows} with "
+                         f"the largest tile charges are solved, the rest are not")
             else:
-                windows.append({"first": cycle, "last": cycle})
-        for window in windows:
-            window["charge"] = max(worst[tile][0] for tile in range(count)
-                                   if window["first"] <= worst[tile][1] <= window["last"])
-        total_windows = len(windows)
-        if total_windows > arguments.max_windows:
-            windows = sorted(sorted(windows, key=lambda window: -window["charge"])[:arguments.max_windows],
-                             key=lambda window: window["first"])
-            progress(f"{total_windows} windows hold the tiles' worst cycles; the {arguments.max_windows} with the "
-                     f"largest tile charges are solved, the rest are not")
-        else:
-            progress(f"{total_windows} windows hold the tiles' worst cycles")
+                progress(f"{found} windows hold the tiles' worst {label} cycles")
+            return worst, windows, found
+
+        worst, windows, total_windows = find_windows(runs, run_kind, kinds, cycles, data_charge,
+                                                     [True] * len(runs), "workload")
+
+        # BIST: the same model over the cycles in which the sequencer runs. The datapath is stalled, so its data
+        # charge is taken at the workload's mean in every cycle.
+        def bist_data(tile, clock, index):
+            return data[tile]
+
+        if bist_trace:
+            bist_gates, bist_memories, b_runs, bist_cycles = bist_trace
+            bist_kinds, bist_run_kind = kinds_of(b_runs, match_paths(bist_gates, gate_cells, "clock gate",
+                                                                     "clock gates"),
+                                                 match_paths(bist_memories, memory_cells, "memory", "memories"))
+            bist_starts = [run[0] for run in b_runs]
+            bist_worst, bist_windows, bist_total_windows = find_windows(
+                b_runs, bist_run_kind, bist_kinds, bist_cycles, bist_data, bist_runs, "BIST")
 
         # Build the lumped model
         model = lumped_model(grid, tiles["c_total"], layout, macros, layers, arguments)
@@ -1231,35 +1325,45 @@ def main():
                  f"{model['r_across_ohm'] * 1e3:.1f} mohm across them, both rails; supply pairs "
                  + ", ".join(f"{pad['pads']} at {pad['tile']}" for pad in model["pads"]))
 
-        # Drive each window with the real cycles, and BIST with 72 equal cycles
-        decks = []
-        for number, window in enumerate(windows):
-            begin = window["first"] - LEAD_CYCLES
-            end = min(cycles, window["last"] + TAIL_CYCLES + 1)
-            lists = {name: [] for name in grid.names}
-            for index in range(begin, end):
-                clock, memory = kinds[run_kind[bisect.bisect_right(starts, index) - 1]]
-                for tile, name in enumerate(grid.names):
-                    lists[name].append((clock[tile], memory[tile], data_charge(tile, clock[tile], index)))
-            decks.append((f"window{number}", {"focus": (LEAD_CYCLES, window["last"] - begin), "cycles": lists}))
-        clock, memory = charges(always + gate_cells, [(name, "w") for name in memory_cells])
-        decks.append(("bist", {"focus": (LEAD_CYCLES, LEAD_CYCLES + TAIL_CYCLES - 1),
-                               "cycles": {name: [(clock[tile], memory[tile], data[tile])] * (LEAD_CYCLES + TAIL_CYCLES)
-                                          for tile, name in enumerate(grid.names)}}))
+        # Drive each window with the real cycles of its trace
+        def window_decks(prefix, windows, total, trace_kinds, trace_run_kind, trace_starts, charge_of):
+            decks = []
+            for number, window in enumerate(windows):
+                begin = window["first"] - LEAD_CYCLES
+                end = min(total, window["last"] + TAIL_CYCLES + 1)
+                lists = {name: [] for name in grid.names}
+                for index in range(begin, end):
+                    clock, memory = trace_kinds[trace_run_kind[bisect.bisect_right(trace_starts, index) - 1]]
+                    for tile, name in enumerate(grid.names):
+                        lists[name].append((clock[tile], memory[tile], charge_of(tile, clock[tile], index)))
+                decks.append((f"{prefix}{number}", {"focus": (LEAD_CYCLES, window["last"] - begin), "cycles": lists}))
+            return decks
+
+        decks = window_decks("window", windows, cycles, kinds, run_kind, starts, data_charge)
+        if bist_trace:
+            decks += window_decks("bist", bist_windows, bist_cycles, bist_kinds, bist_run_kind, bist_starts,
+                                  bist_data)
 
         # Solve the windows
         jobs = max(1, min(arguments.jobs, 4))
-        progress(f"Solving {len(windows)} windows and BIST in ngspice, {jobs} at a time, decks in {work}")
+        progress(f"Solving {len(decks)} windows of the workload and BIST in ngspice, {jobs} at a time, decks in {work}")
         droop = [None] * count
         droop_window = [None] * count
-        bist = [0.0] * count
+        bist = [None if bist_trace else 0.0] * count
+        bist_window = [None] * count
         with ThreadPoolExecutor(max_workers=jobs) as pool:
             futures = [(tag, pool.submit(droop_model.solve_window, model, window, period_ns, work, tag))
                        for tag, window in decks]
             for tag, future in futures:
                 result = future.result()
-                if tag == "bist":
-                    bist = [result[name] / 2 for name in grid.names]
+                if tag.startswith("bist"):
+                    number = int(tag[len("bist"):])
+                    for tile, name in enumerate(grid.names):
+                        if bist[tile] is None or result[name] / 2 > bist[tile]:
+                            bist[tile] = result[name] / 2
+                            bist_window[tile] = bist_windows[number]
+                    progress(f"  {tag}: BIST cycles {bist_windows[number]['first']:,} to "
+                             f"{bist_windows[number]['last']:,}, worst {max(result.values()) / 2 * 1e3:.1f} mV a rail")
                     continue
                 number = int(tag[len("window"):])
                 for tile, name in enumerate(grid.names):
@@ -1272,24 +1376,31 @@ def main():
         for tile, name in enumerate(grid.names):
             results.append({"tile": name, "box": grid.box(tile), "q_worst": worst[tile][0], "cycle": worst[tile][1],
                             "droop": droop[tile], "margin": budget - droop[tile], "bist": bist[tile],
-                            "window": droop_window[tile],
+                            "window": droop_window[tile], "bist_window": bist_window[tile],
                             **{key: tiles[key][tile] for key in ("q_mean", "c_decap", "c_cells", "c_nets", "c_sram",
                                                                  "c_grid", "c_free", "c_total")}})
     except (Failure, power.Failure, CapsFailure, droop_model.ModelError) as error:
         print(f"FAIL droop estimate: {error}")
         return 1
 
-    report(results, arguments, budget, resonance, total_windows, len(windows))
+    report(results, arguments, budget, resonance, total_windows, len(windows), bool(bist_trace))
     worst_tile = max(results, key=lambda result: result["droop"])
+    bist_tile = max(results, key=lambda result: result["bist"])
+    outlines = [outline(macros[master]["size"], x, y, orient)
+                for master, x, y, orient in components.values() if power.MACRO.match(master)]
     if arguments.png:
-        droop_png.draw(arguments.png, grid, results, budget,
-                       [outline(macros[master]["size"], x, y, orient)
-                        for master, x, y, orient in components.values() if power.MACRO.match(master)])
+        droop_png.draw(arguments.png, grid, results, budget, outlines)
         progress(f"Wrote {arguments.png}")
+    if arguments.bist_png and bist_trace:
+        droop_png.draw(arguments.bist_png, grid, [dict(result, droop=result["bist"]) for result in results], budget,
+                       outlines)
+        progress(f"Wrote {arguments.bist_png}")
     progress(f"Estimate took {time.monotonic() - start:.0f} s")
-    verdict = "PASS" if worst_tile["droop"] <= budget else "FAIL"
-    print(f"DROOP {verdict} worst tile {worst_tile['tile']} {worst_tile['droop'] * 1e3:.1f} mV of "
-          f"{arguments.budget_mv:.1f} mV per rail")
+    verdict = "PASS" if worst_tile["droop"] <= budget and bist_tile["bist"] <= budget else "FAIL"
+    line = f"DROOP {verdict} worst tile {worst_tile['tile']} {worst_tile['droop'] * 1e3:.1f} mV"
+    if bist_trace:
+        line += f", BIST worst tile {bist_tile['tile']} {bist_tile['bist'] * 1e3:.1f} mV"
+    print(f"{line} of {arguments.budget_mv:.1f} mV per rail")
     return 0 if verdict == "PASS" else 1
 
 
@@ -1336,7 +1447,7 @@ def lumped_model(grid, c_total, layout, macros, layers, arguments):
             "r_along_ohm": along, "tiles": tiles, "pads": pairs}
 
 
-def report(results, arguments, budget, resonance, total_windows, solved_windows):
+def report(results, arguments, budget, resonance, total_windows, solved_windows, with_bist):
     picocoulombs = lambda value: f"{value:.2f}"
     rows = []
     for result in results:
@@ -1370,16 +1481,22 @@ def report(results, arguments, budget, resonance, total_windows, solved_windows)
     print("Worst tiles: " + ", ".join(f"{result['tile']} {result['droop'] * 1e3:.1f} mV (cycles "
                                       f"{result['window']['first']:,} to {result['window']['last']:,})"
                                       for result in ranked[:10]))
-    bist = max(results, key=lambda result: result["bist"])
-    print(f"BIST, every gate open and every memory written in every cycle, data at its mean, not judged: worst tile "
-          f"{bist['tile']} {bist['bist'] * 1e3:.1f} mV per rail, with the same {resonance[0]:.0f} MHz resonance")
+    if with_bist:
+        ranked = sorted(results, key=lambda result: -result["bist"])
+        print("BIST, judged against the same budget, from the bench's BIST trace with the workload's mean data "
+              "charge: worst tiles " + ", ".join(f"{result['tile']} {result['bist'] * 1e3:.1f} mV (BIST cycles "
+                                                 f"{result['bist_window']['first']:,} to "
+                                                 f"{result['bist_window']['last']:,})" for result in ranked[:10]))
+    else:
+        print("BIST: the netlist has no memories and no BIST trace was given")
     if arguments.csv:
         fields = ["tile", "x0_um", "y0_um", "x1_um", "y1_um", "q_mean_pc", "q_worst_pc", "worst_cycle", "c_decap_pf",
                   "c_cells_pf", "c_nets_pf", "c_sram_pf", "c_grid_pf", "c_free_pf", "c_total_pf", "c_budget_pc",
                   "droop_rail_mv", "budget_mv", "margin_mv", "droop_first_cycle", "droop_last_cycle",
-                  "bist_droop_rail_mv"]
+                  "bist_droop_rail_mv", "bist_first_cycle", "bist_last_cycle"]
         with open(arguments.csv, "w", newline="", encoding="utf-8") as handle:
-            handle.write(f"# Generated by scripts/droop_estimate.py from {arguments.table} and {arguments.trace}\n")
+            handle.write(f"# Generated by scripts/droop_estimate.py from {arguments.table}, {arguments.trace} and "
+                         f"{arguments.bist_trace or 'no BIST trace'}\n")
             writer = csv.writer(handle, lineterminator="\n")
             writer.writerow(fields)
             for result in results:
@@ -1389,7 +1506,9 @@ def report(results, arguments, budget, resonance, total_windows, solved_windows)
                                                                     "c_grid", "c_free", "c_total")),
                                  f"{result['c_total'] * 2 * budget:.4f}", f"{result['droop'] * 1e3:.3f}",
                                  f"{budget * 1e3:.3f}", f"{result['margin'] * 1e3:.3f}",
-                                 result["window"]["first"], result["window"]["last"], f"{result['bist'] * 1e3:.3f}"])
+                                 result["window"]["first"], result["window"]["last"], f"{result['bist'] * 1e3:.3f}",
+                                 *((result["bist_window"]["first"], result["bist_window"]["last"])
+                                   if result["bist_window"] else ("", ""))])
         progress(f"Wrote {arguments.csv}")
 
 

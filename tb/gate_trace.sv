@@ -42,11 +42,23 @@ module memory_trace (
   input logic clk,
   input logic men,
   input logic wen,
-  input logic ren
+  input logic ren,
+  input logic bist_en,
+  input logic bist_men,
+  input logic bist_wen,
+  input logic bist_ren
 );
 
   string file_name;
   int    index;
+  logic  use_men;
+  logic  use_wen;
+  logic  use_ren;
+
+  // The macro takes its BIST enables while A_BIST_EN is high, and its functional enables otherwise
+  assign use_men = bist_en === 1'b1 ? bist_men : men;
+  assign use_wen = bist_en === 1'b1 ? bist_wen : wen;
+  assign use_ren = bist_en === 1'b1 ? bist_ren : ren;
 
   // Sample the enables as the macro does, before the registers beside it update them
   initial
@@ -56,8 +68,9 @@ module memory_trace (
       gate_trace_pkg::accesses.push_back(8'd0);
       forever begin
         @(posedge clk);
-        if (men === 1'b1)
-          gate_trace_pkg::accesses[index] = wen === 1'b1 ? (ren === 1'b1 ? "b" : "w") : (ren === 1'b1 ? "r" : "e");
+        if (use_men === 1'b1)
+          gate_trace_pkg::accesses[index] = use_wen === 1'b1 ? (use_ren === 1'b1 ? "b" : "w")
+                                                             : (use_ren === 1'b1 ? "r" : "e");
       end
     end
 
@@ -142,15 +155,23 @@ endmodule
 
 bind clock_gate gate_trace u_gate_trace (.clk_out(clk_out));
 bind sram_512x64 memory_trace u_memory_trace (
-  .clk(u_macro.A_CLK),
-  .men(u_macro.A_MEN),
-  .wen(u_macro.A_WEN),
-  .ren(u_macro.A_REN)
+  .clk     (u_macro.A_CLK),
+  .men     (u_macro.A_MEN),
+  .wen     (u_macro.A_WEN),
+  .ren     (u_macro.A_REN),
+  .bist_en (u_macro.A_BIST_EN),
+  .bist_men(u_macro.A_BIST_MEN),
+  .bist_wen(u_macro.A_BIST_WEN),
+  .bist_ren(u_macro.A_BIST_REN)
 );
 bind sram_512x16 memory_trace u_memory_trace (
-  .clk(u_macro.A_CLK),
-  .men(u_macro.A_MEN),
-  .wen(u_macro.A_WEN),
-  .ren(u_macro.A_REN)
+  .clk     (u_macro.A_CLK),
+  .men     (u_macro.A_MEN),
+  .wen     (u_macro.A_WEN),
+  .ren     (u_macro.A_REN),
+  .bist_en (u_macro.A_BIST_EN),
+  .bist_men(u_macro.A_BIST_MEN),
+  .bist_wen(u_macro.A_BIST_WEN),
+  .bist_ren(u_macro.A_BIST_REN)
 );
 bind deskew_chip gate_trace_writer u_gate_trace_writer (.core_clk(core_clk));
