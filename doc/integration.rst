@@ -259,33 +259,33 @@ On the routed builds of runs R5 and R7 (release 1.0) the models came within 21.0
 BIST and scan access
 --------------------
 
-The memory BIST runs a March C- over all nine memories in parallel and finishes within 12,000 ``core_clk`` periods, the specification's limit. The interface description, section Memory BIST, gives the algorithm. Bit m of ``BIST_FAIL`` is 1 when memory m failed, and ``STATUS.BIST_PASS`` is 1 when BIST has finished and all nine passed.
+The memory BIST runs a March C- on every memory in two sessions and finishes within 12,000 ``core_clk`` periods, the specification's limit. The interface description, section Memory BIST, gives the algorithm. Bit m of ``BIST_FAIL`` is 1 when memory m failed, and ``STATUS.BIST_PASS`` is 1 when BIST has finished and all nine passed.
 
-===================  ==========================================
-``BIST_FAIL`` bit    Memory
-===================  ==========================================
-0 to 3               ``u_strip_ram0`` to ``u_strip_ram3``
-4 to 7               ``u_profile_ram0`` to ``u_profile_ram3``
-8                    ``u_row_ram``
-===================  ==========================================
+===================  ==========================================  =========  ======================================
+``BIST_FAIL`` bit    Memory                                      Session    Accesses, rising edges after release
+===================  ==========================================  =========  ======================================
+4 to 7               ``u_profile_ram0`` to ``u_profile_ram3``    first      14 to 5,133
+8                    ``u_row_ram``                               first      14 to 5,133
+0 to 3               ``u_strip_ram0`` to ``u_strip_ram3``        second     5,135 to 10,254
+===================  ==========================================  =========  ======================================
 
-BIST accesses all nine memories in every cycle with every clock gate open, so it draws far more current than the workload. The droop estimate puts it at 32.3 mV a rail in its worst tile, above the 18 mV that the workload's budget allows (section Power integrity). A BIST failure at full speed with the supply at the low end of its tolerance should therefore be repeated with the supply at nominal before a memory is judged faulty.
+The edges count from the release of ``rst_n`` in a BIST started from the pins, the first rising edge after the release as the first, and ``bist_done`` rises at the 10,260th. Each session accesses its memories at every edge of its span, and the other session's memories are idle with their clocks stopped, so BIST stays within the same 18 mV a rail of dynamic droop as the workload, and a BIST at full speed with the supply at the low end of its tolerance judges the memories as the specification intends (section Power integrity). BIST needs no repeat at nominal supply.
 
 To run BIST from the pins:
 
 1. Set ``test_mode`` = 1 and ``scan_en`` = 0, and hold ``rst_n`` low for at least 100 ns with ``core_clk`` running at up to 120 MHz. Hold ``spi_cs_n`` high and ``spi_sclk``, ``spi_mosi`` and the link inputs low.
 2. Release ``rst_n`` between two rising edges of ``core_clk``. BIST starts at the third rising edge after the release.
-3. Wait for ``bist_done`` to rise, at the 5,139th rising edge after the release. It is a level and stays high until the next BIST or reset.
+3. Wait for ``bist_done`` to rise, at the 10,260th rising edge after the release. It is a level and stays high until the next BIST or reset.
 4. Keep ``rst_n`` high, because a chip reset clears the result, and set ``test_mode`` = 0. The result and ``bist_done`` are kept.
 5. Read ``BIST_FAIL`` (0x05) and ``STATUS`` (0x02) over SPI.
 
 The result must be read in func mode, because in test mode the SPI logic runs on ``core_clk``. In that mode the SPI frame logic is reset by ``rst_n`` alone and shifts ``spi_mosi`` in on ``core_clk``. With ``spi_mosi`` held low, the only frame it can assemble is a write to the read-only ``ID`` register, which changes nothing.
 
-To run BIST over SPI in func mode, with the chip idle and both FIFOs empty, write 0x0024 to ``IRQ_ENABLE`` (``BIST_DONE`` and ``REFUSED``) and 0x0004 to ``COMMAND`` (``COMMAND.BIST``). Wait for the ``BIST_DONE`` interrupt or for ``bist_done``, and read ``BIST_FAIL`` and ``STATUS.BIST_PASS``. The command is refused unless the chip is idle and both FIFOs are empty. While BIST runs, ``li_ready`` is low and passes are refused. BIST overwrites every memory, so profiles and strip data are lost.
+To run BIST over SPI in func mode, with the chip idle and both FIFOs empty, write 0x0024 to ``IRQ_ENABLE`` (``BIST_DONE`` and ``REFUSED``) and 0x0004 to ``COMMAND`` (``COMMAND.BIST``). Wait for the ``BIST_DONE`` interrupt or for ``bist_done``, which rises exactly 10,257 ``core_clk`` periods after it falls, and read ``BIST_FAIL`` and ``STATUS.BIST_PASS``. The command is refused unless the chip is idle and both FIFOs are empty. While BIST runs, ``li_ready`` is low and passes are refused. BIST overwrites every memory, so profiles and strip data are lost.
 
 ``scripts/bist_fault_sim.py`` holds one output bit of each memory stuck in turn and checks that BIST flags exactly that memory, started from the pins and over SPI. It runs on the RTL and on the routed netlist in ``make check``, and on the routed netlist in ``make signoff``.
 
-Scan replaces every functional flop, and the 102 spare flops stay out of the chains. In test mode the clock multiplexers put every flop on ``core_clk`` and bypass the inverted link and SPI clocks, so every chain shifts on the rising edge of one clock. The analysis and rotation clock gates are open in test mode, and the forty gates of seldom-changing registers are open while ``scan_en`` is high. In capture those follow their functional enables, so a register behind a closed gate keeps its shifted value. Every reset synchronizer passes ``rst_n`` straight through. Hold ``rst_n`` high while you shift and capture, because ``rst_n`` low clears every flop at once, and change it only between clock pulses.
+Scan replaces every functional flop, and the 102 spare flops stay out of the chains. In test mode the clock multiplexers put every flop on ``core_clk`` and bypass the inverted link and SPI clocks, so every chain shifts on the rising edge of one clock. The analysis and rotation clock gates and the forty gates of seldom-changing registers are open while ``scan_en`` is high. In capture those follow their functional enables, so a register behind a closed gate keeps its shifted value. Every reset synchronizer passes ``rst_n`` straight through. Hold ``rst_n`` high while you shift and capture, because ``rst_n`` low clears every flop at once, and change it only between clock pulses.
 
 ===================  =============  ===========  ============================
 Step                 ``test_mode``  ``scan_en``  ``core_clk``

@@ -156,7 +156,7 @@ Registers are 16 bits wide. Bits outside a register's fields read 0, and so does
      - ``REVISION``
      - RO
      - revision
-     - 7:0, metal revision of the layout, 0 in release 1.2 (see `Revision`_)
+     - 7:0, metal revision of the layout, 0 with each new set of base layers (see `Revision`_)
    * - 0x08
      - ``LINE_PIXELS``
      - RW
@@ -340,25 +340,33 @@ Every reset is asserted at once and released through a synchronizer in each cloc
 Memory BIST
 -----------
 
-BIST runs a March C- over all nine memories in parallel: (w0) up; (r0, w1) up; (r1, w0) up; (r0, w1) down; (r1, w0) down; (r0) up, with solid data over all bits. It finishes within 12,000 ``core_clk`` periods and raises ``bist_done``, which stays high until the next BIST or reset. Memory m of ``BIST_FAIL`` is:
+BIST runs a March C- on every memory: (w0) up; (r0, w1) up; (r1, w0) up; (r0, w1) down; (r1, w0) down; (r0) up, with solid data over all bits. The memories run in two sessions, one after the other, so that the core supply carries the accesses of half of them at a time. Each memory runs the whole March C- once in its session and is idle, with its clock stopped, in the other. BIST finishes within 12,000 ``core_clk`` periods and raises ``bist_done``, which stays high until the next BIST or reset. Memory m of ``BIST_FAIL`` is:
 
 .. list-table::
    :header-rows: 1
 
    * - Bit
      - Memory
+     - Session
    * - 0 to 3
      - ``u_strip_ram0`` to ``u_strip_ram3``
+     - second
    * - 4 to 7
      - ``u_profile_ram0`` to ``u_profile_ram3``
+     - first
    * - 8
      - ``u_row_ram``
+     - first
 
-BIST starts over SPI (``COMMAND.BIST``) or, with ``test_mode`` = 1 and ``scan_en`` = 0, two ``core_clk`` periods after ``rst_n`` is released. While it runs, ``li_ready`` is low and passes are refused. BIST overwrites all memories, so profiles and strip data are lost.
+Each session takes 5,120 ``core_clk`` periods, 10 accesses to each of 512 words, and one period lies between them. A fault in any memory sets its own bit, whichever session it runs in, and ``STATUS.BIST_PASS`` is set only if no bit is set. ``STATUS.BIST_RUNNING`` stays 1 from the start of the first session to the end of the second, and firmware sees no boundary between them.
 
-The run takes a fixed number of cycles. Started from the pins, BIST starts at the third rising edge of ``core_clk`` after the release of ``rst_n``, and ``bist_done`` rises at the 5,139th, counting the first rising edge after the release as the first. Started by ``COMMAND.BIST``, ``bist_done`` falls as the run starts and rises exactly 5,136 ``core_clk`` periods after its fall, whatever the phase of the command. Each BIST clears the results of the one before as it starts, so that afterwards ``BIST_FAIL`` gives only the memories that failed this run, even if an earlier run failed others.
+BIST starts over SPI (``COMMAND.BIST``) or, with ``test_mode`` = 1 and ``scan_en`` = 0, two ``core_clk`` periods after ``rst_n`` is released. While it runs, ``li_ready`` is low, passes and a new ``COMMAND.BIST`` are refused. A core or link reset during BIST leaves it running, in either session, and it finishes at its normal time with its results. Only a chip reset stops it. BIST overwrites all memories, so profiles and strip data are lost.
+
+The run takes a fixed number of cycles. Started from the pins, BIST starts at the third rising edge of ``core_clk`` after the release of ``rst_n``, and ``bist_done`` rises at the 10,260th, counting the first rising edge after the release as the first. Started by ``COMMAND.BIST``, ``bist_done`` falls as the run starts and rises exactly 10,257 ``core_clk`` periods after its fall, whatever the phase of the command. Each BIST clears the results of the one before as it starts, so that afterwards ``BIST_FAIL`` gives only the memories that failed this run, even if an earlier run failed others.
 
 Revision
 --------
 
-``REVISION`` gives the metal revision of the layout. Release 1.2 reads 0, and each revision made by a change of metal and via masks alone counts it up by one. ``ID`` does not change with it, so firmware can tell two revisions of one release apart by ``REVISION`` alone. Writes to ``REVISION`` are ignored.
+``REVISION`` gives the metal revision of the layout. Each revision made by a change of metal and via masks alone counts it up by one. ``ID`` does not change with it, so firmware can tell two revisions of one release apart by ``REVISION`` alone. Writes to ``REVISION`` are ignored.
+
+``ID`` names the chip and its ``TAPS``, and no release changes it. A new set of base layers starts ``REVISION`` again at 0, so releases 1.2, 1.3 and 1.4 all read ``ID`` 0xD5C2 and ``REVISION`` 0 as built, and the registers do not tell them apart. Release 1.4 differs from 1.3 only in the BIST schedule and its length (`Memory BIST`_), so firmware that waits for ``BIST_DONE`` or ``bist_done``, rather than counting cycles, runs unchanged on both.

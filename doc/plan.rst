@@ -210,7 +210,7 @@ Clocks
      - func
      - ``spi_slave``
 
-The kit has no falling-edge flop, so the link and SPI domains use rising-edge flops on an inverted clock (``clock_inv``) for their falling-edge registers. In test mode the test clock muxes (``clock_mux``) put every flop on ``core_clk`` and bypass those inverters, so every scan chain shifts on one edge of one clock. Two clock gates (``clock_gate``) stop the analysis units in the rotation pass and the shears in the analysis pass. Both are open while BIST runs and in test mode. Forty more stop registers that seldom change (section Clock gating).
+The kit has no falling-edge flop, so the link and SPI domains use rising-edge flops on an inverted clock (``clock_inv``) for their falling-edge registers. In test mode the test clock muxes (``clock_mux``) put every flop on ``core_clk`` and bypass those inverters, so every scan chain shifts on one edge of one clock. Two clock gates (``clock_gate``) stop the analysis units in the rotation pass and the shears in the analysis pass. Each is open while BIST runs the memories behind it, and in shift mode. Forty more stop registers that seldom change (section Clock gating).
 
 The core, link and SPI domains meet only in these places:
 
@@ -285,7 +285,7 @@ Release 1.0 drew 43.7 mW on the workload run, of which 21.6 mW went to the flip-
 
 The registers behind a gate keep their own load enables, except the FIFO words, which lose their write decode to the gates. Every gate but the FIFO words' is also open while its registers' reset is asserted. The FIFO words have no reset. The registers then also reset on a clock edge, which a simulator needs when the reset is held low from power-up and never falls. The BIST controller's ``running`` and ``done`` registers and its start synchronizer stay on the free clock, so ``bist_done`` keeps its clock offset and a test start is seen while the sequencer is stopped. The sequencer's last read leaves the broadcast at the start of the eight FINISH cycles, and a collar compares it four cycles later, so every compare and the fall of ``A_BIST_EN`` are done before the gate closes. An assertion checks that the broadcast has been idle for four cycles whenever the gate is closed. The scorer's window covers every cycle in which one of its registers can change. Outside it the registers that hold data for the next stage (read tags, bin values, sums) keep their last values in place of following the profile memories' outputs, which no valid flag lets through. The scorer shares the profile memories' request lines with the accumulator by an OR, so an assertion checks that its requests are 0 whenever its window is closed. ``command``, ``command_valid``, ``irq_status``, ``irq``, the synchronizers, the pass control and the datapath pipelines stay as they were. The analysis and rotation gates of release 1.0 are unchanged.
 
-Every new gate takes ``scan_en`` as its test enable. In shift mode every gate is open and the chains shift as before. In capture each gate follows its functional enable, which scan loads like any other register, so a closed gate holds its registers' shifted values and the enable logic can be tested. In bist mode ``scan_en`` is 0, and the sequencer gate opens on the synchronized test start, as it does on the SPI command in functional mode. The memory wrappers and collars' memories stay behind the analysis and rotation gates, which open while BIST runs.
+Every new gate takes ``scan_en`` as its test enable. In shift mode every gate is open and the chains shift as before. In capture each gate follows its functional enable, which scan loads like any other register, so a closed gate holds its registers' shifted values and the enable logic can be tested. In bist mode ``scan_en`` is 0, and the sequencer gate opens on the synchronized test start, as it does on the SPI command in functional mode. The memory wrappers stay behind the analysis and rotation gates. From release 1.4 these two gates also take ``scan_en`` as their test enable, in place of ``test_mode``, so that in bist mode they follow the BIST sessions as they do in functional mode (section BIST and scan).
 
 Each gate stands beside its registers, and the tree below a gate is built from the gate's output, so it stops with the gate. The input FIFO's word gates take the link clock behind the test clock mux, so their words shift on ``core_clk`` in test mode. The sequencer gate feeds the nine collars beside their memories, so its tree spans the memory rows, and the hold of each ``A_BIST_*`` input is timed like the functional inputs at every corner. The timer checks each gate's enable against the rising edge at its clock pin (a clock gating check) in every mode at every corner. The enables come from registers in the same domain through a few gates, and the gate's clock arrives ahead of its registers' clocks by the depth of the tree below it, which the check allows for. In shift and bist modes the reset term comes from the ``rst_n`` pin through the bypassed reset synchronizers, and is timed as an input path with the test modes' input budget. No gate needs a timing exception.
 
@@ -310,7 +310,45 @@ The strip buffer holds 32 rows, and the input may run at most 31 rows ahead of t
 BIST and scan
 -------------
 
-One March C- runs on all nine memories in parallel, 10 operations per word on 512 words, about 5,200 core cycles. The sequencer broadcasts through one pipeline register per collar, and each collar compares its memory's output register one cycle after it loads. While BIST runs, ``li_ready`` is low, every functional ``A_MEN`` is held low at the D input of its register, and the analysis, rotation and sequencer gates are open. ``A_MEN`` and ``A_BIST_MEN`` are low for a cycle before and after each change of ``A_BIST_EN``, and an assertion in each wrapper checks it.
+March C- makes 10 accesses to each of a memory's 512 words, 5,120 core cycles. The sequencer runs it twice, in two sessions with one SWITCH cycle between them. The first session tests the memories behind the analysis gate (the four profile memories and the row memory), the second those behind the rotation gate (the four strip memories). The sequencer broadcasts the address, data and write and read enables through one pipeline register per collar, with a memory enable for each session, and each collar compares its memory's output register one cycle after it loads. The grouping is a parameter of ``bist_ctrl`` (``SECOND_SESSION``, a bit for each memory in the order of ``BIST_FAIL``), from which the controller also derives which pass gate each session needs.
+
+Running all nine memories at once drew 25.7 mV a rail in the worst tile of the droop estimate, against 18 mV (section Power integrity). Half of that comes from the memories' access current and half from both pass trees clocked together. The schedule therefore puts each pass gate's memories in one session and closes the other gate while that session runs. Both gates are open in SETUP and FINISH, where ``A_BIST_EN`` rises and falls with every clock running. The second session's gate closes from the end of the second RUN cycle, before the first access, and opens again for the edge of the second session's first access. The first session's gate passes the edge at which the data register beside each of its memories takes the last read, and closes from the next. So the two pass trees are never clocked together with an access, and the memory current steps from one session's memories to the other's with one cycle between. The estimate of each schedule that was tried on the release 1.3 layout, with the BIST trace of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Schedule
+     - Worst tile
+     - Droop mV a rail
+   * - all nine memories in parallel, both gates open (release 1.3)
+     - x11y0
+     - 25.7
+   * - two sessions, neighbours on the die apart (profile 0 and 2, strip 1 and 2 second), both gates open
+     - x10y0
+     - 19.3
+   * - two sessions by row (the bottom row first), both gates open
+     - x11y7
+     - 20.0
+   * - two sessions by column (west half first), both gates open
+     - x6y0
+     - 20.3
+   * - two sessions by pass gate, both gates open
+     - x9y0
+     - 20.5
+   * - by pass gate, each gate closed while the other session runs, gates swapped with both clocked for two edges and no gap
+     - x12y7
+     - 19.2
+   * - by pass gate, each gate closed while the other session runs, eight SWITCH cycles with both gates closed for two
+     - x13y7
+     - 18.1
+   * - by pass gate, each gate closed while the other session runs, two SWITCH cycles
+     - x13y7
+     - 16.2
+   * - by pass gate, each gate closed while the other session runs, one SWITCH cycle (release 1.4)
+     - x13y7
+     - 15.7
+
+While BIST runs, ``li_ready`` is low and every functional ``A_MEN`` is held low at the D input of its register, so the idle session's memories keep their functional enables low while their clock is stopped. ``A_BIST_EN`` rises for every memory in SETUP and falls in FINISH, so it stays high through both sessions. ``A_MEN`` and ``A_BIST_MEN`` are low for a cycle before and after each change of ``A_BIST_EN``, and an assertion in each wrapper checks it. An assertion in the controller checks that no memory is accessed through its BIST port outside its own session. A core or link reset during BIST does not reach the controller, and a pipeline reset leaves the idle session's gate closed, since its units are idle and their registers reset without a clock. A chip reset stops BIST.
 
 Scan replaces every functional flop, and the spare flops stay out of the chains (section Engineering changes). Eight chains run from ``li_data[7:0]`` to ``lo_data[7:0]`` at 25 MHz, stitched by placement, with lengths within 5% of each other. No chain ends on the first stage of a synchronizer, and ``scan_en`` gets a buffer tree.
 
@@ -510,7 +548,7 @@ Capacitance. Only capacitance between ``VDD`` and ``VSS`` counts:
 
 Every input is joined by instance name, and the check fails on an instance of the power table that the layout lacks or the reverse, on a master without an AC result, on a clock pin that the trace of the netlist cannot follow to a gate or the root, on a simulation that does not span the workload, and on a tile without capacitance.
 
-The same model runs BIST, in which every gate is open and all nine memories are accessed in every cycle (the write energy). BIST is not part of the workload, and its figure is reported beside it.
+The same model runs BIST from a second trace, the bench's BIST run with the same gate and memory monitors. BIST is one of the chip's three modes, timed at the same corner as the functional mode, so it is judged against the same 18 mV a rail. The monitors follow the port that each macro takes, the BIST port while ``A_BIST_EN`` is high, and each access is charged from the macro's typical timing view for its own operation (a read 68.9 pJ, a write 80.0 pJ on a 512 x 64 macro). The clock gates are those of the trace. The datapath is stalled in BIST, so each tile's data charge is the workload's mean, in every cycle. The estimate finds the BISTs in the trace by the sequencer's gate, and fails unless there are as many as the bench ran and each gives every memory exactly the 2,560 reads and 2,560 writes of one March C-.
 
 Decoupling cells
 ~~~~~~~~~~~~~~~~
@@ -528,7 +566,7 @@ The decap stage fills the free sites of the rows in this order:
 
 Every free site takes decap, because the worst tiles, under and beside the memories, meet the budget only with all of it, and the order decides only where the larger ``decap_8`` goes first. Two exceptions stand. A decap never abuts a spare cell: one plain fill site stays on each side of a spare, so that a later metal-only change can still reach every spare pin. Decap never enters a memory's halo, which holds no rows. Decap is base-layer content. The change stage adds, moves and removes no cell, so it never touches decap, and the frozen-layer check compares every decap's base-layer shapes with the base.
 
-On the release 1.3 layout (run R13) the stage placed 75,819 ``decap_8`` and 8,475 ``decap_4`` cells, 1,024,470 um2 and 2.84 nF, which leak 0.063 mW at the typical corner. The worst tile droops 17.6 mV a rail against 18 mV, in the bottom row under the profile memories as the analysis pass clears them, against 38.8 mV on the release 1.2 layout. BIST reaches 32.3 mV a rail.
+On the release 1.3 layout (run R13) the stage placed 75,819 ``decap_8`` and 8,475 ``decap_4`` cells, 1,024,470 um2 and 2.84 nF, which leak 0.063 mW at the typical corner. The worst tile droops 17.6 mV a rail against 18 mV, in the bottom row under the profile memories as the analysis pass clears them, against 38.8 mV on the release 1.2 layout. BIST, with every memory written in every cycle and every gate open, reached 32.3 mV a rail in that release's estimate, and 25.7 mV with the bench's BIST trace (section BIST and scan).
 
 Timing budgets
 --------------
@@ -605,6 +643,8 @@ Release 1.1 changes the clock structure for power, as the section Clock gating d
 Release 1.2 adds the read-only ``REVISION`` register and its ``revision`` and ``revision_tie`` modules, as the section Engineering changes describes, from commit 5e64cfc. Its reason is that a fix after first silicon must be possible in metal alone and firmware must tell the revisions apart. No other register, function or pin changes. The outline stays frozen, at 51.51% starting utilization, since the 16 tie cells add 116 um2 and the spares come in after the floorplan.
 
 Release 1.3 changes no RTL. It adds the decap stage after global routing, as the section Power integrity describes, so the netlist, the floorplan, the placement and the clock trees are those of release 1.2.
+
+Release 1.4 changes the BIST schedule. Its reason is the droop estimate's BIST line of run R13, 32.3 mV a rail against the 18 mV that the section Power integrity allows, and 25.7 mV once BIST was traced cycle by cycle. The controller runs the memories in two sessions and closes the pass gate of the idle session, the pass control takes the two close requests, and the pass gates take ``scan_en`` as their test enable. ``ID`` and ``REVISION`` keep their values (interface description, section Revision). The controller gains four flops (the session, the second session's memory enable and two close requests). The BIST lengths become 10,260 edges from the pins and 10,257 periods from ``COMMAND.BIST``. The datapath, the memory paths, the pins and every other register stay as they were, and the outline stays frozen.
 
 Engineering changes
 -------------------

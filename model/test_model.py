@@ -15,7 +15,7 @@ import gen_cases
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
-CASE_TAPS = 4
+CASE_TAPS = 2
 CASE_NAMES = ["analysis", "analysis_edge", "rotate_pos", "rotate_neg", "identity"]
 ALL_TAPS = range(dm.TAPS_MIN, dm.TAPS_MAX + 1)
 

@@ -1,5 +1,10 @@
 // Memory BIST controller
-module bist_ctrl (
+module bist_ctrl #(
+  // Bit m is 1 if memory m (the bit of fail) runs in the second session. The
+  // strip memories (0 to 3) stand behind the rotation clock gate, the profile
+  // memories (4 to 7) and the row memory (8) behind the analysis gate.
+  parameter logic [8:0] SECOND_SESSION = 9'h00F
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -9,6 +14,9 @@ module bist_ctrl (
   output logic         done,
   output logic [8:0]   fail,
   output logic         hold,
+  // Close the analysis or rotation clock gate while no memory behind it runs
+  output logic         analysis_close,
+  output logic         rotation_close,
 
   // Strip memories
   output logic [3:0]   strip_bist_en,
@@ -45,6 +53,7 @@ module bist_ctrl (
     IDLE,
     SETUP,
     RUN,
+    SWITCH,
     FINISH,
     FINISHED
   } state_t;
@@ -54,6 +63,7 @@ module bist_ctrl (
   logic       go;
   logic [2:0] timer;
   logic [2:0] element;
+  logic       session;
   logic       second;
   logic [8:0] count;
   logic       single;
@@ -64,7 +74,8 @@ module bist_ctrl (
 
   logic       seq_clear;
   logic       seq_en;
-  logic       seq_men;
+  logic [1:0] seq_men;
+  logic [1:0] close;
   logic       seq_wen;
   logic       seq_ren;
   logic [8:0] seq_addr;
@@ -85,6 +96,8 @@ module bist_ctrl (
   assign go = start && (state == IDLE || state == FINISHED)
            || test_go && state == IDLE;
 
+  // Run March C- once in each of two sessions, each on its own memories, with
+  // one SWITCH cycle between them
   // Decode the March C- element
   // 0 (w0) up, 1 (r0, w1) up, 2 (r1, w0) up, 3 (r0, w1) down,
   // 4 (r1, w0) down, 5 (r0) up
@@ -126,6 +139,7 @@ module bist_ctrl (
       state   <= IDLE;
       timer   <= '0;
       element <= '0;
+      session <= 1'b0;
       second  <= 1'b0;
       count   <= '0;
     end else begin
@@ -135,6 +149,7 @@ module bist_ctrl (
             state   <= SETUP;
             timer   <= '0;
             element <= '0;
+            session <= 1'b0;
             second  <= 1'b0;
             count   <= '0;
           end
@@ -152,10 +167,15 @@ module bist_ctrl (
             if (count == 9'd511) begin
               element <= element + 3'd1;
               if (element == 3'd5) begin
-                state <= FINISH;
+                element <= '0;
+                state   <= session ? FINISH : SWITCH;
               end
             end
           end
+        end
+        SWITCH: begin
+          state   <= RUN;
+          session <= 1'b1;
         end
         FINISH: begin
           timer <= timer + 3'd1;
@@ -170,21 +190,50 @@ module bist_ctrl (
 
   assign hold = running;
 
+  // Close each session's gates while the other session runs, so that the two
+  // pass trees are never clocked in the same cycle as a memory access of the
+  // other session. The value set in cycle c closes or opens the gate for the
+  // edge that ends cycle c + 2. A memory samples a request at the end of the
+  // second cycle after the sequencer's cycle, and its data register takes the
+  // read at the end of the third. With the sequencer's last first-session
+  // cycle as T and SWITCH as T + 1, the first session's gates pass the edges
+  // up to the end of T + 3, the data register edge of its last read, and the
+  // second session's gates open at the end of T + 4, its first sample. Both
+  // gates are open in SETUP and FINISH, where A_BIST_EN changes, except that
+  // the second session's gates close from the end of RUN cycle 1, before the
+  // first access at the end of RUN cycle 2.
+  localparam logic [1:0] ANALYSIS_SESSIONS = {|SECOND_SESSION[8:4], ~&SECOND_SESSION[8:4]};
+  localparam logic [1:0] ROTATION_SESSIONS = {|SECOND_SESSION[3:0], ~&SECOND_SESSION[3:0]};
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close <= '0;
+    end else begin
+      close[0] <= state == RUN && session;
+      close[1] <= state == SETUP && timer == 3'd7 || state == RUN && !session || state == SWITCH;
+    end
+  end
+
+  // A gate closes only while every session of its memories is closed
+  assign analysis_close = &(close | ~ANALYSIS_SESSIONS);
+  assign rotation_close = &(close | ~ROTATION_SESSIONS);
+
   // Register the broadcast. A_BIST_EN switches four cycles away from any
   // enabled access on either port.
   always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_clear <= 1'b0;
       seq_en    <= 1'b0;
-      seq_men   <= 1'b0;
+      seq_men   <= '0;
       seq_wen   <= 1'b0;
       seq_ren   <= 1'b0;
       seq_addr  <= '0;
       seq_data  <= 1'b0;
     end else begin
       seq_clear <= state == SETUP && timer == 3'd0;
-      seq_en    <= state == SETUP && timer[2] || state == RUN || state == FINISH && !timer[2];
-      seq_men   <= state == RUN;
+      seq_en    <= state == SETUP && timer[2] || state == RUN || state == SWITCH
+                   || state == FINISH && !timer[2];
+      seq_men   <= {state == RUN && session, state == RUN && !session};
       seq_wen   <= state == RUN && write;
       seq_ren   <= state == RUN && !write;
       seq_addr  <= down ? ~count : count;
@@ -197,11 +246,23 @@ module bist_ctrl (
 
   property collars_quiet_when_stopped;
     @(posedge clk) disable iff (in_reset)
-      !sequencing |-> !seq_clear && !seq_en && !seq_men && !$past(seq_en)
-                      && !$past(seq_men) && !$past(seq_men, 2) && !$past(seq_men, 3);
+      !sequencing |-> !seq_clear && !seq_en && seq_men == '0 && !$past(seq_en)
+                      && $past(seq_men) == '0 && $past(seq_men, 2) == '0 && $past(seq_men, 3) == '0;
   endproperty
 
   assert property (collars_quiet_when_stopped);
+
+  // Check that no memory outside the running session is accessed through its BIST port
+  wire [8:0] memory_men = {row_bist_men, profile_bist_men, strip_bist_men};
+
+  for (genvar m = 0; m < 9; m++) begin : gen_session_check
+    property only_in_session;
+      @(posedge clk) disable iff (in_reset)
+        memory_men[m] |-> $past(state == RUN && session == SECOND_SESSION[m], 2);
+    endproperty
+
+    assert property (only_in_session);
+  end
 
   // Collar each memory
   for (genvar m = 0; m < 4; m++) begin : gen_strip
@@ -212,7 +273,7 @@ module bist_ctrl (
       .rst_n    (rst_n),
       .seq_clear(seq_clear),
       .seq_en   (seq_en),
-      .seq_men  (seq_men),
+      .seq_men  (seq_men[SECOND_SESSION[m]]),
       .seq_wen  (seq_wen),
       .seq_ren  (seq_ren),
       .seq_addr (seq_addr),
@@ -237,7 +298,7 @@ module bist_ctrl (
       .rst_n    (rst_n),
       .seq_clear(seq_clear),
       .seq_en   (seq_en),
-      .seq_men  (seq_men),
+      .seq_men  (seq_men[SECOND_SESSION[4+m]]),
       .seq_wen  (seq_wen),
       .seq_ren  (seq_ren),
       .seq_addr (seq_addr),
@@ -261,7 +322,7 @@ module bist_ctrl (
     .rst_n    (rst_n),
     .seq_clear(seq_clear),
     .seq_en   (seq_en),
-    .seq_men  (seq_men),
+    .seq_men  (seq_men[SECOND_SESSION[8]]),
     .seq_wen  (seq_wen),
     .seq_ren  (seq_ren),
     .seq_addr (seq_addr),

@@ -199,6 +199,8 @@ module deskew_core #(
   logic        bist_running;
   logic [8:0]  bist_fail;
   logic        bist_hold;
+  logic        bist_analysis_close;
+  logic        bist_rotation_close;
 
   // Metal revision
   logic [7:0]  revision;
@@ -264,18 +266,20 @@ module deskew_core #(
     .clk_out(spi_clk_n)
   );
 
-  // Gate the clocks of the two passes
+  // Gate the clocks of the two passes. In bist mode they follow their enables,
+  // as in func mode, so that a BIST started from the pins runs each session
+  // with the gate of its memories alone.
   clock_gate u_analysis_gate (
     .clk        (core_clk),
     .enable     (analysis_enable),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .clk_out    (analysis_clk)
   );
 
   clock_gate u_rotation_gate (
     .clk        (core_clk),
     .enable     (rotation_enable),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .clk_out    (rotation_clk)
   );
 
@@ -557,6 +561,8 @@ module deskew_core #(
     .rotation_enable(rotation_enable),
     .bist_start     (bist_start),
     .bist_running   (bist_running),
+    .bist_analysis_close(bist_analysis_close),
+    .bist_rotation_close(bist_rotation_close),
     .overrun_toggle (overrun_toggle),
     .clamp_error    (clamp_error),
     .busy           (pass_busy),
@@ -743,6 +749,8 @@ module deskew_core #(
     .done             (bist_done),
     .fail             (bist_fail),
     .hold             (bist_hold),
+    .analysis_close   (bist_analysis_close),
+    .rotation_close   (bist_rotation_close),
     .strip_bist_en    (strip_bist_en),
     .strip_bist_men   (strip_bist_men),
     .strip_bist_wen   (strip_bist_wen),

@@ -57,6 +57,8 @@ module pass_ctrl #(
   // BIST
   output logic        bist_start,
   input  logic        bist_running,
+  input  logic        bist_analysis_close,
+  input  logic        bist_rotation_close,
 
   // Errors from the link and the vertical shear
   input  logic        overrun_toggle,
@@ -438,15 +440,17 @@ module pass_ctrl #(
     end
   end
 
-  // Open the clock gates for a pass, a BIST run or a pipeline reset. The
-  // memory port registers see their requests fall during the reset.
+  // Open the clock gates for a pass, a BIST session or a pipeline reset. The
+  // memory port registers see their requests fall during the reset. While BIST
+  // runs, no pass can, and a pipeline reset leaves closed the gate of the idle
+  // session, whose units are idle and reset without a clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       analysis_enable <= 1'b0;
       rotation_enable <= 1'b0;
     end else begin
-      analysis_enable <= analysis | bist_running | pipe_reset_req;
-      rotation_enable <= rotation | bist_running | pipe_reset_req;
+      analysis_enable <= analysis | (bist_running ? ~bist_analysis_close : pipe_reset_req);
+      rotation_enable <= rotation | (bist_running ? ~bist_rotation_close : pipe_reset_req);
     end
   end
 
