@@ -285,7 +285,7 @@ Release 1.0 drew 43.7 mW on the workload run, of which 21.6 mW went to the flip-
 
 The registers behind a gate keep their own load enables, except the FIFO words, which lose their write decode to the gates. Every gate but the FIFO words' is also open while its registers' reset is asserted. The FIFO words have no reset. The registers then also reset on a clock edge, which a simulator needs when the reset is held low from power-up and never falls. The BIST controller's ``running`` and ``done`` registers and its start synchronizer stay on the free clock, so ``bist_done`` keeps its clock offset and a test start is seen while the sequencer is stopped. The sequencer's last read leaves the broadcast at the start of the eight FINISH cycles, and a collar compares it four cycles later, so every compare and the fall of ``A_BIST_EN`` are done before the gate closes. An assertion checks that the broadcast has been idle for four cycles whenever the gate is closed. The scorer's window covers every cycle in which one of its registers can change. Outside it the registers that hold data for the next stage (read tags, bin values, sums) keep their last values in place of following the profile memories' outputs, which no valid flag lets through. The scorer shares the profile memories' request lines with the accumulator by an OR, so an assertion checks that its requests are 0 whenever its window is closed. ``command``, ``command_valid``, ``irq_status``, ``irq``, the synchronizers, the pass control and the datapath pipelines stay as they were. The analysis and rotation gates of release 1.0 are unchanged.
 
-Every new gate takes ``scan_en`` as its test enable. In shift mode every gate is open and the chains shift as before. In capture each gate follows its functional enable, which scan loads like any other register, so a closed gate holds its registers' shifted values and the enable logic can be tested. In bist mode ``scan_en`` is 0, and the sequencer gate opens on the synchronized test start, as it does on the SPI command in functional mode. The memory wrappers stay behind the analysis and rotation gates. From release 1.4 these two gates also take ``scan_en`` as their test enable, in place of ``test_mode``, so that in bist mode they follow the BIST sessions as they do in functional mode (section BIST and scan).
+Every new gate takes ``scan_en`` as its test enable. In shift mode every gate is open and the chains shift as before. In capture each gate follows its functional enable, which scan loads like any other register, so a closed gate holds its registers' shifted values and the enable logic can be tested. In bist mode ``scan_en`` is 0, and the sequencer gate opens on the synchronized test start, as it does on the SPI command in functional mode. The memory wrappers stay behind the analysis and rotation gates. From release 1.4 these two gates also take ``scan_en`` as their test enable, in place of ``test_mode``, so that in bist mode they follow the BIST sessions as they do in functional mode (section BIST and scan). Like the other gates they are open while the chip reset is asserted, so that a memory whose BIST was cut by a reset sees ``A_BIST_EN`` fall with its clock running.
 
 Each gate stands beside its registers, and the tree below a gate is built from the gate's output, so it stops with the gate. The input FIFO's word gates take the link clock behind the test clock mux, so their words shift on ``core_clk`` in test mode. The sequencer gate feeds the nine collars beside their memories, so its tree spans the memory rows, and the hold of each ``A_BIST_*`` input is timed like the functional inputs at every corner. The timer checks each gate's enable against the rising edge at its clock pin (a clock gating check) in every mode at every corner. The enables come from registers in the same domain through a few gates, and the gate's clock arrives ahead of its registers' clocks by the depth of the tree below it, which the check allows for. In shift and bist modes the reset term comes from the ``rst_n`` pin through the bypassed reset synchronizers, and is timed as an input path with the test modes' input budget. No gate needs a timing exception.
 

@@ -268,17 +268,18 @@ module deskew_core #(
 
   // Gate the clocks of the two passes. In bist mode they follow their enables,
   // as in func mode, so that a BIST started from the pins runs each session
-  // with the gate of its memories alone.
+  // with the gate of its memories alone. Both are open in a chip reset, so the
+  // memories see their BIST enables fall on a running clock.
   clock_gate u_analysis_gate (
     .clk        (core_clk),
-    .enable     (analysis_enable),
+    .enable     (analysis_enable | ~core_rst_n),
     .test_enable(scan_en),
     .clk_out    (analysis_clk)
   );
 
   clock_gate u_rotation_gate (
     .clk        (core_clk),
-    .enable     (rotation_enable),
+    .enable     (rotation_enable | ~core_rst_n),
     .test_enable(scan_en),
     .clk_out    (rotation_clk)
   );
