@@ -59,7 +59,8 @@
     "files": [
       "tb/spi_host.sv",
       "tb/soc_link.sv",
-      "tb/deskew_tb.sv"
+      "tb/deskew_tb.sv",
+      "tb/bist_checks.sv"
     ],
     "inc": [],
     "data": [
@@ -77,7 +78,7 @@
       "+test=backpressure",
       "+test=spi",
       "+test=protocol",
-      "+test=identity",
+      "+test=bist_reset",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

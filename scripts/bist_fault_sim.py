@@ -16,7 +16,7 @@ from kit_models import model_files, write_file_list
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BIST_LIMIT = 12000
 
-BENCH_FILES = ["tb/spi_host.sv", "tb/bist_fault_tb.sv"]
+BENCH_FILES = ["tb/spi_host.sv", "tb/bist_fault_tb.sv", "tb/bist_checks.sv"]
 
 # Memory, BIST_FAIL bit, macro, stuck A_DOUT bit, stuck value
 MEMORIES = [
@@ -31,10 +31,25 @@ MEMORIES = [
     ("u_row_ram", 8, "RM_IHPSG13_1P_512x16_c2_bm_bist", 15, 1),
 ]
 
+# Faults of one word alone, at the ends of each session's address range: memory,
+# stuck A_DOUT bit, stuck value, word, and the read of that word in each BIST
+# that the fault affects, or None for every read. Read 5 of word 511 is the
+# (r0) element's last, the last access of its session, which a fault of 1
+# shows alone.
+WORD_FAULTS = [
+    ("u_profile_ram1", 33, 1, 511, 5),
+    ("u_row_ram", 4, 0, 0, None),
+    ("u_strip_ram2", 9, 1, 0, None),
+    ("u_strip_ram3", 50, 1, 511, 5),
+]
+
 RUNS = ("pins", "spi", "clear")
 
 RESULT = re.compile(r"RESULT (pins|spi|clear) cycles=(\d+) bist_fail=0x([0-9a-fA-F]{4}) bist_pass=([01]) "
-                    r"expected_fail=0x([0-9a-fA-F]{4})$")
+                    r"expected_fail=0x([0-9a-fA-F]{4}) word_reads=(-?\d+)$")
+
+# March C- reads every word once in each of its last five elements
+WORD_READS = 5
 
 
 def netlist_sites(path):
@@ -59,17 +74,37 @@ def netlist_sites(path):
     return sites
 
 
-def run_memory(simulator, files, work, memory, site, no_fault, timeout):
-    name, bit, _, stuck_bit, stuck_value = memory
+def fault_list(memories, no_fault):
+    # One fault of every read for each memory, then the one-word faults, which
+    # would only repeat the first runs without a fault
+    faults = [(name, name, bit, stuck_bit, stuck_value, None, None)
+              for name, bit, _, stuck_bit, stuck_value in memories]
+    if not no_fault:
+        bits = {memory[0]: memory[1] for memory in memories}
+        faults += [(f"{name}_word{word}" + (f"_read{read}" if read else ""), name, bits[name], stuck_bit, stuck_value,
+                    word, read)
+                   for name, stuck_bit, stuck_value, word, read in WORD_FAULTS if name in bits]
+    return faults
+
+
+def run_memory(simulator, files, work, fault, site, no_fault, timeout):
+    label, name, bit, stuck_bit, stuck_value, word, read = fault
     expected = 1 << bit
-    folder = os.path.join(work, name)
+    folder = os.path.join(work, label)
     os.makedirs(folder, exist_ok=True)
     log = os.path.join(folder, "sim.log")
 
-    # Run the bench with the bit forced, or with nothing forced
-    command = simulator + ["-f", files, "--top", "bist_fault_tb", f"+expect_fail={expected:04x}"]
+    # Run the bench with the bit forced, at every read or at reads of one word,
+    # or with nothing forced
+    command = simulator + ["-f", files, f"+incdir+{work}", "-DFAULT_SITES", "--top", "bist_fault_tb",
+                           f"+expect_fail={expected:04x}"]
     if not no_fault:
         command += [f"-DFAULT_NET={site}.A_DOUT[{stuck_bit}]", f"+stuck={stuck_value}"]
+    if not no_fault and word is not None:
+        command += [f"-DFAULT_CLK={site}.A_BIST_CLK", f"-DFAULT_EN={site}.A_BIST_EN", f"-DFAULT_MEN={site}.A_BIST_MEN",
+                    f"-DFAULT_REN={site}.A_BIST_REN", f"-DFAULT_ADDR={site}.A_BIST_ADDR", f"+fault_word={word}"]
+    if not no_fault and read is not None:
+        command += [f"+fault_read={read}"]
     start = time.monotonic()
     with open(log, "w") as output:
         output.write(" ".join(shlex.quote(word) for word in command) + "\n")
@@ -90,7 +125,7 @@ def run_memory(simulator, files, work, memory, site, no_fault, timeout):
         match = RESULT.match(line.strip())
         if match:
             results[match.group(1)] = (int(match.group(2)), int(match.group(3), 16), match.group(4) == "1",
-                                       int(match.group(5), 16))
+                                       int(match.group(5), 16), int(match.group(6)))
     misses = []
     if status is None:
         misses.append(f"timed out after {timeout} s")
@@ -100,7 +135,7 @@ def run_memory(simulator, files, work, memory, site, no_fault, timeout):
         if run not in results:
             misses.append(f"no {run} result")
             continue
-        cycles, fail, passed, bench_expected = results[run]
+        cycles, fail, passed, bench_expected, word_reads = results[run]
         run_expected = 0 if run == "clear" else expected
         if bench_expected != run_expected:
             misses.append(f"{run} bench expected 0x{bench_expected:04x}")
@@ -110,10 +145,17 @@ def run_memory(simulator, files, work, memory, site, no_fault, timeout):
             misses.append(f"{run} BIST_FAIL 0x{fail:04x}, expected 0x{run_expected:04x}")
         if passed != (run_expected == 0):
             misses.append(f"{run} BIST_PASS {'set' if passed else 'clear'}")
+        if not no_fault and word is not None and word_reads != WORD_READS:
+            misses.append(f"{run} read word {word} {word_reads} times, expected {WORD_READS}")
+    for run in RUNS:
+        if f"SCHEDULE {run} ok" not in lines:
+            misses.append(f"{run} schedule not confirmed")
     if "BIST FAULT PASS" not in lines:
         misses.append("no BIST FAULT PASS line")
 
     fault = "no fault" if no_fault else f"A_DOUT[{stuck_bit}] stuck at {stuck_value}"
+    if not no_fault and word is not None:
+        fault += f" on read {read} of word {word}" if read else f" on reads of word {word}"
     found = ", ".join(f"{run} 0x{results[run][1]:04x} in {results[run][0]} cycles" for run in RUNS
                       if run in results)
     verdict = "PASS" if not misses else "FAIL (" + "; ".join(misses) + ")"
@@ -121,13 +163,15 @@ def run_memory(simulator, files, work, memory, site, no_fault, timeout):
     tail = []
     if misses:
         tail = [line for line in lines if line.startswith("ERROR at")][:4] or lines[-8:]
-    return name, not misses, summary, tail, log
+    return label, not misses, summary, tail, log
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold one memory output bit stuck, check that BIST flags that memory alone, "
-                                                 "and that the next BIST clears it.")
+    parser = argparse.ArgumentParser(description="Hold one memory output bit stuck, at every read or at reads of one "
+                                                 "word, check that BIST flags that memory alone, and that the next BIST "
+                                                 "clears it.")
     parser.add_argument("--netlist", help="routed netlist to simulate in place of the RTL")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL, rtl/ by default")
     parser.add_argument("--work", default="build/checks/bist_fault")
     parser.add_argument("--memories", help="comma-separated subset of the nine memories, all by default")
     parser.add_argument("--no-fault", action="store_true", help="force nothing, so that every memory must miss")
@@ -147,7 +191,8 @@ def main():
             print(f"FAIL setup: unknown memories {', '.join(unknown)}")
             return 1
         memories = [memory for memory in MEMORIES if memory[0] in chosen]
-    jobs = max(1, min(arguments.jobs, 4, len(memories)))
+    faults = fault_list(memories, arguments.no_fault)
+    jobs = max(1, min(arguments.jobs, 4, len(faults)))
     label = "netlist" if arguments.netlist else "RTL"
 
     # Gather the sources and the path of each macro
@@ -160,9 +205,9 @@ def main():
             sources.append(netlist)
             sites = netlist_sites(netlist)
         else:
-            rtl = sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
+            rtl = sorted(glob.glob(os.path.join(os.path.abspath(arguments.rtl), "*.sv")))
             if not rtl:
-                raise FileNotFoundError(os.path.join(ROOT, "rtl", "*.sv"))
+                raise FileNotFoundError(os.path.join(arguments.rtl, "*.sv"))
             sources += rtl
             sites = {memory[0]: f"dut.u_core.{memory[0]}.u_macro" for memory in MEMORIES}
         sources += [os.path.join(ROOT, bench) for bench in BENCH_FILES]
@@ -173,25 +218,32 @@ def main():
         print(f"FAIL input: {error}")
         return 1
 
-    # Write the file list
+    # Write the file list, and the clock and BIST enable of every macro for the bench's schedule check
     os.makedirs(arguments.work, exist_ok=True)
     work = os.path.abspath(arguments.work)
     files = os.path.join(work, "files.f")
     write_file_list(files, sources)
+    with open(os.path.join(work, "fault_sites.svh"), "w") as handle:
+        for name, bit, _, _, _ in MEMORIES:
+            handle.write(f"`WATCH({bit}, {sites[name]}.A_BIST_CLK, {sites[name]}.A_BIST_MEN)\n")
 
-    # Simulate each memory's fault
-    what = "with no fault" if arguments.no_fault else "with one stuck output bit each"
-    print(f"Simulating BIST on the {label} for {len(memories)} memories {what}, {jobs} at a time")
+    # Simulate each fault
+    if arguments.no_fault:
+        what = f"{len(memories)} memories with no fault"
+    else:
+        what = (f"{len(faults)} faults in {len(memories)} memories, one stuck output bit each, "
+                f"{len(faults) - len(memories)} of them on one word alone")
+    print(f"Simulating BIST on the {label} for {what}, {jobs} at a time")
     if arguments.netlist:
         print(f"Netlist {arguments.netlist}")
     outcomes = {}
     start = time.monotonic()
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = [pool.submit(run_memory, simulator, files, work, memory, sites[memory[0]],
-                               arguments.no_fault, arguments.timeout) for memory in memories]
+        futures = [pool.submit(run_memory, simulator, files, work, fault, sites[fault[1]],
+                               arguments.no_fault, arguments.timeout) for fault in faults]
         for future in futures:
-            name, passed, summary, tail, log = future.result()
-            outcomes[name] = passed
+            fault_label, passed, summary, tail, log = future.result()
+            outcomes[fault_label] = passed
             print(summary, flush=True)
             for line in tail:
                 print(f"  | {line}")
@@ -199,15 +251,17 @@ def main():
                 print(f"  see {log}")
     seconds = time.monotonic() - start
 
-    # Summarize
-    passed = [name for name, result in outcomes.items() if result]
-    if len(passed) != len(memories):
-        missed = [memory[0] for memory in memories if not outcomes.get(memory[0])]
-        print(f"FAIL bist fault: {len(passed)} of {len(memories)} memories flagged exactly on the {label}, "
-              f"missed {', '.join(missed)} ({seconds:.0f} s)")
+    # Summarize, counting a memory as flagged when every fault in it was
+    missed = [fault[0] for fault in faults if not outcomes.get(fault[0])]
+    flagged = [memory[0] for memory in memories if all(outcomes.get(fault[0]) for fault in faults if fault[1] == memory[0])]
+    caught = len(faults) - len(missed)
+    if missed:
+        print(f"FAIL bist fault: {len(flagged)} of {len(memories)} memories flagged exactly on the {label} "
+              f"({caught} of {len(faults)} faults), missed {', '.join(missed)} ({seconds:.0f} s)")
         return 1
-    print(f"BIST fault simulation passed: {len(memories)} of {len(memories)} memories flagged exactly "
-          f"on the {label}, from the pins and over SPI, and cleared by the next BIST ({seconds:.0f} s)")
+    print(f"BIST fault simulation passed: {len(memories)} of {len(memories)} memories flagged exactly on the {label} "
+          f"({len(faults)} of {len(faults)} faults), from the pins and over SPI, and cleared by the next BIST "
+          f"({seconds:.0f} s)")
     return 0
 
 

@@ -49,8 +49,8 @@ module deskew_tb;
   localparam int OVERRUN_EVENT  = 7;
 
   // BIST length, to the rise of bist_done
-  localparam int BIST_PIN_EDGES       = 5139;
-  localparam int BIST_COMMAND_PERIODS = 5136;
+  localparam int BIST_PIN_EDGES       = 10260;
+  localparam int BIST_COMMAND_PERIODS = 10257;
 
   localparam logic [23:0] END_ENTRY   = 24'hFFFFFF;
   localparam logic [23:0] EMPTY_ENTRY = 24'hEEEEEE;
@@ -126,6 +126,8 @@ module deskew_tb;
   int    lo_clk_rises = 0;
   bit    trace_ready = 1'b0;
   bit    bist_passed = 1'b0;
+  bit    configured = 1'b0;
+  real   command_time = -1.0;
 
   // Design under test
   deskew_chip dut (
@@ -152,6 +154,11 @@ module deskew_tb;
     .scan_en   (scan_en),
     .bist_done (bist_done)
   );
+
+`ifdef BIST_SECOND_SESSION
+  // Another BIST schedule, for the droop estimate's comparison of schedules
+  defparam dut.u_core.u_bist_ctrl.SECOND_SESSION = `BIST_SECOND_SESSION;
+`endif
 
   // SoC models
   soc_link u_link (
@@ -224,6 +231,29 @@ module deskew_tb;
     if ((value & mask) !== (expected & mask))
       report($sformatf("%s (0x%02h) reads 0x%04h, expected 0x%04h under mask 0x%04h",
                        what, address, value, expected, mask));
+  endtask
+
+  // Write a register with the 24th edge of spi_sclk at a given time. The SPI
+  // model opens a frame half a period before its first of 24 edges.
+  localparam real SPI_WRITE_EDGE_NS = 1175.0;
+
+  task automatic write_at(input logic [6:0] address, input logic [15:0] data, input real edge_time);
+    logic [31:0] received;
+    real opening;
+    opening = edge_time - SPI_WRITE_EDGE_NS;
+    if (opening - 2000.0 > $realtime)
+      #(opening - 2000.0 - $realtime);
+    u_spi.lock();
+    if (opening < $realtime)
+      report($sformatf("the write to 0x%02h timed for %0.3f ns opened %0.3f ns late", address, edge_time,
+                       $realtime - opening));
+    else
+      #(opening - $realtime);
+    u_spi.frame({1'b0, address, data, 8'h00}, 24, 24, 1'b0, received);
+    u_spi.unlock();
+    if (u_spi.last_write_edge > edge_time + 0.01 || u_spi.last_write_edge < edge_time - 0.01)
+      report($sformatf("the write to 0x%02h had its 24th edge at %0.3f ns, not at %0.3f ns", address,
+                       u_spi.last_write_edge, edge_time));
   endtask
 
   // End the run with its verdict
@@ -500,14 +530,26 @@ module deskew_tb;
     feeder_stop = 1'b0;
   endtask
 
-  // Configure the loaded case and start its pass and stream
-  task automatic start_pass_work();
-    handler_start();
+  // Write the settings and first start values of the loaded case
+  task automatic configure_pass();
     write_settings();
     if (rotation)
       write_starts(0);
+    configured = 1'b1;
+  endtask
+
+  // Configure the loaded case unless done before, and start its pass and stream
+  task automatic start_pass_work();
+    handler_start();
+    if (!configured)
+      configure_pass();
+    configured = 1'b0;
     u_link.strips_allowed = 1;
-    u_spi.write(COMMAND, pass_command);
+    if (command_time < 0.0)
+      u_spi.write(COMMAND, pass_command);
+    else
+      write_at(COMMAND, pass_command, command_time);
+    command_time = -1.0;
     #100;
     if (wait_for_clear && !rotation)
       #(560.0 * core_period);
@@ -582,6 +624,8 @@ module deskew_tb;
   endtask
 
   // Serve passes from one process, so that Verilator builds the pass code once
+  // Jobs: 0 start, 1 finish, 2 load, start and finish, 3 load and configure,
+  // 4 start the configured pass and finish it.
   int    pass_job = 0;
   string pass_name = "";
   bit    pass_pending = 1'b0;
@@ -589,11 +633,13 @@ module deskew_tb;
   initial begin
     forever begin
       wait (pass_pending);
-      if (pass_job == 2)
+      if (pass_job == 2 || pass_job == 3)
         load_case(pass_name);
-      if (pass_job != 1)
+      if (pass_job == 3)
+        configure_pass();
+      else if (pass_job != 1)
         start_pass_work();
-      if (pass_job != 0)
+      if (pass_job != 0 && pass_job != 3)
         finish_pass_work(pass_name);
       pass_pending = 1'b0;
     end
@@ -619,6 +665,17 @@ module deskew_tb;
   // Run one case from configuration to checked results
   task automatic run_pass(input string name);
     pass_request(2, name);
+  endtask
+
+  // Load a case and write its settings, to be started later
+  task automatic configure_case(input string name);
+    pass_request(3, name);
+  endtask
+
+  // Start the configured case, with the 24th edge of its command at a given time, and check it
+  task automatic run_configured(input string name, input real edge_time);
+    command_time = edge_time;
+    pass_request(4, name);
   endtask
 
   // Reset the chip and read its identity in the first frame
@@ -704,10 +761,27 @@ module deskew_tb;
   int  bist_rises = 0;
   int  bist_lengths [$];
 
+  real core_period_seen = 8.333;
+  int  bist_falls = 0;
+  int  bist_fall_last = -1;
+  real bist_fall_time = 0.0;
+
   always @(posedge core_clk) begin
+    if (core_cycles > 0)
+      core_period_seen = $realtime - core_rise_time;
     core_cycles++;
     core_rise_time = $realtime;
   end
+
+  // Time of the first rising edge of core_clk at or after a given time
+  function automatic real edge_after(input real earliest);
+    return core_rise_time + $ceil((earliest - core_rise_time) / core_period_seen) * core_period_seen;
+  endfunction
+
+  // Count of the rising edge of core_clk at a given time, which has passed
+  function automatic int edge_at(input real edge_time);
+    return core_cycles - int'((core_rise_time - edge_time) / core_period_seen);
+  endfunction
 
   task automatic place_event(output int edge_count, output real phase);
     real seen;
@@ -728,6 +802,11 @@ module deskew_tb;
     place_event(edge_count, phase);
     bist_fall_edge = (counted && rst_n === 1'b1) ? edge_count : -1;
     bist_fall_phase = phase;
+    if (bist_fall_edge >= 0) begin
+      bist_fall_last = edge_count;
+      bist_fall_time = core_rise_time;
+      bist_falls++;
+    end
   end
 
   always @(posedge bist_done) begin
@@ -745,6 +824,17 @@ module deskew_tb;
     end
     bist_fall_edge = -1;
   end
+
+  // Check that li_ready stays low over a window of BIST
+  real ready_low_from = 0.0;
+  real ready_low_to = 0.0;
+
+  always @(posedge core_clk)
+    if ($realtime > ready_low_from && $realtime < ready_low_to && li_ready !== 1'b0) begin
+      report($sformatf("li_ready is high while BIST runs, %0.1f ns into the window that began at %0.1f ns",
+                       $realtime - ready_low_from, ready_low_from));
+      ready_low_to = 0.0;
+    end
 
   // Trace li_ready while BIST runs
   always @(li_ready)
@@ -852,6 +942,232 @@ module deskew_tb;
       if (bist_lengths[i] != BIST_COMMAND_PERIODS)
         report($sformatf("bist_done rose %0d core_clk periods after its fall, expected %0d",
                          bist_lengths[i], BIST_COMMAND_PERIODS));
+    end
+  endtask
+
+  // BIST schedule in rising edges of core_clk after the release of rst_n
+  localparam int BIST_START_EDGE      = 3;
+  localparam int FIRST_SESSION_FIRST  = 14;
+  localparam int FIRST_SESSION_LAST   = 5133;
+  localparam int SECOND_SESSION_FIRST = 5135;
+  localparam int SECOND_SESSION_LAST  = 10254;
+
+  // The same points in periods after the start, where bist_done falls
+  localparam int FIRST_MIDDLE  = (FIRST_SESSION_FIRST + FIRST_SESSION_LAST) / 2 - BIST_START_EDGE;
+  localparam int BOUNDARY      = FIRST_SESSION_LAST + 1 - BIST_START_EDGE;
+  localparam int SECOND_MIDDLE = (SECOND_SESSION_FIRST + SECOND_SESSION_LAST) / 2 - BIST_START_EDGE;
+
+  // Time from the 24th edge of COMMAND.BIST to the rising edge at which bist_done falls
+  real command_lag = -1.0;
+
+  // Start BIST with the 24th edge of its command 3 ns after a rising edge of
+  // core_clk, and place the fall of bist_done
+  task automatic start_timed_bist(output int start_edge, output real start_time);
+    real command_edge;
+    int falls_before;
+    int waited;
+    command_edge = edge_after($realtime + 2500.0) + 3.0;
+    falls_before = bist_falls;
+    ready_low_from = command_edge + 110.0 + 8.0 * core_period_seen;
+    ready_low_to = command_edge + 12000.0 * core_period_seen;
+    write_at(COMMAND, CMD_BIST, command_edge);
+    waited = 0;
+    while (bist_falls == falls_before && waited < 120) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    start_edge = bist_fall_last;
+    start_time = bist_fall_time;
+    if (bist_falls == falls_before) begin
+      report("bist_done did not fall within 1 us of COMMAND.BIST");
+      start_time = command_edge + ((command_lag > 0.0) ? command_lag : 0.0);
+      start_edge = edge_at(start_time);
+    end else if (command_lag < 0.0) begin
+      command_lag = start_time - command_edge;
+      $display("NOTE at %0.1f ns: bist_done falls %0.3f ns after the 24th edge of COMMAND.BIST", $realtime,
+               command_lag);
+    end else if (start_time - command_edge > command_lag + 0.01 || start_time - command_edge < command_lag - 0.01) begin
+      report($sformatf("bist_done fell %0.3f ns after the 24th edge of COMMAND.BIST, not %0.3f ns as before",
+                       start_time - command_edge, command_lag));
+    end
+    ready_low_to = start_time + (BIST_COMMAND_PERIODS - 1) * core_period_seen;
+  endtask
+
+  // Start BIST by command while bist_done is low, as after a chip reset. It
+  // shows no fall, so take its start from the command at the phase of the first.
+  task automatic start_blind_bist(output int start_edge, output real start_time);
+    real command_edge;
+    command_edge = edge_after($realtime + 2500.0) + 3.0;
+    start_time = command_edge + command_lag;
+    ready_low_from = command_edge + 110.0 + 8.0 * core_period_seen;
+    ready_low_to = start_time + (BIST_COMMAND_PERIODS - 1) * core_period_seen;
+    write_at(COMMAND, CMD_BIST, command_edge);
+    start_edge = edge_at(start_time);
+  endtask
+
+  // Apply CORE_RESET, LINK_RESET and a new BIST, one in the middle of each
+  // session and one at the boundary, in the order of the row, and check that
+  // BIST goes on after each
+  task automatic disturb_bist(input int row, input real start_time, input int rises_before);
+    int offsets [3];
+    int kind;
+    string what;
+    logic [15:0] command_bits;
+    logic [15:0] value;
+    logic [7:0] expected;
+    offsets = '{FIRST_MIDDLE, BOUNDARY, SECOND_MIDDLE};
+    for (int point = 0; point < 3; point++) begin
+      kind = (point + row) % 3;
+      command_bits = (kind == 0) ? CMD_CORE_RESET : (kind == 1) ? CMD_LINK_RESET : CMD_BIST;
+      expected = (kind == 2) ? 8'h01 << REFUSED : 8'h00;
+      what = $sformatf("%s at period %0d of BIST", (kind == 0) ? "CORE_RESET" : (kind == 1) ? "LINK_RESET" : "BIST",
+                       offsets[point]);
+      write_at(COMMAND, command_bits, start_time - command_lag + offsets[point] * core_period_seen);
+      #(30.0 * core_period_seen);
+      u_spi.read(IRQ_STATUS, value);
+      if (value[7:0] !== expected)
+        report($sformatf("%s: IRQ_STATUS reads 0x%04h, expected 0x%02h", what, value, expected));
+      if (value[7:0] != 8'h00)
+        u_spi.write(IRQ_STATUS, value);
+      u_spi.read(STATUS, value);
+      if ((value & 16'h0019) !== 16'h0008)
+        report($sformatf("%s: STATUS reads 0x%04h, expected BIST_RUNNING without BUSY or BIST_PASS", what, value));
+      if (bist_done !== 1'b0 || bist_rises != rises_before)
+        report($sformatf("%s: bist_done rose before the end of BIST", what));
+      $display("NOTE at %0.1f ns: %s, BIST goes on", $realtime, what);
+    end
+  endtask
+
+  // Start the configured pass as BIST ends, with the 24th edge of its command
+  // 3 ns after the rise of bist_done, then check the BIST's length and result
+  task automatic pass_at_bist_end(input string what, input string name, input int start_edge, input real start_time,
+                                  input int rises_before);
+    bist_passed = 1'b1;
+    irq_allowed = 8'h01 << BIST_DONE;
+    run_configured(name, start_time + BIST_COMMAND_PERIODS * core_period_seen + 3.0);
+    irq_allowed = 8'h00;
+    if (!irq_seen[BIST_DONE])
+      report($sformatf("%s: no BIST_DONE interrupt", what));
+    if (bist_rises != rises_before + 1)
+      report($sformatf("%s: bist_done rose %0d times, expected once", what, bist_rises - rises_before));
+    else if (bist_rise_edge - start_edge != BIST_COMMAND_PERIODS)
+      report($sformatf("%s: bist_done rose %0d core_clk periods after the start, expected %0d", what,
+                       bist_rise_edge - start_edge, BIST_COMMAND_PERIODS));
+    expect_register($sformatf("BIST_FAIL after %s", what), BIST_FAIL, 16'h0000, 16'h01FF);
+    expect_register($sformatf("STATUS after %s", what), STATUS, 16'h0010, 16'h0019);
+  endtask
+
+  // Release rst_n in bist mode at a falling edge of core_clk
+  task automatic release_in_bist_mode(output int release_edge);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    release_edge = core_cycles;
+    reset_end = $realtime;
+    ready_low_from = $realtime + 6.0 * core_period_seen + 1.0;
+    ready_low_to = $realtime + (BIST_PIN_EDGES - 1) * core_period_seen;
+  endtask
+
+  // Check that BIST from the pins ends at its edge
+  task automatic wait_pin_bist(input string what, input int release_edge, input int rises_before);
+    while (bist_rises == rises_before && core_cycles - release_edge < 12000)
+      @(negedge core_clk);
+    if (bist_rises == rises_before)
+      report($sformatf("%s: bist_done did not rise within 12,000 core cycles of the release of rst_n", what));
+    else if (bist_rise_edge - release_edge != BIST_PIN_EDGES)
+      report($sformatf("%s: bist_done rose at rising edge %0d after the release of rst_n, expected %0d", what,
+                       bist_rise_edge - release_edge, BIST_PIN_EDGES));
+  endtask
+
+  // Hold spi_cs_n high in func mode before the next frame, because only then
+  // does it reset the SPI logic that shifted on core_clk in bist mode
+  task automatic leave_bist_mode();
+    test_mode = 1'b0;
+    #(u_spi.cs_high_ns);
+  endtask
+
+  // Reset the chip for 100 ns from 3 ns after a rising edge of core_clk
+  task automatic reset_in_bist(input string what, input real edge_time, input bit bist_mode);
+    if (edge_time + 3.0 < $realtime)
+      report($sformatf("%s came %0.1f ns late", what, $realtime - edge_time - 3.0));
+    else
+      #(edge_time + 3.0 - $realtime);
+    $display("NOTE at %0.1f ns: %s", $realtime, what);
+    ready_low_to = 0.0;
+    rst_n = 1'b0;
+    bist_passed = 1'b0;
+    reset_shadow();
+    #100;
+    if (bist_done !== 1'b0)
+      report($sformatf("%s: bist_done is high in the chip reset", what));
+    if (!bist_mode) begin
+      rst_n = 1'b1;
+      reset_end = $realtime;
+      #1;
+      if (bist_done !== 1'b0)
+        report($sformatf("%s: bist_done is high after the chip reset", what));
+
+      // Check that the reset cleared the result
+      expect_register($sformatf("IRQ_STATUS after %s", what), IRQ_STATUS, 16'h0000, 16'h00FF);
+      expect_register($sformatf("BIST_FAIL after %s", what), BIST_FAIL, 16'h0000, 16'h01FF);
+      expect_register($sformatf("STATUS after %s", what), STATUS, 16'h0020, 16'h0039);
+      check_ready_return("rst_n release", reset_end + 10 * 20.0);
+      if (bist_done !== 1'b0)
+        report($sformatf("%s: bist_done rose after the chip reset", what));
+    end
+  endtask
+
+  // Chip resets at the boundary and in each session, and core resets, link
+  // resets and refused BIST commands at each point of BIST, each BIST followed
+  // by a pass at once
+  task automatic test_bist_reset();
+    int release_edge;
+    int start_edge;
+    real start_time;
+    int rises_before;
+
+    // Reset the chip at the session boundary of BIST from the pins, start it
+    // again from the pins and run a pass
+    power_up();
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    #100;
+    release_in_bist_mode(release_edge);
+    reset_in_bist($sformatf("rst_n at rising edge %0d of BIST from the pins", FIRST_SESSION_LAST + 1),
+                  core_rise_time + (release_edge + FIRST_SESSION_LAST + 1 - core_cycles) * core_period_seen, 1'b1);
+    if (bist_rises != 0)
+      report("bist_done rose in BIST from the pins cut at the boundary");
+    release_in_bist_mode(release_edge);
+    wait_pin_bist("BIST from the pins after a chip reset at the boundary", release_edge, 0);
+    leave_bist_mode();
+    bist_passed = 1'b1;
+    irq_allowed = 8'h01 << BIST_DONE;
+    run_pass("identity");
+    irq_allowed = 8'h00;
+    expect_register("BIST_FAIL after BIST from the pins", BIST_FAIL, 16'h0000, 16'h01FF);
+    expect_register("STATUS after BIST from the pins", STATUS, 16'h0010, 16'h0019);
+
+    // Disturb BIST from COMMAND.BIST
+    u_spi.write(IRQ_STATUS, 16'h00FF);
+    configure_case("analysis_edge");
+    start_timed_bist(start_edge, start_time);
+    rises_before = bist_rises;
+    disturb_bist(0, start_time, rises_before);
+    pass_at_bist_end("BIST with core reset, link reset and BIST", "analysis_edge", start_edge, start_time,
+                     rises_before);
+
+    // Reset the chip in each session, start BIST at once and disturb it
+    for (int row = 1; row < 3; row++) begin
+      u_spi.write(IRQ_STATUS, 16'h00FF);
+      start_timed_bist(start_edge, start_time);
+      reset_in_bist($sformatf("rst_n at period %0d of BIST", (row == 1) ? FIRST_MIDDLE : SECOND_MIDDLE),
+                    start_time + ((row == 1) ? FIRST_MIDDLE : SECOND_MIDDLE) * core_period_seen, 1'b0);
+      rises_before = bist_rises;
+      start_blind_bist(start_edge, start_time);
+      expect_register("STATUS in BIST after a chip reset", STATUS, 16'h0008, 16'h0019);
+      configure_case("identity");
+      disturb_bist(row, start_time, rises_before);
+      pass_at_bist_end("BIST after a chip reset, with core reset, link reset and BIST", "identity", start_edge,
+                       start_time, rises_before);
     end
   endtask
 
@@ -1505,6 +1821,7 @@ module deskew_tb;
     case (test_name)
       "workload":      test_workload();
       "bist":          test_bist();
+      "bist_reset":    test_bist_reset();
       "reset_chip", "reset_core", "reset_link", "reset_spi": begin
         if (test_name == "reset_chip")
           kinds = '{0, 0, 0, 0};
