@@ -352,9 +352,9 @@ Budget and estimate
      - 36 mV
      - 18 mV
 
-``make check-droop`` runs the estimate on the routed build after sign-off, and ``make signoff`` runs it with a second run that leaves the decap out and must fail. It traces which clock gates open and which memories are accessed in every cycle of the workload (138,110 cycles), takes each instance's charge from the power tool's table, the clock charge from the extracted clock nets and the timing views, and each memory access from the macro's timing view. The capacitance comes from AC analyses of the kit's transistor netlists in ngspice. A lumped model of the grid, one node for each of 24 x 8 tiles of 130 x 141.75 um, with the four supply pairs through the package, is solved in ngspice over each tile's worst cycle and the 64 cycles before it. The check fails where a tile droops more than 18 mV a rail below its static level.
+``make check-droop`` runs the estimate on the routed build after sign-off. ``make signoff`` runs it with two more runs that must fail: one leaves the decap out, and one runs BIST on the release 1.3 schedule, all nine memories at once. It traces which clock gates open and which memories are accessed in every cycle of the workload (138,110 cycles) and of the bench's BIST run (five BISTs), takes each instance's charge from the power tool's table, the clock charge from the extracted clock nets and the timing views, and each memory access from the macro's timing view. The capacitance comes from AC analyses of the kit's transistor netlists in ngspice. A lumped model of the grid, one node for each of 24 x 8 tiles of 130 x 141.75 um, with the four supply pairs through the package, is solved in ngspice over each tile's worst cycle and the 64 cycles before it. The check fails where a tile droops more than 18 mV a rail below its static level, in the workload or in BIST, and it fails unless each traced BIST gives every memory the 2,560 reads and 2,560 writes of one March C-.
 
-The estimate is first order and not a dynamic voltage-drop analysis of the layout, which no tool on this machine performs. It leaves out the rails' resistance inside a tile, the grid's inductance, glitches, coupling capacitance, the periphery of the memories and the pads' own supplies, and it takes each cell's capacitance in one state. BIST draws more than the workload, and its figure is reported, not judged.
+The estimate is first order and not a dynamic voltage-drop analysis of the layout, which no tool on this machine performs. It leaves out the rails' resistance inside a tile, the grid's inductance, glitches, coupling capacitance, the periphery of the memories and the pads' own supplies, and it takes each cell's capacitance in one state. In BIST it takes each tile's data charge at the workload's mean, since the datapath is stalled.
 
 Run R13 gave these figures on the release 1.3 layout, and the same estimate on the release 1.2 layout and tables of run R11 the figures beside them:
 

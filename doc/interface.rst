@@ -369,4 +369,4 @@ Revision
 
 ``REVISION`` gives the metal revision of the layout. Each revision made by a change of metal and via masks alone counts it up by one. ``ID`` does not change with it, so firmware can tell two revisions of one release apart by ``REVISION`` alone. Writes to ``REVISION`` are ignored.
 
-``ID`` names the chip and its ``TAPS``, and no release changes it. A new set of base layers starts ``REVISION`` again at 0, so releases 1.2, 1.3 and 1.4 all read ``ID`` 0xD5C2 and ``REVISION`` 0 as built, and the registers do not tell them apart. Release 1.4 differs from 1.3 only in the BIST schedule and its length (`Memory BIST`_), so firmware that waits for ``BIST_DONE`` or ``bist_done``, rather than counting cycles, runs unchanged on both.
+``ID`` names the chip and its ``TAPS``, and no release changes it. A new set of base layers starts ``REVISION`` again at 0, so releases 1.2, 1.3 and 1.4 all read ``ID`` 0xD5C2 and ``REVISION`` 0 as built, and the registers do not tell them apart. Release 1.4 differs from 1.3 only in the BIST schedule and its length (`Memory BIST`_), so firmware that waits for ``BIST_DONE`` or ``bist_done``, rather than counting cycles, runs unchanged on both. A tester tells them apart in a BIST from the pins: at the 5,139th rising edge after the release ``bist_done`` is high on release 1.3 and still low on release 1.4.

@@ -1262,12 +1262,14 @@ def main():
                           f"{CHECK_RATIO[0]}..{CHECK_RATIO[1]}")
 
         # Find each tile's worst cycle, the earliest of its largest charge that leaves room for the lead and tail,
-        # among the runs that may hold it, and merge worst cycles that lie close into windows
-        def find_windows(trace_runs, run_kind, kinds, total, charge_of, allowed, label):
+        # among the runs that may hold it, and merge worst cycles that lie close into windows. The workload's data
+        # comes in even cycles, so its worst cycle is even unless the run holds only an odd one.
+        def find_windows(trace_runs, run_kind, kinds, total, charge_of, allowed, label, even):
             earliest = {}
             for (first, _, length, _, _), key, may in zip(trace_runs, run_kind, allowed):
                 low = max(first, LEAD_CYCLES)
-                low += low % 2
+                if even and low + low % 2 <= first + length - 1:
+                    low += low % 2
                 if may and key not in earliest and low <= min(first + length - 1, total - TAIL_CYCLES - 1):
                     earliest[key] = low
             if not earliest:
@@ -1300,7 +1302,7 @@ def main():
             return worst, windows, found
 
         worst, windows, total_windows = find_windows(runs, run_kind, kinds, cycles, data_charge,
-                                                     [True] * len(runs), "workload")
+                                                     [True] * len(runs), "workload", True)
 
         # BIST: the same model over the cycles in which the sequencer runs. The datapath is stalled, so its data
         # charge is taken at the workload's mean in every cycle.
@@ -1314,7 +1316,7 @@ def main():
                                                  match_paths(bist_memories, memory_cells, "memory", "memories"))
             bist_starts = [run[0] for run in b_runs]
             bist_worst, bist_windows, bist_total_windows = find_windows(
-                b_runs, bist_run_kind, bist_kinds, bist_cycles, bist_data, bist_runs, "BIST")
+                b_runs, bist_run_kind, bist_kinds, bist_cycles, bist_data, bist_runs, "BIST", False)
 
         # Build the lumped model
         model = lumped_model(grid, tiles["c_total"], layout, macros, layers, arguments)
