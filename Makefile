@@ -335,7 +335,7 @@ define gate_trace
 @mkdir -p $(2)/tests
 @ln -sfn $(CURDIR)/tests/cases $(2)/tests/cases
 @python3 -c 'import json, os, sys; sys.path.insert(0, "scripts"); import kit_models; \
-  files = sys.argv[2:] + json.load(open("design.json"))["bench"]["files"] + ["tb/gate_trace.sv"]; \
+  files = sys.argv[2:] + json.load(open("design.json"))["bench"]["files"] + ["tb/bist_checks.sv", "tb/gate_trace.sv"]; \
   kit_models.write_file_list(sys.argv[1], kit_models.model_files() + [os.path.abspath(path) for path in files])' \
   $(2)/files.f $(RTL)
 @start=$$(date +%s); \

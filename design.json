@@ -59,8 +59,7 @@
     "files": [
       "tb/spi_host.sv",
       "tb/soc_link.sv",
-      "tb/deskew_tb.sv",
-      "tb/bist_checks.sv"
+      "tb/deskew_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -400,3 +400,65 @@ The sixth review read only the specification, with its first draft of the sectio
      - the Metal1 probe (runs/decap_m1b.rst), which was seen to find an added shape, and sign-off ``drc`` with the extra rules on the release
 
 The review also worked these points and found no fault. Decap leakage is 0.063 mW at the typical corner against the 35.0 mW goal (run R13), and about four times that at the fast corner. Decap keeps Metal1 and the base layers within the kit's density rules, which sign-off's ``drc`` with the extra rules holds on the release layout. A memory's halo holds no rows and its outline blocks Metal1, so no decap can stand there, which the floorplan check holds on the routed layout. The change stage's fill draws no cell, so it cannot move decap, and the frozen-layer check compares every decap's base layers in run R14. No kit cell's Metal1 comes within 0.18 um of a decap's across a shared edge, which the Metal1 probe confirmed. Hold paths that the router might detour around the decap's Metal1 are timed by sign-off's ``slack``, whose worst setup and hold on the release 1.3 layout equal release 1.2's to the picosecond (runs R11 and R13).
+
+Review of the BIST schedule
+---------------------------
+
+The seventh review read the specification and the plan of release 1.4, in which BIST runs the memories in two sessions and closes the idle session's pass gate, and worked the session boundary, resets and commands in each session, faults in each session, the gates, the estimate's trace and the timing of the new control through the RTL in simulation. Two more findings came from the bench's own mutant probe and are listed last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - A chip reset in the middle of either session, from the pins or after ``COMMAND.BIST``, failed the wrapper assertion on ``A_BIST_EN`` at the first memory clock edge after the release. The pass gates stayed closed through the reset, so the memory saw ``A_BIST_EN`` fall between an edge that carried an access and the next edge. Release 1.3 had the same failure in functional mode, which no run reached.
+     - moderate
+     - Both pass gates are open while the chip reset is asserted, as every other gate is, so the enables fall on a running clock.
+     - bench run ``bist_reset`` (a chip reset in each session and at the boundary, from the pins and by command), which failed on the RTL before the fix
+   * - B-2
+     - Nothing checked that a pass gate is closed while the other session runs. With either close request stuck at 0, both pass trees were clocked together with accesses in 25,600 cycles of the ``bist`` run, and every run passed.
+     - moderate
+     - A checker bound to the memory wrappers fails on any cycle in which a BIST access shares the cycle with a clock edge at a memory of the other pass tree. The fault simulation also checks that no memory sees a clock edge outside its session.
+     - ``tb/bist_checks.sv`` in every bench run, which fails on copies with a close request stuck at 0, with the pass control ignoring the requests, and with the analysis gate closing one cycle late; the BIST fault simulation; the droop estimate
+   * - B-3
+     - The order of March C- was checked nowhere. Elements 3 and 4 run upward in the second session passed the bench, the fault simulation and the estimate's access counts.
+     - moderate
+     - The bound checker compares every BIST access at the macro pins with the next of the 5,120 accesses of March C- (operation, address, write data and mask), on consecutive clock edges, and starts again after a chip reset.
+     - ``tb/bist_checks.sv``, which fails on copies with element 3 or 4 upward, with a session ending at word 510 and with read and write enabled together
+   * - B-4
+     - The estimate moved each run's first cycle to an even one, which the workload's data needs and BIST does not, so a BIST kind that occurs only at an odd cycle was never solved. The fourth BIST's start, with the SPI register gates open, was one.
+     - minor
+     - The even rounding applies to the workload only, and there only where the run holds an even cycle. That window is now BIST's worst, 16.2 against 15.7 mV on the release 1.3 layout.
+     - the estimate in ``make signoff``
+   * - B-5
+     - The first draft gave release 1.4 a new ``ID``, and broke its own rule, since release 1.2 had added ``REVISION`` without one. The locked vectors read ``ID`` 0xD5C2.
+     - minor
+     - ``ID`` names the chip and ``TAPS`` and never changes, and a new set of base layers starts ``REVISION`` at 0. The interface description says so, and how a tester tells release 1.4 from 1.3 by ``bist_done``.
+     - bench runs ``spi`` and every pass (``ID`` and ``REVISION`` reads)
+   * - B-6
+     - The integration notes still called BIST's droop reported and not judged, against the plan and the estimate.
+     - minor
+     - The notes describe the BIST trace and its judgment and give release 1.4's figures.
+     - the integration notes, section Power integrity
+   * - B-7
+     - The README and the testbench notes still gave 5,139 and 5,136.
+     - minor
+     - Both give 10,260 and 10,257.
+     - bench run ``bist``, which checks both lengths
+   * - B-8
+     - In the hand mutant probe of the scheduler, a memory moved to the other session (a bit of ``SECOND_SESSION`` flipped) and the first session's gate closing one edge early at the boundary passed every bench run. The first runs the right algorithm on the right memory, only at the wrong time. The second drops the data register's edge of the last read of the session, whose word no earlier read can tell from the one before.
+     - moderate
+     - The fault simulation checks each memory's accesses against its session's span and puts a fault on only the last read of word 511 in each session.
+     - the BIST fault simulation on the RTL and the routed netlist (13 faults)
+   * - B-9
+     - After BIST from the pins, the first SPI frame in func mode is lost unless ``spi_cs_n`` was high for 50 ns after ``test_mode`` returned to 0, and the procedure did not say so.
+     - minor
+     - The procedure in the integration notes asks for it.
+     - bench run ``bist``, which waits 60 ns
+
+The review also worked these points and found no fault. Every memory gets exactly its 5,120 accesses on consecutive edges, 14 to 5,133 or 5,135 to 10,254 after the release, with no access at 5,134, in the pin and command runs and after a core reset, a link reset, both together or a new ``COMMAND.BIST`` injected at 21 points from SETUP through both sessions, every cycle from three before to four after the boundary, and FINISH (84 runs, each 10,257 periods with ``BIST_FAIL`` 0). A word changed just before the last read of each session set the right bit. ``A_BIST_EN`` rises at edge 9 and falls at edge 10,258 with both clocks running and no access within four edges. ``men_q`` stays 0 through BIST and no functional access was seen. The controller's session assertion is live, since a mutant that puts the strip collars in the first session fires it in every cycle. On the routed release 1.4 layout the gating checks of both pass gates keep 4.87 ns of setup and 0.90 ns of hold, and the close requests reach the enable registers with 0.143 ns of hold at the fast corner, in both bist and func mode, in a timing run without the sign-off's derating; sign-off's ``slack`` times them with it. The four new flops sit in one chain, and the chains hold 912 to 917 flops. In shift ``scan_en`` opens the pass gates as ``test_mode`` did. With ``rst_n`` low from power-up in bist mode, no register behind a pass gate is unknown at the release. No ATPG run was made, since no ATPG tool is installed.

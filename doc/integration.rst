@@ -276,14 +276,14 @@ To run BIST from the pins:
 1. Set ``test_mode`` = 1 and ``scan_en`` = 0, and hold ``rst_n`` low for at least 100 ns with ``core_clk`` running at up to 120 MHz. Hold ``spi_cs_n`` high and ``spi_sclk``, ``spi_mosi`` and the link inputs low.
 2. Release ``rst_n`` between two rising edges of ``core_clk``. BIST starts at the third rising edge after the release.
 3. Wait for ``bist_done`` to rise, at the 10,260th rising edge after the release. It is a level and stays high until the next BIST or reset.
-4. Keep ``rst_n`` high, because a chip reset clears the result, and set ``test_mode`` = 0. The result and ``bist_done`` are kept.
+4. Keep ``rst_n`` high, because a chip reset clears the result, and set ``test_mode`` = 0. The result and ``bist_done`` are kept. Keep ``spi_cs_n`` high for at least 50 ns after ``test_mode`` falls, so that the SPI logic is reset on its own clock before the first frame.
 5. Read ``BIST_FAIL`` (0x05) and ``STATUS`` (0x02) over SPI.
 
 The result must be read in func mode, because in test mode the SPI logic runs on ``core_clk``. In that mode the SPI frame logic is reset by ``rst_n`` alone and shifts ``spi_mosi`` in on ``core_clk``. With ``spi_mosi`` held low, the only frame it can assemble is a write to the read-only ``ID`` register, which changes nothing.
 
 To run BIST over SPI in func mode, with the chip idle and both FIFOs empty, write 0x0024 to ``IRQ_ENABLE`` (``BIST_DONE`` and ``REFUSED``) and 0x0004 to ``COMMAND`` (``COMMAND.BIST``). Wait for the ``BIST_DONE`` interrupt or for ``bist_done``, which rises exactly 10,257 ``core_clk`` periods after it falls, and read ``BIST_FAIL`` and ``STATUS.BIST_PASS``. The command is refused unless the chip is idle and both FIFOs are empty. While BIST runs, ``li_ready`` is low and passes are refused. BIST overwrites every memory, so profiles and strip data are lost.
 
-``scripts/bist_fault_sim.py`` holds one output bit of each memory stuck in turn and checks that BIST flags exactly that memory, started from the pins and over SPI. It runs on the RTL and on the routed netlist in ``make check``, and on the routed netlist in ``make signoff``.
+``scripts/bist_fault_sim.py`` holds one output bit of each memory stuck in turn, and in one memory of each session a fault on the reads of word 0 and one on only the last read of word 511, and checks that BIST flags exactly that memory, started from the pins and over SPI, that the next BIST passes, and that each memory is accessed and clocked only in its own session. It runs on the RTL and on the routed netlist in ``make check``, and on the routed netlist in ``make signoff``.
 
 Scan replaces every functional flop, and the 102 spare flops stay out of the chains. In test mode the clock multiplexers put every flop on ``core_clk`` and bypass the inverted link and SPI clocks, so every chain shifts on the rising edge of one clock. The analysis and rotation clock gates and the forty gates of seldom-changing registers are open while ``scan_en`` is high. In capture those follow their functional enables, so a register behind a closed gate keeps its shifted value. Every reset synchronizer passes ``rst_n`` straight through. Hold ``rst_n`` high while you shift and capture, because ``rst_n`` low clears every flop at once, and change it only between clock pulses.
 
