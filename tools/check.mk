@@ -18,7 +18,7 @@ BAD_CASES = $(filter-out $(HANDOFF_CASES),$(ALL_BAD_CASES))
 MODES = func shift bist
 
 CHECK_STEPS = tools function flow $(addprefix placed-,layout $(MODES)) equiv early \
-  floorplan scan-shift xprop memory-paths bist-fault-rtl bist-fault-netlist $(addprefix case-,$(BAD_CASES))
+  floorplan scan-shift xprop memory-paths bist-schedule bist-fault-rtl bist-fault-netlist $(addprefix case-,$(BAD_CASES))
 
 .PHONY: check mutants $(addprefix check-,$(CHECK_STEPS))
 
@@ -117,6 +117,10 @@ check-xprop:
 
 check-memory-paths:
 	@DEF=$(CHECK_DEF) $(STA) scripts/memory_paths.tcl
+
+# BIST runs of the bench with the checkers bound to the memory wrappers, which sign-off's bench may not hold
+check-bist-schedule:
+	@sh scripts/bist_schedule.sh $(CHECKS)/bist_schedule
 
 # Memory faults through BIST, on the RTL and on the routed netlist
 check-bist-fault-rtl:
