@@ -312,7 +312,7 @@ BIST and scan
 
 March C- makes 10 accesses to each of a memory's 512 words, 5,120 core cycles. The sequencer runs it twice, in two sessions with one SWITCH cycle between them. The first session tests the memories behind the analysis gate (the four profile memories and the row memory), the second those behind the rotation gate (the four strip memories). The sequencer broadcasts the address, data and write and read enables through one pipeline register per collar, with a memory enable for each session, and each collar compares its memory's output register one cycle after it loads. The grouping is a parameter of ``bist_ctrl`` (``SECOND_SESSION``, a bit for each memory in the order of ``BIST_FAIL``), from which the controller also derives which pass gate each session needs.
 
-Running all nine memories at once drew 25.7 mV a rail in the worst tile of the droop estimate, against 18 mV (section Power integrity). Half of that comes from the memories' access current and half from both pass trees clocked together. The schedule therefore puts each pass gate's memories in one session and closes the other gate while that session runs. Both gates are open in SETUP and FINISH, where ``A_BIST_EN`` rises and falls with every clock running. The second session's gate closes from the end of the second RUN cycle, before the first access, and opens again for the edge of the second session's first access. The first session's gate passes the edge at which the data register beside each of its memories takes the last read, and closes from the next. So the two pass trees are never clocked together with an access, and the memory current steps from one session's memories to the other's with one cycle between. The estimate of each schedule that was tried on the release 1.3 layout, with the BIST trace of the bench:
+Running all nine memories at once drew 25.7 mV a rail in the worst tile of the droop estimate, against 18 mV (section Power integrity). Half of that comes from the memories' access current and half from both pass trees clocked together. The schedule therefore puts each pass gate's memories in one session and closes the other gate while that session runs. Both gates are open in SETUP and FINISH, where ``A_BIST_EN`` rises and falls with every clock running. The second session's gate closes from the end of the second RUN cycle, before the first access, and opens again for the edge of the second session's first access. The first session's gate passes the edge at which the data register beside each of its memories takes the last read, and closes from the next. So the two pass trees are never clocked together with an access, and the memory current steps from one session's memories to the other's with one cycle between. The estimate of each schedule that was tried on the release 1.3 layout, with the BIST trace of the bench (run record of the BIST schedules):
 
 .. list-table::
    :header-rows: 1
