@@ -400,6 +400,14 @@ check-droop-bist-parallel: check-droop $(DROOP_OUT)/bist_parallel.trace
 	  else echo "FAIL droop estimate of BIST on the release 1.3 schedule: it did not fail on BIST alone" \
 	    "(exit $$status)"; exit 1; fi
 
+# Static drop in each BIST session: sign-off's power and drop analyses over a window of each session of the bench's
+# BIST run, judged against the specification's 3% a rail. It takes about 15 minutes after make signoff.
+BIST_IR_OUT ?= $(dir $(POWER_OUT))bist_ir
+
+.PHONY: check-bist-ir
+check-bist-ir: $(DROOP_OUT)/bist.trace
+	@python3 scripts/bist_ir.py --trace $(DROOP_OUT)/bist.trace --out $(BIST_IR_OUT) --build $(BUILD) --jobs 4
+
 # Hand-off views of the routed chip; each corner's model and parasitics in a session of its own
 HANDOFF ?= build/handoff
 HANDOFF_CORNERS = slow typ fast
