@@ -99,12 +99,15 @@ set anchors [lsort -dictionary -index 0 $anchors]
 set tie_master [[ord::get_db] findMaster $spares_tie]
 set tie_pin [lindex [lmap mterm [$tie_master getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]
 set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
 set spares {}
 set ties {}
 set area 0.0
 set group_index 0
-foreach anchor $anchors {
-  lassign $anchor key inst
+
+# Add one group beside an anchor cell
+proc add_group {inst key} {
+  global spares ties area group_index tie_master tie_pin row_height site_width core spares_group spares_tie_fanout
   set group [format "spare_g%02d" $group_index]
   incr group_index
   set anchor_x [[$inst getBBox] xMin]
@@ -119,6 +122,7 @@ foreach anchor $anchors {
 
   # Lay the group out in rows of four cells above the anchor; legalization spreads them
   set inputs {}
+  set members_placed {}
   set slot 0
   foreach {name cell} $members {
     set master [[ord::get_db] findMaster $cell]
@@ -134,6 +138,7 @@ foreach anchor $anchors {
     }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     lappend spares $spare
+    lappend members_placed $spare
     incr slot
   }
 
@@ -151,33 +156,116 @@ foreach anchor $anchors {
     }
     set area [expr {$area + [microns [$tie_master getWidth]] * [microns [$tie_master getHeight]]}]
     lappend ties $tie
+    lappend members_placed $tie
     incr tie_index
+  }
+
+  # Shift the group inside the core by whole rows and sites. An anchor in the top or bottom row would
+  # otherwise leave rows of the group outside the core, and legalization would carry them far from it.
+  set low_x [tcl::mathfunc::min {*}[lmap cell $members_placed {[$cell getBBox] xMin}]]
+  set high_x [tcl::mathfunc::max {*}[lmap cell $members_placed {[$cell getBBox] xMax}]]
+  set low_y [tcl::mathfunc::min {*}[lmap cell $members_placed {[$cell getBBox] yMin}]]
+  set high_y [tcl::mathfunc::max {*}[lmap cell $members_placed {[$cell getBBox] yMax}]]
+  set shift_x 0
+  set shift_y 0
+  if {$high_x > [$core xMax]} {
+    set shift_x [expr {-(($high_x - [$core xMax] + $site_width - 1) / $site_width) * $site_width}]
+  } elseif {$low_x < [$core xMin]} {
+    set shift_x [expr {(([$core xMin] - $low_x + $site_width - 1) / $site_width) * $site_width}]
+  }
+  if {$high_y > [$core yMax]} {
+    set shift_y [expr {-(($high_y - [$core yMax] + $row_height - 1) / $row_height) * $row_height}]
+  } elseif {$low_y < [$core yMin]} {
+    set shift_y [expr {(([$core yMin] - $low_y + $row_height - 1) / $row_height) * $row_height}]
+  }
+  if {$shift_x != 0 || $shift_y != 0} {
+    foreach cell $members_placed {
+      lassign [$cell getLocation] x y
+      $cell setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+    }
+    puts [format "%s shifted by (%.2f, %.2f) um to lie inside the core" $group [microns $shift_x] [microns $shift_y]]
   }
   lassign [center $inst] x y
   puts [format "%s at (%.0f, %.0f) in tile %s: %d cells, %d ties" $group [microns $x] [microns $y] $key \
     [expr {[llength $members] / 2}] $tie_index]
 }
+
+foreach anchor $anchors {
+  lassign $anchor key inst
+  add_group $inst $key
+}
 global_connect
 
+# Measure each logic cell's distance to the nearest group's centre, as legalization leaves the groups
+proc group_centres {} {
+  set cells [dict create]
+  foreach inst [[block] getInsts] {
+    if {[regexp {^(spare_g\d+)_} [$inst getName] -> group] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      dict lappend cells $group $inst
+    }
+  }
+  set centres {}
+  dict for {group members} $cells {
+    set xs {}
+    set ys {}
+    foreach inst $members {
+      lassign [center $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lappend centres [list [mean $xs] [mean $ys]]
+  }
+  return $centres
+}
+
+proc nearest_group {inst centres} {
+  lassign [center $inst] x y
+  set nearest {}
+  foreach point $centres {
+    lassign $point group_x group_y
+    set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+# Legalize, and add a group at the farthest logic cell while legalization has carried groups out of its reach
+# A group whose anchor lies in a full region, such as the link band under the pads, can land far from it.
+for {set round 0} {1} {incr round} {
+  detailed_placement -max_displacement $detail_max_displacement
+  set centres [group_centres]
+  set farthest 0
+  set far {}
+  foreach inst $all_cells {
+    set distance [nearest_group $inst $centres]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far $inst
+    }
+  }
+  if {$farthest <= [dbu $spares_reach]} {
+    break
+  }
+  if {$round == 5} {
+    error [format "after legalization %s lies %.0f um from the nearest spare group" [$far getName] [microns $farthest]]
+  }
+  lassign [center $far] x y
+  puts [format "Legalization left %s %.0f um from the nearest group; adding one beside it" [$far getName] \
+    [microns $farthest]]
+  add_group $far [list [expr {($x - [$core xMin]) / $tile}] [expr {($y - [$core yMin]) / $tile}] legalized]
+  global_connect
+}
+
 # Report, for each unit, how far its farthest logic cell lies from the nearest group
-set points [lmap anchor $anchors {center [lindex $anchor 1]}]
 set reach [dict create]
-dict for {key cells} $tiles {
-  foreach inst $cells {
-    lassign [center $inst] x y
-    set nearest {}
-    foreach point $points {
-      lassign $point group_x group_y
-      set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
-      if {$nearest eq {} || $distance < $nearest} {
-        set nearest $distance
-      }
-    }
-    set name [$inst getName]
-    set unit [expr {[regexp {^u_core\.(u_[a-z_]+[0-9]*)} $name -> unit] ? $unit : "other"}]
-    if {![dict exists $reach $unit] || $nearest > [dict get $reach $unit]} {
-      dict set reach $unit $nearest
-    }
+foreach inst $all_cells {
+  set nearest [nearest_group $inst $centres]
+  set name [$inst getName]
+  set unit [expr {[regexp {^u_core\.(u_[a-z_]+[0-9]*)} $name -> unit] ? $unit : "other"}]
+  if {![dict exists $reach $unit] || $nearest > [dict get $reach $unit]} {
+    dict set reach $unit $nearest
   }
 }
 foreach unit [lsort [dict keys $reach]] {
