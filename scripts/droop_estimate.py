@@ -1356,23 +1356,18 @@ def main():
         with ThreadPoolExecutor(max_workers=jobs) as pool:
             futures = [(tag, pool.submit(droop_model.solve_window, model, window, period_ns, work, tag))
                        for tag, window in decks]
+            solved = {"window": (droop, droop_window, windows, "cycles"),
+                      "bist": (bist, bist_window, bist_windows if bist_trace else [], "BIST cycles")}
             for tag, future in futures:
                 result = future.result()
-                if tag.startswith("bist"):
-                    number = int(tag[len("bist"):])
-                    for tile, name in enumerate(grid.names):
-                        if bist[tile] is None or result[name] / 2 > bist[tile]:
-                            bist[tile] = result[name] / 2
-                            bist_window[tile] = bist_windows[number]
-                    progress(f"  {tag}: BIST cycles {bist_windows[number]['first']:,} to "
-                             f"{bist_windows[number]['last']:,}, worst {max(result.values()) / 2 * 1e3:.1f} mV a rail")
-                    continue
-                number = int(tag[len("window"):])
+                prefix = "bist" if tag.startswith("bist") else "window"
+                values, chosen, listed, label = solved[prefix]
+                number = int(tag[len(prefix):])
                 for tile, name in enumerate(grid.names):
-                    if droop[tile] is None or result[name] / 2 > droop[tile]:
-                        droop[tile] = result[name] / 2
-                        droop_window[tile] = windows[number]
-                progress(f"  {tag}: cycles {windows[number]['first']:,} to {windows[number]['last']:,}, "
+                    if values[tile] is None or result[name] / 2 > values[tile]:
+                        values[tile] = result[name] / 2
+                        chosen[tile] = listed[number]
+                progress(f"  {tag}: {label} {listed[number]['first']:,} to {listed[number]['last']:,}, "
                          f"worst {max(result.values()) / 2 * 1e3:.1f} mV a rail")
         results = []
         for tile, name in enumerate(grid.names):
