@@ -317,7 +317,8 @@ DROOP_PERIOD_NS ?= 8.333
 DROOP_BUDGET_MV ?= 18.0
 DROOP_OPTIONS ?=
 DROOP_SOURCES = $(RTL) $(wildcard tb/*.sv) $(wildcard tests/cases/*/*.hex) design.json
-# The release 1.3 schedule, every memory in the first session, must fail the BIST judgment
+# The release 1.3 schedule, every memory in the first session, must fail the BIST judgment. Its trace is taken
+# without the BIST checkers, which it breaks by design.
 DROOP_PARALLEL_DEFINE = BIST_SECOND_SESSION=9\'h000
 
 .PHONY: droop-trace check-droop check-droop-without-decap check-droop-bist-parallel
@@ -328,14 +329,14 @@ $(DROOP_OUT)/gates.sha256: $(DROOP_SOURCES) FORCE
 	@sum=$$(cat $(DROOP_SOURCES) | sha256sum | cut -c1-64); \
 	  if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; echo "$(@F) changed"; fi
 
-# Run a bench test with the gate trace: $(call gate_trace,TEST,FOLDER,DEFINES)
+# Run a bench test with the gate trace: $(call gate_trace,TEST,FOLDER,DEFINES,CHECKERS)
 # The bench opens its vectors by relative path, so its folder links them. The run must pass with no error line,
 # and the number of BISTs that it ran is kept beside the trace.
 define gate_trace
 @mkdir -p $(2)/tests
 @ln -sfn $(CURDIR)/tests/cases $(2)/tests/cases
 @python3 -c 'import json, os, sys; sys.path.insert(0, "scripts"); import kit_models; \
-  files = sys.argv[2:] + json.load(open("design.json"))["bench"]["files"] + ["tb/bist_checks.sv", "tb/gate_trace.sv"]; \
+  files = sys.argv[2:] + json.load(open("design.json"))["bench"]["files"] + "$(4) tb/gate_trace.sv".split(); \
   kit_models.write_file_list(sys.argv[1], kit_models.model_files() + [os.path.abspath(path) for path in files])' \
   $(2)/files.f $(RTL)
 @start=$$(date +%s); \
@@ -349,12 +350,12 @@ endef
 
 $(DROOP_OUT)/gates.trace: $(DROOP_OUT)/gates.sha256
 	@echo "== workload with the gate trace"
-	$(call gate_trace,workload,$(DROOP_OUT)/trace)
+	$(call gate_trace,workload,$(DROOP_OUT)/trace,,tb/bist_checks.sv)
 	@mv $(DROOP_OUT)/trace/gates.trace $@
 
 $(DROOP_OUT)/bist.trace: $(DROOP_OUT)/gates.sha256
 	@echo "== BIST with the gate trace"
-	$(call gate_trace,bist,$(DROOP_OUT)/bist_trace)
+	$(call gate_trace,bist,$(DROOP_OUT)/bist_trace,,tb/bist_checks.sv)
 	@cp $(DROOP_OUT)/bist_trace/bist_runs.txt $(DROOP_OUT)/bist.runs
 	@mv $(DROOP_OUT)/bist_trace/gates.trace $@
 
