@@ -356,7 +356,7 @@ Budget and estimate
 
 The estimate is first order and not a dynamic voltage-drop analysis of the layout, which no tool on this machine performs. It leaves out the rails' resistance inside a tile, the grid's inductance, glitches, coupling capacitance, the periphery of the memories and the pads' own supplies, and it takes each cell's capacitance in one state. In BIST it takes each tile's data charge at the workload's mean, since the datapath is stalled.
 
-Run R13 gave these figures on the release 1.3 layout, and the same estimate on the release 1.2 layout and tables of run R11 the figures beside them:
+Run R15 gave these figures on the release 1.4 layout, beside those of runs R13 (release 1.3) and R11 (release 1.2, the same estimate on its layout and tables). The BIST figures of releases 1.2 and 1.3 come from an estimate with every memory written and every gate open in every cycle; the release 1.3 layout with the bench's BIST trace of its own schedule reads 25.7 mV (run record of the BIST schedules).
 
 .. list-table::
    :header-rows: 1
@@ -364,23 +364,33 @@ Run R13 gave these figures on the release 1.3 layout, and the same estimate on t
    * - Figure
      - Release 1.2
      - Release 1.3
-   * - worst tile, each rail
+     - Release 1.4
+   * - worst tile of the workload, each rail
      - 38.8 mV (x15y7, rotation pass)
      - 17.6 mV (x10y0, under the profile memories as the analysis pass clears them)
+     - 17.7 mV (x10y0, the same cycles)
+   * - worst tile of BIST, each rail
+     - 93.9 mV (not judged)
+     - 32.3 mV (not judged)
+     - 16.4 mV (x7y0, the start of a BIST by command with the SPI register gates open)
    * - capacitance between the supplies
      - 791 pF
      - 3,496 pF: decap 2,705, memories' own cells 636, held nets 85, idle cells 38, grid 33
+     - 3,499 pF: decap 2,706, memories' own cells 636, held nets 86, idle cells 38, grid 33
    * - resonance of die and package
      - 358 MHz
+     - 170 MHz
      - 170 MHz
    * - mean charge of the core a cycle on the workload
      - 105.6 pC (12.7 mA)
      - 105.6 pC (12.7 mA)
-   * - BIST, worst tile, each rail (not judged)
-     - 93.9 mV
-     - 32.3 mV
+     - 106.5 pC (12.8 mA)
 
-``build/signoff/droop/droop.csv`` lists every tile with its charge, capacitance by source and droop, and ``runs/droop.png`` maps them.
+The workload's worst tile lies under a memory and holds no logic, so its 0.1 mV rise from release 1.3 comes from the rest of the core: the root clock tree that the layout flow built again for the changed netlist carries 14.2 pC an edge against 13.2 pC, and the clock power on the workload rose from 4.44 to 4.61 mW.
+
+BIST draws more than twice the workload's power, so its static drop is a figure of its own. ``make check-bist-ir`` runs sign-off's power and drop analyses, with the same layout, corner and supply pads, over a window inside each session of the first BIST of the bench's ``bist`` run, and fails above the specification's 3% a rail. On the release 1.4 layout (run R15) the first session draws 58.6 mW and drops 0.53% (6.34 mV), the second 62.0 mW and 0.72% (8.65 mV), against 0.23% on the workload. It runs after ``make signoff`` and takes about 15 minutes.
+
+``build/signoff/droop/droop.csv`` lists every tile with its charge, capacitance by source and the droop of the workload and of BIST, ``runs/droop.png`` maps the workload's and ``runs/bist_droop.png`` BIST's.
 
 Decap
 ~~~~~

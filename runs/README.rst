@@ -172,3 +172,27 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 30,869 synthesized and one spare used
      - 776,717
      - eco_r14.rst
+   * - R15 release 1.4
+     - aee62c4 (layout of 05c4a60)
+     - GDS with decap, whole sign-off, droop estimate with BIST, release run
+     - +0.135 / +2.606 / +1.029
+     - 0
+     - +0.059
+     - 0
+     - 0 (extra rules included)
+     - 30,799 synthesized, 84,221 decap
+     - 777,198
+     - signoff_r15.rst
+   * - R16 metal-only change on the R15 layout
+     - 05c4a60 (layout of R15)
+     - changed GDS; slack, drc, lvs, antenna
+     - +0.135 / +2.606 / +1.029
+     - 0
+     - +0.059
+     - 0
+     - 0 (extra rules included)
+     - 30,799 synthesized and one spare used
+     - 777,198
+     - eco_r16.rst
+
+Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4.

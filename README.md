@@ -4,40 +4,71 @@ The deskew coprocessor is a standalone IHP SG13G2 chip that sits beside the SoC 
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of the release 1.3 run R13 (commit a743c93): the link band under the north pads, the strip memories in the top and middle rows, the profile and row memories in the bottom row. [runs/decap.png](runs/decap.png) shows where its decoupling cells stand, [runs/droop.png](runs/droop.png) the estimated droop of every tile ([runs/droop_r11.png](runs/droop_r11.png) for release 1.2), and [runs/spares.png](runs/spares.png) its spare cell groups and revision ties.
+The picture is the routed chip of the release 1.4 run R15 (commit aee62c4): the link band under the north pads, the strip memories in the top and middle rows, the profile and row memories in the bottom row. [runs/droop.png](runs/droop.png) shows the estimated droop of every tile on the workload and [runs/bist_droop.png](runs/bist_droop.png) in BIST ([runs/droop_r11.png](runs/droop_r11.png) for release 1.2), [runs/decap.png](runs/decap.png) where the decoupling cells stand, and [runs/spares.png](runs/spares.png) the spare cell groups and revision ties.
 
 ## Status
 
-Release 1.3 is **signed off**. A `make signoff` from a clean checkout of commit a743c93 (run R13) gave `SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the kit's extra DRC rules, the power goal and the strict antenna deck, and every project script on the same build passed, the droop estimate and its failing run without decap included. `signoff run --release` on that build gave the same verdict. runs/signoff_r13.rst holds the report excerpts. `signoff/pending` is empty. Every figure below comes from run R13 unless the row says otherwise.
+Release 1.4 is **signed off**. A `make signoff` from a clean checkout of commit aee62c4 (run R15) gave `SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the kit's extra DRC rules, the power goal and the strict antenna deck, and every project script on the same build passed, the droop estimate of the workload and of BIST included, with its two runs that must fail (without decap, and BIST on the release 1.3 schedule). `signoff run --release` on that build gave the same verdict. runs/signoff_r15.rst holds the report excerpts. `signoff/pending` is empty. Every figure below comes from run R15 unless the row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Power | at most 35.0 mW on the workload run, func mode, typical corner | 26.16 mW, 0.076 mW of it leakage (release 1.2: 26.10 mW, 1.1: 27.3 mW, 1.0: 43.7 mW) | R13 | closed |
-| Cells | about 32,000, `TAPS` 2 to 6 | 30,869 synthesized at `TAPS` = 2 (39,243 to 51,487 at 3 to 6 in R1); 28,712 logic cells in sign-off | R13; R1 | closed: `TAPS` = 2 |
-| Spare cells | groups within reach of every logic region, kept through every step | 51 groups: 816 spare logic cells (2.8% of logic cells), 51 diodes and 255 ties, 15,731 um2 (0.44% of the core); every logic cell within 242 um of a group when placed, 244 um routed | R13 floorplan check | closed |
-| Revision | `REVISION` at 0x06 reads 0, changeable in metal | reads 0 in `spi`; a metal-only change to revision 1 on the release 1.3 layout passed the frozen-layer check (shapes and labels), equivalence, the bench and sign-off's slack, drc, lvs and antenna | R13; R14 | closed |
-| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | R13 bench `workload` | closed |
-| BIST length | at most 12,000 core cycles; exact lengths in the interface description | 5,139 from the pins, 5,136 from `COMMAND.BIST`, checked to the cycle; all twelve bench runs pass on both netlists | R13 bench and gatesim | closed |
-| BIST result over SPI | per-macro pass/fail, cleared by the next BIST | `BIST_FAIL` shows exactly the faulty memory, 9 of 9, and reads 0 after a second, clean BIST, on the RTL and the routed netlist | R13 fault simulation | closed |
-| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | +0.132 ns worst (`lo_data[3]`, output link window) | R13 | closed |
-| Setup, bist | 120 MHz capture, tester outputs by the second edge | +1.027 ns worst (`u_strip_ram0` `A_DOUT[59]`) | R13 | closed |
-| Setup, shift | 25 MHz | +2.585 ns | R13 | closed |
-| Hold | 50 ps uncertainty at slow and fast | +0.024 ns worst (`u_strip_ram2` `din_q[17]` to `A_DIN[17]`, fast); the change stage's test raised it to +0.357 ns (R14) | R13 | closed |
-| Clock gating checks | every gate's enable timed in every mode and corner | met in sign-off | R13 | closed |
-| Memory paths | 0.4 ns setup slack with BIST and scan | worst +1.040 ns (`u_strip_ram0` `A_DOUT[59]`), routed, slow parasitics | R13 | closed |
-| Board timing | input window, output window ±1.5 ns, MISO 15 ns | met (sign-off `slack` items of the link and SPI ports) | R13 | closed |
-| Starting utilization | 52% | 51.51% (frozen outline, spares and decap come later); 57.2% placed with spares, repair and tree | R13 | closed |
-| Die and core | width from north pads, height from 52%, at most 7,132,000 um2 | die 3840 x 1857.24 um (7,131,802 um2), core 3120 x 1134.00 um | R13 | closed |
-| Scan chains | 8, lengths within 5% | 912 to 917 flops (0.55%), no spare or decap in a chain; all shift in netlist simulation | R13 | closed |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.5% of branches | R13 | closed |
-| Mutants | 85% of the draw over all modules, 70% of the control draw | 28 of 30 (93.3%), 15 of 20 (75%) | R13 | closed |
-| Routing, antenna, DRC, LVS | no violation | 0 router violations, antennas clean, DRC with the extra rules and LVS pass with the decap | R13 | closed |
-| Strict antenna deck | no marker | no marker in 31 rules, in `make signoff` | R13 | closed |
-| Static IR drop | 3% per rail | 0.17% (2.01 mV) at 26.16 mW on the workload | R13 | closed |
-| Decap | in the free rows, planned from the design's own charge, never moved by a metal change | 75,819 `decap_8` and 8,475 `decap_4`, 1,024,470 um2, 2.84 nF (2.70 nF at the slow corner), placed before detailed routing, one fill site beside every spare and revision tie; unmoved by the change of run R14 | R13; R14 | closed |
-| Dynamic droop | at most 18 mV a rail in every tile (specification, section Power integrity) | 17.6 mV worst (tile x10y0, under the profile memories as the analysis pass clears them), release 1.2 layout 38.8 mV; BIST 32.3 mV, reported and not judged | R13 droop estimate | closed, first-order estimate |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | measured by the power-grid stage, no pair closer | R13 | closed |
-| CI | `.ci/run` within 15 minutes | 41 of 41 steps in 9.2 minutes in a fresh clone of 66d68e8, with an empty `HOME` (12.7 minutes at cf1098a beside the release run) | CI | closed |
+| Power | at most 35.0 mW on the workload run, func mode, typical corner | 26.29 mW, 0.076 mW of it leakage (release 1.3: 26.16 mW, 1.2: 26.10 mW, 1.1: 27.3 mW, 1.0: 43.7 mW) | R15 | closed |
+| Cells | about 32,000, `TAPS` 2 to 6 | 30,799 synthesized at `TAPS` = 2 (39,243 to 51,487 at 3 to 6 in R1); 28,539 logic cells in sign-off | R15; R1 | closed: `TAPS` = 2 |
+| Spare cells | groups within reach of every logic region, kept through every step | 52 groups: 832 spare logic cells, 52 diodes and 260 ties, 16,039 um2 (0.45% of the core); every logic cell within 238 um of a group when placed, 240 um routed | R15 floorplan check | closed |
+| Revision | `REVISION` at 0x06 reads 0, changeable in metal | reads 0 in `spi`; a metal-only change to revision 1 on the release 1.4 layout passed the frozen-layer check (shapes and labels), equivalence, the bench and sign-off's slack, drc, lvs and antenna | R15; R16 | closed |
+| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | R15 bench `workload` | closed |
+| BIST length | at most 12,000 core cycles; exact lengths in the interface description | 10,260 from the pins, 10,257 from `COMMAND.BIST` (two sessions), checked to the cycle, also after resets and commands in each session and at the boundary; all twelve bench runs pass on both netlists | R15 bench and gatesim | closed |
+| BIST result over SPI | per-macro pass/fail, cleared by the next BIST | `BIST_FAIL` shows exactly the faulty memory, 9 of 9 and 13 of 13 faults across both sessions, and reads 0 after a second, clean BIST, on the RTL and the routed netlist | R15 fault simulation | closed |
+| BIST schedule | March C- on every memory, within the supply budget | two sessions by pass gate, each gate closed while the other session runs; every access in March C- order and no BIST access beside a clock of the other pass tree (`make check`), no access outside its session (assertion, fault simulation) | R15 | closed |
+| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | +0.135 ns worst (`lo_data[2]`, output link window) | R15 | closed |
+| Setup, bist | 120 MHz capture, tester outputs by the second edge | +1.029 ns worst (`step2[0]` to `column_sum[31]` of the vertical shear, behind the rotation gate, which bist mode now times as func mode does) | R15 | closed |
+| Setup, shift | 25 MHz | +2.606 ns | R15 | closed |
+| Hold | 50 ps uncertainty at slow and fast | +0.059 ns worst (`din_q[48]` to `A_DIN[48]` of `u_profile_ram0`, fast); `din_q[17]` to `A_DIN[17]` of `u_strip_ram2`, the hold path of releases 1.2 and 1.3, reads +0.158 ns, and the change stage's test raised it to +1.088 ns (R16) | R15 | closed |
+| Clock gating checks | every gate's enable timed in every mode and corner, the pass gates now in bist mode too | met in sign-off | R15 | closed |
+| Memory paths | 0.4 ns setup slack with BIST and scan | worst +1.100 ns (`u_strip_ram0` `A_DOUT[57]`), routed, slow parasitics | R15 | closed |
+| Board timing | input window, output window ±1.5 ns, MISO 15 ns | met (sign-off `slack` items of the link and SPI ports) | R15 | closed |
+| Starting utilization | 52% | 51.51% (frozen outline, spares and decap come later) | R15 | closed |
+| Die and core | width from north pads, height from 52%, at most 7,132,000 um2 | die 3840 x 1857.24 um (7,131,802 um2), core 3120 x 1134.00 um | R15 | closed |
+| Scan chains | 8, lengths within 5% | 912 to 917 flops (0.55%) with the four new BIST flops, no spare or decap in a chain; all shift in netlist simulation | R15 | closed |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.6% of branches | R15 | closed |
+| Mutants | 85% of the draw over all modules, 70% of the control draw | 27 of 30 (90%), 16 of 20 (80%) | R15 | closed |
+| Routing, antenna, DRC, LVS | no violation | 0 router violations, antennas clean, DRC with the extra rules and LVS pass with the decap | R15 | closed |
+| Strict antenna deck | no marker | no marker in 31 rules, in `make signoff` | R15 | closed |
+| Static IR drop | 3% per rail | 0.23% (2.77 mV) at 26.29 mW on the workload | R15 | closed |
+| Static IR drop in BIST | 3% per rail (project figure, `make check-bist-ir`) | 0.53% (6.34 mV) at 58.6 mW in the first session, 0.72% (8.65 mV) at 62.0 mW in the second | R15 | closed |
+| Decap | in the free rows, planned from the design's own charge, never moved by a metal change | 75,955 `decap_8` and 8,266 `decap_4`, 1,024,681 um2, 2.84 nF, placed before detailed routing, one fill site beside every spare and revision tie; unmoved by the change of run R16 | R15; R16 | closed |
+| Dynamic droop, workload | at most 18 mV a rail in every tile (specification, section Power integrity) | 17.7 mV worst (tile x10y0, under the profile memories as the analysis pass clears them); release 1.3 17.6 mV, release 1.2 38.8 mV | R15 droop estimate | closed, first-order estimate |
+| Dynamic droop, BIST | the same 18 mV a rail, judged | 16.4 mV worst (tile x7y0, the start of a BIST by command); the release 1.3 schedule reads 26.8 mV on this layout and must fail in `make signoff` | R15 droop estimate | closed, first-order estimate |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | measured by the power-grid stage, no pair closer | R15 | closed |
+| CI | `.ci/run` within 15 minutes | 44 of 44 steps in 10.7 minutes in a fresh clone of aee62c4, with an empty `HOME`, beside the release run | CI | closed |
+
+## Release 1.4
+
+Release 1.4 is commit **aee62c4**. It brings memory BIST within the supply budget that the workload meets, judges it there, and keeps every target of release 1.3 (the specification's sections BIST and scan and Power integrity).
+
+- The droop estimate now takes a second trace, the bench's `bist` run, with the memory monitors following the BIST port, each access charged from the macro's timing view for its own operation and the clock gates as the trace gives them. It judges BIST against the same 18 mV a rail, and fails unless each traced BIST gives every memory exactly the reads and writes of one March C-. On the release 1.3 layout the parallel schedule read 25.7 mV a rail (runs/bist_schedules.rst).
+- BIST runs March C- in two sessions, first the profile and row memories behind the analysis gate, then, after one SWITCH cycle, the strip memories behind the rotation gate, and each pass gate is closed while the other session runs. Seven schedules were estimated on the release 1.3 layout; the groupings that keep both pass trees open stayed near 20 mV whatever they put side by side. The pass gates follow their enables in bist mode too (test enable `scan_en`), and they are open during a chip reset, as every other gate is.
+- BIST lengths: 10,260 rising edges from the pins, 10,257 periods from `COMMAND.BIST`, within the 12,000 of the specification. `BIST_FAIL`, `STATUS.BIST_PASS`, `bist_done` and the two starts are unchanged. `ID` and `REVISION` keep 0xD5C2 and 0, since `ID` never changes and a new set of base layers starts `REVISION` at 0 (interface description, section Revision); a tester tells release 1.4 from 1.3 by `bist_done` at edge 5,139 of a pin BIST.
+- Tests: the bench's `bist_reset` run (core reset, link reset and a refused `COMMAND.BIST` in each session and at the boundary, chip resets in each session and at the boundary, a bit-exact pass started at once after each BIST), 13 faults in the fault simulation across both sessions with each memory's accesses and clocks held to its session, and checkers bound to the memory wrappers for the March C- order and for the pass trees apart (`make check`, and `bad_bist_schedule` on the release 1.3 schedule). `make signoff` runs the estimate on the release 1.3 schedule as well, which must fail on BIST alone.
+- `make check-bist-ir` gives the static drop in each BIST session with sign-off's own analyses.
+- The spares stage legalizes its groups and adds one where legalization carried a group out of reach (52 groups), after a group in the link band landed 293 um from a link capture flop.
+- The plan was reviewed before the layout, and the seventh table of doc/design_review.rst lists its findings B-1 to B-9. B-1 (a chip reset in mid-session failed the wrapper assertion) changed the RTL, B-2 and B-3 gave the bound checkers, B-4 corrected the estimate's window search.
+
+| Figure | Release 1.3 (R13) | Release 1.4 (R15) |
+|---|---|---|
+| BIST droop, worst tile, each rail | 32.3 mV reported (25.7 mV with the bench's BIST trace), not judged | 16.4 mV (x7y0), judged |
+| Workload droop, worst tile, each rail | 17.6 mV (x10y0) | 17.7 mV (x10y0) |
+| Static drop in BIST | not measured | 0.53% and 0.72% in the two sessions |
+| BIST length, pins / `COMMAND.BIST` | 5,139 / 5,136 | 10,260 / 10,257 |
+| Power on the workload | 26.16 mW | 26.29 mW |
+| Worst setup / hold | +0.132 / +0.024 ns | +0.135 / +0.059 ns |
+| Mutants, all / control | 28 of 30, 15 of 20 | 27 of 30, 16 of 20 |
+
+The change stage ran again on the release 1.4 layout (run R16, runs/eco_r16.rst) with the two edits of run R14: `REVISION` to 1 and a spare delay cell on `din_q[17]` to `A_DIN[17]` of `u_strip_ram2`, whose hold rose from +0.158 to +1.088 ns at the fast corner in the stage's timing. No cell moved, the frozen layers matched the base's shape for shape and label for label, the netlist was proved equal to the RTL at revision 1, the bench read revision 1 and ran BIST at the new lengths, and sign-off's slack, drc with the extra rules, lvs and antenna and the strict antenna deck passed.
+
+Not covered: the droop figures are a first-order estimate, not a dynamic voltage-drop analysis of the layout, and they rest on the package requirement of the integration notes. The workload's worst tile has 0.3 mV of margin and BIST's 1.6 mV. BIST's data charge is taken at the workload's mean. A droop also slows the clock buffers of the tile that droops, which the timing derate does not count apart from variation. With decap in every free site, a repair after routing would first have to take decap out, and no stage does that. The kit's process specification could not be read on this machine, so no oxide reliability limit is cited for the decap. The BIST checkers bind inside the design, so they run in `make check` and the droop traces, not in sign-off's bench, and the mutant check does not see them: a pass gate held open only wastes power at the pins. The registers cannot tell release 1.4 from 1.3, because the locked vectors fix `ID`.
+
+Release 1.3 stays at commit **a743c93** (run R13), release 1.2 at **34b7297** (run R11), release 1.1 at **737578f** (run R9) and release 1.0 at **5fda440** (run R7).
 
 ## Release 1.3
 
@@ -89,11 +120,12 @@ You need the machine's installed tools: the synthesis, layout and simulation too
 
 | Command | Result |
 |---|---|
-| `make check` | the test command that CI runs (10 to 13 minutes in a fresh clone): sign-off's lock, design, bench and mutant checks beside the flow through routing with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
+| `make check` | the test command that CI runs (about 11 minutes in a fresh clone): sign-off's lock, design, bench and mutant checks beside the flow through routing with its gates, equivalence of the placed netlist with the RTL, the early sign-off run, the project's own checks and their bad inputs |
 | `make gds` | the sealed, filled chip in `build/deskew/final.gds`, from the RTL in about seven minutes |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, a timing model and SPEF for each corner, both netlists and the SDC of each mode |
-| `make signoff` | the chip, the whole sign-off with the kit's extra DRC rules, the strict antenna deck, and the project's own checks on it, the hand-off views, the power breakdown against release 1.0 and the droop estimate included (about 80 minutes) |
-| `make check-droop` | the droop estimate of the last sign-off run's build, with its table, map and decks in `build/signoff/droop` (about a minute) |
+| `make signoff` | the chip, the whole sign-off with the kit's extra DRC rules, the strict antenna deck, and the project's own checks on it, the hand-off views, the power breakdown against release 1.0 and the droop estimate of the workload and BIST included (about 80 minutes) |
+| `make check-droop` | the droop estimate of the last sign-off run's build, workload and BIST, with its table, maps and decks in `build/signoff/droop` (about a minute) |
+| `make check-bist-ir` | the static drop in each BIST session, from sign-off's power and drop analyses over a window of each session, after `make signoff` (about 15 minutes) |
 | `make eco ECO_SCRIPTS=... ECO_REVISION=N` | a metal-only change of the routed chip in `build/deskew_eco`; `make check-eco-frozen check-eco-equiv check-eco-bench` check it (see the integration notes, section Engineering changes) |
 | `python3 model/gen_cases.py --taps 2 --out tests/cases` | the bench vectors from the reference model |
 
