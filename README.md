@@ -47,7 +47,7 @@ Release 1.4 is **signed off**. A `make signoff` from a clean checkout of commit 
 Release 1.4 is commit **aee62c4**. It brings memory BIST within the supply budget that the workload meets, judges it there, and keeps every target of release 1.3 (the specification's sections BIST and scan and Power integrity).
 
 - The droop estimate now takes a second trace, the bench's `bist` run, with the memory monitors following the BIST port, each access charged from the macro's timing view for its own operation and the clock gates as the trace gives them. It judges BIST against the same 18 mV a rail, and fails unless each traced BIST gives every memory exactly the reads and writes of one March C-. On the release 1.3 layout the parallel schedule read 25.7 mV a rail (runs/bist_schedules.rst).
-- BIST runs March C- in two sessions, first the profile and row memories behind the analysis gate, then, after one SWITCH cycle, the strip memories behind the rotation gate, and each pass gate is closed while the other session runs. Seven schedules were estimated on the release 1.3 layout; the groupings that keep both pass trees open stayed near 20 mV whatever they put side by side. The pass gates follow their enables in bist mode too (test enable `scan_en`), and they are open during a chip reset, as every other gate is.
+- BIST runs March C- in two sessions, first the profile and row memories behind the analysis gate, then, after one SWITCH cycle, the strip memories behind the rotation gate, and each pass gate is closed while the other session runs. Eight schedules besides the parallel one were estimated on the release 1.3 layout; the groupings that keep both pass trees open stayed near 20 mV whatever they put side by side. The pass gates follow their enables in bist mode too (test enable `scan_en`), and they are open during a chip reset, as every other gate is.
 - BIST lengths: 10,260 rising edges from the pins, 10,257 periods from `COMMAND.BIST`, within the 12,000 of the specification. `BIST_FAIL`, `STATUS.BIST_PASS`, `bist_done` and the two starts are unchanged. `ID` and `REVISION` keep 0xD5C2 and 0, since `ID` never changes and a new set of base layers starts `REVISION` at 0 (interface description, section Revision); a tester tells release 1.4 from 1.3 by `bist_done` at edge 5,139 of a pin BIST.
 - Tests: the bench's `bist_reset` run (core reset, link reset and a refused `COMMAND.BIST` in each session and at the boundary, chip resets in each session and at the boundary, a bit-exact pass started at once after each BIST), 13 faults in the fault simulation across both sessions with each memory's accesses and clocks held to its session, and checkers bound to the memory wrappers for the March C- order and for the pass trees apart (`make check`, and `bad_bist_schedule` on the release 1.3 schedule). `make signoff` runs the estimate on the release 1.3 schedule as well, which must fail on BIST alone.
 - `make check-bist-ir` gives the static drop in each BIST session with sign-off's own analyses.
