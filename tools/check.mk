@@ -18,7 +18,8 @@ BAD_CASES = $(filter-out $(HANDOFF_CASES),$(ALL_BAD_CASES))
 MODES = func shift bist
 
 CHECK_STEPS = tools function flow $(addprefix placed-,layout $(MODES)) equiv early \
-  floorplan scan-shift xprop memory-paths bist-schedule bist-fault-rtl bist-fault-netlist $(addprefix case-,$(BAD_CASES))
+  floorplan scan-shift xprop memory-paths bist-schedule bist-fault-rtl bist-fault-netlist base-layers model \
+  $(addprefix case-,$(BAD_CASES))
 
 .PHONY: check mutants $(addprefix check-,$(CHECK_STEPS))
 
@@ -129,6 +130,14 @@ check-bist-fault-rtl:
 check-bist-fault-netlist:
 	@$(MAKE) --no-print-directory route
 	@python3 scripts/bist_fault_sim.py --jobs 2 --netlist $(BUILD)/final.v --work $(CHECKS)/bist_fault_netlist
+
+# Hold the RTL's base-layer set to the release table
+check-base-layers:
+	@python3 scripts/check_base_layers.py
+
+# Run the reference model's tests on its vectors
+check-model:
+	@python3 model/test_model.py
 
 $(addprefix check-case-,$(ALL_BAD_CASES)): check-case-%:
 	@WORK=$(CHECKS)/$* sh tests/cases/$*/run.sh
