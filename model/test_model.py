@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Reference model checks
 
+import argparse
 import math
 import shutil
 import sys
@@ -408,7 +409,15 @@ def _raise_if(problems):
     assert not problems, problems
 
 
-def main():
+def main(argv=None):
+    global CASES
+    parser = argparse.ArgumentParser(description="Run the reference model's checks.")
+    parser.add_argument("--cases", type=Path, default=CASES,
+                        help=f"folder that holds the vectors {', '.join(CASE_NAMES)} (tests/cases)")
+    arguments = parser.parse_args(argv)
+    CASES = arguments.cases.resolve()
+    print(f"Vectors from {CASES}", flush=True)
+
     tests = [(name, value) for name, value in globals().items() if name.startswith("test_") and callable(value)]
     passed = failed = 0
     for name, test in tests:
