@@ -222,10 +222,13 @@ signoff: $(BUILD)/final.gds
 	  $(MAKE) --no-print-directory check-antenna-strict > build/signoff/antenna_strict.txt 2>&1 & antenna=$$!; \
 	  signoff run signoff/deskew.toml -j $(NUM_THREADS) --out build/signoff/deskew > build/signoff/deskew.txt 2>&1 || status=1; \
 	  cat build/signoff/deskew.txt; \
+	  $(MAKE) --no-print-directory check-bist-ir POWER_OUT=build/signoff/deskew > build/signoff/bist_ir.txt 2>&1 & bist_ir=$$!; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_ROUTED=$(BUILD)/final.def || status=1; \
 	  $(MAKE) --no-print-directory check-scan-shift check-xprop check-bist-fault-netlist check-handoff || status=1; \
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/route_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/deskew || status=1; \
+	  wait $$bist_ir || status=1; \
+	  cat build/signoff/bist_ir.txt; \
 	  $(MAKE) --no-print-directory check-droop check-droop-without-decap check-droop-bist-parallel \
 	    POWER_OUT=build/signoff/deskew || status=1; \
 	  wait $$antenna || status=1; \
@@ -308,6 +311,7 @@ power-breakdown:
 # Dynamic droop of the core supply by tile, from the last sign-off run and the gates and memories of the workload
 # and of BIST
 DROOP_OUT ?= $(dir $(POWER_OUT))droop
+BIST_IR_OUT ?= $(dir $(POWER_OUT))bist_ir
 DROOP_DEF ?= $(BUILD)/final.def
 DROOP_NETLIST ?= $(BUILD)/final.v
 DROOP_TABLE ?= $(POWER_OUT)/power/instances.tsv
@@ -315,6 +319,7 @@ DROOP_ACTIVITY ?= $(POWER_OUT)/activity/activity.tcl
 DROOP_SPEF ?= $(POWER_OUT)/parasitics/typ_1p20V_25C.spef
 DROOP_PERIOD_NS ?= 8.333
 DROOP_BUDGET_MV ?= 18.0
+DROOP_MARGIN_MV ?= 1.8
 DROOP_OPTIONS ?=
 DROOP_SOURCES = $(RTL) $(wildcard tb/*.sv) $(wildcard tests/cases/*/*.hex) design.json
 # The release 1.3 schedule, every memory in the first session, must fail the BIST judgment. Its trace is taken
@@ -367,20 +372,22 @@ $(DROOP_OUT)/bist_parallel.trace: $(DROOP_OUT)/gates.sha256
 
 DROOP_INPUTS = --table $(DROOP_TABLE) --activity $(DROOP_ACTIVITY) --def $(DROOP_DEF) --netlist $(DROOP_NETLIST) \
   --spef $(DROOP_SPEF) --trace $(DROOP_OUT)/gates.trace --caps $(DROOP_OUT)/cell_caps.csv \
-  --budget-mv $(DROOP_BUDGET_MV) --jobs $(NUM_THREADS)
+  --budget-mv $(DROOP_BUDGET_MV) --margin-mv $(DROOP_MARGIN_MV) --jobs $(NUM_THREADS)
 
-# The lumped model's windows run in ngspice, at most four at a time
+# The lumped model's windows run in ngspice, at most four at a time. BIST's data charge comes from the power
+# tables of make check-bist-ir, which must have run on the same build.
 check-droop: droop-trace
 	@python3 scripts/cell_caps.py --def $(DROOP_DEF) --out $(DROOP_OUT)/cell_caps.csv --jobs $(NUM_THREADS)
 	@python3 scripts/droop_estimate.py $(DROOP_INPUTS) --bist-trace $(DROOP_OUT)/bist.trace \
-	  --bist-runs $$(cat $(DROOP_OUT)/bist.runs) --csv $(DROOP_OUT)/droop.csv --png $(DROOP_OUT)/droop.png \
-	  --bist-png $(DROOP_OUT)/bist.png --work $(DROOP_OUT)/decks $(DROOP_OPTIONS)
+	  --bist-runs $$(cat $(DROOP_OUT)/bist.runs) --bist-ir $(BIST_IR_OUT) --csv $(DROOP_OUT)/droop.csv \
+	  --png $(DROOP_OUT)/droop.png --bist-png $(DROOP_OUT)/bist.png --work $(DROOP_OUT)/decks $(DROOP_OPTIONS)
 
 # The same layout with its decap left out must fail the estimate
 check-droop-without-decap: check-droop
 	@echo "== droop estimate without the decap"
 	@python3 scripts/droop_estimate.py $(DROOP_INPUTS) --bist-trace $(DROOP_OUT)/bist.trace \
-	  --bist-runs $$(cat $(DROOP_OUT)/bist.runs) --work $(DROOP_OUT)/decks_without_decap --without-decap all \
+	  --bist-runs $$(cat $(DROOP_OUT)/bist.runs) --bist-ir $(BIST_IR_OUT) --work $(DROOP_OUT)/decks_without_decap \
+	  --without-decap all \
 	  > $(DROOP_OUT)/without_decap.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|DROOP|Worst tiles)" $(DROOP_OUT)/without_decap.log; \
 	  if [ $$status -eq 1 ] && grep -q "^DROOP FAIL" $(DROOP_OUT)/without_decap.log; then \
@@ -402,8 +409,8 @@ check-droop-bist-parallel: check-droop $(DROOP_OUT)/bist_parallel.trace
 	    "(exit $$status)"; exit 1; fi
 
 # Static drop in each BIST session: sign-off's power and drop analyses over a window of each session of the bench's
-# BIST run, judged against the specification's 3% a rail. It takes about 15 minutes after make signoff.
-BIST_IR_OUT ?= $(dir $(POWER_OUT))bist_ir
+# BIST run, judged against the specification's 3% a rail. It takes about 15 minutes after make signoff, and its
+# power tables give the droop estimate BIST's data charge.
 
 .PHONY: check-bist-ir
 check-bist-ir: $(DROOP_OUT)/bist.trace

@@ -22,10 +22,16 @@ from cell_caps import Failure as CapsFailure, kit_files, read_caps, read_lef
 SUPPLY_V = 1.20
 CLOCK_HZ = 120e6
 BUDGET_MV = 18.0
+# Design margin under the budget, a tenth of the dynamic share (specification, section Power integrity)
+MARGIN_MV = 1.8
+# Windows this close to the budget are explained: what starts or stops in them, and the package's share
+EXPLAIN_MV = 2.0
 LEAD_CYCLES = 64
 TAIL_CYCLES = 8
 MERGE_CYCLES = 64
 MAX_WINDOWS = 40
+EVENT_LEAD = 4
+EVENT_LINES = 12
 # Data toggles with the tile's clocked registers, and a pixel is taken every second cycle
 DATA_FACTOR = 2.0
 CHECK_RATIO = (0.8, 1.25)
@@ -444,6 +450,69 @@ def bist_stretches(trace, gate_cells, memory_cells, expected):
              f"{BIST_WRITES * BIST_WORDS:,} writes of each of {len(memories)} memories, in "
              + ", ".join(f"cycles {stretch['first']:,} to {stretch['last']:,}" for stretch in found))
     return inside
+
+
+# Sessions of BIST from the folder of scripts/bist_ir.py: for each, its power table, the memories that the trace
+# accesses within the table's window and the share of the window's cycles in which each traced gate is open
+def bist_sessions(folder, runs):
+    if len(runs) < 2 or runs[-1][0] == runs[0][0]:
+        raise Failure("the BIST trace has too few runs to give the clock period")
+    period = (runs[-1][1] - runs[0][1]) / (runs[-1][0] - runs[0][0])
+    sessions = {}
+    for session in ("first", "second"):
+        config = os.path.join(folder, f"{session}.toml")
+        table = os.path.join(folder, session, "power", "instances.tsv")
+        try:
+            with open(config, encoding="utf-8") as handle:
+                text = handle.read()
+        except OSError as error:
+            raise Failure(f"cannot read the {session} session's configuration: {error}")
+        span = [re.search(rf"^{key} = ([0-9.]+)$", text, re.MULTILINE) for key in ("from_ns", "to_ns")]
+        if not all(span):
+            raise Failure(f"{config} gives no from_ns and to_ns")
+        start, end = (float(match.group(1)) for match in span)
+        if not os.path.isfile(table):
+            raise Failure(f"no power table of the {session} session ({table})")
+        cycles = 0
+        members = set()
+        opened = collections.Counter()
+        for first, stamp, length, gates, accesses in runs:
+            low = max(0, math.ceil((start - stamp) / period - 1e-9))
+            high = min(length - 1, math.floor((end - stamp) / period + 1e-9))
+            if high < low:
+                continue
+            cycles += high - low + 1
+            members.update(memory for memory, _ in accesses)
+            for gate in gates:
+                opened[gate] += high - low + 1
+        if cycles < 1 or not members:
+            raise Failure(f"the BIST trace has no access from {start:.0f} to {end:.0f} ns, the {session} session's "
+                          f"power window")
+        sessions[session] = (table, members, {gate: number / cycles for gate, number in opened.items()})
+        progress(f"BIST {session} session: power window {start:,.0f} to {end:,.0f} ns, {cycles:,} cycles, "
+                 f"{len(members)} memories accessed")
+    if sessions["first"][1] & sessions["second"][1]:
+        raise Failure("the two BIST sessions' power windows access the same memories")
+    return sessions
+
+
+# Charge of each tile's instances in a cycle from a power table, memories and the pad ring aside
+def tile_charges(rows, components, place, grid, where):
+    charge = [0.0] * len(grid.names)
+    missing = [name for name, (master, _, _, _) in components.items()
+               if name not in rows and not is_pad(master) and not ROW_FILL.match(master)]
+    extra = [name for name, (master, _) in ((name, rows[name][:2]) for name in rows)
+             if name not in components and not is_pad(master) and not ROW_FILL.match(master)]
+    if missing or extra:
+        raise Failure(f"{where} and the DEF name different instances: {len(missing)} only in the DEF, "
+                      f"{len(extra)} only in the table ({power.some(missing + extra)})")
+    for name, (master, _, _, _) in components.items():
+        if name not in rows or is_pad(master) or power.MACRO.match(master):
+            continue
+        values = rows[name][2]
+        charge[grid.tile_of(*centre(place(name)))] += ((values["internal_w"] + values["switching_w"])
+                                                       / (SUPPLY_V * CLOCK_HZ) * 1e12)
+    return charge
 
 
 # Map traced paths to instances of the netlist
@@ -1003,6 +1072,13 @@ def main():
     parser.add_argument("--columns", type=int, default=24)
     parser.add_argument("--rows", type=int, default=8)
     parser.add_argument("--budget-mv", type=float, default=BUDGET_MV, help="droop budget of each rail")
+    parser.add_argument("--margin-mv", type=float, default=MARGIN_MV,
+                        help="design margin under the budget; every tile is judged against the budget less it")
+    parser.add_argument("--explain-mv", type=float, default=EXPLAIN_MV,
+                        help="explain each window whose worst tile comes this close to the budget")
+    parser.add_argument("--bist-ir", metavar="FOLDER",
+                        help="output of scripts/bist_ir.py, whose power tables of each BIST session give BIST's data "
+                             "charge; without it BIST takes the workload's mean")
     parser.add_argument("--package-nh", type=float, default=1.0, help="loop inductance of each supply pair")
     parser.add_argument("--package-ohm", type=float, default=0.1, help="loop resistance of each supply pair")
     parser.add_argument("--pad-grid-ohm", type=float, default=0.05,
@@ -1026,6 +1102,10 @@ def main():
             raise Failure("give at least one column and one row")
         if arguments.budget_mv <= 0:
             raise Failure("the budget must be above 0 mV")
+        if not 0 <= arguments.margin_mv < arguments.budget_mv:
+            raise Failure("the design margin must lie from 0 up to the budget")
+        if arguments.bist_ir and not arguments.bist_trace:
+            raise Failure("--bist-ir needs the BIST trace (--bist-trace)")
         if min(arguments.package_nh, arguments.package_ohm, arguments.pad_grid_ohm) <= 0:
             raise Failure("the package and pad figures must be above 0")
         if arguments.max_windows < 1:
@@ -1212,11 +1292,21 @@ def main():
         progress(f"Data: {sum(data):.1f} pC a cycle on average; {floored} tiles have less charge in the power table "
                  f"than their clock edges and take none")
 
-        # Draw the data charge with the tile's clocked registers, in every second cycle, keeping its mean
+        # Draw the data charge with the clocked registers of the tile and its neighbours, in every second cycle,
+        # keeping its mean. A tile's logic is driven by registers within about a tile of it, not by its own
+        # registers alone: a tile of coefficient registers, clocked only on a coefficient write, holds read
+        # multiplexers that switch with the shears' registers beside it in every cycle of a rotation pass.
+        near = []
+        for tile in range(count):
+            column, row = tile % grid.columns, tile // grid.columns
+            near.append([other for other in range(count)
+                         if abs(other % grid.columns - column) <= 1 and abs(other // grid.columns - row) <= 1])
+        near_mean = [sum(clock_mean[other] for other in near[tile]) for tile in range(count)]
+
         def data_charge(tile, clock, index):
             if index % 2:
                 return 0.0
-            scale = clock / clock_mean[tile] if clock_mean[tile] > 0 else 1.0
+            scale = sum(clock[other] for other in near[tile]) / near_mean[tile] if near_mean[tile] > 0 else 1.0
             return DATA_FACTOR * data[tile] * scale
 
         # Charge each tile in each distinct kind of cycle
@@ -1279,7 +1369,7 @@ def main():
             for key, low in sorted(earliest.items(), key=lambda item: item[1]):
                 clock, memory = kinds[key]
                 for tile in range(count):
-                    value = clock[tile] + memory[tile] + charge_of(tile, clock[tile], low)
+                    value = clock[tile] + memory[tile] + charge_of(tile, clock, low)
                     if value > worst[tile][0] + 1e-9:
                         worst[tile] = (value, low)
             windows = []
@@ -1304,17 +1394,47 @@ def main():
         worst, windows, total_windows = find_windows(runs, run_kind, kinds, cycles, data_charge,
                                                      [True] * len(runs), "workload", True)
 
-        # BIST: the same model over the cycles in which the sequencer runs. The datapath is stalled, so its data
-        # charge is taken at the workload's mean in every cycle.
+        # BIST: the same model over the cycles in which the sequencer runs. Each session's data charge comes from
+        # sign-off's power table over a window of that session, less the clock edges at the duty that the trace
+        # gives in the same window. Cycles outside the sessions take the lower of the two in each tile.
+        bist_session_data = {}
+        bist_run_session = []
+
         def bist_data(tile, clock, index):
-            return data[tile]
+            if not bist_session_data:
+                return data[tile]
+            return bist_session_data[bist_run_session[bisect.bisect_right(bist_starts, index) - 1]][tile]
 
         if bist_trace:
             bist_gates, bist_memories, b_runs, bist_cycles = bist_trace
-            bist_kinds, bist_run_kind = kinds_of(b_runs, match_paths(bist_gates, gate_cells, "clock gate",
-                                                                     "clock gates"),
+            bist_gate_of = match_paths(bist_gates, gate_cells, "clock gate", "clock gates")
+            bist_kinds, bist_run_kind = kinds_of(b_runs, bist_gate_of,
                                                  match_paths(bist_memories, memory_cells, "memory", "memories"))
             bist_starts = [run[0] for run in b_runs]
+            if arguments.bist_ir:
+                sessions = bist_sessions(arguments.bist_ir, b_runs)
+                for session, (table, members, open_share) in sessions.items():
+                    session_rows = power.read_table(table)
+                    charge = tile_charges(session_rows, components, place, grid, table)
+                    bist_session_data[session] = []
+                    for tile in range(count):
+                        clock = sum(edge_charge[domain][tile] for domain in always)
+                        clock += sum(duty[domain] * edge_charge[domain][tile] for domain in port_domains)
+                        clock += sum(share * edge_charge[bist_gate_of[gate]][tile]
+                                     for gate, share in open_share.items())
+                        bist_session_data[session].append(max(0.0, charge[tile] - clock))
+                    progress(f"BIST data charge, {session} session: {sum(bist_session_data[session]):.1f} pC a cycle "
+                             f"from {table} less the clock edges at the session's traced duty, against "
+                             f"{sum(data):.1f} pC at the workload's mean")
+                bist_session_data["between"] = [min(values) for values in zip(*bist_session_data.values())]
+                for _, _, _, _, accesses in b_runs:
+                    owners = {session for session, (_, members, _) in sessions.items()
+                              if any(memory in members for memory, _ in accesses)}
+                    if len(owners) > 1:
+                        raise Failure("a cycle of the BIST trace accesses memories of both sessions")
+                    bist_run_session.append(owners.pop() if owners else "between")
+            else:
+                progress(f"BIST data charge: the workload's mean, {sum(data):.1f} pC a cycle (no --bist-ir)")
             bist_worst, bist_windows, bist_total_windows = find_windows(
                 b_runs, bist_run_kind, bist_kinds, bist_cycles, bist_data, bist_runs, "BIST", False)
 
@@ -1337,7 +1457,7 @@ def main():
                 for index in range(begin, end):
                     clock, memory = trace_kinds[trace_run_kind[bisect.bisect_right(trace_starts, index) - 1]]
                     for tile, name in enumerate(grid.names):
-                        lists[name].append((clock[tile], memory[tile], charge_of(tile, clock[tile], index)))
+                        lists[name].append((clock[tile], memory[tile], charge_of(tile, clock, index)))
                 decks.append((f"{prefix}{number}", {"focus": (LEAD_CYCLES, window["last"] - begin), "cycles": lists}))
             return decks
 
@@ -1369,6 +1489,27 @@ def main():
                         chosen[tile] = listed[number]
                 progress(f"  {tag}: {label} {listed[number]['first']:,} to {listed[number]['last']:,}, "
                          f"worst {max(result.values()) / 2 * 1e3:.1f} mV a rail")
+
+            # Explain each window that comes close to the budget: the package's share of its worst tile's droop,
+            # from the same window with the core's charge spread evenly over the tiles, and what changes in it
+            close = (budget - arguments.explain_mv * 1e-3) * 2
+            flagged = []
+            for (tag, window), (_, future) in zip(decks, futures):
+                result = future.result()
+                worst_name = max(result, key=result.get)
+                if result[worst_name] >= close:
+                    flagged.append((tag, window, worst_name, result[worst_name] / 2))
+            spread = [(entry, pool.submit(droop_model.solve_window, model, droop_model.spread_window(entry[1]),
+                                          period_ns, work, f"{entry[0]}_spread")) for entry in flagged]
+            explained = []
+            for (tag, window, worst_name, value), future in spread:
+                prefix = "bist" if tag.startswith("bist") else "window"
+                listed = (bist_windows if prefix == "bist" else windows)[int(tag[len(prefix):])]
+                trace = bist_trace if prefix == "bist" else (traced_gates, traced_memories, runs, cycles)
+                package = future.result()[worst_name] / 2
+                explained.append({"trace": "BIST" if prefix == "bist" else "workload", "first": listed["first"],
+                                  "last": listed["last"], "tile": worst_name, "droop": value, "package": package,
+                                  "events": window_events(trace, listed["first"] - EVENT_LEAD, listed["last"] + 1)})
         results = []
         for tile, name in enumerate(grid.names):
             results.append({"tile": name, "box": grid.box(tile), "q_worst": worst[tile][0], "cycle": worst[tile][1],
@@ -1381,6 +1522,16 @@ def main():
         return 1
 
     report(results, arguments, budget, resonance, total_windows, len(windows), bool(bist_trace))
+    print(f"Windows whose worst tile comes within {arguments.explain_mv:.1f} mV a rail of the {arguments.budget_mv:.1f} "
+          f"mV budget: {len(explained) or 'none'}")
+    for entry in explained:
+        changes = entry["events"]
+        listed = "; ".join(changes[:EVENT_LINES]) + (f"; and {len(changes) - EVENT_LINES} more changes"
+                                                     if len(changes) > EVENT_LINES else "")
+        print(f"  {entry['trace']} cycles {entry['first']:,} to {entry['last']:,}: {entry['tile']} "
+              f"{entry['droop'] * 1e3:.1f} mV a rail, {entry['package'] * 1e3:.1f} mV of it the package's response "
+              f"to the whole core and {(entry['droop'] - entry['package']) * 1e3:.1f} mV local. "
+              f"From cycle {entry['first'] - EVENT_LEAD:,}: {listed or 'no gate or memory changes'}")
     worst_tile = max(results, key=lambda result: result["droop"])
     bist_tile = max(results, key=lambda result: result["bist"])
     outlines = [outline(macros[master]["size"], x, y, orient)
@@ -1393,12 +1544,42 @@ def main():
                        outlines)
         progress(f"Wrote {arguments.bist_png}")
     progress(f"Estimate took {time.monotonic() - start:.0f} s")
-    verdict = "PASS" if worst_tile["droop"] <= budget and bist_tile["bist"] <= budget else "FAIL"
-    line = f"DROOP {verdict} worst tile {worst_tile['tile']} {worst_tile['droop'] * 1e3:.1f} mV"
+    limit = budget - arguments.margin_mv * 1e-3
+    figures = f"worst tile {worst_tile['tile']} {worst_tile['droop'] * 1e3:.1f} mV"
     if bist_trace:
-        line += f", BIST worst tile {bist_tile['tile']} {bist_tile['bist'] * 1e3:.1f} mV"
-    print(f"{line} of {arguments.budget_mv:.1f} mV per rail")
+        figures += f", BIST worst tile {bist_tile['tile']} {bist_tile['bist'] * 1e3:.1f} mV"
+    within = {level: worst_tile["droop"] <= level and bist_tile["bist"] <= level for level in (budget, limit)}
+    print(f"Budget: {figures} against {arguments.budget_mv:.1f} mV per rail, {'met' if within[budget] else 'missed'}")
+    print(f"Design margin: {figures} against {limit * 1e3:.1f} mV per rail ({arguments.budget_mv:.1f} mV less "
+          f"{arguments.margin_mv:.1f} mV), {'met' if within[limit] else 'missed'}")
+    verdict = "PASS" if within[budget] and within[limit] else "FAIL"
+    print(f"DROOP {verdict} {figures} of {limit * 1e3:.1f} mV per rail")
     return 0 if verdict == "PASS" else 1
+
+
+# Changes of the clock gates and memory accesses between the runs of a trace from cycle first to last
+def window_events(trace, first, last):
+    gates, memories, runs, _ = trace
+    starts = [run[0] for run in runs]
+    short = lambda path: path.split(".u_core.", 1)[-1]
+    events = []
+    number = max(0, bisect.bisect_right(starts, first) - 1)
+    previous = None
+    while number < len(runs) and runs[number][0] <= last:
+        begin, _, _, opened, accesses = runs[number]
+        if previous is not None and begin >= first:
+            was_open, was_accessed = previous
+            now = {memory for memory, _ in accesses}
+            before = {memory for memory, _ in was_accessed}
+            changes = [f"{short(gates[gate])} opens" for gate in sorted(opened - was_open)]
+            changes += [f"{short(gates[gate])} closes" for gate in sorted(was_open - opened)]
+            changes += [f"{short(memories[memory])} starts accesses" for memory in sorted(now - before)]
+            changes += [f"{short(memories[memory])} stops" for memory in sorted(before - now)]
+            if changes:
+                events.append(f"cycle {begin:,} " + ", ".join(changes))
+        previous = (opened, accesses)
+        number += 1
+    return events
 
 
 # Pair the core supply pads and join each pair to the tile nearest its midpoint on the core's edge
@@ -1480,8 +1661,7 @@ def report(results, arguments, budget, resonance, total_windows, solved_windows,
                                       for result in ranked[:10]))
     if with_bist:
         ranked = sorted(results, key=lambda result: -result["bist"])
-        print("BIST, judged against the same budget, from the bench's BIST trace with the workload's mean data "
-              "charge: worst tiles " + ", ".join(f"{result['tile']} {result['bist'] * 1e3:.1f} mV (BIST cycles "
+        print("BIST, judged against the same budget, from the bench's BIST trace: worst tiles " + ", ".join(f"{result['tile']} {result['bist'] * 1e3:.1f} mV (BIST cycles "
                                                  f"{result['bist_window']['first']:,} to "
                                                  f"{result['bist_window']['last']:,})" for result in ranked[:10]))
     else:

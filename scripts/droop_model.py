@@ -173,6 +173,16 @@ def solve_window(model, window, period_ns, work, tag):
     return droop
 
 
+def spread_window(window):
+    """The same window with the core's charge in each cycle shared evenly by every tile. Its droop at a tile is the
+    package's response to the whole core, and the rest of the tile's droop is local."""
+    lists = list(window["cycles"].values())
+    count = len(lists)
+    even = [tuple(sum(tile[index][part] for tile in lists) / count for part in range(3))
+            for index in range(len(lists[0]))]
+    return {"focus": window["focus"], "cycles": {name: even for name in window["cycles"]}}
+
+
 def resonance_mhz(model):
     capacitance = sum(tile["c_pf"] for tile in model["tiles"]) * 1e-12
     conductance = sum(1.0 / (pad["l_nh"] * 1e-9) for pad in model["pads"])

@@ -1,5 +1,6 @@
 #!/bin/sh
-# The droop estimate must fail on a heavy tile far from the supply pair, and pass once the pair stands below it
+# The droop estimate must fail on a heavy tile far from the supply pair, pass once the pair stands below it, and
+# fail that layout again on a design margin that its worst tile exceeds
 set -u
 here=$(dirname "$0")
 work=${WORK:-build/checks/bad_droop_tile}
@@ -13,7 +14,7 @@ estimate() {
   python3 scripts/droop_estimate.py --table "$inputs/instances.tsv" --activity "$inputs/activity.tcl" \
     --def "$def" --netlist "$inputs/netlist.v" --spef "$inputs/parasitics.spef" \
     --trace "$inputs/gates.trace" --caps "$inputs/caps.csv" --columns 2 --rows 1 --package-nh 0.001 \
-    --budget-mv 10 --work "$work/decks" "$@"
+    --budget-mv 10 --margin-mv 0 --work "$work/decks" "$@"
 }
 margin() {
   awk -F, -v tile="$1" '$1 == tile { print $19 }' "$2"
@@ -50,5 +51,16 @@ if [ "$status" -ne 0 ] || ! grep -q '^DROOP PASS ' "$work/moved.log"; then
   echo "bad_droop_tile: the estimate did not pass with the supply pair below x0y0 (exit $status)"
   exit 1
 fi
-echo "bad_droop_tile: the estimate failed on x0y0 and passed with the supply pair moved below it, as it must"
+# Judge the moved layout with a design margin that leaves 1 mV, which its worst tile exceeds within the budget
+echo "Estimating again with the supply pair below x0y0 and a design margin of 9 mV"
+estimate "$inputs/moved.def" --margin-mv 9 --csv "$work/margin.csv" >"$work/margin.log" 2>&1
+status=$?
+grep -E '^(FAIL|Budget|Design|DROOP)' "$work/margin.log"
+if [ "$status" -ne 1 ] || ! grep -q '^Budget: .* met$' "$work/margin.log" \
+    || ! grep -q '^Design margin: .* against 1.0 mV per rail (10.0 mV less 9.0 mV), missed$' "$work/margin.log" \
+    || ! grep -q '^DROOP FAIL ' "$work/margin.log"; then
+  echo "bad_droop_tile: the estimate did not fail on the design margin alone (exit $status)"
+  exit 1
+fi
+echo "bad_droop_tile: the estimate failed on x0y0, passed with the supply pair moved below it and failed that layout on the design margin alone, as it must"
 exit 0
