@@ -285,7 +285,7 @@ To run BIST over SPI in func mode, with the chip idle and both FIFOs empty, writ
 
 ``scripts/bist_fault_sim.py`` holds one output bit of each memory stuck in turn, and in one memory of each session a fault on the reads of word 0 and one on only the last read of word 511, and checks that BIST flags exactly that memory, started from the pins and over SPI, that the next BIST passes, and that each memory is accessed and clocked only in its own session. It runs on the RTL and on the routed netlist in ``make check``, and on the routed netlist in ``make signoff``.
 
-Scan replaces every functional flop, and the 102 spare flops stay out of the chains. In test mode the clock multiplexers put every flop on ``core_clk`` and bypass the inverted link and SPI clocks, so every chain shifts on the rising edge of one clock. The analysis and rotation clock gates and the forty gates of seldom-changing registers are open while ``scan_en`` is high. In capture those follow their functional enables, so a register behind a closed gate keeps its shifted value. Every reset synchronizer passes ``rst_n`` straight through. Hold ``rst_n`` high while you shift and capture, because ``rst_n`` low clears every flop at once, and change it only between clock pulses.
+Scan replaces every functional flop, and the 102 spare flops stay out of the chains. In test mode the clock multiplexers put every flop on ``core_clk`` and bypass the inverted link and SPI clocks, so every chain shifts on the rising edge of one clock. The analysis and rotation clock gates and the gates of seldom-changing registers and of the datapath are open while ``scan_en`` is high. In capture those follow their functional enables, so a register behind a closed gate keeps its shifted value. Every reset synchronizer passes ``rst_n`` straight through. Hold ``rst_n`` high while you shift and capture, because ``rst_n`` low clears every flop at once, and change it only between clock pulses.
 
 ===================  =============  ===========  ============================
 Step                 ``test_mode``  ``scan_en``  ``core_clk``
@@ -440,7 +440,7 @@ Releases 1.2 and 1.3 can be revised by a change of the metal and via masks alone
 
 Spare cells stand in 51 groups of 17, named ``spare_gNN_<cell>_<k>``, with their tie cells ``spare_gNN_tie_<k>``. Each group holds two ``inv_2``, two ``buf_2``, one ``dlygate4sd3_1``, two ``nand2_1``, two ``nor2_1``, one each of ``a22oi_1``, ``o21ai_1``, ``a21oi_1``, ``xor2_1`` and ``mux2_1``, two ``sdfrbpq_1`` and one ``antennanp`` diode. Every logic cell lies within 250 um, in x plus y, of a group. Every spare input is tied low, every output is open, and the spare flops sit in reset outside the chains. The spare cell stage's log (``build/deskew/logs/spares.log``) lists each group with its place, and ``runs/spares.png``, drawn from the placed layout of the release build, marks the groups in red and the revision ties in blue.
 
-``REVISION`` (0x06) reads the metal revision, 0 in release 1.2. Each of its eight bits is drawn as a tie-high and a tie-low cell side by side (``u_core.u_revision.gen_bit[i].u_tie.u_high`` and ``u_low``), and the bit's net runs from the tie of its value. ``ID`` does not change with a revision, so firmware tells the parts apart by ``REVISION``.
+``REVISION`` (0x06) reads the metal revision in bits 7:0, 0 in release 1.2, and from release 1.5 the number of the set of base layers in bits 15:8 (``BASE_LAYERS``, 5), which a metal-only change leaves. Each of its eight bits is drawn as a tie-high and a tie-low cell side by side (``u_core.u_revision.gen_bit[i].u_tie.u_high`` and ``u_low``), and the bit's net runs from the tie of its value. ``ID`` does not change with a revision, so firmware tells the parts apart by ``REVISION``.
 
 To make a metal-only revision:
 

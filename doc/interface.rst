@@ -155,8 +155,8 @@ Registers are 16 bits wide. Bits outside a register's fields read 0, and so does
    * - 0x06
      - ``REVISION``
      - RO
-     - revision
-     - 7:0, metal revision of the layout, 0 with each new set of base layers (see `Revision`_)
+     - see text
+     - 15:8 BASE_LAYERS, number of the set of base layers, 7:0 metal revision of the layout (see `Revision`_)
    * - 0x08
      - ``LINE_PIXELS``
      - RW
@@ -274,7 +274,7 @@ Writing 1 to two command bits at once carries out only the lowest of them and se
 Analysis pass
 -------------
 
-After ANALYSIS, the chip first clears its profiles (512 core cycles) and then takes one page of ``PAGE_LINES`` lines of ``LINE_PIXELS`` pixels. The first pixel must carry ``li_page`` and ``li_line``, and the first pixel of every later line ``li_line`` alone.
+After ANALYSIS, the chip first clears its profiles, one word of one profile memory in each core cycle, which takes 2,048 core cycles (512 up to release 1.4, which wrote all four memories in each cycle). It then takes one page of ``PAGE_LINES`` lines of ``LINE_PIXELS`` pixels. You may start the stream at once: pixels sent during the clear wait in the input FIFO, and ``li_ready`` holds the stream while it is full, so the page starts to flow about 17 us after the command. The first pixel must carry ``li_page`` and ``li_line``, and the first pixel of every later line ``li_line`` alone.
 
 1. Luma: Y = (77 R + 150 G + 29 B + 128) >> 8. A pixel is dark when Y < ``THRESHOLD``.
 2. Blocks: pixel (x, y) belongs to block (bx, by) = (x >> 4, y >> 4). Its count is the number of dark pixels in it, 0 to 256. A partial block at the right or bottom edge counts the pixels that exist.
@@ -367,6 +367,38 @@ The run takes a fixed number of cycles. Started from the pins, BIST starts at th
 Revision
 --------
 
-``REVISION`` gives the metal revision of the layout. Each revision made by a change of metal and via masks alone counts it up by one. ``ID`` does not change with it, so firmware can tell two revisions of one release apart by ``REVISION`` alone. Writes to ``REVISION`` are ignored.
+``ID`` names the chip and its ``TAPS`` and never changes. You tell the parts apart by ``REVISION``, whose bits 15:8 (``BASE_LAYERS``) give the number of the set of base layers and bits 7:0 the metal revision of the layout. A change of metal and via masks alone leaves ``BASE_LAYERS`` as it is and counts the metal revision up by one. A new set of base layers takes the next ``BASE_LAYERS`` value and starts the metal revision again at 0. Writes to ``REVISION`` are ignored.
 
-``ID`` names the chip and its ``TAPS``, and no release changes it. A new set of base layers starts ``REVISION`` again at 0, so releases 1.2, 1.3 and 1.4 all read ``ID`` 0xD5C2 and ``REVISION`` 0 as built, and the registers do not tell them apart. Release 1.4 differs from 1.3 only in the BIST schedule and its length (`Memory BIST`_), so firmware that waits for ``BIST_DONE`` or ``bist_done``, rather than counting cycles, runs unchanged on both. A tester tells them apart in a BIST from the pins: at the 5,139th rising edge after the release ``bist_done`` is high on release 1.3 and still low on release 1.4.
+Every release so far has had its own set of base layers, numbered from 0 at release 1.0, so release 1.5 reads ``BASE_LAYERS`` 5. Its first metal revision would read 0x0501. Releases 1.0 and 1.1 have no ``REVISION`` register and read 0 at address 0x06, as at any undefined address. Releases 1.2 to 1.4 give the metal revision alone and read 0 in bits 15:8. The registers therefore do not tell releases 1.0 to 1.4 apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - REVISION as built
+   * - 1.0
+     - 0xD5C2
+     - 0x0000
+   * - 1.1
+     - 0xD5C2
+     - 0x0000
+   * - 1.2
+     - 0xD5C2
+     - 0x0000
+   * - 1.3
+     - 0xD5C2
+     - 0x0000
+   * - 1.4
+     - 0xD5C2
+     - 0x0000
+   * - 1.5
+     - 0xD5C2
+     - 0x0500
+
+You find the length of a BIST run from ``BASE_LAYERS``:
+
+- ``BASE_LAYERS`` 5 or more: the part runs the BIST of `Memory BIST`_ for its set of base layers. On release 1.5 that is 10,260 edges from the pins, 10,257 periods from ``COMMAND.BIST``.
+- ``BASE_LAYERS`` 0: the part is release 1.4 or earlier, and the registers do not give the length. Wait for ``IRQ_STATUS.BIST_DONE`` or ``bist_done`` rather than counting cycles, which works on every release.
+
+A tester tells release 1.4 from 1.3 in a BIST from the pins: at the 5,139th rising edge after the release ``bist_done`` is high on release 1.3 and still low on release 1.4.

@@ -233,7 +233,7 @@ The core, link and SPI domains meet only in these places:
 Clock gating
 ------------
 
-Release 1.0 drew 43.7 mW on the workload run, of which 21.6 mW went to the flip-flops and 10.0 mW to the clock tree (run record of release 1.0 power). Most of the flip-flop power is the clock pins of registers that are clocked in every core cycle but change only on a register write, a coefficient write, a FIFO push, a scoring window or a BIST run. Release 1.1 stops those clocks with ten more kinds of clock gate, 40 gates in all. Each gate is a ``clock_gate`` wrapper around the kit's latch-based gate with a test enable (``sg13g2_slgcp_1``). Its latch is open while the clock is low, so an enable that is asserted in a cycle passes the rising edge at the end of that cycle, as the enable of a register with a load enable would. Every write therefore takes effect in the same cycle as in release 1.0.
+Release 1.0 drew 43.7 mW on the workload run, of which 21.6 mW went to the flip-flops and 10.0 mW to the clock tree (run record of release 1.0 power). Most of the flip-flop power is the clock pins of registers that are clocked in every core cycle but change only on a register write, a coefficient write, a FIFO push, a scoring window or a BIST run. Release 1.1 stops those clocks with ten more kinds of clock gate, 40 gates in all. Release 1.5 splits the register file's settings gate, which clocked 371 registers on every write, ``COMMAND`` and ``IRQ_STATUS`` included, into one gate for each group of addresses, and gives each pass's datapath a gate apart from its memories, 46 gates in all, so that a write clocks only its own group and BIST only the memories (section Power integrity). Each gate is a ``clock_gate`` wrapper around the kit's latch-based gate with a test enable (``sg13g2_slgcp_1``). Its latch is open while the clock is low, so an enable that is asserted in a cycle passes the rising edge at the end of that cycle, as the enable of a register with a load enable would. Every write therefore takes effect in the same cycle as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +250,26 @@ Release 1.0 drew 43.7 mW on the workload run, of which 21.6 mW went to the flip-
      - ``core_clk``
      - ``op_valid``
      - ``rdata``, ``ack_toggle`` (17)
-   * - ``u_regfile.u_settings_gate``
+   * - ``u_regfile.u_analysis_settings_gate``
      - ``core_clk``
-     - the register write strobe
-     - analysis and strip settings, step and start pairs and their low halves, ``coef_index``, ``irq_enable`` (371)
+     - a write to addresses 0x08 to 0x0B
+     - ``LINE_PIXELS``, ``PAGE_LINES``, ``THRESHOLD``, ``BIN_OFFSET`` (45)
+   * - ``u_regfile.u_strip_settings_gate``
+     - ``core_clk``
+     - a write to ``STRIP_ROWS`` or ``STRIP_COUNT``
+     - the strip settings (22)
+   * - ``u_regfile.u_step_gate``
+     - ``core_clk``
+     - a write to addresses 0x12 to 0x17
+     - the three step pairs and their low halves (144)
+   * - ``u_regfile.u_start_gate``
+     - ``core_clk``
+     - a write to addresses 0x18 to 0x1D
+     - the three start pairs and their low halves (144)
+   * - ``u_regfile.u_control_gate``
+     - ``core_clk``
+     - a write to ``IRQ_ENABLE``, ``COEF_INDEX`` or ``COEF_DATA``
+     - ``irq_enable``, ``coef_index`` (16)
    * - ``u_regfile.u_tan_gate``
      - ``core_clk``
      - a write to addresses 0x40 to 0x4f
@@ -285,7 +301,7 @@ Release 1.0 drew 43.7 mW on the workload run, of which 21.6 mW went to the flip-
 
 The registers behind a gate keep their own load enables, except the FIFO words, which lose their write decode to the gates. Every gate but the FIFO words' is also open while its registers' reset is asserted. The FIFO words have no reset. The registers then also reset on a clock edge, which a simulator needs when the reset is held low from power-up and never falls. The BIST controller's ``running`` and ``done`` registers and its start synchronizer stay on the free clock, so ``bist_done`` keeps its clock offset and a test start is seen while the sequencer is stopped. The sequencer's last read leaves the broadcast at the start of the eight FINISH cycles, and a collar compares it four cycles later, so every compare and the fall of ``A_BIST_EN`` are done before the gate closes. An assertion checks that the broadcast has been idle for four cycles whenever the gate is closed. The scorer's window covers every cycle in which one of its registers can change. Outside it the registers that hold data for the next stage (read tags, bin values, sums) keep their last values in place of following the profile memories' outputs, which no valid flag lets through. The scorer shares the profile memories' request lines with the accumulator by an OR, so an assertion checks that its requests are 0 whenever its window is closed. ``command``, ``command_valid``, ``irq_status``, ``irq``, the synchronizers, the pass control and the datapath pipelines stay as they were. The analysis and rotation gates of release 1.0 are unchanged.
 
-Every new gate takes ``scan_en`` as its test enable. In shift mode every gate is open and the chains shift as before. In capture each gate follows its functional enable, which scan loads like any other register, so a closed gate holds its registers' shifted values and the enable logic can be tested. In bist mode ``scan_en`` is 0, and the sequencer gate opens on the synchronized test start, as it does on the SPI command in functional mode. The memory wrappers stay behind the analysis and rotation gates. From release 1.4 these two gates also take ``scan_en`` as their test enable, in place of ``test_mode``, so that in bist mode they follow the BIST sessions as they do in functional mode (section BIST and scan). Like the other gates they are open while the chip reset is asserted, so that a memory whose BIST was cut by a reset sees ``A_BIST_EN`` fall with its clock running.
+Every new gate takes ``scan_en`` as its test enable. In shift mode every gate is open and the chains shift as before. In capture each gate follows its functional enable, which scan loads like any other register, so a closed gate holds its registers' shifted values and the enable logic can be tested. In bist mode ``scan_en`` is 0, and the sequencer gate opens on the synchronized test start, as it does on the SPI command in functional mode. The memory wrappers stay behind the analysis and rotation gates. From release 1.4 these two gates also take ``scan_en`` as their test enable, in place of ``test_mode``, so that in bist mode they follow the BIST sessions as they do in functional mode (section BIST and scan). Like the other gates they are open while the chip reset is asserted, so that a memory whose BIST was cut by a reset sees ``A_BIST_EN`` fall with its clock running. From release 1.5 the analysis and rotation gates clock only the memory wrappers. Each pass's datapath (``u_decimator``, ``u_profile_acc`` and ``u_scorer``, or ``u_hshear1``, ``u_vshear`` and ``u_hshear2``) has a gate of its own from ``core_clk``, ``u_analysis_logic_gate`` or ``u_rotation_logic_gate``, which the pass control opens with the pass gate for a pass or a pipeline reset but never while BIST runs. BIST then clocks the memories and their port registers alone, and the idle datapath draws no clock current in the sessions. The datapath's registers reset without a clock, as in the idle session of release 1.4.
 
 Each gate stands beside its registers, and the tree below a gate is built from the gate's output, so it stops with the gate. The input FIFO's word gates take the link clock behind the test clock mux, so their words shift on ``core_clk`` in test mode. The sequencer gate feeds the nine collars beside their memories, so its tree spans the memory rows, and the hold of each ``A_BIST_*`` input is timed like the functional inputs at every corner. The timer checks each gate's enable against the rising edge at its clock pin (a clock gating check) in every mode at every corner. The enables come from registers in the same domain through a few gates, and the gate's clock arrives ahead of its registers' clocks by the depth of the tree below it, which the check allows for. In shift and bist modes the reset term comes from the ``rst_n`` pin through the bypassed reset synchronizers, and is timed as an input path with the test modes' input budget. No gate needs a timing exception.
 
@@ -310,7 +326,7 @@ The strip buffer holds 32 rows, and the input may run at most 31 rows ahead of t
 BIST and scan
 -------------
 
-March C- makes 10 accesses to each of a memory's 512 words, 5,120 core cycles. The sequencer runs it twice, in two sessions with one SWITCH cycle between them. The first session tests the memories behind the analysis gate (the four profile memories and the row memory), the second those behind the rotation gate (the four strip memories). The sequencer broadcasts the address, data and write and read enables through one pipeline register per collar, with a memory enable for each session, and each collar compares its memory's output register one cycle after it loads. The grouping is a parameter of ``bist_ctrl`` (``SECOND_SESSION``, a bit for each memory in the order of ``BIST_FAIL``), from which the controller also derives which pass gate each session needs.
+March C- makes 10 accesses to each of a memory's 512 words, 5,120 core cycles. The sequencer runs it twice, in two sessions with one SWITCH cycle between them. The first session tests the memories behind the analysis gate (the four profile memories and the row memory), the second those behind the rotation gate (the four strip memories). The sequencer broadcasts the address, data and write and read enables through one pipeline register per collar, with a memory enable for each session, and each collar compares its memory's output register one cycle after it loads. The collar drives the data pins (``A_BIST_DIN``) from a register of its own that loads only on a write, so the 64 pins keep their level through the reads of a March element. From release 1.0 to 1.4 they followed the broadcast data bit, which on a read is the expected value, and toggled in almost every cycle. The grouping is a parameter of ``bist_ctrl`` (``SECOND_SESSION``, a bit for each memory in the order of ``BIST_FAIL``), from which the controller also derives which pass gate each session needs.
 
 Running all nine memories at once drew 25.7 mV a rail in the worst tile of the droop estimate, against 18 mV (section Power integrity). Half of that comes from the memories' access current and half from both pass trees clocked together. The schedule therefore puts each pass gate's memories in one session and closes the other gate while that session runs. Both gates are open in SETUP and FINISH, where ``A_BIST_EN`` rises and falls with every clock running. The second session's gate closes from the end of the second RUN cycle, before the first access, and opens again for the edge of the second session's first access. The first session's gate passes the edge at which the data register beside each of its memories takes the last read, and closes from the next. So the two pass trees are never clocked together with an access, and the memory current steps from one session's memories to the other's with one cycle between. The estimate of each schedule that was tried on the release 1.3 layout, with the BIST trace of the bench (run record of the BIST schedules):
 
@@ -499,6 +515,8 @@ The board must hold ``VDD`` - ``VSS`` at the package's core supply pins within 1
 
 The budget follows from the limits alone. A board that holds its pins to +-2% leaves 12 mV a rail, and the integration notes say so.
 
+The design keeps a margin of 1.8 mV a rail under the budget, a tenth of the dynamic share, and every tile must droop 16.2 mV a rail or less in the workload and in BIST. The estimate below is first order. Its package comes from a requirement and not a measured part, its decap capacitance from AC runs at one bias, and its charge from a power table without glitches, and a rebuilt clock tree alone has moved its worst tile by 0.1 mV. A design that meets the budget only within the error of those inputs has not shown that it meets it. The margin is judged as a limit of its own beside the budget, so that a miss of either is seen.
+
 Estimate
 ~~~~~~~~
 
@@ -523,10 +541,10 @@ Charge. Each tile draws three kinds of charge in a cycle, each with its own shap
      - the macro's access energy in its timing view for the operation, read, write or both, over 1.20 V, in each cycle in which the simulation shows ``A_MEN`` asserted
      - even, from 1.0 to 4.8 ns, the macro's clock-to-output time
    * - data
-     - the power tool's mean charge of the tile's instances on the workload, (internal + switching) / (1.20 V x 120 MHz), less the clock charge above at each gate's mean duty. It is drawn with the tile's clocked registers, in proportion to their clock charge in that cycle, and in every second cycle at twice the mean, because a pixel is taken every second cycle. Its mean stays the power tool's.
+     - the power tool's mean charge of the tile's instances on the workload, (internal + switching) / (1.20 V x 120 MHz), less the clock charge above at each gate's mean duty. It is drawn with the clocked registers of the tile and its eight neighbours, in proportion to their clock charge in that cycle, and in every second cycle at twice the mean, because a pixel is taken every second cycle. Its mean stays the power tool's. The neighbours count because a tile's logic is driven by registers within about a tile of it. Drawn with its own registers alone, a tile that held only coefficient registers, clocked on a coefficient write, and the read multiplexers beside them took its whole mean in the few cycles of the coefficient writes, 143 pC in one cycle, although the multiplexers switch with the shears' registers in every cycle of a rotation pass.
      - even, from 1.5 to 5.5 ns
 
-A simulation of the workload records which gates pass each edge and which memories are accessed, so the model is driven with the cycles that the workload really runs. For every tile the model runs its worst cycle with the 64 cycles before it and 8 after it. The droop is the fall of ``VDD`` - ``VSS`` below the tile's static level at the mean current of the worst cycle and the 8 after it. The static level moves with the mean current, and the static drop belongs to its own share of the budget, so the droop is measured from the level of the same current. The mean charge of the model must lie within 0.8 to 1.25 times the power tool's, or the check fails.
+A simulation of the workload records which gates pass each edge and which memories are accessed, so the model is driven with the cycles that the workload really runs. For every tile the model runs its worst cycle with the 64 cycles before it and 8 after it. The droop is the fall of ``VDD`` - ``VSS`` below the tile's static level at the mean current of the worst cycle and the 8 after it. The static level moves with the mean current, and the static drop belongs to its own share of the budget, so the droop is measured from the level of the same current. The mean charge of the model must lie within 0.8 to 1.25 times the power tool's, or the check fails. For each window whose worst tile comes within 2 mV a rail of the budget, the estimate lists the gates that open or close and the memories that start or stop accesses in it, and splits that tile's droop into the package's response to the whole core and the rest, which is local. The package's share is the droop of the same tile in the same window with the core's charge in each cycle shared evenly by every tile.
 
 Capacitance. Only capacitance between ``VDD`` and ``VSS`` counts:
 
@@ -548,7 +566,7 @@ Capacitance. Only capacitance between ``VDD`` and ``VSS`` counts:
 
 Every input is joined by instance name, and the check fails on an instance of the power table that the layout lacks or the reverse, on a master without an AC result, on a clock pin that the trace of the netlist cannot follow to a gate or the root, on a simulation that does not span the workload, and on a tile without capacitance.
 
-The same model runs BIST from a second trace, the bench's BIST run with the same gate and memory monitors. BIST is one of the chip's three modes, timed at the same corner as the functional mode, so it is judged against the same 18 mV a rail. The monitors follow the port that each macro takes, the BIST port while ``A_BIST_EN`` is high, and each access is charged from the macro's typical timing view for its own operation (a read 68.9 pJ, a write 80.0 pJ on a 512 x 64 macro). The clock gates are those of the trace. The datapath is stalled in BIST, so each tile's data charge is the workload's mean, in every cycle. The estimate finds the BISTs in the trace by the sequencer's gate, and fails unless there are as many as the bench ran and each gives every memory exactly the 2,560 reads and 2,560 writes of one March C-.
+The same model runs BIST from a second trace, the bench's BIST run with the same gate and memory monitors. BIST is one of the chip's three modes, timed at the same corner as the functional mode, so it is judged against the same 18 mV a rail. The monitors follow the port that each macro takes, the BIST port while ``A_BIST_EN`` is high, and each access is charged from the macro's typical timing view for its own operation (a read 68.9 pJ, a write 80.0 pJ on a 512 x 64 macro). The clock gates are those of the trace. Each tile's data charge in a session is its own: ``make check-bist-ir`` runs sign-off's power analysis over a window of each session of the bench's first BIST, and the estimate takes each tile's charge from that table less the clock edges at the duty that the trace gives in the same window, in every cycle of the session. A cycle between the sessions takes the lower of the two. Up to release 1.4 BIST took the workload's mean, which understated it: on the release 1.4 layout the sessions drew 64.7 and 83.5 pC a cycle against the workload's 48.4, because the idle datapath was clocked and the data pins of every memory toggled in every cycle (run record of the release 1.5 droop changes). The estimate finds the BISTs in the trace by the sequencer's gate, and fails unless there are as many as the bench ran and each gives every memory exactly the 2,560 reads and 2,560 writes of one March C-.
 
 Decoupling cells
 ~~~~~~~~~~~~~~~~
@@ -719,7 +737,7 @@ Every input of a spare is tied low through a tie cell, at most 8 inputs on each 
 Revision register
 ~~~~~~~~~~~~~~~~~
 
-``REVISION`` (0x06, read-only) gives the metal revision in bits 7:0, 0 in release 1.2. Each bit comes from a ``revision_tie`` wrapper, one file like the clock gate's, which places a tie-high cell (``sg13g2_tiehi``) and a tie-low cell (``sg13g2_tielo``) and drives the bit from one of them. Synthesis keeps both cells, and the layout keeps both with the bit's net (``set_dont_touch``), because repair otherwise merges ties that drive the same value. The unused tie has no net, so the spare cell stage puts it beside the used one, and the floorplan check holds each pair within 10 um with exactly one tie driving the bit's net into the register file's read multiplexer. A revision moves the net from one tie's output to the other's. The new wire runs on Metal2 to Metal5 with vias from ``Via1``, and the metal fill around it is drawn again, so the change touches the metal and via masks only and leaves the other tie's output open. The bits have no flops, so the value holds from power-up and is the same in every mode. ``ID`` keeps its value. The RTL of a revision is the base RTL with the revision's fix, if it has one, and the constant ``REVISION`` of the ``revision`` module raised, and the changed layout is proved equal to it. A revision that only counts up the register changes that constant alone. The testbench takes the expected value of ``REVISION`` from its ``+revision`` argument, 0 by default, so the same bench checks a revision's netlist.
+``REVISION`` (0x06, read-only) gives the metal revision in bits 7:0, 0 in release 1.2. From release 1.5 its bits 15:8 (``BASE_LAYERS``) give the number of the set of base layers, 5 in release 1.5, as a constant of the ``revision`` module (``BASE_LAYERS``) that synthesis folds into the read multiplexer, so it lies in the base layers and a metal-only change leaves it. The interface description lists what each release reads, and ``make check`` fails unless the RTL's value is that of the newest release listed and differs from every earlier one. Each bit comes from a ``revision_tie`` wrapper, one file like the clock gate's, which places a tie-high cell (``sg13g2_tiehi``) and a tie-low cell (``sg13g2_tielo``) and drives the bit from one of them. Synthesis keeps both cells, and the layout keeps both with the bit's net (``set_dont_touch``), because repair otherwise merges ties that drive the same value. The unused tie has no net, so the spare cell stage puts it beside the used one, and the floorplan check holds each pair within 10 um with exactly one tie driving the bit's net into the register file's read multiplexer. A revision moves the net from one tie's output to the other's. The new wire runs on Metal2 to Metal5 with vias from ``Via1``, and the metal fill around it is drawn again, so the change touches the metal and via masks only and leaves the other tie's output open. The bits have no flops, so the value holds from power-up and is the same in every mode. ``ID`` keeps its value. The RTL of a revision is the base RTL with the revision's fix, if it has one, and the constant ``REVISION`` of the ``revision`` module raised, and the changed layout is proved equal to it. A revision that only counts up the register changes that constant alone. The testbench takes the expected metal revision from its ``+revision`` argument, 0 by default, and ``BASE_LAYERS`` from ``+base_layers``, 5 by default, so the same bench checks a revision's netlist.
 
 The change stage
 ~~~~~~~~~~~~~~~~

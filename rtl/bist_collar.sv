@@ -29,6 +29,7 @@ module bist_collar #(
 
   logic       clear;
   logic       data;
+  logic       write_data;
   logic [2:0] check;
   logic [1:0] expect_one;
   logic       mismatch;
@@ -54,8 +55,19 @@ module bist_collar #(
     end
   end
 
+  // Change the write data only on a write
+  // The data pins then keep their level through the reads of a March element
+  // and do not toggle in every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= 1'b0;
+    end else if (seq_men & seq_wen) begin
+      write_data <= seq_data;
+    end
+  end
+
   // Drive solid data on every bit
-  assign bist_din = {WIDTH{data}};
+  assign bist_din = {WIDTH{write_data}};
   assign bist_bm  = {WIDTH{1'b1}};
 
   // Follow the sequencer's read schedule to the cycle in which dout shows the word

@@ -35,8 +35,12 @@ module deskew_core #(
   logic        spi_sclk_n;
   logic        analysis_clk;
   logic        rotation_clk;
+  logic        analysis_logic_clk;
+  logic        rotation_logic_clk;
   logic        analysis_enable;
   logic        rotation_enable;
+  logic        analysis_logic_enable;
+  logic        rotation_logic_enable;
   logic        core_rst_n;
   logic        pipe_rst_n;
   logic        link_rst_n;
@@ -202,8 +206,9 @@ module deskew_core #(
   logic        bist_analysis_close;
   logic        bist_rotation_close;
 
-  // Metal revision
+  // Metal revision and base-layer set
   logic [7:0]  revision;
+  logic [7:0]  base_layers;
   logic [3:0]        strip_bist_en;
   logic [3:0]        strip_bist_men;
   logic [3:0]        strip_bist_wen;
@@ -282,6 +287,21 @@ module deskew_core #(
     .enable     (rotation_enable | ~core_rst_n),
     .test_enable(scan_en),
     .clk_out    (rotation_clk)
+  );
+
+  // Gate each pass's datapath behind its pass gate, closed in BIST
+  clock_gate u_analysis_logic_gate (
+    .clk        (analysis_clk),
+    .enable     (analysis_logic_enable | ~core_rst_n),
+    .test_enable(scan_en),
+    .clk_out    (analysis_logic_clk)
+  );
+
+  clock_gate u_rotation_logic_gate (
+    .clk        (rotation_clk),
+    .enable     (rotation_logic_enable | ~core_rst_n),
+    .test_enable(scan_en),
+    .clk_out    (rotation_logic_clk)
   );
 
   // Synchronize the resets
@@ -464,9 +484,10 @@ module deskew_core #(
     .rdata     (rdata)
   );
 
-  // Metal revision
+  // Metal revision and base-layer set
   revision u_revision (
-    .value(revision)
+    .value      (revision),
+    .base_layers(base_layers)
   );
 
   // Registers
@@ -511,6 +532,7 @@ module deskew_core #(
     .bist_done    (bist_done),
     .bist_fail    (bist_fail),
     .revision     (revision),
+    .base_layers  (base_layers),
     .irq_events   (irq_events),
     .peak         (peak),
     .score_prev   (score_prev),
@@ -560,6 +582,8 @@ module deskew_core #(
     .fifo_reset_req (fifo_reset_req),
     .analysis_enable(analysis_enable),
     .rotation_enable(rotation_enable),
+    .analysis_logic_enable(analysis_logic_enable),
+    .rotation_logic_enable(rotation_logic_enable),
     .bist_start     (bist_start),
     .bist_running   (bist_running),
     .bist_analysis_close(bist_analysis_close),
@@ -576,7 +600,7 @@ module deskew_core #(
 
   // Analysis pass
   decimator u_decimator (
-    .clk        (analysis_clk),
+    .clk        (analysis_logic_clk),
     .rst_n      (pipe_rst_n),
     .start      (start_analysis),
     .line_pixels(line_pixels),
@@ -601,7 +625,7 @@ module deskew_core #(
   );
 
   profile_acc u_profile_acc (
-    .clk        (analysis_clk),
+    .clk        (analysis_logic_clk),
     .rst_n      (pipe_rst_n),
     .start      (start_analysis),
     .clear_done (clear_done),
@@ -624,7 +648,7 @@ module deskew_core #(
   );
 
   scorer u_scorer (
-    .clk       (analysis_clk),
+    .clk       (analysis_logic_clk),
     .rst_n     (pipe_rst_n),
     .scan_en   (scan_en),
     .start     (start_score),
@@ -650,7 +674,7 @@ module deskew_core #(
     .TAPS      (TAPS),
     .IN_COLUMNS(128)
   ) u_hshear1 (
-    .clk        (rotation_clk),
+    .clk        (rotation_logic_clk),
     .rst_n      (pipe_rst_n),
     .in_valid   (rot_valid),
     .in_ready   (rot_ready),
@@ -671,7 +695,7 @@ module deskew_core #(
   vshear #(
     .TAPS(TAPS)
   ) u_vshear (
-    .clk        (rotation_clk),
+    .clk        (rotation_logic_clk),
     .rst_n      (pipe_rst_n),
     .in_valid   (h1_valid),
     .in_ready   (h1_ready),
@@ -702,7 +726,7 @@ module deskew_core #(
     .TAPS      (TAPS),
     .IN_COLUMNS(129 - TAPS)
   ) u_hshear2 (
-    .clk        (rotation_clk),
+    .clk        (rotation_logic_clk),
     .rst_n      (pipe_rst_n),
     .in_valid   (v_valid),
     .in_ready   (v_ready),

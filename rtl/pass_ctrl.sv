@@ -53,6 +53,8 @@ module pass_ctrl #(
   output logic        fifo_reset_req,
   output logic        analysis_enable,
   output logic        rotation_enable,
+  output logic        analysis_logic_enable,
+  output logic        rotation_logic_enable,
 
   // BIST
   output logic        bist_start,
@@ -451,6 +453,20 @@ module pass_ctrl #(
     end else begin
       analysis_enable <= analysis | (bist_running ? ~bist_analysis_close : pipe_reset_req);
       rotation_enable <= rotation | (bist_running ? ~bist_rotation_close : pipe_reset_req);
+    end
+  end
+
+  // Open the datapath's gates with the pass gates, but never in BIST
+  // BIST needs only the memories and their port registers, and the idle
+  // datapath would otherwise draw its clock current in every BIST cycle. Its
+  // registers reset without a clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      analysis_logic_enable <= 1'b0;
+      rotation_logic_enable <= 1'b0;
+    end else begin
+      analysis_logic_enable <= analysis | (~bist_running & pipe_reset_req);
+      rotation_logic_enable <= rotation | (~bist_running & pipe_reset_req);
     end
   end
 

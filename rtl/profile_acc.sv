@@ -29,23 +29,30 @@ module profile_acc (
 );
 
   // Clear all bins
-  logic       clearing;
-  logic [8:0] clear_addr;
+  // The clear writes one memory in each cycle, in turn, so that the supply
+  // carries one memory's write current and not four at the start of a pass.
+  logic        clearing;
+  logic [10:0] clear_count;
+  logic [8:0]  clear_addr;
+  logic [1:0]  clear_ram;
+
+  assign clear_addr = clear_count[10:2];
+  assign clear_ram  = clear_count[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b0;
-      clear_addr <= 9'd0;
+      clear_count <= 11'd0;
       clear_done <= 1'b0;
     end else if (start) begin
       clearing <= 1'b1;
-      clear_addr <= 9'd0;
+      clear_count <= 11'd0;
       clear_done <= 1'b0;
     end else begin
-      clear_done <= clearing & (clear_addr == 9'd511);
+      clear_done <= clearing & (clear_count == 11'd2047);
       if (clearing) begin
-        clear_addr <= clear_addr + 9'd1;
-        if (clear_addr == 9'd511) begin
+        clear_count <= clear_count + 11'd1;
+        if (clear_count == 11'd2047) begin
           clearing <= 1'b0;
         end
       end
@@ -252,12 +259,14 @@ module profile_acc (
   // so one request register set per memory serves both.
   logic [3:0]       read_hit;
   logic [3:0]       write_hit;
+  logic [3:0]       clear_hit;
   logic [3:0][15:0] write_data;
   logic [3:0][3:0]  lane_enable;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       read_hit[m] = bin_hit & (s3_ram == 2'(m));
+      clear_hit[m] = clearing & (clear_ram == 2'(m));
       write_hit[m] = token_valid[4] & (token_ram[4] == 2'(m));
     end
   end
@@ -272,8 +281,8 @@ module profile_acc (
       lane_enable <= '0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        ram_men[m] <= clearing | read_hit[m] | write_hit[m];
-        ram_wen[m] <= clearing | write_hit[m];
+        ram_men[m] <= clear_hit[m] | read_hit[m] | write_hit[m];
+        ram_wen[m] <= clear_hit[m] | write_hit[m];
         ram_ren[m] <= read_hit[m];
         if (clearing) begin
           ram_addr[m] <= clear_addr;
@@ -304,5 +313,13 @@ module profile_acc (
       end
     end
   end
+
+  // Check that at most one profile memory is written in a cycle
+  property one_write;
+    @(posedge clk) disable iff (!rst_n)
+      $onehot0(ram_wen);
+  endproperty
+
+  assert property (one_write);
 
 endmodule

@@ -52,6 +52,7 @@ module regfile #(
   input  logic         bist_done,
   input  logic [8:0]   bist_fail,
   input  logic [7:0]   revision,
+  input  logic [7:0]   base_layers,
   input  logic [7:0]   irq_events,
 
   // Analysis results
@@ -85,7 +86,16 @@ module regfile #(
   logic        tan_write;
   logic        request_clk;
   logic        answer_clk;
-  logic        settings_clk;
+  logic        analysis_settings_clk;
+  logic        strip_settings_clk;
+  logic        step_clk;
+  logic        start_clk;
+  logic        control_clk;
+  logic        analysis_settings_write;
+  logic        strip_settings_write;
+  logic        step_write;
+  logic        start_write;
+  logic        control_write;
   logic        tan_clk;
   logic        result_clk;
   logic [15:0] step1_low;
@@ -134,11 +144,48 @@ module regfile #(
     .clk_out    (answer_clk)
   );
 
-  clock_gate u_settings_gate (
+  // Gate each group of written registers on a write to its own addresses
+  // One gate for all of them clocked 371 registers on every write, COMMAND
+  // and IRQ_STATUS included, which stepped the supply current.
+  assign analysis_settings_write = write_strobe && op_addr[6:2] == 5'b00010;
+  assign strip_settings_write    = write_strobe && (op_addr == 7'h10 || op_addr == 7'h11);
+  assign step_write              = write_strobe && op_addr >= 7'h12 && op_addr <= 7'h17;
+  assign start_write             = write_strobe && op_addr >= 7'h18 && op_addr <= 7'h1d;
+  assign control_write           = write_strobe && (op_addr == 7'h04 || op_addr == 7'h20 || op_addr == 7'h21);
+
+  clock_gate u_analysis_settings_gate (
     .clk        (clk),
-    .enable     (write_strobe | in_reset),
+    .enable     (analysis_settings_write | in_reset),
     .test_enable(scan_en),
-    .clk_out    (settings_clk)
+    .clk_out    (analysis_settings_clk)
+  );
+
+  clock_gate u_strip_settings_gate (
+    .clk        (clk),
+    .enable     (strip_settings_write | in_reset),
+    .test_enable(scan_en),
+    .clk_out    (strip_settings_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk        (clk),
+    .enable     (step_write | in_reset),
+    .test_enable(scan_en),
+    .clk_out    (step_clk)
+  );
+
+  clock_gate u_start_gate (
+    .clk        (clk),
+    .enable     (start_write | in_reset),
+    .test_enable(scan_en),
+    .clk_out    (start_clk)
+  );
+
+  clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (control_write | in_reset),
+    .test_enable(scan_en),
+    .clk_out    (control_clk)
   );
 
   clock_gate u_tan_gate (
@@ -190,7 +237,7 @@ module regfile #(
   end
 
   // Write the analysis settings
-  always_ff @(posedge settings_clk or negedge rst_n) begin
+  always_ff @(posedge analysis_settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_pixels <= 14'd4960;
       page_lines  <= 14'd7016;
@@ -221,7 +268,7 @@ module regfile #(
   end
 
   // Write the strip geometry
-  always_ff @(posedge settings_clk or negedge rst_n) begin
+  always_ff @(posedge strip_settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       strip_rows  <= 14'd64;
       strip_count <= 8'd1;
@@ -235,28 +282,37 @@ module regfile #(
   end
 
   // Store low halves, update the pair on the high half
-  always_ff @(posedge settings_clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step1_low  <= '0;
-      step2_low  <= '0;
-      step3_low  <= '0;
+      step1_low <= '0;
+      step2_low <= '0;
+      step3_low <= '0;
+      step1     <= '0;
+      step2     <= '0;
+      step3     <= '0;
+    end else if (write_strobe) begin
+      case (op_addr)
+        7'h12: step1_low <= op_wdata;
+        7'h13: step1     <= {op_wdata, step1_low};
+        7'h14: step2_low <= op_wdata;
+        7'h15: step2     <= {op_wdata, step2_low};
+        7'h16: step3_low <= op_wdata;
+        7'h17: step3     <= {op_wdata, step3_low};
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
       start1_low <= '0;
       start2_low <= '0;
       start3_low <= '0;
-      step1      <= '0;
-      step2      <= '0;
-      step3      <= '0;
       start1     <= '0;
       start2     <= '0;
       start3     <= '0;
     end else if (write_strobe) begin
       case (op_addr)
-        7'h12: step1_low  <= op_wdata;
-        7'h13: step1      <= {op_wdata, step1_low};
-        7'h14: step2_low  <= op_wdata;
-        7'h15: step2      <= {op_wdata, step2_low};
-        7'h16: step3_low  <= op_wdata;
-        7'h17: step3      <= {op_wdata, step3_low};
         7'h18: start1_low <= op_wdata;
         7'h19: start1     <= {op_wdata, start1_low};
         7'h1a: start2_low <= op_wdata;
@@ -281,7 +337,7 @@ module regfile #(
   assign coef_write = write_strobe && op_addr == 7'h21;
   assign coef_wdata = op_wdata[8:0];
 
-  always_ff @(posedge settings_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_index <= '0;
     end else if (write_strobe && op_addr == 7'h20) begin
@@ -305,7 +361,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge settings_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= '0;
     end else if (write_strobe && op_addr == 7'h04) begin
@@ -349,7 +405,7 @@ module regfile #(
       7'h03: read_value = {8'h00, irq_status};
       7'h04: read_value = {8'h00, irq_enable};
       7'h05: read_value = {7'h00, bist_fail};
-      7'h06: read_value = {8'h00, revision};
+      7'h06: read_value = {base_layers, revision};
       7'h08: read_value = {2'b00, line_pixels};
       7'h09: read_value = {2'b00, page_lines};
       7'h0a: read_value = {8'h00, threshold};
@@ -407,5 +463,18 @@ module regfile #(
       ack_toggle <= req_taken;
     end
   end
+
+  // Check that each settings gate passes an edge only for a write to its own addresses
+  // The reset term is sampled with the write, because the edge that releases the
+  // reset still passes every gate.
+  property write_only(logic group_write);
+    disable iff (scan_en !== 1'b0) in_reset || group_write;
+  endproperty
+
+  assert property (@(posedge analysis_settings_clk) write_only(analysis_settings_write));
+  assert property (@(posedge strip_settings_clk) write_only(strip_settings_write));
+  assert property (@(posedge step_clk) write_only(step_write));
+  assert property (@(posedge start_clk) write_only(start_write));
+  assert property (@(posedge control_clk) write_only(control_write));
 
 endmodule

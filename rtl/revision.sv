@@ -1,10 +1,14 @@
-// Metal revision
+// Metal revision and base-layer set
 module revision (
-  output logic [7:0] value
+  output logic [7:0] value,
+  output logic [7:0] base_layers
 );
 
   // Change with a metal-only revision of the layout
   localparam logic [7:0] REVISION = 8'h00;
+
+  // Change with a new set of base layers, and set REVISION back to 0
+  localparam logic [7:0] BASE_LAYERS = 8'h05;
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_bit
     revision_tie #(
@@ -13,5 +17,8 @@ module revision (
       .value(value[bit_index])
     );
   end
+
+  // Drive the base-layer set as a plain constant, without ties, since only new base layers change it
+  assign base_layers = BASE_LAYERS;
 
 endmodule

@@ -86,4 +86,12 @@ module sram_512x64 (
 
   assert property (enables_low_around_bist_switch);
 
+  // Check that the BIST data pins change only on a BIST write
+  property bist_data_held;
+    @(posedge clk) disable iff (in_reset)
+      !$isunknown($past(bist_din)) && $changed(bist_din) |-> bist_men && bist_wen;
+  endproperty
+
+  assert property (bist_data_held);
+
 endmodule

@@ -152,6 +152,9 @@ def run_memory(simulator, files, work, fault, site, no_fault, timeout):
             misses.append(f"{run} schedule not confirmed")
     if "BIST FAULT PASS" not in lines:
         misses.append("no BIST FAULT PASS line")
+    errors = [line for line in lines if line.startswith("ERROR")]
+    if errors:
+        misses.append(f"{len(errors)} ERROR lines, such as an assertion of the RTL")
 
     fault = "no fault" if no_fault else f"A_DOUT[{stuck_bit}] stuck at {stuck_value}"
     if not no_fault and word is not None:
@@ -162,7 +165,7 @@ def run_memory(simulator, files, work, fault, site, no_fault, timeout):
     summary = f"{name:15s} bit {bit}, {fault}: {found or 'no result'}, {seconds:.1f} s, {verdict}"
     tail = []
     if misses:
-        tail = [line for line in lines if line.startswith("ERROR at")][:4] or lines[-8:]
+        tail = [line for line in lines if line.startswith("ERROR")][:4] or lines[-8:]
     return label, not misses, summary, tail, log
 
 

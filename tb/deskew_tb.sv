@@ -94,6 +94,7 @@ module deskew_tb;
   bit    checks_on = 1'b0;
   int    taps = 4;
   int    revision = 0;
+  int    base_layers = 5;
 
   // Case files
   logic [23:0] regs_entries [ENTRIES];
@@ -552,7 +553,7 @@ module deskew_tb;
     command_time = -1.0;
     #100;
     if (wait_for_clear && !rotation)
-      #(560.0 * core_period);
+      #(2100.0 * core_period);
     u_link.start_stream();
     if (rotation)
       fork
@@ -1390,7 +1391,7 @@ module deskew_tb;
     masks[IRQ_STATUS] = 16'h00FF;
     masks[IRQ_ENABLE] = 16'h00FF;
     masks[BIST_FAIL] = 16'h01FF;
-    masks[REVISION] = 16'h00FF;
+    masks[REVISION] = 16'hFFFF;
     masks[LINE_PIXELS] = 16'h3FFF;
     masks[PAGE_LINES] = 16'h3FFF;
     masks[THRESHOLD] = 16'h00FF;
@@ -1414,7 +1415,7 @@ module deskew_tb;
     expect_register("IRQ_STATUS", IRQ_STATUS, 16'h0000, 16'hFFFF);
     expect_register("IRQ_ENABLE", IRQ_ENABLE, 16'h0000, 16'hFFFF);
     expect_register("BIST_FAIL", BIST_FAIL, 16'h0000, 16'hFFFF);
-    expect_register("REVISION", REVISION, 16'(revision), 16'hFFFF);
+    expect_register("REVISION", REVISION, {8'(base_layers), 8'(revision)}, 16'hFFFF);
     expect_register("LINE_PIXELS", LINE_PIXELS, 16'd4960, 16'hFFFF);
     expect_register("PAGE_LINES", PAGE_LINES, 16'd7016, 16'hFFFF);
     expect_register("THRESHOLD", THRESHOLD, 16'd128, 16'hFFFF);
@@ -1531,8 +1532,8 @@ module deskew_tb;
         expect_register("undefined address after a write", 7'(a), 16'h0000, 16'hFFFF);
 
     // A write of every bit to REVISION changes neither it nor anything else
-    u_spi.write(REVISION, ~16'(revision));
-    expect_register("REVISION after a write", REVISION, 16'(revision), 16'hFFFF);
+    u_spi.write(REVISION, ~{8'(base_layers), 8'(revision)});
+    expect_register("REVISION after a write", REVISION, {8'(base_layers), 8'(revision)}, 16'hFFFF);
     expect_register("ID after a write to REVISION", ID, 16'hD5C0 + 16'(taps), 16'hFFFF);
     expect_register("undefined address after a write to REVISION", 7'h07, 16'h0000, 16'hFFFF);
     foreach (defined[i])
@@ -1813,11 +1814,12 @@ module deskew_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("revision=%d", revision));
+    void'($value$plusargs("base_layers=%d", base_layers));
     void'($urandom(seed));
     trials = 6;
     void'($value$plusargs("trials=%d", trials));
-    $display("NOTE: test %s, seed %0d, core period %0.3f ns, REVISION expected %0d", test_name, seed, core_period,
-             revision);
+    $display("NOTE: test %s, seed %0d, core period %0.3f ns, REVISION expected 0x%04h (BASE_LAYERS %0d, metal revision %0d)",
+             test_name, seed, core_period, {8'(base_layers), 8'(revision)}, base_layers, revision);
     case (test_name)
       "workload":      test_workload();
       "bist":          test_bist();
