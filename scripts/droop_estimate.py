@@ -1534,17 +1534,17 @@ def main():
               f"From cycle {entry['first'] - EVENT_LEAD:,}: {listed or 'no gate or memory changes'}")
     worst_tile = max(results, key=lambda result: result["droop"])
     bist_tile = max(results, key=lambda result: result["bist"])
+    limit = budget - arguments.margin_mv * 1e-3
     outlines = [outline(macros[master]["size"], x, y, orient)
                 for master, x, y, orient in components.values() if power.MACRO.match(master)]
     if arguments.png:
-        droop_png.draw(arguments.png, grid, results, budget, outlines)
+        droop_png.draw(arguments.png, grid, results, budget, outlines, limit)
         progress(f"Wrote {arguments.png}")
     if arguments.bist_png and bist_trace:
         droop_png.draw(arguments.bist_png, grid, [dict(result, droop=result["bist"]) for result in results], budget,
-                       outlines)
+                       outlines, limit)
         progress(f"Wrote {arguments.bist_png}")
     progress(f"Estimate took {time.monotonic() - start:.0f} s")
-    limit = budget - arguments.margin_mv * 1e-3
     figures = f"worst tile {worst_tile['tile']} {worst_tile['droop'] * 1e3:.1f} mV"
     if bist_trace:
         figures += f", BIST worst tile {bist_tile['tile']} {bist_tile['bist'] * 1e3:.1f} mV"

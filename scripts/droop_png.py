@@ -10,6 +10,7 @@ OUTLINE = (0, 0, 0)
 TILE_EDGE = (120, 120, 120)
 MACRO = (150, 200, 255)
 TEXT = (0, 0, 0)
+LEGEND_HEIGHT = 48
 
 # Glyphs of 5 x 7 dots, one string of five for each line
 GLYPHS = {
@@ -85,14 +86,15 @@ class Canvas:
         return len(words) * 6 * scale - scale
 
 
-def draw(path, grid, results, budget, macros):
+def draw(path, grid, results, budget, macros, limit=None):
     width = max(WIDTH, grid.columns * TILE_WIDTH + 2 * MARGIN)
     scale = (width - 2 * MARGIN) / (grid.x1 - grid.x0)
-    height = int((grid.y1 - grid.y0) * scale) + 2 * MARGIN
+    map_height = int((grid.y1 - grid.y0) * scale) + 2 * MARGIN
+    height = map_height + LEGEND_HEIGHT
     canvas = Canvas(width, height)
 
     def point(x, y):
-        return MARGIN + round((x - grid.x0) * scale), height - 1 - MARGIN - round((y - grid.y0) * scale)
+        return MARGIN + round((x - grid.x0) * scale), map_height - 1 - MARGIN - round((y - grid.y0) * scale)
 
     # Shade the tiles, then outline the macros and the core
     for result in results:
@@ -107,6 +109,29 @@ def draw(path, grid, results, budget, macros):
     left, bottom = point(grid.x0, grid.y0)
     right, top = point(grid.x1, grid.y1)
     canvas.frame(left, top, right, bottom, OUTLINE, 2)
+
+    # Frame every tile above the margin line
+    if limit is not None:
+        for result in results:
+            if result["droop"] > limit:
+                left, bottom = point(result["box"][0], result["box"][1])
+                right, top = point(result["box"][2], result["box"][3])
+                canvas.frame(left, top, right, bottom, OUTLINE, 4)
+
+    # Draw the colour scale in mV with the margin line and the budget
+    full = 1.25 * budget
+    bar_top = map_height + 4
+    bar_bottom = bar_top + 16
+    for x in range(MARGIN, width - MARGIN):
+        canvas.fill(x, bar_top, x, bar_bottom, shade((x - MARGIN) / (width - 2 * MARGIN) * full / budget))
+    canvas.frame(MARGIN, bar_top, width - MARGIN - 1, bar_bottom, OUTLINE)
+    marks = [(0.0, 1), (budget, 3)] + ([(limit, 3)] if limit is not None else [])
+    for value, thickness in marks:
+        x = MARGIN + round(value / full * (width - 2 * MARGIN - 1))
+        canvas.fill(x - thickness // 2, bar_top - 3, x + thickness // 2, bar_bottom + 3, OUTLINE)
+        words = f"{value * 1e3:.1f} mV"
+        canvas.text(min(max(MARGIN, x - canvas.text_width(words, 2) // 2), width - MARGIN - canvas.text_width(words, 2)),
+                    bar_bottom + 7, words, TEXT, 2)
 
     # Write the tile name and its droop in mV in the middle of each tile, as large as the narrowest tile allows
     texts = [(result, [result["tile"], f"{result['droop'] * 1e3:.1f}"]) for result in results]
