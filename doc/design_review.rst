@@ -462,3 +462,45 @@ The seventh review read the specification and the plan of release 1.4, in which 
      - bench run ``bist``, which waits 60 ns
 
 The review also worked these points and found no fault. Every memory gets exactly its 5,120 accesses on consecutive edges, 14 to 5,133 or 5,135 to 10,254 after the release, with no access at 5,134, in the pin and command runs and after a core reset, a link reset, both together or a new ``COMMAND.BIST`` injected at 21 points from SETUP through both sessions, every cycle from three before to four after the boundary, and FINISH (84 runs, each 10,257 periods with ``BIST_FAIL`` 0). A word changed just before the last read of each session set the right bit. ``A_BIST_EN`` rises at edge 9 and falls at edge 10,258 with both clocks running and no access within four edges. ``men_q`` stays 0 through BIST and no functional access was seen. The controller's session assertion is live, since a mutant that puts the strip collars in the first session fires it in every cycle. On the routed release 1.4 layout the gating checks of both pass gates keep 4.87 ns of setup and 0.90 ns of hold, and the close requests reach the enable registers with 0.143 ns of hold at the fast corner, in both bist and func mode, in a timing run without the sign-off's derating; sign-off's ``slack`` times them with it. The four new flops sit in one chain, and the chains hold 912 to 917 flops. In shift ``scan_en`` opens the pass gates as ``test_mode`` did. With ``rst_n`` low from power-up in bist mode, no register behind a pass gate is unknown at the release. No ATPG run was made, since no ATPG tool is installed.
+
+Review of the supply margin changes
+-----------------------------------
+
+The eighth review read the specification and the plan of release 1.5, which spreads the current steps of the profile clear, the register writes and BIST, and reads the set of base layers in ``REVISION``, and tried to break each change in simulation: a clear that is still running when the first block arrives, or is cut by a core or link reset, a pass started at once after another or after a BIST, each register group's write, BIST with the held write data and after a chip reset, the base-layer value after a metal change, and scan. Two more findings came from the estimate and the bench while the changes were laid out, and are listed last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - Nothing checked the three power changes. Copies of the RTL that put back the release 1.4 behaviour (the BIST data pins following the data bit, all four profile memories written in every cycle of the clear, the step and control gates opening on every write) passed every bench run, the bound BIST checkers and the fault simulation. ``A_BIST_DIN`` changed in 40,920 cycles of the ``bist`` run against 20, and 2,046 of the 2,048 clear cycles wrote more than one memory.
+     - moderate
+     - Assertions in the RTL: at most one profile memory written in a cycle, the BIST data pins of every memory changing only on a BIST write, and each settings gate passing an edge only for a write to its own addresses. The fault simulation fails on any error line of the simulator, which an assertion prints.
+     - bench runs ``bist`` (91,980 failures on the first copy), ``workload`` (2,048) and ``spi`` (797), and sign-off's bench, which fails on a failed assertion; the fault simulation, which fails all 13 faults on the first copy
+   * - M-2
+     - The documents still described release 1.4: the clear in 512 cycles, one settings gate of 371 registers, ``REVISION`` as the metal revision alone, the bench's 560-cycle wait, and a design margin that the estimate cited and the specification did not give.
+     - minor
+     - The interface description, the specification, the integration notes and the testbench notes give release 1.5's clear, gates, ``REVISION`` and margin.
+     - the documents
+   * - M-3
+     - The estimate drew a tile's data charge with that tile's own clocked registers. On the first layout of the changes, a tile that held only coefficient registers, clocked on a coefficient write, and the read multiplexers beside them took its whole mean charge in those cycles, 143 pC in one cycle, and drooped 18.4 mV a rail, although the multiplexers switch with the shears' registers in every cycle of a rotation pass.
+     - moderate
+     - The data charge is drawn with the clocked registers of the tile and its eight neighbours. The release 1.4 layout reads 17.8 mV (17.7 before) on the workload and the same BIST figures with it.
+     - the estimate in ``make signoff``
+   * - M-4
+     - Each pass's datapath gate, first taken from ``core_clk`` beside the pass gate, added 10.7 pC to the clock trees with every gate open and raised the workload's worst tile, in the rotation pass, from 15.1 to 16.2 mV a rail, on the margin line.
+     - moderate
+     - The datapath gates stand behind the pass gates, which recovers 1.4 pC of tree and 0.1 mV. The workload's worst tile keeps 0.1 mV to the margin line, which the README lists.
+     - the estimate in ``make signoff``, runs R18 and R19
+   * - M-5
+     - The project's simulator prints a failed assertion as an error line and lets the bench print ``BENCH PASS`` after it, and the fault simulation read only its bench's verdict.
+     - minor
+     - The fault simulation fails on any error line, as the droop traces and the BIST checker runs already did. Sign-off's bench fails on a failed assertion.
+     - the fault simulation, which failed on the copy of M-1
+
+The review also worked these points and found no fault. A 16 x 16 page streamed at once after the command was bit-exact with every profile word 0 after the clear, after power-up, after an analysis and after a rotation pass, after a core reset in mid-clear (at clear counts 149 and 1,144), after a link reset in mid-clear (1,844), after a full BIST and after a BIST cut by ``rst_n`` that left 1,540 words of March data. The pass control keeps the input stream waiting through the clear, so no block can reach the accumulator before it ends. Each register group still takes its write at the same edge as before, and all 371 registers stand behind one of the five gates. The held write data changes no write, no compare and no element's first write, and its reset value 0 is the first element's data, so a BIST cut by a chip reset and run again is unaffected. The ``make eco`` edit of the revision changes only the ``REVISION`` line, ``spi +revision=1`` reads 0x0501, and ``BASE_LAYERS`` is a constant folded into the read multiplexer, which a metal change cannot move. The changes add 11 flops (nine collar write-data registers and two bits of the clear count), all with a reset, which scan insertion takes like any other. No synthesis, layout or timing was run in the review; those are in the runs of the release.
