@@ -352,9 +352,9 @@ Budget and estimate
      - 36 mV
      - 18 mV
 
-``make check-droop`` runs the estimate on the routed build after sign-off. ``make signoff`` runs it with two more runs that must fail: one leaves the decap out, and one runs BIST on the release 1.3 schedule, all nine memories at once. It traces which clock gates open and which memories are accessed in every cycle of the workload (138,110 cycles) and of the bench's BIST run (five BISTs), takes each instance's charge from the power tool's table, the clock charge from the extracted clock nets and the timing views, and each memory access from the macro's timing view. The capacitance comes from AC analyses of the kit's transistor netlists in ngspice. A lumped model of the grid, one node for each of 24 x 8 tiles of 130 x 141.75 um, with the four supply pairs through the package, is solved in ngspice over each tile's worst cycle and the 64 cycles before it. The check fails where a tile droops more than 18 mV a rail below its static level, in the workload or in BIST, and it fails unless each traced BIST gives every memory the 2,560 reads and 2,560 writes of one March C-.
+``make check-droop`` runs the estimate on the routed build after sign-off and ``make check-bist-ir``. ``make signoff`` runs it with two more runs that must fail: one leaves the decap out, and one runs BIST on the release 1.3 schedule, all nine memories at once. It traces which clock gates open and which memories are accessed in every cycle of the workload (138,110 cycles) and of the bench's BIST run (five BISTs), takes each instance's charge from the power tool's table, the clock charge from the extracted clock nets and the timing views, and each memory access from the macro's timing view. The capacitance comes from AC analyses of the kit's transistor netlists in ngspice. A lumped model of the grid, one node for each of 24 x 8 tiles of 130 x 141.75 um, with the four supply pairs through the package, is solved in ngspice over each tile's worst cycle and the 64 cycles before it. The check fails where a tile droops more than 16.2 mV a rail below its static level, in the workload or in BIST, which is the 18 mV budget less the design margin of 1.8 mV that the specification keeps for the error of a first-order estimate, and it reports the budget's judgment beside the margin's. It fails unless each traced BIST gives every memory the 2,560 reads and 2,560 writes of one March C-. For each window within 2 mV of the budget it prints what opens, closes, starts or stops, and how much of the worst tile's droop is the package's response to the whole core.
 
-The estimate is first order and not a dynamic voltage-drop analysis of the layout, which no tool on this machine performs. It leaves out the rails' resistance inside a tile, the grid's inductance, glitches, coupling capacitance, the periphery of the memories and the pads' own supplies, and it takes each cell's capacitance in one state. In BIST it takes each tile's data charge at the workload's mean, since the datapath is stalled.
+The estimate is first order and not a dynamic voltage-drop analysis of the layout, which no tool on this machine performs. It leaves out the rails' resistance inside a tile, the grid's inductance, glitches, coupling capacitance, the periphery of the memories and the pads' own supplies, and it takes each cell's capacitance in one state. In BIST it takes each session's data charge from sign-off's power table over a window of that session, which ``make check-bist-ir`` writes.
 
 Run R15 gave these figures on the release 1.4 layout, beside those of runs R13 (release 1.3) and R11 (release 1.2, the same estimate on its layout and tables). The BIST figures of releases 1.2 and 1.3 come from an estimate with every memory written and every gate open in every cycle; the release 1.3 layout with the bench's BIST trace of its own schedule reads 25.7 mV (run record of the BIST schedules).
 

@@ -396,9 +396,24 @@ Every release so far has had its own set of base layers, numbered from 0 at rele
      - 0xD5C2
      - 0x0500
 
-You find the length of a BIST run from ``BASE_LAYERS``:
+You find the length of a BIST run from ``BASE_LAYERS``, counted in rising edges of ``core_clk`` as in `Memory BIST`_:
 
-- ``BASE_LAYERS`` 5 or more: the part runs the BIST of `Memory BIST`_ for its set of base layers. On release 1.5 that is 10,260 edges from the pins, 10,257 periods from ``COMMAND.BIST``.
-- ``BASE_LAYERS`` 0: the part is release 1.4 or earlier, and the registers do not give the length. Wait for ``IRQ_STATUS.BIST_DONE`` or ``bist_done`` rather than counting cycles, which works on every release.
+.. list-table::
+   :header-rows: 1
+
+   * - ``BASE_LAYERS``
+     - Releases
+     - BIST from the pins
+     - BIST from ``COMMAND.BIST``
+   * - 0
+     - 1.0 to 1.4
+     - not given by the registers: 5,139 up to release 1.3, 10,260 on release 1.4
+     - not given by the registers: 5,136 up to release 1.3, 10,257 on release 1.4
+   * - 5
+     - 1.5
+     - 10,260
+     - 10,257
+
+On a part that reads ``BASE_LAYERS`` 0, wait for ``IRQ_STATUS.BIST_DONE`` or ``bist_done`` rather than counting cycles, which works on every release. A value that this table does not list belongs to a later set of base layers, whose interface description gives its lengths.
 
 A tester tells release 1.4 from 1.3 in a BIST from the pins: at the 5,139th rising edge after the release ``bist_done`` is high on release 1.3 and still low on release 1.4.
