@@ -206,12 +206,12 @@ proc report_macro_offsets {clock_pins} {
 # Repair design rules with the scan enable free
 # Every mode holds the scan enable constant, and the timer then gives the nets behind it no slew, which
 # sign-off still judges. Timing repair also shrinks the cells on them, so this comes after it.
-proc repair_design_free {} {
+proc repair_design_free {args} {
   global scan_enable_pad
   set net [[[[block] findInst $scan_enable_pad] findITerm pad] getNet]
   set port [get_ports [[lindex [$net getBTerms] 0] getName]]
   unset_case_analysis $port
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 $port
 }
 

@@ -26,11 +26,54 @@ report_corners "Global routes"
 global_route -start_incremental
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin
-repair_design_free
+repair_design_free -slew_margin $grt_slew_margin
 detailed_placement -max_displacement $detail_max_displacement
 global_route -end_incremental
 check_placement -verbose
 check_antennas
+
+# Buffer every weak driver that repair leaves within the margin of its slew limit
+# Repair buffers a long net along its wire but can leave the wire to the first buffer too long for a driver
+# that has no larger size. A buffer beside the driver then takes the whole net. The slews come from the
+# finished global routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set slew_threshold [expr {(1.0 - $grt_slew_margin / 100.0) * $grt_slew_limit}]
+set slew_buffers 0
+foreach inst [[block] getInsts] {
+  if {[$inst isDoNotTouch] || ![string match sg13g2_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew <= $slew_threshold} {
+      continue
+    }
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $grt_slew_buffer] slew_buffer_$slew_buffers]
+    set buffered [odb::dbNet_create [block] slew_net_$slew_buffers]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $buffered
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    lassign [center $inst] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Slew buffer [$buffer getName] after [$inst getName] ([[$inst getMaster] getName]), [format %.3f $slew] ns on the global routes"
+    incr slew_buffers
+  }
+}
+puts "Slew buffers: $slew_buffers beside drivers over [format %.3f $slew_threshold] ns"
+detailed_placement -max_displacement $detail_max_displacement
+global_route -end_incremental
+check_placement -verbose
 
 # Report the slack on the global routes
 estimate_parasitics -global_routing

@@ -161,6 +161,13 @@ set grt_diode sg13g2_antennanp
 set grt_antenna_margin 30
 set grt_setup_margin 0.15
 set grt_hold_margin 0.05
+# Slew repair aims under the limit by this share, in percent: a net of the register file's read
+# multiplexer left at its limit (2.51 ns) on the global routes read 3.18 ns at sign-off, which extracts
+# the detailed routes with 12% more capacitance at the slow corner.
+set grt_slew_margin 30
+# Every cell pin of the kit's slow timing view has this slew limit, in ns
+set grt_slew_limit 2.507
+set grt_slew_buffer sg13g2_buf_4
 
 # Decoupling capacitance
 # Capacitance in fF of each decap cell, largest first, by ngspice AC at 1.2 V, typical models
