@@ -502,5 +502,10 @@ The eighth review read the specification and the plan of release 1.5, which spre
      - minor
      - The fault simulation fails on any error line, as the droop traces and the BIST checker runs already did. Sign-off's bench fails on a failed assertion.
      - the fault simulation, which failed on the copy of M-1
+   * - M-6
+     - The first release run of the changes (R20, commit 498bcec) failed sign-off's ``electrical`` check: four pins over the slew limit at the slow corner in every mode, the worst an ``a22oi_1`` of the register file's read multiplexer driving 440 um to an ``nand4_1``, 3.18 ns against 2.51 ns. Slew repair at global routing had left that net exactly at the limit, and sign-off extracts the detailed routes with 12% more capacitance at the slow corner.
+     - serious
+     - Slew repair at global routing aims 30% under the limit (``grt_slew_margin``).
+     - sign-off's ``electrical`` in runs R21 and R22
 
 The review also worked these points and found no fault. A 16 x 16 page streamed at once after the command was bit-exact with every profile word 0 after the clear, after power-up, after an analysis and after a rotation pass, after a core reset in mid-clear (at clear counts 149 and 1,144), after a link reset in mid-clear (1,844), after a full BIST and after a BIST cut by ``rst_n`` that left 1,540 words of March data. The pass control keeps the input stream waiting through the clear, so no block can reach the accumulator before it ends. Each register group still takes its write at the same edge as before, and all 371 registers stand behind one of the five gates. The held write data changes no write, no compare and no element's first write, and its reset value 0 is the first element's data, so a BIST cut by a chip reset and run again is unaffected. The ``make eco`` edit of the revision changes only the ``REVISION`` line, ``spi +revision=1`` reads 0x0501, and ``BASE_LAYERS`` is a constant folded into the read multiplexer, which a metal change cannot move. The changes add 11 flops (nine collar write-data registers and two bits of the clear count), all with a reset, which scan insertion takes like any other. No synthesis, layout or timing was run in the review; those are in the runs of the release.

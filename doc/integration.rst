@@ -331,7 +331,7 @@ These are requirements on the board and the package, not properties of the chip:
    * - each of the four core supply pairs (``u_pad_vdd0`` to ``u_pad_vdd3`` with ``u_pad_vss0`` to ``u_pad_vss3``), bond wires and package together
      - at most 1.0 nH of loop inductance and 0.1 ohm of loop resistance
 
-The budget below holds with those values. Each 1% of wider board tolerance takes 6 mV a rail from the dynamic droop budget, so a board at +-2% leaves 12 mV a rail against the estimate's 17.6 mV. A package with more inductance lowers the resonance of the die and the package and raises the droop, and the estimate must then be run again with that package (``DROOP_OPTIONS="--package-nh L --package-ohm R"``).
+The budget below holds with those values. Each 1% of wider board tolerance takes 6 mV a rail from the dynamic droop budget, so a board at +-2% leaves 12 mV a rail against the estimate's 16.1 mV. A package with more inductance lowers the resonance of the die and the package and raises the droop, and the estimate must then be run again with that package (``DROOP_OPTIONS="--package-nh L --package-ohm R"``).
 
 Budget and estimate
 ~~~~~~~~~~~~~~~~~~~
@@ -356,7 +356,7 @@ Budget and estimate
 
 The estimate is first order and not a dynamic voltage-drop analysis of the layout, which no tool on this machine performs. It leaves out the rails' resistance inside a tile, the grid's inductance, glitches, coupling capacitance, the periphery of the memories and the pads' own supplies, and it takes each cell's capacitance in one state. In BIST it takes each session's data charge from sign-off's power table over a window of that session, which ``make check-bist-ir`` writes.
 
-Run R15 gave these figures on the release 1.4 layout, beside those of runs R13 (release 1.3) and R11 (release 1.2, the same estimate on its layout and tables). The BIST figures of releases 1.2 and 1.3 come from an estimate with every memory written and every gate open in every cycle; the release 1.3 layout with the bench's BIST trace of its own schedule reads 25.7 mV (run record of the BIST schedules).
+Run R22 gave these figures on the release 1.5 layout, beside those of runs R15 (release 1.4), R13 (release 1.3) and R11 (release 1.2, the same estimate on its layout and tables). The BIST figures of releases 1.2 and 1.3 come from an estimate with every memory written and every gate open in every cycle; the release 1.3 layout with the bench's BIST trace of its own schedule reads 25.7 mV (run record of the BIST schedules).
 
 .. list-table::
    :header-rows: 1
@@ -365,30 +365,36 @@ Run R15 gave these figures on the release 1.4 layout, beside those of runs R13 (
      - Release 1.2
      - Release 1.3
      - Release 1.4
+     - Release 1.5
    * - worst tile of the workload, each rail
      - 38.8 mV (x15y7, rotation pass)
      - 17.6 mV (x10y0, under the profile memories as the analysis pass clears them)
      - 17.7 mV (x10y0, the same cycles)
+     - 16.1 mV (x15y7, rotation pass)
    * - worst tile of BIST, each rail
      - 93.9 mV (not judged)
      - 32.3 mV (not judged)
      - 16.4 mV (x7y0, the start of a BIST by command with the SPI register gates open)
+     - 14.8 mV (x0y0, a BIST by command, with its own data charge)
    * - capacitance between the supplies
      - 791 pF
      - 3,496 pF: decap 2,705, memories' own cells 636, held nets 85, idle cells 38, grid 33
      - 3,499 pF: decap 2,706, memories' own cells 636, held nets 86, idle cells 38, grid 33
+     - 3,471 pF: decap 2,678, memories' own cells 636, held nets 86, idle cells 39, grid 33
    * - resonance of die and package
      - 358 MHz
      - 170 MHz
      - 170 MHz
+     - 171 MHz
    * - mean charge of the core a cycle on the workload
      - 105.6 pC (12.7 mA)
      - 105.6 pC (12.7 mA)
      - 106.5 pC (12.8 mA)
+     - 112.6 pC (13.5 mA)
 
-The workload's worst tile lies under a memory and holds no logic, so its 0.1 mV rise from release 1.3 comes from the rest of the core: the root clock tree that the layout flow built again for the changed netlist carries 14.2 pC an edge against 13.2 pC, and the clock power on the workload rose from 4.44 to 4.61 mW.
+Release 1.5 clears the profiles one memory a cycle, so the workload's worst window moves to the rotation pass, where the vertical shear reads three strip memories in one cycle of every four, and BIST, which no longer clocks the idle datapath or toggles the memories' data pins, falls by 1.6 mV. The release 1.4 figures above took BIST's data charge at the workload's mean, and with its own they read 16.6 mV. In release 1.4 the workload's worst tile lay under a memory and held no logic, so its 0.1 mV rise from release 1.3 came from the rest of the core: the root clock tree that the layout flow built again for the changed netlist carries 14.2 pC an edge against 13.2 pC, and the clock power on the workload rose from 4.44 to 4.61 mW.
 
-BIST draws more than twice the workload's power, so its static drop is a figure of its own. ``make check-bist-ir`` runs sign-off's power and drop analyses, with the same layout, corner and supply pads, over a window inside each session of the first BIST of the bench's ``bist`` run, and fails above the specification's 3% a rail. On the release 1.4 layout (run R15) the first session draws 58.6 mW and drops 0.53% (6.34 mV), the second 62.0 mW and 0.72% (8.65 mV), against 0.23% on the workload. It runs after ``make signoff`` and takes about 15 minutes.
+BIST draws more power than the workload, so its static drop is a figure of its own. ``make check-bist-ir`` runs sign-off's power and drop analyses, with the same layout, corner and supply pads, over a window inside each session of the first BIST of the bench's ``bist`` run, and fails above the specification's 3% a rail. On the release 1.5 layout (run R22) the first session draws 46.8 mW and drops 0.41% (4.93 mV), the second 44.2 mW and 0.57% (6.85 mV), against 58.6 and 62.0 mW on release 1.4, and 0.21% on the workload. It runs after ``make signoff`` and takes about 15 minutes.
 
 ``build/signoff/droop/droop.csv`` lists every tile with its charge, capacitance by source and the droop of the workload and of BIST, ``runs/droop.png`` maps the workload's and ``runs/bist_droop.png`` BIST's.
 
@@ -406,32 +412,32 @@ The decap stage (``flow/decap.tcl``) runs after global routing and before detail
      - Area (um2)
      - Capacitance at 1.20 V (pF)
    * - around the clock tree and gates (10 um)
-     - 5,921
-     - 2,596
-     - 94,042
-     - 256.5
+     - 5,912
+     - 2,674
+     - 94,494
+     - 257.6
    * - busy rows (the quarter of rows with most registers per um)
-     - 12,598
-     - 1,620
-     - 171,762
-     - 475.8
+     - 8,904
+     - 1,269
+     - 122,298
+     - 338.5
    * - link band (60 um under the north edge)
-     - 13,420
-     - 109
-     - 171,236
-     - 477.8
+     - 13,492
+     - 102
+     - 172,099
+     - 480.3
    * - rest of the rows
-     - 43,880
-     - 4,150
-     - 587,430
-     - 1,630.4
+     - 46,649
+     - 4,564
+     - 625,603
+     - 1,736.0
    * - total
-     - 75,819
-     - 8,475
-     - 1,024,470
-     - 2,840.4
+     - 74,957
+     - 8,609
+     - 1,014,495
+     - 2,812.2
 
-They leak 0.063 mW on the workload at the typical corner, 0.24% of the chip's 26.16 mW, and about four times as much at the fast corner. 50,063 um2 of free sites, too short for a ``decap_4``, hold plain fill cells.
+These are the figures of the release 1.5 layout (run R22). They leak about 0.063 mW on the workload at the typical corner, 0.23% of the chip's 27.11 mW, and about four times as much at the fast corner. 49,970 um2 of free sites, too short for a ``decap_4``, hold plain fill cells.
 
 Engineering changes
 -------------------

@@ -584,7 +584,7 @@ The decap stage fills the free sites of the rows in this order:
 
 Every free site takes decap, because the worst tiles, under and beside the memories, meet the budget only with all of it, and the order decides only where the larger ``decap_8`` goes first. Two exceptions stand. A decap never abuts a spare cell: one plain fill site stays on each side of a spare, so that a later metal-only change can still reach every spare pin. Decap never enters a memory's halo, which holds no rows. Decap is base-layer content. The change stage adds, moves and removes no cell, so it never touches decap, and the frozen-layer check compares every decap's base-layer shapes with the base.
 
-On the release 1.3 layout (run R13) the stage placed 75,819 ``decap_8`` and 8,475 ``decap_4`` cells, 1,024,470 um2 and 2.84 nF, which leak 0.063 mW at the typical corner. The worst tile droops 17.6 mV a rail against 18 mV, in the bottom row under the profile memories as the analysis pass clears them, against 38.8 mV on the release 1.2 layout. BIST, with every memory written in every cycle and every gate open, reached 32.3 mV a rail in that release's estimate, and 25.7 mV with the bench's BIST trace (section BIST and scan). On the release 1.4 layout (run R15) the stage placed 75,955 ``decap_8`` and 8,266 ``decap_4`` cells, 1,024,681 um2 and 2.84 nF. The workload's worst tile droops 17.7 mV a rail in the same place, and BIST's 16.4 mV.
+On the release 1.3 layout (run R13) the stage placed 75,819 ``decap_8`` and 8,475 ``decap_4`` cells, 1,024,470 um2 and 2.84 nF, which leak 0.063 mW at the typical corner. The worst tile droops 17.6 mV a rail against 18 mV, in the bottom row under the profile memories as the analysis pass clears them, against 38.8 mV on the release 1.2 layout. BIST, with every memory written in every cycle and every gate open, reached 32.3 mV a rail in that release's estimate, and 25.7 mV with the bench's BIST trace (section BIST and scan). On the release 1.4 layout (run R15) the stage placed 75,955 ``decap_8`` and 8,266 ``decap_4`` cells, 1,024,681 um2 and 2.84 nF. The workload's worst tile droops 17.7 mV a rail in the same place, and BIST's 16.4 mV. On the release 1.5 layout (run R22) it placed 74,957 ``decap_8`` and 8,609 ``decap_4`` cells, 1,014,495 um2 and 2.81 nF, a little less, since the six new gates and the slew buffers take sites. The workload's worst tile droops 16.1 mV a rail, in the top row over the strip memories in the rotation pass, and BIST's 14.8 mV, both within the margin line of 16.2 mV (run record of the release 1.5 droop changes).
 
 Timing budgets
 --------------
