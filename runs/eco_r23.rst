@@ -52,9 +52,9 @@ Verdicts on the changed layout:
      - ``spi`` with ``+revision=1`` reads ``REVISION`` 0x0501 (``BASE_LAYERS`` 5 unchanged by the metal change, metal revision 1), and ``bist`` passes at the release lengths
    * - sign-off ``slack``, ``drc`` with the extra rules, ``lvs``, ``antenna``
      - ``signoff run signoff/deskew.toml -D build=R21/deskew_eco --only slack,drc,lvs,antenna -j 4 --out R21/signoff/eco``
-     - ECO_SIGNOFF
+     - ``SIGNOFF PARTIAL``, 4 passed and none failed: slack 57 of 57 items (worst setup +0.093 ns, hold +0.042 ns, both unchanged from the base), lvs 25 of 25 with the decap's devices, drc 3 of 3 with the extra rules (81 minutes beside the release runs), antenna 1 of 1
    * - strict antenna deck
      - ``make check-antenna-strict BUILD=R21/deskew_eco STRICT_ANTENNA=R21/antenna_strict_eco``
-     - ECO_STRICT
+     - no markers in 31 rules
 
 Release 1.5 itself stays at metal revision 0, and the changed layout is the stage's test.
