@@ -194,5 +194,82 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 30,799 synthesized and one spare used
      - 777,198
      - eco_r16.rst
+   * - R17 trial layout of the release 1.5 changes
+     - working tree after 63ffd94 (clear, settings gates, collar data, no datapath gates)
+     - GDS; sign-off power, ir and slack; BIST power tables; droop estimate
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - droop_changes.rst
+   * - R18 trial layout with datapath gates from ``core_clk``
+     - working tree after 63ffd94
+     - GDS; sign-off power, ir and slack; BIST power tables; droop estimate
+     - +0.152 / +1.625 / +0.907
+     - 0
+     - +0.059
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - droop_changes.rst
+   * - R19 layout of the release 1.5 RTL, datapath gates behind the pass gates
+     - d0e205c
+     - GDS; sign-off power, ir, slack, placement, routing and the record; BIST power tables; droop estimate
+     - +0.082 / +1.508 / +1.133
+     - 0
+     - +0.040
+     - 0
+     - not run
+     - 31,003 synthesized
+     - 786,796
+     - droop_changes.rst
+   * - R20 first release run of release 1.5
+     - 498bcec (layout of R19)
+     - GDS, whole sign-off; stopped after sign-off's electrical check failed
+     - +0.082 / +1.508 / +1.133
+     - 0
+     - +0.040
+     - 0
+     - not finished
+     - 31,003 synthesized
+     - 786,796
+     - signoff_r22.rst
+   * - R21 layout with the slew repair
+     - 1ffc796
+     - GDS; sign-off bench, slack, electrical, power, placement and the record; BIST power tables; droop estimate
+     - +0.093 / +1.509 / +1.141
+     - 0
+     - +0.042
+     - 0
+     - not run
+     - 31,003 synthesized
+     - 786,940
+     - droop_changes.rst
+   * - R22 release 1.5
+     - e112ee9 (layout of R21)
+     - GDS with decap, whole sign-off, droop estimate with BIST, release run
+     - +0.093 / +1.509 / +1.141
+     - 0
+     - +0.042
+     - 0
+     - 0 (extra rules included)
+     - 31,003 synthesized, 83,566 decap
+     - 786,940
+     - signoff_r22.rst
+   * - R23 metal-only change on the R21 layout
+     - 1ffc796 (layout of R21 and R22)
+     - changed GDS; slack, drc, lvs, antenna
+     - +0.093 / +1.509 / +1.141
+     - 0
+     - +0.042
+     - 0
+     - 0 (extra rules included)
+     - 31,003 synthesized and one spare used
+     - 786,940
+     - eco_r23.rst
 
-Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4.
+Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4. droop_changes.rst also holds the estimates of the release 1.5 changes on the R15 layout.
