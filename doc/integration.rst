@@ -394,7 +394,7 @@ Run R22 gave these figures on the release 1.5 layout, beside those of runs R15 (
 
 Release 1.5 clears the profiles one memory a cycle, so the workload's worst window moves to the rotation pass, where the vertical shear reads three strip memories in one cycle of every four, and BIST, which no longer clocks the idle datapath or toggles the memories' data pins, falls by 1.6 mV. The release 1.4 figures above took BIST's data charge at the workload's mean, and with its own they read 16.6 mV. In release 1.4 the workload's worst tile lay under a memory and held no logic, so its 0.1 mV rise from release 1.3 came from the rest of the core: the root clock tree that the layout flow built again for the changed netlist carries 14.2 pC an edge against 13.2 pC, and the clock power on the workload rose from 4.44 to 4.61 mW.
 
-BIST draws more power than the workload, so its static drop is a figure of its own. ``make check-bist-ir`` runs sign-off's power and drop analyses, with the same layout, corner and supply pads, over a window inside each session of the first BIST of the bench's ``bist`` run, and fails above the specification's 3% a rail. On the release 1.5 layout (run R22) the first session draws 46.8 mW and drops 0.41% (4.93 mV), the second 44.2 mW and 0.57% (6.85 mV), against 58.6 and 62.0 mW on release 1.4, and 0.21% on the workload. It runs after ``make signoff`` and takes about 15 minutes.
+BIST draws more power than the workload, so its static drop is a figure of its own. ``make check-bist-ir`` runs sign-off's power and drop analyses, with the same layout, corner and supply pads, over a window inside each session of the first BIST of the bench's ``bist`` run, and fails above the specification's 3% a rail. On the release 1.5 layout (run R22) the first session draws 46.8 mW and drops 0.41% (4.93 mV), the second 44.2 mW and 0.57% (6.85 mV), against 58.6 and 62.0 mW on release 1.4, and 0.19% on the workload. It runs in ``make signoff`` and takes about 15 minutes.
 
 ``build/signoff/droop/droop.csv`` lists every tile with its charge, capacitance by source and the droop of the workload and of BIST, ``runs/droop.png`` maps the workload's and ``runs/bist_droop.png`` BIST's.
 

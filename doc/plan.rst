@@ -664,7 +664,7 @@ Release 1.3 changes no RTL. It adds the decap stage after global routing, as the
 
 Release 1.4 changes the BIST schedule. Its reason is the droop estimate's BIST line of run R13, 32.3 mV a rail against the 18 mV that the section Power integrity allows, and 25.7 mV once BIST was traced cycle by cycle. The controller runs the memories in two sessions and closes the pass gate of the idle session, the pass control takes the two close requests, and the pass gates take ``scan_en`` as their test enable. ``ID`` and ``REVISION`` keep their values (interface description, section Revision). The controller gains four flops (the session, the second session's memory enable and two close requests). The BIST lengths become 10,260 edges from the pins and 10,257 periods from ``COMMAND.BIST``. The datapath, the memory paths, the pins and every other register stay as they were, and the outline stays frozen.
 
-Release 1.5 changes the RTL for the supply. Its reason is the droop estimate of run R15, whose workload read 17.7 mV a rail against 18 mV, with the analysis pass's clear the worst window, and whose BIST, with its own data charge, read 16.6 mV in a register write and 16.5 mV at the session boundary (run record of the release 1.5 droop changes). The clear writes one profile memory a cycle in turn and takes 2,048 cycles, the register file's settings gate becomes five gates by address group, the BIST collars change their write data only on a write, and each pass's datapath has a gate behind its pass gate that stays closed in BIST. ``REVISION`` gains ``BASE_LAYERS`` in bits 15:8. The controller, the BIST lengths, the memory paths, the pins and every other register stay as they were, and the outline stays frozen. The changes add 11 flops and 6 clock gates.
+Release 1.5 changes the RTL for the supply. Its reason is the droop estimate of run R15, whose workload read 17.7 mV a rail against 18 mV, with the analysis pass's clear the worst window, and whose BIST, with its own data charge, read 16.6 mV in a register write and 16.5 mV at the session boundary (run record of the release 1.5 droop changes). The clear writes one profile memory a cycle in turn and takes 2,048 cycles, the register file's settings gate becomes five gates by address group, the BIST collars change their write data only on a write, and each pass's datapath has a gate behind its pass gate that stays closed in BIST. ``REVISION`` gains ``BASE_LAYERS`` in bits 15:8. The controller, the BIST lengths, the memory paths, the pins and every other register stay as they were, and the outline stays frozen, at 51.58% starting utilization. The changes add 11 flops and 6 clock gates.
 
 Engineering changes
 -------------------
