@@ -48,7 +48,7 @@ Release 1.5 is commit **e112ee9**. It gives every tile of the core a stated supp
 
 - A design margin of 1.8 mV a rail, a tenth of the dynamic share, under the 18 mV budget. `make check-droop` judges every tile of the workload and of BIST at 16.2 mV a rail or less and reports the budget's judgment beside it. For each window within 2 mV of the budget it lists what opens, closes, starts or stops, and how much of the worst tile's droop is the package's response to the whole core and how much is local. On the release 1.4 layout three windows came within 2 mV, and in each the package's share was 13 to 15 mV of 16.5 to 17.8 mV (runs/droop_changes.rst).
 - The current steps are spread at their cause. The analysis pass's clear writes one profile memory a cycle in turn (2,048 cycles, 17 us after the command, where it wrote all four in every cycle of 512), the register file's settings gate becomes five gates by address group, so that a write to `COMMAND` or `IRQ_STATUS` clocks none of the 371 settings registers, the BIST collars change their write data only on a write, and each pass's datapath has a gate behind its pass gate that stays closed in BIST. Each change was estimated as it was tried, on the release 1.4 layout by trace edits and on three layouts (runs R17 to R19). Assertions in the RTL hold each of them.
-- BIST's data charge comes from BIST's own activity: the power tables of `make check-bist-ir` over each session, which `make signoff` now runs before the estimate. On the release 1.4 layout it is 64.7 and 83.5 pC a cycle against the workload's 48.4, and BIST reads 16.6 mV with it against 16.4 mV at the workload's mean. On release 1.5 the sessions draw 51.0 and 49.4 pC.
+- BIST's data charge comes from BIST's own activity: the power tables of `make check-bist-ir` over each session, which `make signoff` now runs before the estimate. On the release 1.4 layout it is 64.7 and 83.5 pC a cycle against the workload's 48.4, and BIST reads 16.6 mV with it against 16.4 mV at the workload's mean. On release 1.5 the sessions draw 51.1 and 49.5 pC.
 - `REVISION` bits 15:8 read `BASE_LAYERS`, 5 on release 1.5 (0x0500 as built), a constant of the base layers that a metal change leaves. The interface description lists what each release reads and how firmware finds BIST's length from it. `make check` fails unless the RTL's value is the newest listed and differs from every earlier release's (`bad_base_layers`), and the bench reads it (`+base_layers`).
 - `make check` runs `model/test_model.py`, and `bad_model_vectors` shows it fail on one changed output word.
 - The estimate draws a tile's data charge with the registers of the tile and its neighbours, after a tile of coefficient registers took its whole mean charge in the cycles of a coefficient write (design review M-3). The release 1.4 layout reads 17.8 mV with it.
@@ -59,7 +59,7 @@ Release 1.5 is commit **e112ee9**. It gives every tile of the core a stated supp
 |---|---|---|
 | Workload droop, worst tile, each rail | 17.7 mV (x10y0, the clear; 17.8 mV with the estimate of release 1.5) | 16.1 mV (x15y7, rotation pass), margin line 16.2 mV |
 | BIST droop, worst tile, each rail | 16.4 mV (x7y0; 16.6 mV with its own data charge) | 14.8 mV (x0y0), margin line 16.2 mV |
-| BIST data charge, first / second session | 64.7 / 83.5 pC a cycle | 51.0 / 49.4 pC a cycle |
+| BIST data charge, first / second session | 64.7 / 83.5 pC a cycle | 51.1 / 49.5 pC a cycle |
 | Static drop in BIST, first / second session | 0.53% at 58.6 mW / 0.72% at 62.0 mW | 0.41% at 46.8 mW / 0.57% at 44.2 mW |
 | Power on the workload | 26.29 mW | 27.11 mW |
 | Worst setup / hold | +0.135 / +0.059 ns | +0.093 / +0.042 ns |
@@ -70,7 +70,7 @@ Release 1.5 is commit **e112ee9**. It gives every tile of the core a stated supp
 
 The change stage ran on the release 1.5 layout (run R23, runs/eco_r23.rst) with the two edits of run R16: `REVISION` to metal revision 1 and a spare delay cell on `din_q[17]` to `A_DIN[17]` of `u_strip_ram2`, whose hold rose from +0.108 to +0.957 ns at the fast corner in the stage's timing. No cell moved, the frozen layers matched the base's shape for shape and label for label, the netlist was proved equal to the RTL at revision 1, the bench read `REVISION` 0x0501 (the base-layer set unchanged by the metal change) and ran BIST at the release lengths, and sign-off's slack, drc with the extra rules, lvs and antenna (`SIGNOFF PARTIAL`, 4 passed, none failed) and the strict antenna deck passed.
 
-Not covered: the droop figures are a first-order estimate, not a dynamic voltage-drop analysis of the layout, and they rest on the package requirement of the integration notes. The workload's worst tile, in the rotation pass, keeps only 0.1 mV to the margin line. Its pattern, three strip memories read in one cycle of every four, is fixed by the vertical shear's three-cycle read path, and no change to it was tried. The datapath gates cost 0.8 mW on the workload, most of it in their clock trees. A droop also slows the clock buffers of the tile that droops, which the timing derate does not count apart from variation. With decap in every free site, a repair after routing would first have to take decap out, and no stage does that. The kit's process specification could not be read on this machine, so no oxide reliability limit is cited for the decap. The BIST checkers bind inside the design, so they run in `make check` and the droop traces, not in sign-off's bench. Parts of releases 1.0 to 1.4 all read `BASE_LAYERS` 0, so the registers still cannot tell those apart.
+Not covered: the droop figures are a first-order estimate, not a dynamic voltage-drop analysis of the layout, and they rest on the package requirement of the integration notes. The workload's worst tile, in the rotation pass, keeps only 0.1 mV to the margin line. Its pattern, three strip memories read in one cycle of every four, is fixed by the vertical shear's three-cycle read path, and no change to it was tried. The datapath gates cost 0.8 mW on the workload, most of it in their clock trees. A droop also slows the clock buffers of the tile that droops, which the timing derate does not count apart from variation. With decap in every free site, a repair after routing would first have to take decap out, and no stage does that. The kit's process specification could not be read on this machine, so no oxide reliability limit is cited for the decap. The BIST checkers bind inside the design, so they run in `make check` and the droop traces, not in sign-off's bench. Parts of releases 1.0 to 1.4 all read `BASE_LAYERS` 0, so the registers still cannot tell those apart. Sign-off's bench runs took 61 s in the release commit's CI run against its note of 40 s. Eight mutants survive, five of them in the control draw (75% against 70%), among them two that the settings gates made equivalent and one in the datapath gate's reset term (tb/README.rst gives each reason). The mutant check simulates without the RTL's assertions, so the assertions that hold the release 1.5 changes count in the bench and the fault simulation only.
 
 Release 1.4 stays at commit **aee62c4** (run R15), release 1.3 at **a743c93** (run R13), release 1.2 at **34b7297** (run R11), release 1.1 at **737578f** (run R9) and release 1.0 at **5fda440** (run R7).
 
