@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-A fresh clone of commit e112ee9, with ``build/`` linked to an empty folder, ran ``make signoff`` (``NUM_THREADS=8``, 123 minutes beside the change stage's sign-off of run R23 and a CI run). Once its layout was built, ``signoff run signoff/deskew.toml --release -j 8 --out build/signoff/release`` ran on the same build beside ``make signoff``'s own sign-off and checks, to land within the session. Commit e112ee9 interleaves the profile clear, gates each register group and each pass's datapath apart, holds the BIST data pins between writes, reads ``BASE_LAYERS`` in ``REVISION``, judges droop against the design margin, and repairs slews at global routing with a margin. Its ``final.def`` and ``final.v`` are byte for byte those of run R21, on which the change stage ran (R23), and the pictures come from that build.
+A fresh clone of commit e112ee9, with ``build/`` linked to an empty folder, ran ``make signoff`` (``NUM_THREADS=8``, 123 minutes beside the change stage's sign-off of run R23 and a CI run). ``signoff run signoff/deskew.toml --release`` then ran on the same build (see below). Commit e112ee9 interleaves the profile clear, gates each register group and each pass's datapath apart, holds the BIST data pins between writes, reads ``BASE_LAYERS`` in ``REVISION``, judges droop against the design margin, and repairs slews at global routing with a margin. Its ``final.def`` and ``final.v`` are byte for byte those of run R21, on which the change stage ran (R23), and the pictures come from that build.
 
 A first clean checkout, of commit 498bcec (run R20), failed sign-off's ``electrical`` check on four pins of the register file's read multiplexer, 3.18 ns against a slew limit of 2.51 ns (design review M-6), and was stopped. Commits 1ffc796 and e112ee9 added the slew repair's margin and the buffers beside weak drivers and renewed the record.
 
@@ -44,7 +44,7 @@ A first clean checkout, of commit 498bcec (run R20), failed sign-off's ``electri
    strict antenna deck 3013 s
    Strict antenna deck: no markers
 
-The release run on the same build had passed lock, design, size, structure, bench, antenna, equiv, crossings, coverage, placement, parasitics, electrical, corners, slack, clocks, constrained, exceptions, sdc, grid and power, and none had failed, when this record was first written.
+The first release run on the same build, started beside ``make signoff``'s sign-off and checks, the change stage's DRC and a CI run, was killed by the kernel's out-of-memory killer after 21 minutes (47 GB in all), when it had passed lock, design, size, structure, bench, antenna, equiv, crossings, coverage, placement, parasitics, electrical, corners, slack, clocks, constrained, exceptions, sdc, grid and power and failed none. It was run again alone, ``signoff run signoff/deskew.toml --release -j 12 --out build/signoff/release``.
 
 The mutant check caught 27 of 30 and 15 of 20 mutants (90% and 75%). Coverage was 98.8% of lines and 96.6% of branches. Sign-off's drop analysis read 0.19% (2.32 mV) on the workload.
 
