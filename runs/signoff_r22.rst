@@ -44,7 +44,23 @@ A first clean checkout, of commit 498bcec (run R20), failed sign-off's ``electri
    strict antenna deck 3013 s
    Strict antenna deck: no markers
 
-The first release run on the same build, started beside ``make signoff``'s sign-off and checks, the change stage's DRC and a CI run, was killed by the kernel's out-of-memory killer after 21 minutes (47 GB in all), when it had passed lock, design, size, structure, bench, antenna, equiv, crossings, coverage, placement, parasitics, electrical, corners, slack, clocks, constrained, exceptions, sdc, grid and power and failed none. It was run again alone, ``signoff run signoff/deskew.toml --release -j 12 --out build/signoff/release``.
+The first release run on the same build, started beside ``make signoff``'s sign-off and checks, the change stage's DRC and a CI run, was killed by the kernel's out-of-memory killer after 21 minutes (47 GB in all), when it had passed lock, design, size, structure, bench, antenna, equiv, crossings, coverage, placement, parasitics, electrical, corners, slack, clocks, constrained, exceptions, sdc, grid and power and failed none. It was run again alone, and passed in 35 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/deskew.toml --release -j 12 --out build/signoff/release
+   PASS  slack        57 of 57 items passed, 161 s
+   PASS  power        5 of 5 items passed, 842 s
+   PASS  gatesim      24 of 24 items passed, 1922 s
+   PASS  drc          3 of 3 items passed, 2066 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 2075 s
+   PASS  lvs          25 of 25 items passed, 2117 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The extra DRC rules, the strict antenna deck, the BIST static drop and the droop estimate ran under ``make signoff`` only.
 
 The mutant check caught 27 of 30 and 15 of 20 mutants (90% and 75%). Coverage was 98.8% of lines and 96.6% of branches. Sign-off's drop analysis read 0.19% (2.32 mV) on the workload.
 

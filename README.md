@@ -8,7 +8,7 @@ The picture is the routed chip of the release 1.5 run R22 (commit e112ee9): the 
 
 ## Status
 
-Release 1.5 is **signed off** by `make signoff`. A `make signoff` from a clean checkout of commit e112ee9 (run R22) gave `SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the kit's extra DRC rules, the power goal and the strict antenna deck, and every project script on the same build passed, the static drop in each BIST session and the droop estimate of the workload and of BIST against the budget and the design margin included, with its two runs that must fail (without decap, and BIST on the release 1.3 schedule). `signoff run --release` on the same build, first started beside `make signoff`'s own checks, was killed by the kernel's out-of-memory killer after 21 minutes with 20 checks passed and none failed, and runs again alone on the same build; runs/signoff_r22.rst gives its verdict once it ends. runs/signoff_r22.rst holds the report excerpts. `signoff/pending` is empty. Every figure below comes from run R22 unless the row says otherwise; the layout of R22 is byte for byte that of run R21, on which the change stage ran (R23).
+Release 1.5 is **signed off**. A `make signoff` from a clean checkout of commit e112ee9 (run R22) gave `SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the kit's extra DRC rules, the power goal and the strict antenna deck, and every project script on the same build passed, the static drop in each BIST session and the droop estimate of the workload and of BIST against the budget and the design margin included, with its two runs that must fail (without decap, and BIST on the release 1.3 schedule). `signoff run --release` on the same build gave the same verdict (35 minutes, run alone after a first attempt beside `make signoff`'s checks was killed by the kernel's out-of-memory killer with 20 checks passed and none failed). runs/signoff_r22.rst holds the report excerpts. `signoff/pending` is empty. Every figure below comes from run R22 unless the row says otherwise; the layout of R22 is byte for byte that of run R21, on which the change stage ran (R23).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
