@@ -16,7 +16,7 @@ export SYNTH_CELLS = $(BUILD)/synth.cells.txt
 export FLOW_DIR = flow
 
 LOGS = $(BUILD)/logs
-STAGES = floorplan pads macros pdn scan_insert place spares scan_stitch detail_place cts global_route decap route
+STAGES = floorplan pads macros pdn scan_insert place spares scan_stitch detail_place cts global_route decap route repair
 
 .PHONY: all synth $(STAGES) gds picture routed_picture spares_picture decap_picture clean versions FORCE
 all: picture
@@ -35,6 +35,7 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 decap: $(BUILD)/decap.odb
 route: $(BUILD)/route.odb
+repair: $(BUILD)/repair.odb
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/detail_place.png
 routed_picture: $(BUILD)/route.png
@@ -162,9 +163,17 @@ $(BUILD)/route.sha256: $(BUILD)/decap.odb flow/route.tcl $(SDC_FILES) flow/commo
 $(BUILD)/route.odb: $(BUILD)/route.sha256
 	$(call run_stage,route)
 
+# Repair after routing: timing repair with new cells in the decap's sites, and the final layout
+REPAIR_INPUTS = $(BUILD)/route.odb flow/repair.tcl $(SDC_FILES) flow/common.tcl tools/hooks.tcl runs/droop_r22.csv
+$(BUILD)/repair.sha256: $(REPAIR_INPUTS) FORCE
+	$(call stamp,$(REPAIR_INPUTS),repair|cts|decap|macros|route|pdn|scan)
+
+$(BUILD)/repair.odb: $(BUILD)/repair.sha256
+	$(call run_stage,repair)
+
 # GDS: cells merged, seal ring and fill
 # The seal ring cell takes the die's height as its width.
-$(BUILD)/gds.sha256: $(BUILD)/route.odb flow/gds.py flow/fill.py FORCE
+$(BUILD)/gds.sha256: $(BUILD)/repair.odb flow/gds.py flow/fill.py FORCE
 	$(call stamp,$(BUILD)/final.def flow/gds.py flow/fill.py,gds)
 
 $(BUILD)/final.gds: $(BUILD)/gds.sha256
@@ -188,7 +197,7 @@ $(BUILD)/detail_place.png: $(BUILD)/detail_place.odb scripts/layout_png.tcl
 $(BUILD)/route.png: export PICTURE_DEF = $(abspath $(BUILD)/final.def)
 $(BUILD)/route.png: export PICTURE_PNG = $(abspath $(BUILD)/route.png)
 $(BUILD)/route.png: export PICTURE_WIDTH = 1400
-$(BUILD)/route.png: $(BUILD)/route.odb scripts/layout_png.tcl
+$(BUILD)/route.png: $(BUILD)/repair.odb scripts/layout_png.tcl
 	@echo "== routed picture"
 	@$(call draw,scripts/layout_png.tcl,$(LOGS)/routed_picture.log)
 	@$(call few_colors,$@)
@@ -203,7 +212,7 @@ $(BUILD)/spares.png: $(BUILD)/detail_place.odb scripts/spares_png.py
 # Picture of the decap regions on the routed layout
 decap_picture: $(BUILD)/decap.png
 
-$(BUILD)/decap.png: $(BUILD)/route.odb scripts/decap_png.py
+$(BUILD)/decap.png: $(BUILD)/repair.odb scripts/decap_png.py
 	@echo "== decap picture"
 	@python3 scripts/decap_png.py $(BUILD)/final.def $@
 
@@ -225,7 +234,7 @@ signoff: $(BUILD)/final.gds
 	  $(MAKE) --no-print-directory check-bist-ir POWER_OUT=build/signoff/deskew > build/signoff/bist_ir.txt 2>&1 & bist_ir=$$!; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_ROUTED=$(BUILD)/final.def || status=1; \
 	  $(MAKE) --no-print-directory check-scan-shift check-xprop check-bist-fault-netlist check-handoff || status=1; \
-	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/route_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
+	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/deskew || status=1; \
 	  wait $$bist_ir || status=1; \
 	  cat build/signoff/bist_ir.txt; \
@@ -268,7 +277,7 @@ ECO_RTL = $(filter-out rtl/revision.sv,$(RTL)) $(ECO_BUILD)/rtl/revision.sv
 .PHONY: eco check-eco-frozen check-eco-bench check-eco-equiv
 # The base is taken as built, at its own thread count, and never rebuilt here.
 eco:
-	@for file in route.odb route_slow.spef route_fast.spef final.gds; do \
+	@for file in final.odb final_slow.spef final_fast.spef final.gds; do \
 	  test -s $(BUILD)/$$file || { echo "FAIL eco: no routed base, $(BUILD)/$$file is missing"; exit 1; }; \
 	done
 	@echo "== eco $(ECO_SCRIPTS)"
@@ -283,7 +292,7 @@ eco:
 	    $(call layout,flow/eco.tcl,$(ECO_BUILD)/logs/eco.log); \
 	  echo "eco $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/times.txt
 	@grep -E "^(ECO|Before|After)" $(ECO_BUILD)/logs/eco.log
-	@$(MAKE) --no-print-directory gds BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/route.odb
+	@$(MAKE) --no-print-directory gds BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/repair.odb
 
 # Compare the frozen layers of the changed GDS with the base
 check-eco-frozen:
@@ -422,7 +431,7 @@ HANDOFF_CORNERS = slow typ fast
 export HANDOFF
 
 .PHONY: handoff check-handoff
-handoff: $(BUILD)/route.odb $(BUILD)/final.gds | $(LOGS)
+handoff: $(BUILD)/repair.odb $(BUILD)/final.gds | $(LOGS)
 	@echo "== handoff"
 	@mkdir -p $(HANDOFF)
 	@start=$$(date +%s); \

@@ -273,44 +273,227 @@ proc report_clock_gates {} {
   }
 }
 
-# Write the routed layout, its netlist and its parasitics by corner
+# Write a routed stage with its parasitics by corner, and for the last stage the final layout and netlist
 # The layout is written before extraction, which drops the router's patches. Cells without a timing view (fill,
 # pad ring fillers, corners, bond pads) stay out of the netlist. The ports sit on the pads' own pins and have no
 # wire, which extraction takes for opens. Capacitance is scaled by corner as sign-off reads it.
-proc write_routed {} {
+proc write_routed {stage views} {
   global flow_extraction_rules flow_corner_capacitance
-  save_stage route
-  write_db $::env(BUILD)/final.odb
-  write_def $::env(BUILD)/final.def
-  set physical {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[llength [get_lib_cells -quiet */[$master getName]]] == 0} {
-        lappend physical [$master getName]
+  save_stage $stage
+  if {$views eq "final"} {
+    write_db $::env(BUILD)/final.odb
+    write_def $::env(BUILD)/final.def
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+          lappend physical [$master getName]
+        }
       }
     }
+    write_verilog -remove_cells $physical $::env(BUILD)/final.v
   }
-  write_verilog -remove_cells $physical $::env(BUILD)/final.v
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/$flow_extraction_rules -allow_connection_faults
-  write_spef $::env(BUILD)/route.spef
-  set channel [open $::env(BUILD)/route.spef]
+  write_spef $::env(BUILD)/$views.spef
+  set channel [open $::env(BUILD)/$views.spef]
   set parasitics [read $channel]
   close $channel
   foreach {corner scale} $flow_corner_capacitance {
-    set channel [open $::env(BUILD)/route_$corner.spef w]
+    set channel [open $::env(BUILD)/${views}_$corner.spef w]
     puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $parasitics "*C_UNIT $scale PF"]
     close $channel
   }
 }
 
 # Read a routed layout's parasitics into the scenes of each corner
-proc read_parasitics {folder} {
+proc read_parasitics {folder views} {
   global flow_corner_capacitance
   foreach {corner scale} $flow_corner_capacitance {
     foreach scene [sta::scenes] {
       if {[string match *$corner [$scene name]]} {
-        read_spef -corner [$scene name] $folder/route_$corner.spef
+        read_spef -corner [$scene name] $folder/${views}_$corner.spef
       }
     }
+  }
+}
+
+# Check the static drop of the grid at the budgeted core power
+# Pads draw their current from their own supplies, so their power is left out. The drop scales with the core's
+# power, so the drop at the timer's default activity is brought to the budget.
+proc check_static_drop {} {
+  global pdn_core_power_mw pdn_supply_volts pdn_drop_pct
+  with_output_to_variable power {report_power -corner slow -format json}
+  if {![regexp {"Pad": \{[^\}]*"total": ([-0-9.e+]+)} $power -> pad_power] ||
+      ![regexp {"Total": \{[^\}]*"total": ([-0-9.e+]+)} $power -> all_power]} {
+    error "no power figures in the report"
+  }
+  set core_power [expr {$all_power - $pad_power}]
+  set pads {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isPad] || [string match COVER* [$master getType]]} {
+      set_pdnsim_inst_power -inst [$inst getName] -power 0 -corner slow
+      dict set pads [$inst getName] 1
+    }
+  }
+  set budget [expr {$pdn_core_power_mw / 1000.0}]
+  set scale [expr {$budget / $core_power}]
+  puts [format "Core power at the default activity: %.1f mW, scaled to %.0f mW" [expr {$core_power * 1000}] $pdn_core_power_mw]
+  set worst_pct 0.0
+  foreach {net nominal} [list VDD $pdn_supply_volts VSS 0.0] {
+    set_pdnsim_net_voltage -net $net -voltage $nominal -corner slow
+    analyze_power_grid -net $net -corner slow -voltage_file $::env(BUILD)/ir_$net.csv
+    set channel [open $::env(BUILD)/ir_$net.csv]
+    gets $channel
+    set drop 0.0
+    set where ""
+    while {[gets $channel line] >= 0} {
+      lassign [split $line ,] inst pin layer x y volts
+      if {[dict exists $pads $inst]} {
+        continue
+      }
+      if {abs($volts - $nominal) > $drop} {
+        set drop [expr {abs($volts - $nominal)}]
+        set where "$inst at ($x, $y)"
+      }
+    }
+    close $channel
+    set drop_pct [expr {100.0 * $drop * $scale / $pdn_supply_volts}]
+    set worst_pct [expr {max($worst_pct, $drop_pct)}]
+    puts [format "Static drop on %s: %.1f mV (%.2f%% of %.2f V) at %.0f mW, worst at %s" $net \
+      [expr {$drop * $scale * 1000}] $drop_pct $pdn_supply_volts $pdn_core_power_mw $where]
+  }
+  if {$worst_pct > $pdn_drop_pct} {
+    error "the static drop exceeds $pdn_drop_pct% of the supply"
+  }
+}
+
+# Time the output window of the forwarded link clock: the least margin over setup at the slow corner and hold at
+# both corners, each against its target
+proc window_margin {ports setup_target hold_target} {
+  set margin 1e9
+  foreach {delay scene target} [list max slow $setup_target min slow $hold_target min fast $hold_target] {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -to [get_ports $ports] -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no path to $ports at $scene"
+    }
+    set margin [expr {min($margin, [get_property $path slack] - $target)}]
+  }
+  return $margin
+}
+
+# Centre the forwarded clock's output window
+# Each size of the delay cell is tried alone and with each trim cell behind it, and taken back. The choice that
+# leaves the most margin on both sides of the window stays, unless it gains under 5 ps on the current one.
+proc center_forward_clock {delays trims ports setup_target hold_target} {
+  global cts_forward_pin
+  set mux [[block] findInst [lindex $cts_forward_pin 0]]
+  set delay [[block] findInst forward_clock_delay]
+  if {$mux eq "NULL" || $delay eq "NULL"} {
+    error "no forwarded clock delay ahead of [lindex $cts_forward_pin 0]"
+  }
+  set current [window_margin $ports $setup_target $hold_target]
+  set best [list [[$delay getMaster] getName] {} $current]
+  puts [format "Forwarded clock window: %s, margin %.3f ns" [lindex $best 0] $current]
+  unset_dont_touch [get_cells forward_clock_delay]
+  foreach master $delays {
+    foreach trim [list {} {*}$trims] {
+      trial_begin
+      replace_cell forward_clock_delay $master
+      if {$trim ne ""} {
+        trim_forward_clock $trim
+      }
+      set margin [window_margin $ports $setup_target $hold_target]
+      trial_undo
+      puts [format "Forwarded clock window: %s%s, margin %.3f ns" $master [expr {$trim eq "" ? "" : " and $trim"}] $margin]
+      if {$margin > [lindex $best 2] + 0.005} {
+        set best [list $master $trim $margin]
+      }
+    }
+  }
+  lassign $best master trim margin
+  replace_cell forward_clock_delay $master
+  set added {}
+  if {$trim ne ""} {
+    set added [trim_forward_clock $trim]
+  }
+  set_dont_touch [get_cells forward_clock_delay]
+  puts [format "Forwarded clock window kept: %s%s, margin %.3f ns (was %.3f ns)" $master \
+    [expr {$trim eq "" ? "" : " and $trim"}] $margin $current]
+  return $added
+}
+
+# Put a trim cell between the forwarded clock's delay cell and the test mux, beside the mux
+proc trim_forward_clock {master} {
+  global cts_forward_pin
+  set mux [[block] findInst [lindex $cts_forward_pin 0]]
+  set pin [$mux findITerm [lindex $cts_forward_pin 1]]
+  lassign [center $mux] x y
+  set trim [insert_buffer -buffer_cell $master -load_pins [get_pins [$mux getName]/[lindex $cts_forward_pin 1]] \
+    -location [list [microns $x] [microns $y]] -buffer_name forward_clock_trim -net_name forward_clock_trimmed]
+  set_dont_touch $trim
+  return [get_full_name $trim]
+}
+
+# Give a path's class by the first pattern that its start or end pin matches
+proc path_class {path} {
+  set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  foreach {class patterns} $::repair_path_classes {
+    foreach pattern $patterns {
+      foreach name $ends {
+        if {[string match $pattern $name]} {
+          return $class
+        }
+      }
+    }
+  }
+  return logic
+}
+
+# Gather the endpoints under the setup and hold targets by class, check and scene
+# Setup counts at the slow corner of every mode, hold at both corners. Each entry holds the endpoint count and the
+# worst path's slack, start and end.
+proc path_classes {setup_target hold_target} {
+  set classes {}
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set checks [list hold min $hold_target]
+    if {[string match *slow $scene]} {
+      lappend checks setup max $setup_target
+    }
+    foreach {check delay target} $checks {
+      set seen {}
+      foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $target] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {[dict exists $seen $end]} {
+          continue
+        }
+        dict set seen $end 1
+        set key [list [path_class $path] $check $scene]
+        set slack [get_property $path slack]
+        if {![dict exists $classes $key]} {
+          dict set classes $key [list 0 $slack [get_full_name [get_property $path startpoint]] $end]
+        }
+        set entry [dict get $classes $key]
+        lset entry 0 [expr {[lindex $entry 0] + 1}]
+        if {$slack < [lindex $entry 1]} {
+          set entry [list [lindex $entry 0] $slack [get_full_name [get_property $path startpoint]] $end]
+        }
+        dict set classes $key $entry
+      }
+    }
+  }
+  return $classes
+}
+
+proc report_path_classes {title classes setup_target hold_target} {
+  puts [format "%s: endpoints under %.3f ns of setup (slow) and %.3f ns of hold, by class" $title $setup_target $hold_target]
+  puts [format "%-8s %-6s %-11s %9s %8s  %s" Class Check Scene Endpoints Worst Path]
+  foreach key [lsort [dict keys $classes]] {
+    lassign [dict get $classes $key] count slack start end
+    puts [format "%-8s %-6s %-11s %9d %8.3f  %s to %s" {*}$key $count $slack $start $end]
+  }
+  if {[dict size $classes] == 0} {
+    puts "none"
   }
 }

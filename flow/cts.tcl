@@ -155,6 +155,15 @@ read_modes
 estimate_parasitics -placement
 report_corners "Clock tree"
 
+# Centre the output window of the forwarded clock on the estimated tree
+# The delay cell alone left the window 0.04 to 0.06 ns off centre on the routed release 1.5 layout, with setup
+# at the slow corner the side that missed its target.
+foreach trim [center_forward_clock $cts_forward_delays $cts_forward_trims $cts_forward_ports \
+                $flow_setup_target $flow_hold_target] {
+  place_at [[block] findInst $trim] {*}[center [[block] findInst [lindex $cts_forward_pin 0]]]
+}
+estimate_parasitics -placement
+
 # Repair design rules, setup and hold in every mode at both corners
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin

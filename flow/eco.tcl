@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 # Open the routed base layout with both corners and its own parasitics
-read_db $::env(ECO_BASE)/route.odb
+read_db $::env(ECO_BASE)/final.odb
 define_corners {*}[dict keys $flow_corners]
 dict for {corner files} $flow_corners {
   foreach file $files {
@@ -12,7 +12,7 @@ dict for {corner files} $flow_corners {
 }
 read_modes
 
-read_parasitics $::env(ECO_BASE)
+read_parasitics $::env(ECO_BASE) final
 
 # Named edits for the change scripts
 # Each edit checks its objects and records the nets whose pins change, which alone are routed again.
@@ -289,8 +289,8 @@ drt::check_drc -output_file $::env(BUILD)/route_drc_check.rpt
 puts "Antenna violations: $antennas"
 
 # Write the layout, the netlist and the parasitics as the routing stage does
-write_routed
-read_parasitics $::env(BUILD)
+write_routed eco final
+read_parasitics $::env(BUILD) final
 
 # Report the changed paths and the worst of each corner
 report_eco_pins "After"

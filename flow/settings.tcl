@@ -28,6 +28,10 @@ set flow_test_modes {bist shift}
 set flow_extraction_rules ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set flow_corner_capacitance {slow 1.12 fast 0.88}
 set flow_clock_gate_cells {sg13g2_slgcp_1}
+# Worst setup slack at the slow corner and worst hold slack at both corners that the layout must keep in every
+# mode (release 1.4's figures)
+set flow_setup_target 0.135
+set flow_hold_target 0.059
 set flow_dont_use {sg13g2_IOPad* sg13g2_sdfbbp_* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # Floorplan
@@ -150,6 +154,10 @@ set cts_link_clock_pad u_pad_li_clk
 set cts_capture_inverter {sg13g2_inv_2 Y}
 set cts_forward_pin {u_core.u_lo_clk_mux.u_mux A0}
 set cts_forward_delay sg13g2_dlygate4sd2_1
+# Sizes of the forwarded clock's delay cell, and the cells that may stand behind it, to centre the output window
+set cts_forward_delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set cts_forward_trims {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+set cts_forward_ports {lo_data*}
 set cts_keep_cells {scan_en_*_buffer}
 set cts_setup_margin 0.05
 set cts_hold_margin 0.1
@@ -184,3 +192,27 @@ set decap_spare_sites 1
 # Decap goes in before detailed routing, so that the router keeps its Via1 landings clear of the decap's Metal1.
 # Decap added after routing broke no Metal1 rule on release 1.2, where no landing reached past its cell.
 set route_fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Repair after routing
+# Setup and hold repair aim this far past the layout's targets. The layout tool's timer read hold at the fast
+# corner within 3 ps of sign-off on release 1.5, and setup 60 ps short of it at the link outputs.
+set repair_setup_margin 0.02
+set repair_hold_margin 0.015
+# Delay cells for hold, shortest first
+set repair_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set repair_path_classes {
+  reset {*/RESET_B rst_n}
+  memory {*.u_macro/*}
+  link {li_* lo_* u_core.u_link_*}
+  spi {spi_* u_core.u_spi_slave.*}
+  regfile {u_core.u_regfile.*}
+}
+# Decap comes out only in tiles whose last droop estimate, workload or BIST, stays this far under the margin line,
+# and at most this share of a tile's decap capacitance.
+set repair_droop_table runs/droop_r22.csv
+set repair_droop_line 16.2
+set repair_droop_guard 0.5
+set repair_tile_share 0.02
+# A new cell's sites lie within this distance, and a femtofarad of decap taken counts as this many microns
+set repair_search_radius 60
+set repair_decap_cost 0.5
