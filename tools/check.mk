@@ -128,7 +128,7 @@ check-bist-fault-rtl:
 	@python3 scripts/bist_fault_sim.py --jobs 2 --work $(CHECKS)/bist_fault_rtl
 
 check-bist-fault-netlist:
-	@$(MAKE) --no-print-directory route
+	@$(MAKE) --no-print-directory repair
 	@python3 scripts/bist_fault_sim.py --jobs 2 --netlist $(BUILD)/final.v --work $(CHECKS)/bist_fault_netlist
 
 # Hold the RTL's base-layer set to the release table
