@@ -369,7 +369,7 @@ Revision
 
 ``ID`` names the chip and its ``TAPS`` and never changes. You tell the parts apart by ``REVISION``, whose bits 15:8 (``BASE_LAYERS``) give the number of the set of base layers and bits 7:0 the metal revision of the layout. A change of metal and via masks alone leaves ``BASE_LAYERS`` as it is and counts the metal revision up by one. A new set of base layers takes the next ``BASE_LAYERS`` value and starts the metal revision again at 0. Writes to ``REVISION`` are ignored.
 
-Every release so far has had its own set of base layers, numbered from 0 at release 1.0, so release 1.5 reads ``BASE_LAYERS`` 5. Its first metal revision would read 0x0501. Releases 1.0 and 1.1 have no ``REVISION`` register and read 0 at address 0x06, as at any undefined address. Releases 1.2 to 1.4 give the metal revision alone and read 0 in bits 15:8. The registers therefore do not tell releases 1.0 to 1.4 apart.
+Every release so far has had its own set of base layers, numbered from 0 at release 1.0, so release 1.5 reads ``BASE_LAYERS`` 5 and release 1.6, whose repair after routing adds cells, reads 6. The first metal revision of release 1.6 would read 0x0601. Releases 1.0 and 1.1 have no ``REVISION`` register and read 0 at address 0x06, as at any undefined address. Releases 1.2 to 1.4 give the metal revision alone and read 0 in bits 15:8. The registers therefore do not tell releases 1.0 to 1.4 apart.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +395,9 @@ Every release so far has had its own set of base layers, numbered from 0 at rele
    * - 1.5
      - 0xD5C2
      - 0x0500
+   * - 1.6
+     - 0xD5C2
+     - 0x0600
 
 You find the length of a BIST run from ``BASE_LAYERS``, counted in rising edges of ``core_clk`` as in `Memory BIST`_:
 
@@ -411,6 +414,10 @@ You find the length of a BIST run from ``BASE_LAYERS``, counted in rising edges 
      - not given by the registers: 5,136 up to release 1.3, 10,257 on release 1.4
    * - 5
      - 1.5
+     - 10,260
+     - 10,257
+   * - 6
+     - 1.6
      - 10,260
      - 10,257
 

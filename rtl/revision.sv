@@ -8,7 +8,7 @@ module revision (
   localparam logic [7:0] REVISION = 8'h00;
 
   // Change with a new set of base layers, and set REVISION back to 0
-  localparam logic [7:0] BASE_LAYERS = 8'h05;
+  localparam logic [7:0] BASE_LAYERS = 8'h06;
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_bit
     revision_tie #(

@@ -94,7 +94,7 @@ module deskew_tb;
   bit    checks_on = 1'b0;
   int    taps = 4;
   int    revision = 0;
-  int    base_layers = 5;
+  int    base_layers = 6;
 
   // Case files
   logic [23:0] regs_entries [ENTRIES];
