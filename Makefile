@@ -5,9 +5,12 @@ TOP ?= deskew_chip
 BUILD ?= build/$(DESIGN)
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SDC ?= constraints/func.sdc
-SDC_FILES ?= $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.tcl))
+SDC_FILES ?= $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl))
 
 include tools/flow.mk
+
+# A stage that fails leaves no target behind for the next run to take as built
+.DELETE_ON_ERROR:
 
 export DESIGN TOP BUILD SDC NUM_THREADS PDK_ROOT
 export RTL_FILES = $(RTL)
@@ -164,7 +167,8 @@ $(BUILD)/route.odb: $(BUILD)/route.sha256
 	$(call run_stage,route)
 
 # Repair after routing: timing repair with new cells in the decap's sites, and the final layout
-REPAIR_INPUTS = $(BUILD)/route.odb flow/repair.tcl $(SDC_FILES) flow/common.tcl tools/hooks.tcl runs/droop_r22.csv
+REPAIR_INPUTS = $(BUILD)/route.odb flow/repair.tcl $(SDC_FILES) flow/common.tcl tools/hooks.tcl \
+  $(shell awk '$$1 == "set" && $$2 == "repair_droop_table" { print $$3 }' flow/settings.tcl)
 $(BUILD)/repair.sha256: $(REPAIR_INPUTS) FORCE
 	$(call stamp,$(REPAIR_INPUTS),repair|cts|decap|macros|route|pdn|scan)
 
@@ -214,7 +218,7 @@ decap_picture: $(BUILD)/decap.png
 
 $(BUILD)/decap.png: $(BUILD)/repair.odb scripts/decap_png.py
 	@echo "== decap picture"
-	@python3 scripts/decap_png.py $(BUILD)/final.def $@
+	@python3 scripts/decap_png.py $(BUILD)/final.def $@ --repair $(BUILD)/repair_decap.csv
 
 versions:
 	@$(tool_versions)
@@ -233,13 +237,14 @@ signoff: $(BUILD)/final.gds
 	  cat build/signoff/deskew.txt; \
 	  $(MAKE) --no-print-directory check-bist-ir POWER_OUT=build/signoff/deskew > build/signoff/bist_ir.txt 2>&1 & bist_ir=$$!; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_ROUTED=$(BUILD)/final.def || status=1; \
-	  $(MAKE) --no-print-directory check-scan-shift check-xprop check-bist-fault-netlist check-handoff || status=1; \
+	  $(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	  $(MAKE) --no-print-directory check-xprop check-bist-fault-netlist check-handoff || status=1; \
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/deskew || status=1; \
 	  wait $$bist_ir || status=1; \
 	  cat build/signoff/bist_ir.txt; \
 	  $(MAKE) --no-print-directory check-droop check-droop-without-decap check-droop-bist-parallel \
-	    POWER_OUT=build/signoff/deskew || status=1; \
+	    check-droop-repair-worst-tile POWER_OUT=build/signoff/deskew || status=1; \
 	  wait $$antenna || status=1; \
 	  cat build/signoff/antenna_strict.txt; \
 	  grep "^SIGNOFF" build/signoff/deskew.txt; exit $$status
@@ -280,6 +285,8 @@ eco:
 	@for file in final.odb final_slow.spef final_fast.spef final.gds; do \
 	  test -s $(BUILD)/$$file || { echo "FAIL eco: no routed base, $(BUILD)/$$file is missing"; exit 1; }; \
 	done
+	@test $(BUILD)/final.gds -nt $(BUILD)/final.odb || \
+	  { echo "FAIL eco: $(BUILD)/final.gds is older than the layout it must show, run make gds"; exit 1; }
 	@echo "== eco $(ECO_SCRIPTS)"
 	@mkdir -p $(ECO_BUILD)/rtl $(ECO_BUILD)/logs
 	@sed -E "s/(localparam logic \[7:0\] REVISION = )8'h[0-9a-f]+;/\18'h$$(printf %02x $(ECO_REVISION));/" \
@@ -296,6 +303,8 @@ eco:
 
 # Compare the frozen layers of the changed GDS with the base
 check-eco-frozen:
+	@test $(BASE_GDS) -nt $(BUILD)/final.odb || \
+	  { echo "FAIL frozen layers: $(BASE_GDS) is older than the base layout, run make gds"; exit 1; }
 	@$(MAKE) --no-print-directory check-frozen-layers CHANGED_GDS=$(ECO_BUILD)/final.gds
 
 # Run the testbench on the changed netlist, which must read its own revision
@@ -335,7 +344,7 @@ DROOP_SOURCES = $(RTL) $(wildcard tb/*.sv) $(wildcard tests/cases/*/*.hex) desig
 # without the BIST checkers, which it breaks by design.
 DROOP_PARALLEL_DEFINE = BIST_SECOND_SESSION=9\'h000
 
-.PHONY: droop-trace check-droop check-droop-without-decap check-droop-bist-parallel
+.PHONY: droop-trace check-droop check-droop-without-decap check-droop-bist-parallel check-droop-repair-worst-tile
 droop-trace: $(DROOP_OUT)/gates.trace $(DROOP_OUT)/bist.trace
 
 $(DROOP_OUT)/gates.sha256: $(DROOP_SOURCES) FORCE
@@ -402,6 +411,22 @@ check-droop-without-decap: check-droop
 	  if [ $$status -eq 1 ] && grep -q "^DROOP FAIL" $(DROOP_OUT)/without_decap.log; then \
 	    echo "droop estimate without the decap: failed, as it must"; \
 	  else echo "FAIL droop estimate without the decap: it did not fail (exit $$status)"; exit 1; fi
+
+# A repair that took every decap out of the workload's worst tile must fail the estimate at the margin line
+check-droop-repair-worst-tile: check-droop
+	@tile=$$(awk -F, 'NR > 2 && $$17 > worst { worst = $$17; tile = $$1 } END { print tile }' $(DROOP_OUT)/droop.csv); \
+	  test -n "$$tile" || { echo "FAIL droop estimate: no worst tile in $(DROOP_OUT)/droop.csv"; exit 1; }; \
+	  echo "== droop estimate with the decap of the workload's worst tile, $$tile, taken out"; \
+	  python3 scripts/droop_estimate.py $(DROOP_INPUTS) --bist-trace $(DROOP_OUT)/bist.trace \
+	    --bist-runs $$(cat $(DROOP_OUT)/bist.runs) --bist-ir $(BIST_IR_OUT) --work $(DROOP_OUT)/decks_worst_tile \
+	    --without-decap $$tile --csv $(DROOP_OUT)/worst_tile.csv > $(DROOP_OUT)/worst_tile.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|DROOP|Design margin)" $(DROOP_OUT)/worst_tile.log; \
+	  awk -F, -v tile=$$tile -v budget=$(DROOP_BUDGET_MV) -v margin=$(DROOP_MARGIN_MV) \
+	    '$$1 == tile && $$17 > budget - margin { over = 1 } END { exit !over }' $(DROOP_OUT)/worst_tile.csv; over=$$?; \
+	  if [ $$status -eq 1 ] && [ $$over -eq 0 ] && grep -q "^DROOP FAIL" $(DROOP_OUT)/worst_tile.log; then \
+	    echo "droop estimate without the decap of $$tile: failed over the margin line, as it must"; \
+	  else echo "FAIL droop estimate without the decap of $$tile: it did not fail over the margin line (exit $$status)"; \
+	    exit 1; fi
 
 # BIST on the release 1.3 schedule must fail on BIST alone, with the workload within its budget
 check-droop-bist-parallel: check-droop $(DROOP_OUT)/bist_parallel.trace

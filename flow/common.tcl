@@ -373,11 +373,13 @@ proc check_static_drop {} {
 proc window_margin {ports setup_target hold_target} {
   set margin 1e9
   foreach {delay scene target} [list max slow $setup_target min slow $hold_target min fast $hold_target] {
-    set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -to [get_ports $ports] -group_path_count 1] 0]
-    if {$path eq ""} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -to [get_ports $ports] -group_path_count 1]
+    if {[llength $paths] == 0} {
       error "no path to $ports at $scene"
     }
-    set margin [expr {min($margin, [get_property $path slack] - $target)}]
+    foreach path $paths {
+      set margin [expr {min($margin, [get_property $path slack] - $target)}]
+    }
   }
   return $margin
 }
@@ -496,4 +498,15 @@ proc report_path_classes {title classes setup_target hold_target} {
   if {[dict size $classes] == 0} {
     puts "none"
   }
+}
+
+# Count the markers of a router's rule report, and fail on a missing report
+proc count_drc_markers {path} {
+  if {![file exists $path]} {
+    error "no rule report $path"
+  }
+  set channel [open $path]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $markers
 }

@@ -286,7 +286,12 @@ puts "ECO nets: [join $::eco_nets { }]"
 # Check the new wires
 set antennas [check_antennas -report_file $::env(BUILD)/route_antennas.rpt]
 drt::check_drc -output_file $::env(BUILD)/route_drc_check.rpt
+set markers [expr {[count_drc_markers $::env(BUILD)/route_drc.rpt] + [count_drc_markers $::env(BUILD)/route_drc_check.rpt]}]
 puts "Antenna violations: $antennas"
+puts "Routing rule markers: $markers"
+if {$markers > 0} {
+  error "the change left $markers routing rule markers"
+}
 
 # Write the layout, the netlist and the parasitics as the routing stage does
 write_routed eco final

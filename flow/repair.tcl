@@ -118,8 +118,7 @@ proc pin_slack {pin delay} {
     if {$delay eq "max" && ![string match *slow [$scene name]]} {
       continue
     }
-    set path [lindex [find_timing_paths -path_delay $delay -scenes [$scene name] -to $pin -group_path_count 1] 0]
-    if {$path ne ""} {
+    foreach path [find_timing_paths -path_delay $delay -scenes [$scene name] -to $pin -group_path_count 1] {
       set slack [expr {min($slack, [get_property $path slack])}]
     }
   }
@@ -340,6 +339,7 @@ proc find_window {width x y reach} {
           set removed {}
           set capacitance 0.0
           set tile_ok 1
+          set window_tiles {}
           foreach entry $run {
             lassign $entry left right inst kind
             if {$right <= $start || $left >= $end} {
@@ -349,11 +349,17 @@ proc find_window {width x y reach} {
             if {$kind eq "decap"} {
               set tile [tile_at [expr {($left + $right) / 2}] [expr {$row_y + $row_height / 2}]]
               set amount [dict get $capacitance_of [[$inst getMaster] getName]]
-              if {$tile eq "" || [dict exists $closed $tile] ||
-                  [dict get $taken_in_tile $tile] + $amount > $repair_tile_share * [dict get $decap_in_tile $tile]} {
+              if {$tile eq "" || [dict exists $closed $tile]} {
                 set tile_ok 0
+              } else {
+                dict set window_tiles $tile [expr {([dict exists $window_tiles $tile] ? [dict get $window_tiles $tile] : 0.0) + $amount}]
               }
               set capacitance [expr {$capacitance + $amount}]
+            }
+          }
+          dict for {tile amount} $window_tiles {
+            if {[dict get $taken_in_tile $tile] + $amount > $repair_tile_share * [dict get $decap_in_tile $tile]} {
+              set tile_ok 0
             }
           }
           if {!$tile_ok} {
@@ -436,6 +442,8 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[
       }
     }
   }
+  # Search around the cell's centre in x and its lower edge in y
+  set x [expr {$x + [[$inst getMaster] getWidth] / 2}]
   set window [find_window [[$inst getMaster] getWidth] $x $y $repair_search_radius]
   if {$window eq {}} {
     set window [find_window [[$inst getMaster] getWidth] $x $y [expr {3 * $repair_search_radius}]]
@@ -532,23 +540,54 @@ foreach {label edit} {
   puts "Cell check on $label: [lindex $found 0], failed as it must"
 }
 
-# Show the site search refusing a closed tile's decap
-set worst_tile [lindex [lsort -real -decreasing -stride 2 -index 1 $closed] 0]
-if {$worst_tile ne ""} {
-  set row [dict get $tiles $worst_tile]
-  set x [dbu [expr {([dict get $row x0_um] + [dict get $row x1_um]) / 2}]]
-  set y [dbu [expr {([dict get $row y0_um] + [dict get $row y1_um]) / 2}]]
-  set window [find_window [expr {8 * $site_width}] $x $y $repair_search_radius]
-  if {$window ne {}} {
-    foreach entry [lindex $window 4] {
-      lassign $entry left right inst kind
-      if {$kind eq "decap" && [dict exists $closed [tile_at $left [lindex $window 1]]]} {
-        error "the site search took decap in the closed tile $worst_tile"
-      }
+# Show the site search refusing decap in a closed tile and past a tile's share
+# A decap of the worst closed tile is wanted in place, with decap free of cost: with the tile opened the search
+# must take it, closed it must not, and opened with its share spent it must not either.
+proc decap_taken_in {window tile} {
+  foreach entry [lindex $window 4] {
+    lassign $entry left right inst kind
+    if {$kind eq "decap" && [tile_at [expr {($left + $right) / 2}] [expr {[lindex $window 1] + $::row_height / 2}]] eq $tile} {
+      return 1
     }
   }
-  puts "Site search in the closed tile $worst_tile took no decap there, as it must"
+  return 0
 }
+set worst_tile [lindex [lsort -real -decreasing -stride 2 -index 1 $closed] 0]
+if {$worst_tile eq ""} {
+  error "no closed tile to show the site search on"
+}
+set probe {}
+dict for {row_y entries} $occupants {
+  foreach entry $entries {
+    lassign $entry left right inst kind
+    if {$kind eq "decap" && ![dict exists $kept [$inst getName]] &&
+        [tile_at [expr {($left + $right) / 2}] [expr {$row_y + $row_height / 2}]] eq $worst_tile} {
+      set probe [list [expr {$right - $left}] [expr {($left + $right) / 2}] $row_y]
+      break
+    }
+  }
+  if {$probe ne {}} {
+    break
+  }
+}
+if {$probe eq {}} {
+  error "no decap in the closed tile $worst_tile to show the site search on"
+}
+set saved [list $closed $taken_in_tile $repair_decap_cost]
+set repair_decap_cost 0.0
+dict unset closed $worst_tile
+if {![decap_taken_in [find_window {*}$probe 2] $worst_tile]} {
+  error "the site search took no decap in $worst_tile with the tile open, so its refusal shows nothing"
+}
+dict set taken_in_tile $worst_tile [expr {$repair_tile_share * [dict get $decap_in_tile $worst_tile]}]
+if {[decap_taken_in [find_window {*}$probe 2] $worst_tile]} {
+  error "the site search took decap in $worst_tile past the tile's share"
+}
+lassign $saved closed taken_in_tile repair_decap_cost
+if {[decap_taken_in [find_window {*}$probe 2] $worst_tile]} {
+  error "the site search took decap in the closed tile $worst_tile"
+}
+puts "Site search in $worst_tile: took its decap with the tile open, none past its share and none with it closed, as it must"
 
 # Record the decap taken out and put back, by tile
 set channel [open $::env(BUILD)/repair_decap.csv w]
@@ -576,13 +615,31 @@ puts [format "Decap taken out: %d cells, %.1f fF; put back: %d cells, %.1f fF; n
 # Check the routes
 set antennas [check_antennas -report_file $::env(BUILD)/repair_antennas.rpt]
 drt::check_drc -output_file $::env(BUILD)/repair_drc_check.rpt
+set markers [expr {[count_drc_markers $::env(BUILD)/repair_drc.rpt] + [count_drc_markers $::env(BUILD)/repair_drc_check.rpt]}]
 puts "Antenna violations: $antennas"
-if {$antennas > 0} {
-  error "the repair left $antennas antenna violations"
+puts "Routing rule markers: $markers"
+if {$antennas > 0 || $markers > 0} {
+  error "the repair left $antennas antenna violations and $markers routing rule markers"
 }
 
+# Show the marker count failing on a report with one seeded marker
+set channel [open $::env(BUILD)/repair_drc_seeded.rpt w]
+puts $channel "violation type: Metal Spacing\n\tsrcs: net:seeded_a net:seeded_b\n\tbbox = (0, 0) - (1, 1) on Layer Metal2"
+close $channel
+if {[count_drc_markers $::env(BUILD)/repair_drc_seeded.rpt] != 1} {
+  error "the marker count did not find the seeded marker"
+}
+puts "Marker count on a report with one seeded marker: 1, failed as it must"
+
 # Write the final layout and its parasitics, and time them at both corners
+# A check that fails from here on takes the written layout away again, so that no later stage reads it.
 write_routed repair final
+proc discard_layout {reason} {
+  foreach name {repair.odb repair.def final.odb final.def final.v final.spef final_slow.spef final_fast.spef} {
+    file delete -force $::env(BUILD)/$name
+  }
+  error $reason
+}
 read_parasitics $::env(BUILD) final
 report_corners "Repaired"
 set classes_after [path_classes $flow_setup_target $flow_hold_target]
@@ -606,8 +663,15 @@ foreach scene [sta::scenes] {
   }
 }
 foreach key [dict keys $classes_after] {
+  lassign [dict get $classes_after $key] count slack
   if {![dict exists $classes_before $key]} {
-    lappend misses "$key newly under its target at [format %.3f [lindex [dict get $classes_after $key] 1]] ns"
+    lappend misses "$key newly under its target at [format %.3f $slack] ns"
+  } else {
+    lassign [dict get $classes_before $key] count_before slack_before
+    if {$slack < $slack_before - 0.005 || $count > $count_before} {
+      lappend misses [format "%s worse: %d endpoints at %.3f ns, from %d at %.3f ns" $key $count $slack \
+        $count_before $slack_before]
+    }
   }
 }
 set scan_enable_net [[[[block] findInst $scan_enable_pad] findITerm pad] getNet]
@@ -635,7 +699,9 @@ foreach miss $misses {
 report_checks -path_delay max -scenes slow -digits 3
 report_checks -path_delay min -scenes fast -digits 3
 report_design_area
-check_static_drop
+if {[catch check_static_drop reason]} {
+  discard_layout $reason
+}
 if {[llength $misses] > 0} {
-  error "the repaired layout misses [llength $misses] timing checks"
+  discard_layout "the repaired layout misses [llength $misses] timing checks"
 }

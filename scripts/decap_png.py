@@ -23,11 +23,13 @@ MEMORY = (150, 170, 200)
 PAD = (200, 200, 160)
 LOGIC = (190, 190, 190)
 SPARE = (0, 0, 0)
+TAKEN = (200, 0, 200)
 REGIONS = {
     "clock": (210, 30, 30),
     "busy": (240, 150, 20),
     "link": (30, 150, 60),
     "rest": (120, 170, 230),
+    "repair": (120, 170, 230),
 }
 
 
@@ -36,6 +38,7 @@ def main():
     parser.add_argument("def_file", help="DEF of the decap stage or a later one")
     parser.add_argument("png", help="picture to write")
     parser.add_argument("--width", type=int, default=1400)
+    parser.add_argument("--repair", help="record of the decap that the repair stage took out (repair_decap.csv)")
     arguments = parser.parse_args()
 
     # Read the views and the layout
@@ -60,6 +63,8 @@ def main():
             fill(inst.getBBox(), PAD)
         elif master.getName().startswith("sg13g2_decap"):
             region = name.split("_")[1] if name.startswith("decap_") else None
+            if name.startswith("repair_decap_"):
+                region = "repair"
             if region in decap:
                 decap[region].append(inst)
             else:
@@ -73,10 +78,33 @@ def main():
             fill(inst.getBBox(), REGIONS[region])
     for inst in spares:
         fill(inst.getBBox(), SPARE, 1)
+
+    # Mark the decap that the repair stage took out
+    taken = []
+    if arguments.repair:
+        if not os.path.isfile(arguments.repair):
+            print(f"FAIL no repair record {arguments.repair}")
+            return 1
+        units = block.getDbUnitsPerMicron()
+        with open(arguments.repair) as record:
+            for line in record:
+                fields = line.strip().split(",")
+                if line.startswith("#") or fields[0] in ("action", ""):
+                    continue
+                if len(fields) != 7:
+                    print(f"FAIL {arguments.repair}: cannot read '{line.strip()}'")
+                    return 1
+                if fields[0] == "taken":
+                    master = block.getDataBase().findMaster(fields[2])
+                    x, y = round(float(fields[3]) * units), round(float(fields[4]) * units)
+                    box = odb.Rect(x, y, x + master.getWidth(), y + master.getHeight())
+                    taken.append(box)
+                    fill(box, TAKEN, 4)
     canvas.write(arguments.png)
     counts = ", ".join(f"{len(insts)} {region}" for region, insts in decap.items())
     print(f"Wrote {arguments.png}: decap by region {counts} (red clock, orange busy rows, green link band, "
-          f"blue rest), {len(spares)} spares in black")
+          f"blue rest, put back by the repair stage in blue), {len(spares)} spares in black, "
+          f"{len(taken)} taken out by the repair stage in magenta")
     if other:
         print(f"FAIL {other} decap cells belong to no region")
         return 1
