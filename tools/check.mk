@@ -111,7 +111,7 @@ check-floorplan:
 	@python3 scripts/check_floorplan.py --placed $(CHECK_DEF) $(if $(CHECK_ROUTED),--routed $(CHECK_ROUTED))
 
 check-scan-shift:
-	@python3 scripts/scan_shift_sim.py --work $(CHECKS)/scan_shift
+	@python3 scripts/scan_shift_sim.py --work $(CHECKS)/scan_shift $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
 
 check-xprop:
 	@python3 scripts/xprop_sim.py --work $(CHECKS)/xprop
