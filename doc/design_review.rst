@@ -509,3 +509,67 @@ The eighth review read the specification and the plan of release 1.5, which spre
      - sign-off's ``electrical`` in runs R21 and R22
 
 The review also worked these points and found no fault. A 16 x 16 page streamed at once after the command was bit-exact with every profile word 0 after the clear, after power-up, after an analysis and after a rotation pass, after a core reset in mid-clear (at clear counts 149 and 1,144), after a link reset in mid-clear (1,844), after a full BIST and after a BIST cut by ``rst_n`` that left 1,540 words of March data. The pass control keeps the input stream waiting through the clear, so no block can reach the accumulator before it ends. Each register group still takes its write at the same edge as before, and all 371 registers stand behind one of the five gates. The held write data changes no write, no compare and no element's first write, and its reset value 0 is the first element's data, so a BIST cut by a chip reset and run again is unaffected. The ``make eco`` edit of the revision changes only the ``REVISION`` line, ``spi +revision=1`` reads 0x0501, and ``BASE_LAYERS`` is a constant folded into the read multiplexer, which a metal change cannot move. The changes add 11 flops (nine collar write-data registers and two bits of the clear count), all with a reset, which scan insertion takes like any other. No synthesis, layout or timing was run in the review; those are in the runs of the release.
+
+Review of the repair stage
+--------------------------
+
+The ninth review read the specification's section Repair after routing, the stage's scripts and the plan of release 1.6, and tried to break the stage on the routed layout of the first repair run and on copies of the flow with the targets, the padded endpoints and the drop limit changed. Each case was run in the layout tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - A repair that failed a check after writing its layout left ``repair.odb`` and the final layout in place, and make then took them as built: with a drop limit of 0.5%, the stage stopped on the drop and a second ``make`` ran nothing.
+     - serious
+     - A check that fails after the layout is written deletes the stage's database and the final layout, netlist and parasitics, and make deletes the target of any stage that fails.
+     - the stage run with a drop limit of 0.5% (run record of release 1.6)
+   * - R-2
+     - The router's rule reports were written and never read. A wire laid over a repaired net gave seven markers, and the stage passed. The change stage had the same gap.
+     - serious
+     - Both stages count the markers of the router's report and of the rule check, fail on any and on a missing report. The repair stage shows the count failing on a report with one seeded marker.
+     - the stage's own check
+   * - R-3
+     - The share of a tile's decap that a repair may take was judged one decap at a time, so a window over two ``decap_8`` took 70.9 fF from a tile whose share was 64.3 fF.
+     - moderate
+     - The decap of a window is summed by tile before the share is judged.
+     - the stage's own check, which must refuse a tile whose share is spent
+   * - R-4
+     - The slack at a pin came from the first path of the timer's answer, one path a group, not the worst: at 6 of 7,792 endpoints the setup read 3.568 ns where the worst path had 1.945 ns.
+     - moderate
+     - The stage and the window centring take the least slack over every path returned.
+     - the stage's log
+   * - R-5
+     - The stage's inputs left out the bist and shift constraints that it reads, so a change there did not redo the layout stages, and the droop table was named twice.
+     - moderate
+     - Every constraint file is an input of every stage, and the repair stage takes the droop table from its setting.
+     - the flow's stamps
+   * - R-6
+     - The change stage could start from the repaired layout while the base GDS still held an older one, and the frozen-layer check would then compare against the wrong base.
+     - moderate
+     - ``make eco`` and the frozen-layer check fail when the base GDS is older than the base layout.
+     - ``make eco`` on the release 1.6 base
+   * - R-7
+     - The stage failed only on a class that was newly under its target: a class whose worst slack fell from 0.038 to 0.001 ns over 400 endpoints passed.
+     - moderate
+     - A class also fails when its worst slack falls by more than 5 ps or it gains endpoints.
+     - the stage's own check
+   * - R-8
+     - The check that the site search refuses a closed tile found no window at the tile's centre and so showed nothing, and the tile share had no check.
+     - minor
+     - The search wants a decap of the worst closed tile in place with decap free of cost: open, it must take it, with the tile's share spent or with the tile closed, it must not.
+     - the stage's own check
+   * - R-9
+     - ``make signoff`` simulated the scan chains on the stitched placement, not on the repaired netlist.
+     - minor
+     - ``make signoff`` shifts the chains through the final netlist.
+     - the scan shift simulation in ``make signoff``
+
+P-11 of the sixth review is closed: the repair stage takes out only the decap that its cells need, nearest first, outside closed tiles and within each tile's share, and the droop estimate judges the layout with the decap that is left.
+
+The review also worked these points and found no fault. No new cell overlaps a decap, fill, spare or tie that it did not take out, none of the fill or decap within one site of a spare or revision tie went, and every new cell sits in a row, on the site grid, in the row's orientation (every instance of the routed and the repaired database compared, and the layout tool's placement check seen to fail on a seeded overlap). No closed tile lost decap. The kit's slow and fast timing views give every pin the same slew and capacitance limits, fast slews are the lower, and a limit check of each of the six scenes found no violation off the pads. Eleven delay cells on scan data pins left the setup of the shift and bist modes at 1.264 and 1.111 ns, the chain record unchanged and the scan shift simulation of every chain passing on that netlist. The hand-off views and parasitics are written from the final layout, which the repair stage writes, and the change stage reads it and its parasitics. Setup repair found nothing to do in any run, so a resized cell that needs a new window was not exercised.

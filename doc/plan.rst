@@ -649,6 +649,22 @@ Output link window. Every output of the link changes within 1.5 ns of the edge o
 
 ``spi_miso`` is valid 8.5 ns after the falling edge of ``spi_sclk``, 4.97 ns inside its 15 ns. After repair in the clock-tree run every setup and hold check of the functional mode met at both corners. Sign-off of run R5 timed all three modes on the routed layout at three corners and found every check met, with +0.111 ns of setup and +0.058 ns of hold at worst.
 
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The layout flow runs these stages in order: synthesis, floorplan, pads, macros, power grid, scan insertion, global placement, spare cells, scan stitching, detailed placement, clock trees, global routing, decap, detailed routing, repair and GDS. The repair stage (``flow/repair.tcl``) is the last stage of the base layers. It starts from the routed database and its extracted parasitics, so it sees the timing that sign-off will see within a few picoseconds for hold and about 60 ps pessimistic for setup at the link outputs. Its database is the final layout, from which the GDS, the hand-off views, the netlist and the parasitics of every later check are written. A late change from integration, or a path that detailed routing leaves short, is repaired here.
+
+The stage repairs the paths under the layout's targets, +0.135 ns of setup at the slow corner in every mode and +0.059 ns of hold at the slow and fast corners, which are the worst figures of release 1.4. It reports every endpoint under them by class (reset, memory, link, SPI, register file, other logic) before and after. It may:
+
+* size the forwarded clock's delay cells and add a trim cell behind them, to centre the output window of the link (section Timing budgets),
+* run setup repair by sizing and buffering, with no cell moved and no buffer taken out,
+* put a delay cell before a hold endpoint under the target, the smallest that lifts it 15 ps past the target and keeps its setup above the target, and
+* place each new or resized cell on sites that fill or decap cells hold.
+
+It must not move any other cell, touch a spare, a revision tie or the fill site beside either, or take decap from a tile whose last droop estimate, of the workload or of BIST, lies within 0.5 mV of the margin line. A tile gives at most 2% of its decap capacitance. The stage searches the rows within 60 um of a cell's wanted place, counts each femtofarad of decap taken as half a micron of distance, so that plain fill goes first, and puts smaller decap back into the part of a cut decap that the cell leaves free. It routes only the nets of the changed cells, and records every decap taken out with its capacitance and its droop tile in ``repair_decap.csv``.
+
+The stage fails on a cell that moved or went against these rules, on an antenna violation, on a negative slack in any mode, on a class that met its target before and misses it after, on a broken slew or capacitance limit with the scan enable free (the pads' own limits aside, which sign-off judges against their tables) and on a static drop over 3%. It shows its own cell check failing on a logic cell moved by one site, on a spare taken out and on a fill cell beside a spare taken out, and its site search refusing the decap of the worst closed tile. The droop estimate of ``make signoff`` then judges the layout with the decap that is left, and fails, as it must, once every decap of the workload's worst tile is taken out.
+
 RTL freeze
 ----------
 
@@ -665,6 +681,8 @@ Release 1.3 changes no RTL. It adds the decap stage after global routing, as the
 Release 1.4 changes the BIST schedule. Its reason is the droop estimate's BIST line of run R13, 32.3 mV a rail against the 18 mV that the section Power integrity allows, and 25.7 mV once BIST was traced cycle by cycle. The controller runs the memories in two sessions and closes the pass gate of the idle session, the pass control takes the two close requests, and the pass gates take ``scan_en`` as their test enable. ``ID`` and ``REVISION`` keep their values (interface description, section Revision). The controller gains four flops (the session, the second session's memory enable and two close requests). The BIST lengths become 10,260 edges from the pins and 10,257 periods from ``COMMAND.BIST``. The datapath, the memory paths, the pins and every other register stay as they were, and the outline stays frozen.
 
 Release 1.5 changes the RTL for the supply. Its reason is the droop estimate of run R15, whose workload read 17.7 mV a rail against 18 mV, with the analysis pass's clear the worst window, and whose BIST, with its own data charge, read 16.6 mV in a register write and 16.5 mV at the session boundary (run record of the release 1.5 droop changes). The clear writes one profile memory a cycle in turn and takes 2,048 cycles, the register file's settings gate becomes five gates by address group, the BIST collars change their write data only on a write, and each pass's datapath has a gate behind its pass gate that stays closed in BIST. ``REVISION`` gains ``BASE_LAYERS`` in bits 15:8. The controller, the BIST lengths, the memory paths, the pins and every other register stay as they were, and the outline stays frozen, at 51.58% starting utilization. The changes add 11 flops and 6 clock gates.
+
+Release 1.6 changes one constant: ``BASE_LAYERS`` becomes 6. Its reason is the repair after routing (section Timing budgets), which adds delay cells and takes out decap in the base layers, so release 1.6 has a new set of base layers that firmware must tell from release 1.5's (section Revision register). Nothing else in the RTL changes, and the outline stays frozen.
 
 Engineering changes
 -------------------
@@ -739,7 +757,7 @@ Every input of a spare is tied low through a tie cell, at most 8 inputs on each 
 Revision register
 ~~~~~~~~~~~~~~~~~
 
-``REVISION`` (0x06, read-only) gives the metal revision in bits 7:0, 0 in release 1.2. From release 1.5 its bits 15:8 (``BASE_LAYERS``) give the number of the set of base layers, 5 in release 1.5, as a constant of the ``revision`` module (``BASE_LAYERS``) that synthesis folds into the read multiplexer, so it lies in the base layers and a metal-only change leaves it. The interface description lists what each release reads, and ``make check`` fails unless the RTL's value is that of the newest release listed and differs from every earlier one. Each bit comes from a ``revision_tie`` wrapper, one file like the clock gate's, which places a tie-high cell (``sg13g2_tiehi``) and a tie-low cell (``sg13g2_tielo``) and drives the bit from one of them. Synthesis keeps both cells, and the layout keeps both with the bit's net (``set_dont_touch``), because repair otherwise merges ties that drive the same value. The unused tie has no net, so the spare cell stage puts it beside the used one, and the floorplan check holds each pair within 10 um with exactly one tie driving the bit's net into the register file's read multiplexer. A revision moves the net from one tie's output to the other's. The new wire runs on Metal2 to Metal5 with vias from ``Via1``, and the metal fill around it is drawn again, so the change touches the metal and via masks only and leaves the other tie's output open. The bits have no flops, so the value holds from power-up and is the same in every mode. ``ID`` keeps its value. The RTL of a revision is the base RTL with the revision's fix, if it has one, and the constant ``REVISION`` of the ``revision`` module raised, and the changed layout is proved equal to it. A revision that only counts up the register changes that constant alone. The testbench takes the expected metal revision from its ``+revision`` argument, 0 by default, and ``BASE_LAYERS`` from ``+base_layers``, 5 by default, so the same bench checks a revision's netlist.
+``REVISION`` (0x06, read-only) gives the metal revision in bits 7:0, 0 in release 1.2. From release 1.5 its bits 15:8 (``BASE_LAYERS``) give the number of the set of base layers, 5 in release 1.5 and 6 in release 1.6, as a constant of the ``revision`` module (``BASE_LAYERS``) that synthesis folds into the read multiplexer, so it lies in the base layers and a metal-only change leaves it. The interface description lists what each release reads, and ``make check`` fails unless the RTL's value is that of the newest release listed and differs from every earlier one. Each bit comes from a ``revision_tie`` wrapper, one file like the clock gate's, which places a tie-high cell (``sg13g2_tiehi``) and a tie-low cell (``sg13g2_tielo``) and drives the bit from one of them. Synthesis keeps both cells, and the layout keeps both with the bit's net (``set_dont_touch``), because repair otherwise merges ties that drive the same value. The unused tie has no net, so the spare cell stage puts it beside the used one, and the floorplan check holds each pair within 10 um with exactly one tie driving the bit's net into the register file's read multiplexer. A revision moves the net from one tie's output to the other's. The new wire runs on Metal2 to Metal5 with vias from ``Via1``, and the metal fill around it is drawn again, so the change touches the metal and via masks only and leaves the other tie's output open. The bits have no flops, so the value holds from power-up and is the same in every mode. ``ID`` keeps its value. The RTL of a revision is the base RTL with the revision's fix, if it has one, and the constant ``REVISION`` of the ``revision`` module raised, and the changed layout is proved equal to it. A revision that only counts up the register changes that constant alone. The testbench takes the expected metal revision from its ``+revision`` argument, 0 by default, and ``BASE_LAYERS`` from ``+base_layers``, 6 by default, so the same bench checks a revision's netlist.
 
 The change stage
 ~~~~~~~~~~~~~~~~
