@@ -1,0 +1,237 @@
+Releases
+========
+
+Every release of the deskew coprocessor is one commit, built from a clean checkout and signed off by ``make signoff`` and ``signoff run --release`` on the same build. The newest release comes first. Each section names the commit and the release run, says what changed from the release before, and gives the figures of both releases side by side. You find the report excerpts of each run in its record, which the run table lists.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit **e112ee9**, signed off by run R22. Its layout is byte for byte that of run R21, on which the change stage ran (R23).
+
+Every tile of the core now has a stated supply margin. Droop is judged against a design margin of 1.8 mV a rail, so every tile of the workload and of BIST must stay at 16.2 mV or less under the 18 mV budget. The current steps are spread at their cause. The analysis pass clears one profile memory a cycle in turn (2,048 cycles, where release 1.4 wrote all four in each of 512), the register file's settings gate is split into five gates by address group, the BIST collars change their write data only on a write, and each pass's datapath has a gate of its own behind the pass gate, which stays closed in BIST. Assertions in the RTL hold each of these changes. BIST's data charge is taken from the power tables of ``make check-bist-ir`` over each session, which ``make signoff`` now runs before the estimate. ``REVISION`` bits 15:8 read ``BASE_LAYERS``, 5 in this release, and ``make check`` runs the reference model's own test. The first release run (R20, commit 498bcec) failed sign-off's ``electrical`` check on four pins at 3.18 ns against a slew limit of 2.51 ns, so slew repair at global routing now aims 30% under the limit. The eighth table of the design review lists the findings M-1 to M-6 on these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (R15)
+     - Release 1.5 (R22)
+   * - Workload droop, worst tile, each rail
+     - 17.7 mV (x10y0, the clear; 17.8 mV with the estimate of release 1.5)
+     - 16.1 mV (x15y7, rotation pass), margin line 16.2 mV
+   * - BIST droop, worst tile, each rail
+     - 16.4 mV (x7y0; 16.6 mV with its own data charge)
+     - 14.8 mV (x0y0), margin line 16.2 mV
+   * - BIST data charge, first / second session
+     - 64.7 / 83.5 pC a cycle
+     - 51.1 / 49.5 pC a cycle
+   * - Static drop in BIST, first / second session
+     - 0.53% at 58.6 mW / 0.72% at 62.0 mW
+     - 0.41% at 46.8 mW / 0.57% at 44.2 mW
+   * - Power on the workload
+     - 26.29 mW
+     - 27.11 mW
+   * - Worst setup / hold
+     - +0.135 / +0.059 ns
+     - +0.093 / +0.042 ns
+   * - BIST length, pins / ``COMMAND.BIST``
+     - 10,260 / 10,257
+     - 10,260 / 10,257
+   * - ``ID`` / ``REVISION`` as built
+     - 0xD5C2 / 0x0000
+     - 0xD5C2 / 0x0500
+   * - Synthesized cells
+     - 30,799
+     - 31,003
+   * - Mutants, all / control
+     - 27 of 30, 16 of 20
+     - 27 of 30, 15 of 20
+
+The change stage ran on this layout in run R23 with ``REVISION`` set to metal revision 1 and a spare delay cell on ``din_q[17]`` to ``A_DIN[17]`` of ``u_strip_ram2``, whose hold rose from +0.108 to +0.957 ns at the fast corner. No cell moved, the frozen layers matched shape for shape and label for label, and the bench read ``REVISION`` 0x0501.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit **aee62c4**, signed off by run R15 on the layout of commit 05c4a60.
+
+Memory BIST now runs within the supply budget that the workload meets, and the droop estimate judges it there from the bench's ``bist`` trace. BIST runs March C- in two sessions, first the profile and row memories behind the analysis gate, then the strip memories behind the rotation gate, and each pass gate is closed while the other session runs. Eight schedules besides the parallel one were estimated on the release 1.3 layout. BIST takes 10,260 rising edges from the pins and 10,257 periods from ``COMMAND.BIST``. ``ID`` and ``REVISION`` read as in release 1.3, so a tester tells the two apart by ``bist_done`` at edge 5,139 of a pin BIST. The bench gained the ``bist_reset`` run, the fault simulation places 13 faults across both sessions, and checkers bound to the memory wrappers hold the March C- order and keep the pass trees apart. ``make signoff`` also runs the estimate on the release 1.3 schedule, which must fail on BIST alone, and ``make check-bist-ir`` gives the static drop in each session. The seventh table of the design review lists the findings B-1 to B-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (R13)
+     - Release 1.4 (R15)
+   * - BIST droop, worst tile, each rail
+     - 32.3 mV reported (25.7 mV with the bench's BIST trace), not judged
+     - 16.4 mV (x7y0), judged
+   * - Workload droop, worst tile, each rail
+     - 17.6 mV (x10y0)
+     - 17.7 mV (x10y0)
+   * - Static drop in BIST
+     - not measured
+     - 0.53% and 0.72% in the two sessions
+   * - BIST length, pins / ``COMMAND.BIST``
+     - 5,139 / 5,136
+     - 10,260 / 10,257
+   * - Power on the workload
+     - 26.16 mW
+     - 26.29 mW
+   * - Worst setup / hold
+     - +0.132 / +0.024 ns
+     - +0.135 / +0.059 ns
+   * - Mutants, all / control
+     - 28 of 30, 15 of 20
+     - 27 of 30, 16 of 20
+
+The change stage ran on this layout in run R16 with ``REVISION`` set to 1 and a spare delay cell on ``din_q[17]`` to ``A_DIN[17]`` of ``u_strip_ram2``, whose hold rose from +0.158 to +1.088 ns at the fast corner. No cell moved, and every check of a changed layout passed.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit **a743c93**, signed off by run R13.
+
+This release adds decoupling capacitance planned from the design's own charge and a supply budget for it. The 120 mV between 1.20 V and the 1.08 V of the timing corner are shared by a board tolerance of ±1% at the package's supply pins, the static drop at its limit of 3% a rail and a dynamic droop of 18 mV a rail. A first-order droop estimate in ``make signoff`` (``make check-droop``) judges every tile against that budget and runs a second time without the decap, which must fail. The decap stage fills every free site outside the memory halos after global routing and before detailed routing, with a plain fill site beside every spare and revision tie, and the route stage stops if the row fill moves a decap. The RTL, the floorplan, the spares, the clock gates and the trees are those of release 1.2, and the netlist is proved equal to the same RTL. The floorplan check now also reads the routed layout, and the frozen-layer check compares text labels as well as shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (R11)
+     - Release 1.3 (R13)
+   * - Decap
+     - none
+     - 84,294 cells, 1,024,470 um2, 2.84 nF
+   * - Estimated droop, worst tile, each rail
+     - 38.8 mV
+     - 17.6 mV (budget 18.0)
+   * - Resonance of die and package
+     - 358 MHz
+     - 170 MHz
+   * - Power on the workload (leakage)
+     - 26.10 mW (0.013 mW)
+     - 26.16 mW (0.076 mW)
+   * - Static drop
+     - 0.16%
+     - 0.17%
+   * - Worst setup / hold
+     - +0.132 / +0.024 ns
+     - +0.132 / +0.024 ns
+
+The change stage ran on this layout in run R14 with the edits of run R12. The worst hold path rose from +0.029 to +0.357 ns at the fast corner, and the frozen layers matched shape for shape and label for label, so every decap stayed in place.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit **34b7297**, signed off by run R11.
+
+This release prepares the chip for a fix after first silicon in metal and via masks alone. It places 51 groups of 17 spare cells so that every logic cell lies within 250 um of a group, with their inputs tied low and their outputs open, outside the scan chains and the clock trees. The read-only ``REVISION`` register at 0x06 reads 0, and its eight bits are drawn as tie-high and tie-low pairs side by side, so that a revision is a change of metal alone. ``make eco`` applies named edits to a routed build and checks the changed layout by the frozen-layer comparison, equivalence at the new revision and the bench. The strict antenna deck runs in ``make signoff`` and fails on any marker. A first clean checkout (commit 182ee7b) failed the hand-off check on the open outputs of the spares, and the check was corrected without a change to the layout. The fifth table of the design review lists the findings on the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (R9)
+     - Release 1.2 (R11)
+   * - Spare cells
+     - none
+     - 51 groups, 867 spares and 255 ties, every logic cell within 242 um of a group
+   * - Power on the workload
+     - 27.32 mW
+     - 26.10 mW
+   * - Static drop
+     - 0.18%
+     - 0.16% (1.95 mV)
+   * - Worst setup / hold
+     - +0.083 / +0.041 ns
+     - +0.132 / +0.024 ns
+   * - Memory paths, worst setup
+     - +1.503 ns
+     - +1.039 ns
+   * - Synthesized cells
+     - 30,861
+     - 30,869
+   * - Standard-cell area
+     - 766,936 um2
+     - 776,723 um2
+   * - Mutants, all / control
+     - 28 of 30, 15 of 20
+     - 28 of 30, 15 of 20
+
+The change stage was first tested on this layout in run R12 with ``REVISION`` set to 1 and a spare delay cell on ``din_q[17]`` to ``A_DIN[17]`` of ``u_strip_ram2``, whose hold rose from +0.024 to +0.356 ns at the fast corner. Release 1.2 itself stays at revision 0.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit **737578f**, signed off by run R9 on the layout of run R8.
+
+This release adds forty clock gates to registers that are clocked in every cycle but seldom change: the register file's request, answer, settings, tangent and result registers, the coefficient table, the scorer outside its window, the BIST sequencer and collars outside a run, and each word of both FIFOs outside its push. Every write takes effect in the same cycle as before, and no function, throughput, register or pin behaviour changed. The flip-flops fell from 21.6 to 9.6 mW and the clock tree from 10.0 to 5.6 mW. The fourth table of the design review lists the findings on the gating plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (R7)
+     - Release 1.1 (R9)
+   * - Power on the workload
+     - 43.70 mW
+     - 27.32 mW
+   * - Static drop
+     - 0.39%
+     - 0.18%
+   * - Worst setup, func
+     - +0.111 ns (``lo_data[8]``)
+     - +0.083 ns (``lo_data[7]``)
+   * - Worst hold
+     - +0.058 ns (``u_profile_ram0`` ``A_DIN[55]``)
+     - +0.041 ns (row memory ``A_BIST_ADDR[2]``)
+   * - Memory paths, worst setup
+     - +1.447 ns
+     - +1.503 ns
+   * - Synthesized cells
+     - 32,854
+     - 30,861
+   * - Standard-cell area
+     - 779,680 um2
+     - 766,936 um2
+   * - Coverage, lines / branches
+     - 99.1% / 99.1%
+     - 99.1% / 97.5%
+   * - Mutants, all / control
+     - 26 of 30, 18 of 20
+     - 28 of 30, 15 of 20
+
+Release 1.0
+-----------
+
+Release 1.0 is commit **5fda440**, signed off by run R7.
+
+This is the first release. The flat chip was signed off at the slow, typical and fast corners in the func, shift and bist modes, with DRC including the kit's extra rules, LVS, antennas, IR drop, equivalence, crossings, the bench on the RTL and both netlists, coverage and mutants. Its layout is that of runs R5 and R6, and the commit adds only the testbench assertion that no link output moves between two edges of ``lo_clk``. The strict antenna deck was run once by hand on the same layout in run R6 and found no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (R7)
+   * - Power on the workload
+     - 43.7 mW
+   * - Static drop
+     - 0.39% (4.7 mV)
+   * - Setup, func / shift / bist
+     - +0.111 / +1.612 / +0.827 ns
+   * - Worst hold
+     - +0.058 ns
+   * - Memory paths, worst setup
+     - +1.447 ns
+   * - Cells
+     - 32,854 synthesized, 41,033 routed logic cells
+   * - Standard-cell area
+     - 779,680 um2
+   * - BIST length
+     - 5,140 core cycles
+   * - Scan chains
+     - 8 chains of 912 to 917 flops
+   * - Coverage, lines / branches
+     - 99.1% / 99.1%
+   * - Mutants, all / control
+     - 26 of 30, 18 of 20
