@@ -109,8 +109,8 @@ set window_cells [center_forward_clock $cts_forward_delays $cts_forward_trims $c
 repair_timing -setup -setup_margin [expr {$flow_setup_target + $repair_setup_margin}] -skip_cell_moves \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_placing_again
 
-# Pad each endpoint under the hold target with the smallest delay cell that lifts it past the target and margin
-# without taking its setup under the target
+# Pad each endpoint under the hold target, or within the selection over it, with the smallest delay cell that lifts
+# it past the target and margin without taking its setup under the target
 # The timer's own hold repair, on parasitics read from extraction, went on to pad 1,573 paths that met the target.
 proc pin_slack {pin delay} {
   set slack 1e9
@@ -127,7 +127,7 @@ proc pin_slack {pin delay} {
 set hold_pins {}
 foreach scene [sta::scenes] {
   foreach path [find_timing_paths -path_delay min -scenes [$scene name] -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max $flow_hold_target] {
+                  -endpoint_path_count 1 -slack_max [expr {$flow_hold_target + $repair_hold_select}]] {
     set pin [get_property $path endpoint]
     dict set hold_pins [get_full_name $pin] $pin
   }

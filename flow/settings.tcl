@@ -198,6 +198,8 @@ set route_fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # corner within 3 ps of sign-off on release 1.5, and setup 60 ps short of it at the link outputs.
 set repair_setup_margin 0.02
 set repair_hold_margin 0.015
+# Hold endpoints within this much over the target are padded too, for the difference between the timers
+set repair_hold_select 0.01
 # Delay cells for hold, shortest first
 set repair_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set repair_path_classes {
