@@ -403,6 +403,8 @@ Decap
 
 The decap stage (``flow/decap.tcl``) runs after global routing and before detailed routing, so that the router keeps clear of the decap's Metal1. It fills the free sites of the rows with ``sg13g2_decap_8`` and ``sg13g2_decap_4``, first around the clock tree and the clock gates, then in the rows with most registers, then in the link band along the north edge, then everywhere else. It keeps one plain fill site beside every spare cell and every revision tie, and puts no decap in a memory's halo or a placement blockage. Decap is base-layer content: a metal-only change never moves or removes it, and the frozen-layer check compares it with the base. ``runs/decap.png`` shows where it stands.
 
+From release 1.6 the repair stage after detailed routing (``flow/repair.tcl``) may take decap out where a new or resized cell needs its sites, nearest first. It never takes a spare, a revision tie or the fill beside them, nor decap in a tile whose last droop estimate lies within 0.5 mV of the margin line, and it takes at most 2% of a tile's decap. It records every decap it takes out, with its capacitance and droop tile, in ``build/deskew/repair_decap.csv``, and ``runs/decap.png`` marks them in magenta. If your integration needs a late timing repair, run it there, so that the droop estimate judges the layout with the decap that is left.
+
 .. list-table::
    :header-rows: 1
 

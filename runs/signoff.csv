@@ -1,17 +1,17 @@
 name,figure,value
 deskew,bench_bist_cycles,10260
 deskew,bench_pixel_rate_mpps,50
-deskew,cell_area_um2,786940
+deskew,cell_area_um2,779651
 deskew,core_area_um2,3.53808e+06
 deskew,die_area_um2,7.1318e+06
-deskew,excepted_endpoints,19734
+deskew,excepted_endpoints,19700
 deskew,exceptions,22
-deskew,hold_slack_ns,0.042145
+deskew,hold_slack_ns,0.063964
 deskew,max_delays_ns,18.333
 deskew,multicycles,-1
 deskew,period_ns,8.333
-deskew,power_mw,27.1131
-deskew,setup_slack_ns,0.092561
-deskew,synth_cells,31003
+deskew,power_mw,26.3461
+deskew,setup_slack_ns,0.234152
+deskew,synth_cells,31014
 deskew,timed_endpoints,63153
-deskew,wire_length_um,2.87075e+06
+deskew,wire_length_um,2.8962e+06
