@@ -1083,7 +1083,9 @@ def main():
     parser.add_argument("--package-ohm", type=float, default=0.1, help="loop resistance of each supply pair")
     parser.add_argument("--pad-grid-ohm", type=float, default=0.05,
                         help="resistance of a pad's strap and the ring to its tile")
-    parser.add_argument("--without-decap", metavar="REGION", help="leave out the decap of a tile (x2y0) or of all")
+    parser.add_argument("--without-decap", metavar="REGION",
+                        help="leave out the decap of a tile (x2y0), of a tile and the tiles within a reach (x2y0+1), "
+                        "or of all")
     parser.add_argument("--assume-free-decap", action="store_true",
                         help="development only: fill each tile's free rows with decap and show the result")
     parser.add_argument("--max-windows", type=int, default=MAX_WINDOWS)
@@ -1182,13 +1184,21 @@ def main():
                  f"of {grid.width:.2f} x {grid.height:.2f} um")
         dropped = set()
         if arguments.without_decap:
+            named_tile, _, named_reach = arguments.without_decap.partition("+")
             if arguments.without_decap == "all":
                 dropped = set(range(count))
-            elif arguments.without_decap in grid.names:
-                dropped = {grid.names.index(arguments.without_decap)}
+            elif named_tile in grid.names and (named_reach == "" or named_reach.isdigit()):
+                # Take the tile and every tile within the reach, in columns and rows
+                named_index = grid.names.index(named_tile)
+                named_column, named_row = named_index % grid.columns, named_index // grid.columns
+                reach_tiles = int(named_reach or 0)
+                dropped = {index for index in range(count)
+                           if abs(index % grid.columns - named_column) <= reach_tiles
+                           and abs(index // grid.columns - named_row) <= reach_tiles}
             else:
                 raise Failure(f"--without-decap {arguments.without_decap}: no such tile (x0y0 to "
-                              f"{grid.names[-1]}, or all)")
+                              f"{grid.names[-1]}, a tile and a reach such as x2y0+1, or all)")
+            progress(f"Decap left out in {len(dropped)} tiles")
 
         def place(name):
             master, x, y, orient = components[name]
