@@ -238,7 +238,7 @@ signoff: $(BUILD)/final.gds
 	  $(MAKE) --no-print-directory check-bist-ir POWER_OUT=build/signoff/deskew > build/signoff/bist_ir.txt 2>&1 & bist_ir=$$!; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_ROUTED=$(BUILD)/final.def || status=1; \
 	  $(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
-	  $(MAKE) --no-print-directory check-xprop check-bist-fault-netlist check-handoff || status=1; \
+	  $(MAKE) --no-print-directory check-xprop check-bist-fault-routed check-handoff || status=1; \
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/deskew || status=1; \
 	  wait $$bist_ir || status=1; \

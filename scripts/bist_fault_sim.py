@@ -174,6 +174,8 @@ def main():
                                                  "word, check that BIST flags that memory alone, and that the next BIST "
                                                  "clears it.")
     parser.add_argument("--netlist", help="routed netlist to simulate in place of the RTL")
+    parser.add_argument("--def", dest="def_path", help="placed layout, written out as a netlist and simulated in place "
+                        "of the RTL")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL, rtl/ by default")
     parser.add_argument("--work", default="build/checks/bist_fault")
     parser.add_argument("--memories", help="comma-separated subset of the nine memories, all by default")
@@ -196,7 +198,19 @@ def main():
         memories = [memory for memory in MEMORIES if memory[0] in chosen]
     faults = fault_list(memories, arguments.no_fault)
     jobs = max(1, min(arguments.jobs, 4, len(faults)))
-    label = "netlist" if arguments.netlist else "RTL"
+    label = "netlist" if arguments.netlist or arguments.def_path else "RTL"
+
+    # Write a placed layout out as a netlist
+    if arguments.def_path:
+        from scan_shift_sim import read_settings, write_netlist
+        os.makedirs(arguments.work, exist_ok=True)
+        arguments.netlist = os.path.join(os.path.abspath(arguments.work), "placed.v")
+        try:
+            print(f"Writing {arguments.def_path} out as a netlist", flush=True)
+            write_netlist(arguments.def_path, arguments.netlist, arguments.work, read_settings("flow/settings.tcl"))
+        except (OSError, RuntimeError) as error:
+            print(f"FAIL input: {error}")
+            return 1
 
     # Gather the sources and the path of each macro
     try:
