@@ -21,7 +21,7 @@ CHECK_STEPS = tools function flow $(addprefix placed-,layout $(MODES)) equiv ear
   floorplan scan-shift xprop memory-paths bist-schedule bist-fault-rtl bist-fault-netlist base-layers model \
   $(addprefix case-,$(BAD_CASES))
 
-.PHONY: check mutants $(addprefix check-,$(CHECK_STEPS))
+.PHONY: check mutants check-bist-fault-routed $(addprefix check-,$(CHECK_STEPS))
 
 # Run every step, count passes and failures, and fail at the end if any step failed
 # The function step simulates on its own and takes half the time, so it runs beside the others and is
@@ -123,13 +123,16 @@ check-memory-paths:
 check-bist-schedule:
 	@sh scripts/bist_schedule.sh $(CHECKS)/bist_schedule
 
-# Memory faults through BIST, on the RTL and on the routed netlist
+# Memory faults through BIST, on the RTL and on the placed netlist, and in make signoff on the routed netlist
 check-bist-fault-rtl:
 	@python3 scripts/bist_fault_sim.py --jobs 2 --work $(CHECKS)/bist_fault_rtl
 
 check-bist-fault-netlist:
+	@python3 scripts/bist_fault_sim.py --jobs 2 --def $(CHECK_DEF) --work $(CHECKS)/bist_fault_netlist
+
+check-bist-fault-routed:
 	@$(MAKE) --no-print-directory repair
-	@python3 scripts/bist_fault_sim.py --jobs 2 --netlist $(BUILD)/final.v --work $(CHECKS)/bist_fault_netlist
+	@python3 scripts/bist_fault_sim.py --jobs 2 --netlist $(BUILD)/final.v --work $(CHECKS)/bist_fault_routed
 
 # Hold the RTL's base-layer set to the release table
 check-base-layers:
