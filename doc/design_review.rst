@@ -528,7 +528,7 @@ The ninth review read the specification's section Repair after routing, the stag
      - A repair that failed a check after writing its layout left ``repair.odb`` and the final layout in place, and make then took them as built: with a drop limit of 0.5%, the stage stopped on the drop and a second ``make`` ran nothing.
      - serious
      - A check that fails after the layout is written deletes the stage's database and the final layout, netlist and parasitics, and make deletes the target of any stage that fails.
-     - the stage run with a drop limit of 0.5% (run record of release 1.6)
+     - the stage run with a drop limit of 0.5% (run record of run R24)
    * - R-2
      - The router's rule reports were written and never read. A wire laid over a repaired net gave seven markers, and the stage passed. The change stage had the same gap.
      - serious
