@@ -3,6 +3,58 @@ Releases
 
 Every release of the deskew coprocessor is one commit, built from a clean checkout and signed off by ``make signoff`` and ``signoff run --release`` on the same build. The newest release comes first. Each section names the commit and the release run, says what changed from the release before, and gives the figures of both releases side by side. You find the report excerpts of each run in its record, which the run table lists.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit **e14aa38**, signed off by run R27. Its layout is byte for byte that of run R24, on which the change stage ran (R26). A first release run of commit fa5dc2a (R25) gave the same SIGNOFF PASS, but its new droop check, with every decap of the workload's worst tile taken out, read 15.4 mV and did not fail, so the check now widens the decap taken out tile by tile until the estimate fails.
+
+The layout can now be repaired after routing. A repair stage follows detailed routing and writes the final layout. It re-centres the link's output window, repairs setup, and pads each hold endpoint under the target with the smallest delay cell that clears it. It places every new or resized cell on the sites of the fill and decap nearest its wanted place, and takes out only the decap that the cell needs. It never takes a spare, a revision tie or the fill beside them, nor decap in a tile within 0.5 mV of the droop margin line, and it takes at most 2% of a tile's decap. It moves no other cell, routes only the changed nets and records the decap it took out by droop tile. The stage's first job restored release 1.4's timing margins, which release 1.5 had lost. Release 1.5's worst setup path was the link's output window (``li_clk`` to ``lo_data[3]``), which the clock tree stage now centres by choosing the forwarded clock's delay cells. Its worst hold paths were memory data inputs, which the repair stage padded with 19 delay cells, taking out 20 decap cells (446 fF) in eight tiles of the bottom channel. ``REVISION`` reads ``BASE_LAYERS`` 6, since the base layers changed. ``make signoff`` shifts the scan chains through the final netlist and shows the droop estimate failing once the decap within two tiles of the workload's worst tile is taken out (15 tiles, 148 pF, 16.3 mV). The ninth table of the design review lists the findings R-1 to R-9 on the stage and closes P-11. The README is now a short user guide, and this document holds the history.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (R22)
+     - Release 1.6 (R27)
+   * - Worst setup, func / shift / bist, slow
+     - +0.093 / +1.509 / +1.141 ns
+     - +0.234 / +2.346 / +1.228 ns
+   * - Worst hold, fast / slow
+     - +0.042 / +0.208 ns
+     - +0.064 / +0.133 ns
+   * - Repair after routing
+     - not possible, decap in every free site
+     - 19 delay cells, 20 decap cells (446 fF) taken out, no cell moved
+   * - Decap
+     - 83,566 cells, 2.81 nF
+     - 84,193 cells, 2.83 nF
+   * - Workload droop, worst tile, each rail
+     - 16.1 mV (x15y7), margin line 16.2 mV
+     - 15.2 mV (x15y7), margin line 16.2 mV
+   * - BIST droop, worst tile, each rail
+     - 14.8 mV (x0y0)
+     - 14.6 mV (x0y0)
+   * - Static drop in BIST, first / second session
+     - 0.41% / 0.57%
+     - 0.40% / 0.53%
+   * - Power on the workload
+     - 27.11 mW
+     - 26.35 mW
+   * - ``ID`` / ``REVISION`` as built
+     - 0xD5C2 / 0x0500
+     - 0xD5C2 / 0x0600
+   * - Synthesized cells
+     - 31,003
+     - 31,014
+   * - Coverage, lines / branches
+     - 98.8% / 96.6%
+     - 98.8% / 96.6%
+   * - Mutants, all / control
+     - 27 of 30, 15 of 20
+     - 27 of 30, 15 of 20
+
+The change stage ran on this layout in run R26 with the two edits of run R23. No cell moved, the frozen layers matched shape for shape and label for label, the bench read ``REVISION`` 0x0601, and sign-off's slack, drc, lvs and antenna passed.
+
 Release 1.5
 -----------
 

@@ -271,5 +271,49 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 31,003 synthesized and one spare used
      - 786,940
      - eco_r23.rst
+   * - R24 first layout with the repair stage
+     - ee15021
+     - GDS; sign-off bench, exceptions, sdc, constrained, slack, size, power, placement, electrical and routing with the record; BIST power tables; droop estimate
+     - +0.234 / +2.346 / +1.228
+     - 0
+     - +0.064
+     - 0
+     - 0 router markers
+     - 31,014 synthesized, 19 repair cells
+     - 779,651
+     - repair_r24.rst
+   * - R25 first release run of release 1.6
+     - fa5dc2a (layout of R24)
+     - GDS, whole sign-off (SIGNOFF PASS), droop estimate with BIST; one project check failed
+     - +0.234 / +2.346 / +1.228
+     - 0
+     - +0.064
+     - 0
+     - 0 (extra rules included)
+     - 31,014 synthesized, 84,193 decap
+     - 779,651
+     - signoff_r27.rst
+   * - R26 metal-only change on the R24 layout
+     - ee15021 (layout of R24 and R25)
+     - changed GDS; slack, drc, lvs, antenna
+     - +0.234 / +2.346 / +1.228
+     - 0
+     - +0.064
+     - 0
+     - 0 (extra rules included)
+     - 31,014 synthesized and one spare used
+     - 779,651
+     - eco_r26.rst
+   * - R27 release 1.6
+     - e14aa38
+     - GDS, whole sign-off, droop estimate with BIST, release run
+     - +0.234 / +2.346 / +1.228
+     - 0
+     - +0.064
+     - 0
+     - 0 (extra rules included)
+     - 31,014 synthesized, 84,193 decap
+     - 779,651
+     - signoff_r27.rst
 
 Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4. droop_changes.rst also holds the estimates of the release 1.5 changes on the R15 layout.
