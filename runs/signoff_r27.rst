@@ -1,7 +1,7 @@
 Release 1.6
 ===========
 
-A fresh clone of commit e14aa38, with ``build/`` linked to an empty folder, ran ``make signoff`` (``NUM_THREADS=8``, 120 minutes, beside two CI runs). ``signoff run signoff/deskew.toml --release`` then runs on the same build, alone. Commit e14aa38 adds the repair stage after detailed routing, centres the link's output window at the clock tree, reads ``BASE_LAYERS`` 6, and shows the droop estimate failing once decap is taken out around the workload's worst tile. Its ``final.def`` and ``final.v`` are byte for byte those of run R24, on which the change stage ran (R26), and of run R25.
+A fresh clone of commit e14aa38, with ``build/`` linked to an empty folder, ran ``make signoff`` (``NUM_THREADS=8``, 120 minutes, beside two CI runs). ``signoff run signoff/deskew.toml --release`` then ran on the same build, alone (see below). Commit e14aa38 adds the repair stage after detailed routing, centres the link's output window at the clock tree, reads ``BASE_LAYERS`` 6, and shows the droop estimate failing once decap is taken out around the workload's worst tile. Its ``final.def`` and ``final.v`` are byte for byte those of run R24, on which the change stage ran (R26), and of run R25.
 
 The first clean checkout, of commit fa5dc2a (run R25, 108 minutes), gave the same ``SIGNOFF PASS`` and passed every project check but the new one. With every decap of the workload's worst tile, x15y7, taken out, the estimate read 15.4 mV, under the margin line of 16.2 mV, because the package's share of the droop does not depend on the tile's own decap. Commit e14aa38 lets the estimate take a tile with its neighbours and widens the reach until the estimate fails. The estimate then failed with the decap of the 15 tiles within two of x15y7 taken out (148 pF of the chip's 2.83 nF).
 
@@ -54,7 +54,21 @@ The first clean checkout, of commit fa5dc2a (run R25, 108 minutes), gave the sam
    strict antenna deck 2818 s
    Strict antenna deck: no markers
 
-The release run, ``signoff run signoff/deskew.toml --release -j 12 --out build/signoff/release``, runs alone on the same build.
+The release run, alone on the same build, passed in 32 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/deskew.toml --release -j 12 --out build/signoff/release
+   PASS  slack        57 of 57 items passed, 178 s
+   PASS  power        5 of 5 items passed, 839 s
+   PASS  lvs          25 of 25 items passed, 1366 s
+   PASS  gatesim      24 of 24 items passed, 1764 s
+   PASS  drc          3 of 3 items passed, 1809 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 1926 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Against release 1.5 (run R22) the worst setup at the slow corner rose from +0.093 to +0.234 ns in func, from +1.509 to +2.346 ns in shift and from +1.141 to +1.228 ns in bist, and the worst hold from +0.042 to +0.064 ns at the fast corner, all above release 1.4's +0.135 and +0.059 ns. The workload draws 26.35 mW (27.11 mW). The workload's worst tile droops 15.2 mV a rail (16.1 mV) and BIST's 14.6 mV (14.8 mV). The repair stage added 19 delay cells and took out 20 decap cells, 446 fF, from eight tiles of the channel above the profile memories, none of them closed (runs/repair_r24.rst). Coverage is 98.8% of lines and 96.6% of branches, and the mutant check caught 27 of 30 and 15 of 20, as in release 1.5.
 

@@ -8,7 +8,7 @@ The picture is the routed chip of release 1.6 (run R27, commit e14aa38), with th
 
 ## Status
 
-Release 1.6 is commit e14aa38. A `make signoff` from a clean checkout (run R27) gave this verdict, and `signoff run --release` on the same build is running:
+Release 1.6 is **signed off** at commit e14aa38. A `make signoff` from a clean checkout (run R27) and `signoff run --release` on the same build both gave this verdict:
 
 ```
 SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults
