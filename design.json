@@ -15,6 +15,7 @@
     "rtl/link_rx.sv",
     "rtl/link_tx.sv",
     "rtl/spi_slave.sv",
+    "rtl/saturation_flag.sv",
     "rtl/regfile.sv",
     "rtl/pass_ctrl.sv",
     "rtl/bist_collar.sv",

@@ -127,6 +127,13 @@ module deskew_core #(
   logic        pixel_line;
   logic        pixel_page;
   logic        start_analysis;
+`ifndef DESKEW_REVISION_0
+  // Saturation flag of metal revision 1
+  logic        acc_write_valid;
+  logic [15:0] acc_write_value;
+  logic [8:0]  acc_write_weight;
+  logic [3:0]  pass_state;
+`endif
   logic        clear_done;
   logic        acc_done;
   logic        start_score;
@@ -539,6 +546,13 @@ module deskew_core #(
     .score_peak   (score_peak),
     .score_next   (score_next),
     .irq          (irq)
+`ifndef DESKEW_REVISION_0
+    ,
+    .acc_write_valid (acc_write_valid),
+    .acc_write_value (acc_write_value),
+    .acc_write_weight(acc_write_weight),
+    .pass_state      (pass_state)
+`endif
   );
 
   // Pass control
@@ -596,6 +610,10 @@ module deskew_core #(
     .link_overrun   (link_overrun),
     .protocol       (protocol),
     .irq_events     (irq_events)
+`ifndef DESKEW_REVISION_0
+    ,
+    .pass_state     (pass_state)
+`endif
   );
 
   // Analysis pass
@@ -644,6 +662,11 @@ module deskew_core #(
     .ram_din    (acc_din),
     .ram_bm     (acc_bm),
     .ram_dout   (profile_dout),
+`ifndef DESKEW_REVISION_0
+    .write_valid (acc_write_valid),
+    .write_value (acc_write_value),
+    .write_weight(acc_write_weight),
+`endif
     .acc_done   (acc_done)
   );
 

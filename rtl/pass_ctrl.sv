@@ -73,6 +73,11 @@ module pass_ctrl #(
   output logic        link_overrun,
   output logic        protocol,
   output logic [7:0]  irq_events
+`ifndef DESKEW_REVISION_0
+  ,
+  // State, for the saturation flag of metal revision 1
+  output logic [3:0]  pass_state
+`endif
 );
 
   typedef enum logic [3:0] {
@@ -90,6 +95,10 @@ module pass_ctrl #(
   localparam logic [13:0] OUT_LAST_COLUMN = 14'(129 - 2 * TAPS);
 
   state_t      state;
+
+`ifndef DESKEW_REVISION_0
+  assign pass_state = state;
+`endif
   logic [2:0]  open_count;
   logic        open_done;
 

@@ -25,6 +25,13 @@ module profile_acc (
   output logic [3:0][63:0]  ram_bm,
   input  logic [3:0][63:0]  ram_dout,
 
+`ifndef DESKEW_REVISION_0
+  // Write stage, for the saturation flag of metal revision 1
+  output logic              write_valid,
+  output logic [15:0]       write_value,
+  output logic [8:0]        write_weight,
+`endif
+
   output logic              acc_done
 );
 
@@ -245,6 +252,12 @@ module profile_acc (
 
   assign bin_sum = {1'b0, bin_value} + {8'd0, add_weight};
   assign bin_next = bin_sum[16] ? 16'hFFFF : bin_sum[15:0];
+
+`ifndef DESKEW_REVISION_0
+  assign write_valid  = token_valid[4];
+  assign write_value  = bin_value;
+  assign write_weight = add_weight;
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

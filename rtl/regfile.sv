@@ -62,6 +62,14 @@ module regfile #(
   input  logic [50:0]  score_next,
 
   output logic         irq
+`ifndef DESKEW_REVISION_0
+  ,
+  // Write stage of the profile accumulator and state of the pass control, for SATURATION
+  input  logic         acc_write_valid,
+  input  logic [15:0]  acc_write_value,
+  input  logic [8:0]   acc_write_weight,
+  input  logic [3:0]   pass_state
+`endif
 );
 
   // round(tan(-4 + 8a/15 degrees) * 65536) for a = 15 down to 0
@@ -451,6 +459,24 @@ module regfile #(
     endcase
   end
 
+`ifndef DESKEW_REVISION_0
+  // SATURATION at address 0x07, metal revision 1
+  // Its read bit joins bit 0 of the read data, which is 0 at an undefined address.
+  logic saturation_read;
+
+  saturation_flag u_saturation_flag (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write_valid(acc_write_valid),
+    .bin_value  (acc_write_value),
+    .add_weight (acc_write_weight),
+    .pass_state (pass_state),
+    .op_addr    (op_addr),
+    .op_write   (op_write),
+    .read_bit   (saturation_read)
+  );
+`endif
+
   // Answer the request
   always_ff @(posedge answer_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -458,7 +484,11 @@ module regfile #(
       ack_toggle <= 1'b0;
     end else if (op_valid) begin
       if (!op_write) begin
+`ifdef DESKEW_REVISION_0
         rdata <= read_value;
+`else
+        rdata <= read_value | {15'h0000, saturation_read};
+`endif
       end
       ack_toggle <= req_taken;
     end
