@@ -11,6 +11,13 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 top=${TOP:-deskew_chip}
 read -r -a sta <<< "${STA:-openroad -no_splash -exit}"
 read -r -a rtl <<< "${RTL_FILES:-$(ls rtl/*.sv | sort | tr '\n' ' ')}"
+# The base layers are built at revision 0; an empty RTL_DEFINES gives revision 1
+read -r -a defines <<< "${RTL_DEFINES-DESKEW_REVISION_0}"
+export RTL_DEFINES="${defines[*]}"
+define_flags=()
+for define in "${defines[@]}"; do
+  define_flags+=(-D "$define")
+done
 pads=$PWD/tools/equiv_pads.v
 supply_pads=$PWD/tools/equiv_supply_pads.v
 
@@ -60,7 +67,7 @@ for job in func test; do
   fi
   echo "Writing the $job reference"
   if ! gatesyn ref --top "$top" "${libs[@]}" "${options[@]}" --findings "$work/ref_$job.findings" \
-      -o "$work/in/ref_$job.v" "${rtl[@]}" "$pads" "$supply_pads" >"$work/ref_$job.log" 2>&1; then
+      -o "$work/in/ref_$job.v" "${define_flags[@]}" "${rtl[@]}" "$pads" "$supply_pads" >"$work/ref_$job.log" 2>&1; then
     tail -n 20 "$work/ref_$job.log"
     give_up "cannot write the $job reference, see $work/ref_$job.log"
   fi

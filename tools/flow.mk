@@ -6,6 +6,9 @@ NUM_THREADS ?= 8
 # Synthesis
 synthesis = gatesyn tools/synth.tcl >$(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
+# Logic of a metal revision on the spare cell types: $(call patch_mapping,FOLDER,LOG), in the folder, with PATCH_*
+patch_mapping = (cd $(1) && gatesyn $(CURDIR)/tools/eco_map.tcl) >$(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+
 # Layout stages: $(call layout,SCRIPT,LOG)
 layout = laypnr -no_splash -threads $(NUM_THREADS) -exit -log $(2) $(1) >/dev/null 2>&1 || { tail -n 30 $(2); exit 1; }
 

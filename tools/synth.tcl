@@ -29,7 +29,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# Defines from the flow, such as the one that gives the base layers' own metal revision
+set defines {}
+if {![info exists ::env(RTL_DEFINES)]} {
+  error "RTL_DEFINES is not set: give it empty for revision 1"
+}
+foreach name [split [string trim $::env(RTL_DEFINES)]] {
+  lappend defines -define $name
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 link_design $top
 read_sdc $::env(SDC)
 
