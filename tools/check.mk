@@ -108,7 +108,8 @@ check-early:
 
 # Own checks
 check-floorplan:
-	@python3 scripts/check_floorplan.py --placed $(CHECK_DEF) $(if $(CHECK_ROUTED),--routed $(CHECK_ROUTED))
+	@python3 scripts/check_floorplan.py --placed $(CHECK_DEF) $(if $(CHECK_ROUTED),--routed $(CHECK_ROUTED)) \
+	  $(if $(CHECK_SPARES_USED),--spares-used $(CHECK_SPARES_USED))
 
 check-scan-shift:
 	@python3 scripts/scan_shift_sim.py --work $(CHECKS)/scan_shift $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
