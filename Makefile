@@ -4,6 +4,8 @@ DESIGN ?= deskew
 TOP ?= deskew_chip
 BUILD ?= build/$(DESIGN)
 RTL ?= $(sort $(wildcard rtl/*.sv))
+# The RTL is the design of metal revision 1; the base layers are built from revision 0, its own design
+RTL_DEFINES ?= DESKEW_REVISION_0
 SDC ?= constraints/func.sdc
 SDC_FILES ?= $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl))
 
@@ -14,6 +16,7 @@ include tools/flow.mk
 
 export DESIGN TOP BUILD SDC NUM_THREADS PDK_ROOT
 export RTL_FILES = $(RTL)
+export RTL_DEFINES
 export SYNTH_NETLIST = $(BUILD)/synth.v
 export SYNTH_CELLS = $(BUILD)/synth.cells.txt
 export FLOW_DIR = flow
@@ -49,7 +52,7 @@ $(BUILD) $(LOGS):
 # Rewrite a stamp only when the content of its inputs changes
 # A stamp sums its files, the thread count and the settings in flow/settings.tcl for the stage prefixes given.
 define stamp
-@sum=$$( { sha256sum $(1); echo threads $(NUM_THREADS); \
+@sum=$$( { sha256sum $(1); echo threads $(NUM_THREADS); $(if $(3),echo $(3);) \
   awk '/^ *set (flow|$(2))_/ { on = 1 } on { print; depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth <= 0) on = 0 }' flow/settings.tcl; \
   } | sha256sum | cut -c1-64 ); \
   if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; echo "$(@F) changed"; fi
@@ -67,7 +70,7 @@ FLOW_COMMON = flow/common.tcl flow/settings.tcl
 
 # Synthesis
 $(BUILD)/synth.sha256: $(RTL) tools/synth.tcl $(SDC_FILES) FORCE | $(BUILD) $(LOGS)
-	$(call stamp,$(RTL) tools/synth.tcl $(SDC_FILES),synth)
+	$(call stamp,$(RTL) tools/synth.tcl $(SDC_FILES),synth,defines $(RTL_DEFINES))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sha256
 	@echo "== synth"
@@ -226,28 +229,43 @@ versions:
 clean:
 	rm -rf $(BUILD)
 
-# Sign-off of the routed chip, then the project's own checks on the same build
-# The memory-path check reads the routed design with the slow corner's parasitics.
-.PHONY: signoff
-signoff: $(BUILD)/final.gds
+# Sign-off of the revised chip, then the project's own checks on the same build
+# The base is built first and compared with release 1.6's layout, then metal revision 1 is drawn on it. The
+# memory-path check reads the routed design with the slow corner's parasitics.
+.PHONY: signoff check-base-release
+signoff: $(ECO_BUILD)/final.gds
 	@mkdir -p build/signoff
 	@status=0; \
-	  $(MAKE) --no-print-directory check-antenna-strict > build/signoff/antenna_strict.txt 2>&1 & antenna=$$!; \
+	  $(MAKE) --no-print-directory check-base-release || status=1; \
+	  $(REVISED) check-antenna-strict > build/signoff/antenna_strict.txt 2>&1 & antenna=$$!; \
 	  signoff run signoff/deskew.toml -j $(NUM_THREADS) --out build/signoff/deskew > build/signoff/deskew.txt 2>&1 || status=1; \
 	  cat build/signoff/deskew.txt; \
-	  $(MAKE) --no-print-directory check-bist-ir POWER_OUT=build/signoff/deskew > build/signoff/bist_ir.txt 2>&1 & bist_ir=$$!; \
-	  $(MAKE) --no-print-directory check-floorplan CHECK_ROUTED=$(BUILD)/final.def || status=1; \
-	  $(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
-	  $(MAKE) --no-print-directory check-xprop check-bist-fault-routed check-handoff || status=1; \
-	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
-	  $(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/deskew || status=1; \
+	  $(REVISED) check-bist-ir POWER_OUT=build/signoff/deskew > build/signoff/bist_ir.txt 2>&1 & bist_ir=$$!; \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_ROUTED=$(ECO_BUILD)/final.def \
+	    CHECK_SPARES_USED=$(ECO_BUILD)/spares_used.txt || status=1; \
+	  $(MAKE) --no-print-directory check-eco-frozen || status=1; \
+	  $(REVISED) check-scan-shift SCAN_NETLIST=$(ECO_BUILD)/final.v || status=1; \
+	  $(REVISED) check-xprop check-bist-fault-routed check-handoff || status=1; \
+	  $(MAKE) --no-print-directory check-eco-bench || status=1; \
+	  DEF=$(ECO_BUILD)/final.def SPEF=$(ECO_BUILD)/final_slow.spef $(STA) scripts/memory_paths.tcl || status=1; \
+	  $(REVISED) power-breakdown POWER_OUT=build/signoff/deskew || status=1; \
 	  wait $$bist_ir || status=1; \
 	  cat build/signoff/bist_ir.txt; \
-	  $(MAKE) --no-print-directory check-droop check-droop-without-decap check-droop-bist-parallel \
+	  $(REVISED) check-droop check-droop-without-decap check-droop-bist-parallel \
 	    check-droop-repair-worst-tile POWER_OUT=build/signoff/deskew || status=1; \
 	  wait $$antenna || status=1; \
 	  cat build/signoff/antenna_strict.txt; \
 	  grep "^SIGNOFF" build/signoff/deskew.txt; exit $$status
+
+# The base build must give release 1.6's layout byte for byte
+# The GDS carries the time of its writing, so the layout database, DEF, netlist and parasitics are compared.
+BASE_RELEASE_SUMS = runs/release16_layout.sha256
+
+check-base-release: $(BUILD)/final.gds
+	@echo "== base layout against release 1.6"
+	@cd $(BUILD) && sha256sum --check $(CURDIR)/$(BASE_RELEASE_SUMS) || \
+	  { echo "FAIL base layout: $(BUILD) is not release 1.6's layout"; exit 1; }
+	@echo "base layout: release 1.6's final layout, byte for byte"
 
 # Strict antenna deck on the final GDS
 # The kit's antenna deck counts a diode that only a higher metal joins, which protects no gate while the lower
@@ -272,49 +290,73 @@ check-antenna-strict:
 	  echo "strict antenna deck $$(( $$(date +%s) - start )) s"
 	@python3 scripts/count_markers.py $(STRICT_ANTENNA)/antenna.lyrdb --title "Strict antenna deck"
 
-# Metal-only engineering change on the routed layout
-# The change scripts edit the routed base; the RTL of the change differs from the base's in the revision alone.
+# Metal revision 1 on the routed base layers
+# The base is built from the RTL at revision 0. The change stage synthesizes revision 1, maps the saturation flag's
+# logic onto the spare cell types, draws it in spares and routes the changed nets. Its build is the revised chip.
 ECO_BUILD ?= build/$(DESIGN)_eco
-ECO_SCRIPTS ?= eco/revision_1.tcl eco/hold_strip_ram2_din.tcl
+ECO_SCRIPTS ?= eco/revision_1.tcl eco/saturation_flag.tcl
 ECO_REVISION ?= 1
-ECO_RTL = $(filter-out rtl/revision.sv,$(RTL)) $(ECO_BUILD)/rtl/revision.sv
+ECO_RTL_DEFINES ?=
+ECO_GDS ?= 1
+PATCH_TOP = saturation_patch
+PATCH_FILES ?= rtl/saturation_flag.sv eco/saturation_patch.sv
+PATCH_CELLS = sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_a22oi_1 sg13g2_o21ai_1 \
+  sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_dlygate4sd3_1 sg13g2_dfrbpq_1
+ECO_INPUTS = $(BUILD)/repair.sha256 $(BUILD)/gds.sha256 $(RTL) $(ECO_SCRIPTS) $(PATCH_FILES) flow/eco.tcl \
+  tools/eco_map.tcl tools/synth.tcl $(SDC_FILES) $(FLOW_COMMON) tools/hooks.tcl
 
-.PHONY: eco check-eco-frozen check-eco-bench check-eco-equiv
-# The base is taken as built, at its own thread count, and never rebuilt here.
+# Run the revision on the base as built; make revised builds the base first
+# The -o options keep a make called on the revised build from building a layout of its own there.
+REVISED = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/repair.odb -o $(ECO_BUILD)/final.gds
+
+.PHONY: eco revised check-eco-frozen check-eco-bench check-eco-equiv
+revised: $(ECO_BUILD)/final.gds
+
+# A make called on the revised build itself takes its layout as it stands
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+$(ECO_BUILD)/eco.sha256: $(BUILD)/final.gds FORCE
+	@mkdir -p $(ECO_BUILD)/logs
+	$(call stamp,$(ECO_INPUTS),eco,defines $(ECO_RTL_DEFINES) cells $(PATCH_CELLS))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/eco.sha256
+	@$(MAKE) --no-print-directory eco
+endif
+
 eco:
-	@for file in final.odb final_slow.spef final_fast.spef final.gds; do \
+	@for file in final.odb final.def final_slow.spef final_fast.spef final.gds scan_chains.txt; do \
 	  test -s $(BUILD)/$$file || { echo "FAIL eco: no routed base, $(BUILD)/$$file is missing"; exit 1; }; \
 	done
 	@test $(BUILD)/final.gds -nt $(BUILD)/final.odb || \
 	  { echo "FAIL eco: $(BUILD)/final.gds is older than the layout it must show, run make gds"; exit 1; }
 	@echo "== eco $(ECO_SCRIPTS)"
-	@mkdir -p $(ECO_BUILD)/rtl $(ECO_BUILD)/logs
-	@sed -E "s/(localparam logic \[7:0\] REVISION = )8'h[0-9a-f]+;/\18'h$$(printf %02x $(ECO_REVISION));/" \
-	  rtl/revision.sv > $(ECO_BUILD)/rtl/revision.sv
-	@grep -q "REVISION = 8'h$$(printf %02x $(ECO_REVISION));" $(ECO_BUILD)/rtl/revision.sv || \
-	  { echo "FAIL eco: cannot set the revision in rtl/revision.sv"; exit 1; }
-	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
+	@rm -rf $(ECO_BUILD)/patch && mkdir -p $(ECO_BUILD)/patch $(ECO_BUILD)/logs
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_DEFINES="$(ECO_RTL_DEFINES)"
+	@echo "== patch mapping onto the spare cell types"
+	@export PATCH_TOP=$(PATCH_TOP) PATCH_FILES="$(abspath $(PATCH_FILES))" PATCH_CELLS="$(PATCH_CELLS)" PATCH_PERIOD=8.333 \
+	  PATCH_NETLIST=$(abspath $(ECO_BUILD))/patch/$(PATCH_TOP).v; \
+	  $(call patch_mapping,$(ECO_BUILD)/patch,$(ECO_BUILD)/logs/patch.log)
+	@grep -E "^ +[0-9]+ +[0-9.]+ +(cells|sg13g2_)" $(ECO_BUILD)/logs/patch.log
 	@start=$$(date +%s); \
 	  ECO_BASE=$(BUILD) ECO_SCRIPTS="$(ECO_SCRIPTS)" BUILD=$(ECO_BUILD) \
 	    $(call layout,flow/eco.tcl,$(ECO_BUILD)/logs/eco.log); \
 	  echo "eco $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/times.txt
-	@grep -E "^(ECO|Before|After)" $(ECO_BUILD)/logs/eco.log
-	@$(MAKE) --no-print-directory gds BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/repair.odb
+	@grep -E "^(ECO|After|Changed|Wire)" $(ECO_BUILD)/logs/eco.log
+	@if [ "$(ECO_GDS)" = 1 ]; then $(MAKE) --no-print-directory gds BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/repair.odb; fi
 
-# Compare the frozen layers of the changed GDS with the base
+# Compare the frozen layers of the revised GDS with the base
 check-eco-frozen:
 	@test $(BASE_GDS) -nt $(BUILD)/final.odb || \
 	  { echo "FAIL frozen layers: $(BASE_GDS) is older than the base layout, run make gds"; exit 1; }
 	@$(MAKE) --no-print-directory check-frozen-layers CHANGED_GDS=$(ECO_BUILD)/final.gds
 
-# Run the testbench on the changed netlist, which must read its own revision
+# Run the testbench on the revised netlist, which must read its own revision and flag
 check-eco-bench:
-	@python3 scripts/netlist_bench.py --netlist $(ECO_BUILD)/final.v --work $(ECO_BUILD)/checks/bench --jobs 2 \
-	  --run "+test=spi +revision=$(ECO_REVISION)" --run "+test=bist"
+	@python3 scripts/netlist_bench.py --netlist $(ECO_BUILD)/final.v --work $(ECO_BUILD)/checks/bench --jobs 3 \
+	  --run "+test=spi +revision=$(ECO_REVISION)" --run "+test=saturation +revision=$(ECO_REVISION)" --run "+test=bist"
 
-# Prove the changed layout equal to the RTL at its revision
+# Prove the revised layout equal to the RTL at its revision
 check-eco-equiv:
-	@BUILD=$(ECO_BUILD) EQUIV_DEF=$(ECO_BUILD)/final.def EQUIV_WORK=$(ECO_BUILD)/checks/equiv RTL_FILES="$(ECO_RTL)" \
+	@BUILD=$(ECO_BUILD) EQUIV_DEF=$(ECO_BUILD)/final.def EQUIV_WORK=$(ECO_BUILD)/checks/equiv RTL_DEFINES="$(ECO_RTL_DEFINES)" \
 	  bash tools/equiv.sh
 
 # Power of the last sign-off run by kind and by unit, against release 1.0

@@ -250,6 +250,17 @@ if {[llength $open] > 0} {
 }
 
 # Route the changed nets again on the base layers
+proc eco_wire_length {} {
+  set length 0
+  foreach name $::eco_nets {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      incr length [[$net getWire] getLength]
+    }
+  }
+  return $length
+}
+set length_before [eco_wire_length]
 foreach name $::eco_nets {
   set net [[block] findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -281,6 +292,9 @@ foreach name [dict keys $cells_before] {
   incr changed
 }
 puts "ECO: $::eco_edits edits, [llength $::eco_nets] nets routed again, $changed cells changed or moved"
+set length_after [eco_wire_length]
+puts [format "Wire length of the changed nets: %.1f um before, %.1f um after, %.1f um added" \
+  [microns $length_before] [microns $length_after] [microns [expr {$length_after - $length_before}]]]
 puts "ECO nets: [join $::eco_nets { }]"
 
 # Check the new wires

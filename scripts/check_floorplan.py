@@ -702,7 +702,7 @@ def spare_mix(settings):
     return {cell: int(count) for cell, count in zip(values[0::2], values[1::2])}
 
 
-def check_spares(design, settings):
+def check_spares(design, settings, used=frozenset()):
     mix = spare_mix(settings)
     tie = settings["spares_tie"]
     reach = float(settings["spares_reach"])
@@ -722,6 +722,9 @@ def check_spares(design, settings):
     if not groups:
         miss("spares", "the layout holds no spare cells")
         return
+    names = {inst.getName() for cells in groups.values() for inst in cells}
+    for name in sorted(used - names):
+        miss("spares", f"{name}, taken by a metal revision, is no spare cell of the layout")
 
     # Hold each group to the mix, its inputs on ties and its outputs open
     faults = 0
@@ -738,6 +741,17 @@ def check_spares(design, settings):
                     continue
                 net = iterm.getNet()
                 pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                if inst.getName() in used:
+                    # A spare taken by a metal revision has every input driven by logic and its output loaded
+                    if iterm.isInputSignal():
+                        driver = design.driver(net) if net is not None else None
+                        if driver is None or driver.getInst().getMaster().getName() == tie:
+                            miss("spares", f"{pin}, taken by a metal revision, is not driven by logic")
+                            faults += 1
+                    elif iterm.isOutputSignal() and (net is None or len(net.getITerms()) + len(net.getBTerms()) < 2):
+                        miss("spares", f"{pin}, taken by a metal revision, drives nothing")
+                        faults += 1
+                    continue
                 if iterm.isInputSignal():
                     driver = design.driver(net) if net is not None else None
                     if driver is None or driver.getInst().getMaster().getName() != tie:
@@ -753,12 +767,21 @@ def check_spares(design, settings):
                 miss("spares", f"{inst.getName()} ties {loads} inputs, over the fan-out limit of {fanout}")
                 faults += 1
 
-    # Hold every logic cell within reach of a group, in x plus y
+    # Hold every logic cell within reach of a group that has spares left, in x plus y
     centres = []
     for cells in groups.values():
+        if all(inst.getName() in used for inst in cells):
+            continue
         boxes = [design.box(inst) for inst in cells]
         centres.append((sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
                         sum(box[1] + box[3] for box in boxes) / (2 * len(boxes))))
+    free = {}
+    for cells in groups.values():
+        for inst in cells:
+            if inst.getName() not in used:
+                box = design.box(inst)
+                free.setdefault(inst.getMaster().getName(), []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    type_reach = {}
     farthest = {}
     for inst in design.block.getInsts():
         master = inst.getMaster()
@@ -768,6 +791,11 @@ def check_spares(design, settings):
         box = design.box(inst)
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
         distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        if used:
+            for kind, places in free.items():
+                nearest = min(abs(x - fx) + abs(y - fy) for fx, fy in places)
+                if nearest > type_reach.get(kind, (0.0, None))[0]:
+                    type_reach[kind] = (nearest, inst.getName())
         match = re.match(r"^u_core\.(u_[a-z_]+\d*)", inst.getName())
         unit = match.group(1) if match else "outside the core units"
         if distance > farthest.get(unit, (0.0, None))[0]:
@@ -777,6 +805,18 @@ def check_spares(design, settings):
             miss("spares", f"{name} in {unit} lies {distance:.0f} um from the nearest spare group, over {reach:.0f} um")
             faults += 1
     worst = max(farthest.values())
+    if used:
+        # Report how far a later revision may have to reach for each spare type
+        taken = {}
+        for cells in groups.values():
+            for inst in cells:
+                if inst.getName() in used:
+                    group = re.match(r"^(spare_g\d+)_", inst.getName()).group(1)
+                    taken[group] = taken.get(group, 0) + 1
+        print(f"Spares taken by a metal revision: {len(used)} in {len(taken)} groups "
+              f"({', '.join(f'{group} {count}' for group, count in sorted(taken.items()))})")
+        for kind, (distance, name) in sorted(type_reach.items()):
+            print(f"  free {kind}: every logic cell within {distance:.0f} um of one ({name})")
     if not faults:
         spares = sum(len(cells) for cells in groups.values())
         passed("spares", f"{len(groups)} groups of {sum(mix.values())} cells ({spares} spares, "
@@ -1006,6 +1046,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pads", default="flow/pads.csv")
     parser.add_argument("--routed", help="routed DEF whose spares, revision ties, decap and wiring are held too")
+    parser.add_argument("--spares-used", help="spare cells that a metal revision of the routed DEF took into use")
     arguments = parser.parse_args()
 
     try:
@@ -1061,7 +1102,13 @@ def main():
     if routed is not None:
         routed_memories = run("routed macros", lambda: find_memories(routed)) or {}
         routed_sides = run("routed macros", lambda: check_macros(routed, routed_memories)) or {}
-        run("routed spares", lambda: check_spares(routed, settings))
+        used = frozenset()
+        if arguments.spares_used:
+            with open(arguments.spares_used) as handle:
+                used = frozenset(line.strip() for line in handle if line.strip())
+            if not used:
+                miss("routed spares", f"{arguments.spares_used} names no spare cell")
+        run("routed spares", lambda: check_spares(routed, settings, used))
         run("routed revision", lambda: check_revision(routed))
         run("routed decap", lambda: check_decap(routed, routed_memories, routed_sides, settings))
         run("routed layers", lambda: check_layers(routed, settings))

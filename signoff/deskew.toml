@@ -1,9 +1,10 @@
 include = "signoff/deskew.limits.toml"
 design = "design.json"
 
-# The layout under sign-off; an ECO's layout is judged with -D build=its folder
+# The layout under sign-off is metal revision 1, drawn in metal on the base layers of the base build
 [vars]
-build = "build/deskew"
+build = "build/deskew_eco"
+base = "build/deskew"
 
 [files]
 synth = "$build/synth.v"
@@ -173,6 +174,12 @@ reason = "test mode bypasses the reset synchronizers, and the tester releases rs
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "mode pads, held at one value in each mode"
+
+# Metal revision 1 keeps the base layers, the pins and the outline of revision 0's layout
+[frozen]
+start = "$base/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only revision: the flag of revision 1 is drawn in spare cells and metal on release 1.6's base layers"
 
 # Scan
 
