@@ -820,7 +820,9 @@ def check_spares(design, settings, used=frozenset()):
     if not faults:
         spares = sum(len(cells) for cells in groups.values())
         passed("spares", f"{len(groups)} groups of {sum(mix.values())} cells ({spares} spares, "
-               f"{sum(len(cells) for cells in ties.values())} ties), inputs tied and outputs open, "
+               f"{sum(len(cells) for cells in ties.values())} ties), "
+               + (f"{len(used)} taken by a metal revision with driven inputs and loaded outputs, the rest " if used else "")
+               + f"inputs tied and outputs open, "
                f"every logic cell within {worst[0]:.0f} um of a group ({worst[1]})")
 
 
