@@ -444,20 +444,32 @@ These are the figures of the release 1.5 layout (run R22). They leak about 0.063
 Engineering changes
 -------------------
 
-Releases 1.2 and 1.3 can be revised by a change of the metal and via masks alone. The specification's section Engineering changes gives the plan. Frozen are every layer but ``Metal1`` to ``Metal5``, ``TopMetal1``, ``TopMetal2`` and their vias, that is the wells, ``Activ``, ``GatPoly``, the implants, ``Cont``, their fill, the recognition layers and the seal ring. A revision therefore uses only cells that are already placed.
+Every release from 1.2 on can be revised by a change of the metal and via masks alone. The specification's section Engineering changes gives the plan. Frozen are every layer but ``Metal1`` to ``Metal5``, ``TopMetal1``, ``TopMetal2`` and their vias, that is the wells, ``Activ``, ``GatPoly``, the implants, ``Cont``, their fill, the recognition layers and the seal ring. A revision therefore uses only cells that are already placed.
 
 Spare cells stand in 51 groups of 17, named ``spare_gNN_<cell>_<k>``, with their tie cells ``spare_gNN_tie_<k>``. Each group holds two ``inv_2``, two ``buf_2``, one ``dlygate4sd3_1``, two ``nand2_1``, two ``nor2_1``, one each of ``a22oi_1``, ``o21ai_1``, ``a21oi_1``, ``xor2_1`` and ``mux2_1``, two ``sdfrbpq_1`` and one ``antennanp`` diode. Every logic cell lies within 250 um, in x plus y, of a group. Every spare input is tied low, every output is open, and the spare flops sit in reset outside the chains. The spare cell stage's log (``build/deskew/logs/spares.log``) lists each group with its place, and ``runs/spares.png``, drawn from the placed layout of the release build, marks the groups in red and the revision ties in blue.
 
-``REVISION`` (0x06) reads the metal revision in bits 7:0, 0 in release 1.2, and from release 1.5 the number of the set of base layers in bits 15:8 (``BASE_LAYERS``, 5), which a metal-only change leaves. Each of its eight bits is drawn as a tie-high and a tie-low cell side by side (``u_core.u_revision.gen_bit[i].u_tie.u_high`` and ``u_low``), and the bit's net runs from the tie of its value. ``ID`` does not change with a revision, so firmware tells the parts apart by ``REVISION``.
+``REVISION`` (0x06) reads the metal revision in bits 7:0, 0 in release 1.2, and from release 1.5 the number of the set of base layers in bits 15:8 (``BASE_LAYERS``, 5 in release 1.5 and 6 in releases 1.6 and 1.7), which a metal-only change leaves. Each of its eight bits is drawn as a tie-high and a tie-low cell side by side (``u_core.u_revision.gen_bit[i].u_tie.u_high`` and ``u_low``), and the bit's net runs from the tie of its value. ``ID`` does not change with a revision, so firmware tells the parts apart by ``REVISION``.
 
 To make a metal-only revision:
 
-1. Write one script for each change under ``eco/``, with the named edits ``eco_use_spare``, ``eco_create_net``, ``eco_connect``, ``eco_disconnect`` and ``eco_revision_bit``, and ``eco_pin_net`` to find a net by a pin. Raise ``REVISION`` with ``eco_revision_bit``. A change that fixes logic must also change the RTL, and the revision's RTL is the base RTL with the fix and the raised constant in ``rtl/revision.sv``.
-2. Run ``make eco ECO_SCRIPTS="eco/a.tcl eco/b.tcl" ECO_REVISION=N`` on the routed base in ``build/deskew``. The changed layout goes to ``build/deskew_eco``: the routed database, DEF, netlist, parasitics and GDS, and the synthesis of the RTL at revision N. The stage stops on an input that the change leaves open, and reports the hold and setup paths through each changed pin at both corners before and after.
-3. Check the changed layout: ``make check-eco-frozen`` compares its frozen layers with the base's and must print ``FROZEN LAYERS PASS``, ``make check-eco-equiv`` proves its netlist equal to the RTL at revision N, and ``make check-eco-bench`` runs the ``spi`` and ``bist`` tests on its netlist with ``+revision=N``.
+1. Write one script for each change under ``eco/``, with the named edits ``eco_use_spare``, ``eco_create_net``, ``eco_connect``, ``eco_disconnect`` and ``eco_revision_bit``, and ``eco_pin_net`` to find a net by a pin. Raise ``REVISION`` with ``eco_revision_bit``. A change that fixes logic must also change the RTL. The RTL describes the newest metal revision, and the layout flow builds the base layers from it with the define ``DESKEW_REVISION_0``, as the specification's section Metal revision flow describes.
+2. Run ``make eco ECO_SCRIPTS="eco/a.tcl eco/b.tcl" ECO_REVISION=N`` on the routed base in ``build/deskew``, or ``make revised``, which builds the base first if it is not built. The changed layout goes to ``build/deskew_eco``: the routed database, DEF, netlist, parasitics and GDS, and the synthesis of the RTL at revision N. The stage stops on an input that the change leaves open, and reports the hold and setup paths through each changed pin at both corners before and after.
+3. Check the changed layout: ``make check-eco-frozen`` compares its frozen layers with the base's and must print ``FROZEN LAYERS PASS``, ``make check-eco-equiv`` proves its netlist equal to the RTL at revision N, and ``make check-eco-bench`` runs the ``spi``, ``saturation`` and ``bist`` tests on its netlist with ``+revision=N``.
 4. Run sign-off on it in a folder of its own: ``signoff run signoff/deskew.toml -D build=build/deskew_eco --only slack,drc,lvs,antenna --out build/signoff/eco``, and the strict antenna deck with ``make check-antenna-strict BUILD=build/deskew_eco STRICT_ANTENNA=build/signoff/eco_antenna``.
 
 A test program made from the base netlist fails on a revised part, because it captures ``REVISION`` and any logic that the change touched. Make the patterns of a revision from its own netlist.
 
-The stage was run on release 1.2 and again on release 1.3, each time with revision 1 and a spare delay cell on the worst hold path of its sign-off (runs R12 and R14, runs/eco_r12.rst and runs/eco_r14.rst). A change adds and removes no cell, so it leaves the decap in place, and the frozen-layer check compares the decap's base layers and the frozen layers' text labels with the base. A change is not run through the droop estimate again: the spare that it takes draws the charge of one more net.
+The stage was run on release 1.2 and again on release 1.3, each time with revision 1 and a spare delay cell on the worst hold path of its sign-off (runs R12 and R14, runs/eco_r12.rst and runs/eco_r14.rst). A change adds and removes no cell, so it leaves the decap in place, and the frozen-layer check compares the decap's base layers and the frozen layers' text labels with the base. The test changes of runs R12 to R26 were not run through the droop estimate again, since the spare that each took draws the charge of one more net. Release 1.7 runs every check of the project, the estimate included, on its revised layout.
 
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Release 1.7 is metal revision 1 of release 1.6's base layers. Its ``REVISION`` reads 0x0601 (``BASE_LAYERS`` 6, metal revision 1), where release 1.6 reads 0x0600, and ``ID`` stays 0xD5C2. Read ``REVISION`` to tell the two apart, because ``ID`` is the same on both.
+
+Nothing changes at the pins. The pads, their order and positions, the bond pads and the outline are those of release 1.6, and sign-off's frozen check holds the revised chip to them. Every cell, fill and decap stays in its place, and the change is drawn in metal with spare cells. The timing views do change, because the new wires load the nets that they join and bit 0 of the register file's answer register has one more gate before it. Take the hand-off views of revision 1 from its own build, not those of release 1.6.
+
+In the registers, revision 1 adds ``SATURATION`` at 0x07. Its bit 0 (``ANY``) is set when a bin of an analysis pass saturates and cleared when an ANALYSIS command is accepted, as the interface description gives in its sections Registers and Analysis pass. On release 1.6 and every earlier release 0x07 is undefined and reads 0. Every other register reads and behaves as in release 1.6.
+
+The flag's register is one of the spare scan flip-flops. The change stage clocks it from the core clock at a leaf that no clock gate stops, resets it from the core reset and stitches it into the chain of its nearest scan flip-flop, just ahead of that flop. That chain therefore holds one flop more than in release 1.6 and the other seven are unchanged. The change stage's log names the chain, and ``build/deskew_eco/scan_chains.txt`` gives the order of every chain of revision 1, from which its test patterns must be made.
+
+BIST is unchanged: the same memories in the same sessions, and the same lengths, 10,260 rising edges from the pins and 10,257 periods from ``COMMAND.BIST``.

@@ -157,6 +157,11 @@ Registers are 16 bits wide. Bits outside a register's fields read 0, and so does
      - RO
      - see text
      - 15:8 BASE_LAYERS, number of the set of base layers, 7:0 metal revision of the layout (see `Revision`_)
+   * - 0x07
+     - ``SATURATION``
+     - RO
+     - 0
+     - 0 ANY, a bin saturated in the current or the last analysis pass (see `Analysis pass`_); metal revision 1 and later
    * - 0x08
      - ``LINE_PIXELS``
      - RW
@@ -278,9 +283,13 @@ After ANALYSIS, the chip first clears its profiles, one word of one profile memo
 
 1. Luma: Y = (77 R + 150 G + 29 B + 128) >> 8. A pixel is dark when Y < ``THRESHOLD``.
 2. Blocks: pixel (x, y) belongs to block (bx, by) = (x >> 4, y >> 4). Its count is the number of dark pixels in it, 0 to 256. A partial block at the right or bottom edge counts the pixels that exist.
-3. Bins: for each angle a from 0 to 15, a block adds its count to bin b(a) = by + ((bx x TAN[a] + 32768) >>> 16) + ``BIN_OFFSET``, where >>> is an arithmetic shift. A block whose b(a) is outside 0 to 511 adds nothing to profile a. A bin saturates at 65535.
+3. Bins: for each angle a from 0 to 15, a block adds its count to bin b(a) = by + ((bx x TAN[a] + 32768) >>> 16) + ``BIN_OFFSET``, where >>> is an arithmetic shift. A block whose b(a) is outside 0 to 511 adds nothing to profile a. A bin saturates at 65535: a count that would carry it past 65535 leaves it at 65535 and, from metal revision 1, sets ``SATURATION.ANY``.
 4. Scores: for each angle, S = sum of its 512 bins and Q = sum of their squares (41 bits), and the score is 512 Q - S x S (51 bits, never negative).
 5. ``PEAK`` is the angle with the highest score; on a tie, the lowest index. The chip then sets ``IRQ_STATUS.ANALYSIS_DONE``.
+
+A saturated bin flattens the variance of its profile, so the scores of a pass in which a bin saturated no longer measure that profile in full. From metal revision 1 (``REVISION`` 0x0601, see `Revision`_) ``SATURATION.ANY`` tells you so. It is set when a block's count c is added to a bin of any of the 16 profiles that holds v, with v + c > 65535. A bin that reaches exactly 65535 without a carry does not set it. It is cleared when an ANALYSIS command is accepted, in the first core cycle after the acceptance, while the pass opens its clock gates and before the profiles are cleared. It therefore covers the analysis pass in progress or, after ``IRQ_STATUS.ANALYSIS_DONE``, the last one, until the next ANALYSIS is accepted. A chip reset clears it. A refused command, a rotation pass, BIST, CORE_RESET and LINK_RESET leave it as it is, and a write to it is ignored and changes no other register.
+
+The flag is set at the core clock edge that ends the cycle in which the saturating bin is written back. A register read samples its register at one core clock edge. A read whose sampling edge is the edge at which the flag sets or clears returns the value from before that edge, and the next read returns the new value. If a bin saturated in the cycle in which an ANALYSIS command is accepted, the clear would win and the flag would read 0. This cannot happen, since a pass is only accepted while the chip is idle and no bin is added while it is idle.
 
 Rotation pass
 -------------
@@ -369,7 +378,9 @@ Revision
 
 ``ID`` names the chip and its ``TAPS`` and never changes. You tell the parts apart by ``REVISION``, whose bits 15:8 (``BASE_LAYERS``) give the number of the set of base layers and bits 7:0 the metal revision of the layout. A change of metal and via masks alone leaves ``BASE_LAYERS`` as it is and counts the metal revision up by one. A new set of base layers takes the next ``BASE_LAYERS`` value and starts the metal revision again at 0. Writes to ``REVISION`` are ignored.
 
-Every release so far has had its own set of base layers, numbered from 0 at release 1.0, so release 1.5 reads ``BASE_LAYERS`` 5 and release 1.6, whose repair after routing adds cells, reads 6. The first metal revision of release 1.6 would read 0x0601. Releases 1.0 and 1.1 have no ``REVISION`` register and read 0 at address 0x06, as at any undefined address. Releases 1.2 to 1.4 give the metal revision alone and read 0 in bits 15:8. The registers therefore do not tell releases 1.0 to 1.4 apart.
+Up to release 1.6 every release had its own set of base layers, numbered from 0 at release 1.0, so release 1.5 reads ``BASE_LAYERS`` 5 and release 1.6, whose repair after routing adds cells, reads 6. Release 1.7 is metal revision 1 of release 1.6's base layers. It keeps ``BASE_LAYERS`` 6 and reads ``REVISION`` 0x0601, where release 1.6 reads 0x0600. Releases 1.0 and 1.1 have no ``REVISION`` register and read 0 at address 0x06, as at any undefined address. Releases 1.2 to 1.4 give the metal revision alone and read 0 in bits 15:8. The registers therefore do not tell releases 1.0 to 1.4 apart.
+
+Release 1.7 adds ``SATURATION`` at address 0x07. On every earlier release, release 1.6 at metal revision 0 included, 0x07 is undefined and reads 0, so a 0 there does not show that no bin saturated. Read ``REVISION`` first, and use ``SATURATION`` only on a part that reads ``BASE_LAYERS`` 6 with a metal revision of 1 or more. Apart from ``REVISION`` and ``SATURATION``, release 1.7 behaves at the pins and in the registers as release 1.6 does.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +409,9 @@ Every release so far has had its own set of base layers, numbered from 0 at rele
    * - 1.6
      - 0xD5C2
      - 0x0600
+   * - 1.7
+     - 0xD5C2
+     - 0x0601
 
 You find the length of a BIST run from ``BASE_LAYERS``, counted in rising edges of ``core_clk`` as in `Memory BIST`_:
 
@@ -417,7 +431,7 @@ You find the length of a BIST run from ``BASE_LAYERS``, counted in rising edges 
      - 10,260
      - 10,257
    * - 6
-     - 1.6
+     - 1.6, 1.7
      - 10,260
      - 10,257
 

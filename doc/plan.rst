@@ -665,6 +665,21 @@ It must not move any other cell, touch a spare, a revision tie or the fill site 
 
 The stage fails on a cell that moved or went against these rules, on an antenna violation, on a negative slack in any mode, on a class that met its target before and misses it after, on a broken slew or capacitance limit with the scan enable free (the pads' own limits aside, which sign-off judges against their tables) and on a static drop over 3%. It shows its own cell check failing on a logic cell moved by one site, on a spare taken out and on a fill cell beside a spare taken out, and its site search refusing the decap of the worst closed tile. The droop estimate of ``make signoff`` then judges the layout with the decap that is left, and fails, as it must, once every decap of the workload's worst tile is taken out.
 
+Metal revision flow
+-------------------
+
+Release 1.7 is metal revision 1 of release 1.6's base layers (section Engineering changes). The RTL describes revision 1. Every line that revision 1 adds lies under ```ifndef DESKEW_REVISION_0``, and with that define the RTL is release 1.6's design, revision 0. The flow reaches the revised chip in three steps: the base build, the patch and the revised build.
+
+The base build. The layout flow synthesizes the RTL with ``DESKEW_REVISION_0``, which the Makefile sets by default (``RTL_DEFINES``). That synthesis gives release 1.6's netlist byte for byte, and from it the flow builds release 1.6's layout in ``build/deskew``, through the repair stage and the GDS.
+
+The patch. The change stage (``make eco``, or ``make revised``, which builds the base first) works in ``build/deskew_eco``. It synthesizes revision 1 without the define. That netlist is never laid out: it is the reference for sign-off's equivalence, and it shows which clock and reset branches the flag's register sits on. The stage then maps the flag's module (``saturation_flag``) and the OR into bit 0 of the register file's answer register (``eco/saturation_patch.sv``) onto the spare cell types alone: ``inv_2``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``a22oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, the delay cell ``dlygate4sd3_1`` and a flip-flop with reset, for which the spare scan flip-flop ``sdfrbpq_1`` stands. The change script (``eco/saturation_flag.tcl``) stops on a cell of any other type, on a constant at a pin, since no spare input can take one, and on more than one register.
+
+The script draws the mapped netlist into the base's spares. Each input of the patch joins the output of the base register that the RTL names: the profile accumulator's ``token_valid[4]``, ``bin_value`` and ``add_weight``, the pass control's ``state``, and the register file's ``op_addr`` and ``op_write``. The data pin of the answer register ``rdata[0]`` moves from the read multiplexer's net to the output of the OR, whose other input takes that net. The script takes the cells in logic order from the inputs. Each cell's wanted place is the middle of its drivers that already have a spare and of the fixed pins that it drives, and the cell takes the free spare of its type nearest to that place, in x plus y, so that the deep set path runs through neighbouring groups. The flip-flop follows the cell that drives its data. It is clocked from the nearest leaf of the branch of the core clock that the RTL's register sits on in the revision 1 synthesis, the ungated branch of the register file. Its clock pin joins the clock net of the nearest base register on that branch, and its reset pin joins the core reset branch in the same way. It is stitched into the scan chain of its nearest scan flip-flop, just ahead of that flop: it takes that flop's scan enable, its scan input passes a spare delay cell from the old scan input net, and its output becomes that flop's scan input. The delay cell holds the scan input's hold time against a neighbour on a gated branch, which the first placement of the patch missed by 51 ps (run R28). The stage writes the chain record with the new flop in place and reports the chain. ``eco/revision_1.tcl`` moves bit 0 of ``REVISION`` to its tie-high cell, which raises the metal revision to 1. Only the changed nets are routed again, and the stage reports their wire length before and after.
+
+The revised build. ``build/deskew_eco`` holds the revised chip's routed database, netlist, DEF, parasitics and GDS, merged, sealed and filled as for the base, with the revision 1 synthesis beside them.
+
+Sign-off runs on the revised chip. Its ``frozen`` check compares the revised layout with the base layout and keeps ``base_layers`` (the same cells in the same places, fill and decap included), ``pins``, ``pin_order`` and ``outline``. ``equiv`` compares the revised netlist with the revision 1 synthesis, and ``rtl`` compares it with the revision 1 RTL. Every check of the project runs on the revised layout, the frozen-layer comparison of the two GDS files and the testbench on the revised netlist with ``+revision=1`` among them. The rebuilt base is compared with release 1.6's final layout byte for byte, so the layers that the revision leaves are shown to be release 1.6's own.
+
 RTL freeze
 ----------
 
@@ -683,6 +698,8 @@ Release 1.4 changes the BIST schedule. Its reason is the droop estimate's BIST l
 Release 1.5 changes the RTL for the supply. Its reason is the droop estimate of run R15, whose workload read 17.7 mV a rail against 18 mV, with the analysis pass's clear the worst window, and whose BIST, with its own data charge, read 16.6 mV in a register write and 16.5 mV at the session boundary (run record of the release 1.5 droop changes). The clear writes one profile memory a cycle in turn and takes 2,048 cycles, the register file's settings gate becomes five gates by address group, the BIST collars change their write data only on a write, and each pass's datapath has a gate behind its pass gate that stays closed in BIST. ``REVISION`` gains ``BASE_LAYERS`` in bits 15:8. The controller, the BIST lengths, the memory paths, the pins and every other register stay as they were, and the outline stays frozen, at 51.58% starting utilization. The changes add 11 flops and 6 clock gates.
 
 Release 1.6 changes one constant: ``BASE_LAYERS`` becomes 6. Its reason is the repair after routing (section Timing budgets), which adds delay cells and takes out decap in the base layers, so release 1.6 has a new set of base layers that firmware must tell from release 1.5's (section Revision register). Nothing else in the RTL changes, and the outline stays frozen.
+
+Release 1.7 adds the read-only ``SATURATION`` register at 0x07 and its ``saturation_flag`` module. The register file holds the flag and ORs its read bit into bit 0 of its answer register, the profile accumulator exports its write stage and the pass control its state. The reason is that a bin held at 65535 flattens the variance of its profile (interface description, section Analysis pass), and until now firmware could not see that a pass had held one. Every line of the change lies under ```ifndef DESKEW_REVISION_0``, the define with which the layout flow builds the base layers, so that the base layers stay those of release 1.6 and the change is drawn in metal as metal revision 1 (section Metal revision flow). ``REVISION`` reads 0x0601, and the outline stays frozen.
 
 Engineering changes
 -------------------

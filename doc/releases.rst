@@ -3,6 +3,15 @@ Releases
 
 Every release of the deskew coprocessor is one commit, built from a clean checkout and signed off by ``make signoff`` and ``signoff run --release`` on the same build. The newest release comes first. Each section names the commit and the release run, says what changed from the release before, and gives the figures of both releases side by side. You find the report excerpts of each run in its record, which the run table lists.
 
+Release 1.7
+-----------
+
+Release 1.7 is metal revision 1 of release 1.6's base layers. Every cell, fill and decap of release 1.6 stays in its place, and the change is drawn in the metal and via masks with spare cells. ``REVISION`` reads 0x0601 (``BASE_LAYERS`` 6, metal revision 1), and ``ID`` and the pins are those of release 1.6.
+
+The analysis pass now reports a saturated bin. The new read-only register ``SATURATION`` at 0x07 sets its bit 0 (``ANY``) when a block's count carries a bin of any profile past 65535, where the bin is held, and clears it when an ANALYSIS command is accepted. On release 1.6 the address is undefined and reads 0. The RTL describes revision 1, and with the define ``DESKEW_REVISION_0`` it gives release 1.6's design, from which the flow builds the base layers again. The change stage synthesizes revision 1, maps the flag and its read onto the spare cell types, puts each cell on the nearest free spare of its type, clocks and resets the flag's flip-flop from the branches of the RTL's register, stitches it into a scan chain and routes only the changed nets. Sign-off judges the revised chip, with its base layers, pins, pin order and outline held to the base layout, and the rebuilt base is compared byte for byte with release 1.6's final layout. The spare delay cell with which runs R12 to R26 tested the change stage is not part of release 1.7, although the test layout of run R26 also read 0x0601.
+
+Release 1.6 stays at commit e14aa38, and every earlier release at its own commit.
+
 Release 1.6
 -----------
 
@@ -52,6 +61,10 @@ The layout can now be repaired after routing. A repair stage follows detailed ro
    * - Mutants, all / control
      - 27 of 30, 15 of 20
      - 27 of 30, 15 of 20
+
+The workload's worst tile is x15y7, over the strip memories in the rotation pass, in both releases, and its droop fell from 16.1 mV a rail (run R22) to 15.2 mV (run R27). Run R22 put 12.6 mV of its 16.1 mV down to the package's response to the whole core, so the tile follows the current of the whole core more than its own. Little changed near the tile. The repair stage put its 19 delay cells at memory inputs and took its 20 decap cells out of tiles x6y1 to x11y1, x13y1 and x10y2 (run R24), and with every decap of x15y7 taken out the release 1.6 layout still read only 15.4 mV (run R25). The layout holds 7,289 um2 less of standard cells (786,940 um2 in run R22, 779,651 um2 in run R27), and the decap grew into those sites by 0.7%, from 2.81 to 2.83 nF. That is not the cause either, because the estimate without any decap fell too, from 41.5 mV in run R22 to 39.6 mV in run R27.
+
+What fell is the charge of the whole core, in its clock tree. The estimates of the two release runs give 119.8 pC a cycle for clock, memories and data in run R27 against 125.0 pC in run R22. Of the 5.2 pC, 5.0 pC is the clock's, and the clock pins are the same, so it lies in the tree cells, 50.1 pC against 56.2 pC with every gate open. The clock tree stage built the core clock's tree for the same 7,373 sinks from smaller buffers: 97 ``buf_16``, 257 ``buf_8``, 428 ``buf_4`` and 616 ``buf_2`` against 111, 288, 643 and 373. The RTL changed only in the constant ``BASE_LAYERS``, but synthesis then gave 31,014 cells against 31,003, placement moved with the netlist, and the tree builder sized its buffers for that placement. The step that release 1.6 added to the clock tree stage, which sizes the forwarded clock's delay cells, runs after the tree is built and does not change it. The 0.8 mV is therefore a property of the tree as built and not of a change made for the supply, and a new set of base layers may not keep it. runs/droop_r22_r27.rst sets the two runs' figures side by side.
 
 The change stage ran on this layout in run R26 with the two edits of run R23. No cell moved, the frozen layers matched shape for shape and label for label, the bench read ``REVISION`` 0x0601, and sign-off's slack, drc, lvs and antenna passed.
 

@@ -16,15 +16,29 @@ class Failure(Exception):
     pass
 
 
-def read_localparam(text, path, name):
-    pattern = re.compile(r"^\s*localparam\s+logic\s*\[7:0\]\s+" + name + r"\s*=\s*(.*?)\s*;", re.M)
-    found = pattern.findall(text)
-    if len(found) != 1:
-        raise Failure(f"{path} holds {len(found)} localparam lines for {name}, not 1")
-    value = re.fullmatch(r"8'h([0-9A-Fa-f]{1,2})", found[0])
+def read_value(path, name, text):
+    value = re.fullmatch(r"8'h([0-9A-Fa-f]{1,2})", text)
     if not value:
-        raise Failure(f"{path}: cannot read {name} = {found[0]}, which is not of the form 8'hNN")
+        raise Failure(f"{path}: cannot read {name} = {text}, which is not of the form 8'hNN")
     return int(value.group(1), 16)
+
+
+def read_localparam(text, path, name):
+    line = r"\s*localparam\s+logic\s*\[7:0\]\s+" + name + r"\s*=\s*(.*?)\s*;\s*"
+    pattern = re.compile(r"^" + line + r"$", re.M)
+    found = pattern.findall(text)
+    if len(found) == 1:
+        return read_value(path, name, found[0])
+
+    # The metal revision of the design, with revision 0 of the base layers under its define
+    split = re.compile(r"^`ifdef DESKEW_REVISION_0\n" + line + r"\n`else\n" + line + r"\n`endif$", re.M).findall(text)
+    if len(found) != 2 or len(split) != 1:
+        raise Failure(f"{path} holds {len(found)} localparam lines for {name}, not 1 or a pair under DESKEW_REVISION_0")
+    base, design = (read_value(path, name, value) for value in split[0])
+    if base != 0:
+        raise Failure(f"{path} gives {name} 0x{base:02X} under DESKEW_REVISION_0, not 0")
+    print(f"Read {path}: {name} 0x{design:02X}, and 0x00 under DESKEW_REVISION_0", flush=True)
+    return design
 
 
 def section_lines(lines, path, title):
@@ -132,9 +146,15 @@ def check(rtl, interface):
                       f"reads 0x{built:04X} as built")
     print(f"Newest release {newest} reads REVISION 0x{built:04X} as built", flush=True)
 
-    # Keep the base-layer set apart from every earlier release
+    # Keep the base-layer set apart from every earlier release but those of which it is a metal revision
+    # Those must be the releases just before it, each with a lower metal revision.
     same = [name for name, _, _, value in releases[:-1] if value >> 8 == base_layers]
-    if same:
+    tail = [name for name, _, _, value in releases[len(releases) - 1 - len(same):-1]
+            if value >> 8 == base_layers and value & 0xFF < revision]
+    if same and same == tail:
+        print(f"BASE_LAYERS 0x{base_layers:02X} is that of release{'s' if len(same) > 1 else ''} {', '.join(same)}, "
+              f"of which release {newest} is metal revision {revision}", flush=True)
+    elif same:
         misses.append(f"{rtl} has BASE_LAYERS 0x{base_layers:02X}, the same as release{'s' if len(same) > 1 else ''} "
                       f"{', '.join(same)}")
     else:
