@@ -18,7 +18,7 @@ BAD_CASES = $(filter-out $(HANDOFF_CASES),$(ALL_BAD_CASES))
 MODES = func shift bist
 
 CHECK_STEPS = tools function flow $(addprefix placed-,layout $(MODES)) equiv early \
-  floorplan scan-shift xprop memory-paths bist-schedule bist-fault-rtl bist-fault-netlist base-layers model \
+  floorplan scan-shift xprop memory-paths bist-schedule bist-fault-rtl bist-fault-netlist base-layers revision-0 saturation saturation-timing model \
   $(addprefix case-,$(BAD_CASES))
 
 .PHONY: check mutants check-bist-fault-routed $(addprefix check-,$(CHECK_STEPS))
@@ -138,6 +138,35 @@ check-bist-fault-routed:
 # Hold the RTL's base-layer set to the release table
 check-base-layers:
 	@python3 scripts/check_base_layers.py
+
+# Bench compiled for metal revision 0, the design of the base layers: sign-off's runs, identity and
+# saturation, two simulations at a time on half the threads each
+REVISION_0_WORK = $(CHECKS)/revision_0
+REVISION_0_SIM = poppy sim --threads $(shell expr \( $(NUM_THREADS) + 1 \) / 2)
+
+check-revision-0:
+	@rm -rf $(REVISION_0_WORK)
+	@SIM="$(REVISION_0_SIM)" python3 scripts/netlist_bench.py --rtl rtl --define DESKEW_REVISION_0 --bench-runs \
+	  --run "+test=identity" --run "+test=saturation" --jobs 2 --timeout 600 --work $(REVISION_0_WORK)
+	@missing=$$(grep -L 'REVISION expected 0x..00 (BASE_LAYERS [0-9]*, metal revision 0)' $(REVISION_0_WORK)/*/sim.log); \
+	  if [ -n "$$missing" ]; then echo "FAIL revision 0: a run did not expect metal revision 0:" $$missing; exit 1; fi
+	@echo "Revision 0 passed: every run compiled with DESKEW_REVISION_0 expected REVISION 0x0600 and 0x07 at 0"
+
+# The saturation run at metal revision 1, which sign-off's runs leave out: the sequence, a chip reset and the
+# exact page
+SATURATION_WORK = $(CHECKS)/saturation
+SATURATION_RTL ?= rtl
+
+check-saturation:
+	@rm -rf $(SATURATION_WORK)
+	@python3 scripts/netlist_bench.py --rtl $(SATURATION_RTL) --run "+test=saturation" --jobs 1 --timeout 600 --work $(SATURATION_WORK)
+	@grep -q 'REVISION expected 0x..01 (BASE_LAYERS [0-9]*, metal revision 1)' $(SATURATION_WORK)/test_saturation/sim.log \
+	  || { echo "FAIL saturation: the run did not expect metal revision 1"; exit 1; }
+	@echo "Saturation passed at metal revision 1"
+
+# SATURATION's set and clear around an accepted ANALYSIS, cycle by cycle, on the register file and pass control
+check-saturation-timing:
+	@WORK=$(CHECKS)/saturation_clear_timing sh tests/cases/saturation_clear_timing/run.sh
 
 # Run the reference model's tests on its vectors
 check-model:
