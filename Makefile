@@ -3,6 +3,8 @@
 DESIGN ?= deskew
 TOP ?= deskew_chip
 BUILD ?= build/$(DESIGN)
+# Metal revision 1, drawn on the base layers of $(BUILD)
+ECO_BUILD ?= build/$(DESIGN)_eco
 RTL ?= $(sort $(wildcard rtl/*.sv))
 # The RTL is the design of metal revision 1; the base layers are built from revision 0, its own design
 RTL_DEFINES ?= DESKEW_REVISION_0
@@ -258,14 +260,17 @@ signoff: $(ECO_BUILD)/final.gds
 	  grep "^SIGNOFF" build/signoff/deskew.txt; exit $$status
 
 # The base build must give release 1.6's layout byte for byte
-# The GDS carries the time of its writing, so the layout database, DEF, netlist and parasitics are compared.
+# The GDS carries the time of its writing, so its digest leaves the dates out.
 BASE_RELEASE_SUMS = runs/release16_layout.sha256
+BASE_RELEASE_GDS = runs/release16_gds.sha256
 
 check-base-release: $(BUILD)/final.gds
 	@echo "== base layout against release 1.6"
 	@cd $(BUILD) && sha256sum --check $(CURDIR)/$(BASE_RELEASE_SUMS) || \
 	  { echo "FAIL base layout: $(BUILD) is not release 1.6's layout"; exit 1; }
-	@echo "base layout: release 1.6's final layout, byte for byte"
+	@python3 scripts/gds_digest.py $(BUILD)/final.gds --check $(BASE_RELEASE_GDS) || \
+	  { echo "FAIL base layout: $(BUILD)/final.gds is not release 1.6's GDS"; exit 1; }
+	@echo "base layout: release 1.6's final layout and GDS, byte for byte but the GDS's dates"
 
 # Strict antenna deck on the final GDS
 # The kit's antenna deck counts a diode that only a higher metal joins, which protects no gate while the lower
@@ -293,7 +298,6 @@ check-antenna-strict:
 # Metal revision 1 on the routed base layers
 # The base is built from the RTL at revision 0. The change stage synthesizes revision 1, maps the saturation flag's
 # logic onto the spare cell types, draws it in spares and routes the changed nets. Its build is the revised chip.
-ECO_BUILD ?= build/$(DESIGN)_eco
 ECO_SCRIPTS ?= eco/revision_1.tcl eco/saturation_flag.tcl
 ECO_REVISION ?= 1
 ECO_RTL_DEFINES ?=

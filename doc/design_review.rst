@@ -573,3 +573,65 @@ The ninth review read the specification's section Repair after routing, the stag
 P-11 of the sixth review is closed: the repair stage takes out only the decap that its cells need, nearest first, outside closed tiles and within each tile's share, and the droop estimate judges the layout with the decap that is left.
 
 The review also worked these points and found no fault. No new cell overlaps a decap, fill, spare or tie that it did not take out, none of the fill or decap within one site of a spare or revision tie went, and every new cell sits in a row, on the site grid, in the row's orientation (every instance of the routed and the repaired database compared, and the layout tool's placement check seen to fail on a seeded overlap). No closed tile lost decap. The kit's slow and fast timing views give every pin the same slew and capacitance limits, fast slews are the lower, and a limit check of each of the six scenes found no violation off the pads. Eleven delay cells on scan data pins left the setup of the shift and bist modes at 1.264 and 1.111 ns, the chain record unchanged and the scan shift simulation of every chain passing on that netlist. The hand-off views and parasitics are written from the final layout, which the repair stage writes, and the change stage reads it and its parasitics. Setup repair found nothing to do in any run, so a resized cell that needs a new window was not exercised.
+
+Review of metal revision 1
+--------------------------
+
+The tenth review read the change of release 1.7 (the ``SATURATION`` register and its RTL under ```ifndef DESKEW_REVISION_0``, the patch, the change stage and the plan's section Metal revision flow) and tried to break it on the revised layout in ``build/deskew_eco``. The flag was simulated against an accepted ANALYSIS on the register file and the pass control alone. The new flip-flop's branches and chain place were traced in the revised netlist, its paths timed in the layout tool and in sign-off's ``slack``, its spares measured with the floorplan check, its hand-off views written again, and the base built again against release 1.6. Each row gives the fix that was made, or why none was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The flag clears one cycle later than the interface description gives. It clears on the pass control's open state, at the edge that ends the first core cycle after the acceptance, so a saturating write in the acceptance cycle reads 1 in the next cycle and 0 after it, where the description says the clear wins. The flag also sets at the end of the accumulator's write stage, two edges before the memory takes the held word, which the description calls the cycle in which the bin is written back. Neither shows at the pins, because no bin is written in either cycle and the earliest read after the command samples at the end of the second cycle after the acceptance.
+     - minor
+     - The interface description now gives the cycles of the RTL, which stays as drawn: the clear takes effect at the edge that ends the first core cycle after the acceptance and wins over a saturating add of that cycle, an add in the acceptance cycle itself shows for one cycle, and the set takes effect at the edge that ends the accumulator's add, two edges before the memory stores the bin.
+     - ``tests/cases/saturation_clear_timing`` in ``make check`` (step ``saturation-timing``), with a case for an add in the acceptance cycle and one in the cycle of the clear; it fails on the flag without its clear
+   * - S-2
+     - The patch took 46 spares and with them the common gates of the groups around the analysis datapath. Six groups have no ``nor2_1`` left and five no ``nand2_1``. 3,581 logic cells (none on the base) now lie more than 250 um from a free ``nor2_1``, the farthest 606 um, and 2,795 from a free ``o21ai_1`` (466 um), most of them in the scorer, the profile accumulator and the profile memory wrappers. The floorplan check passes, because it holds the reach to any group with a spare left and only reports the reach by type.
+     - moderate
+     - Not fixed, listed in the README. A change script that let a group which keeps another spare of the type win within 125 um of the nearest spent 13 groups in place of 10, left the same types spent around the datapath and cut the flag's setup from +1.773 to +0.425 ns, so it was not kept (run R28). Taking the base adder's carry would tap a net that synthesis named by number, where the change stage finds its inputs by register name. The group reach stays within 242 um, and the reach by type is a figure of the floorplan check, not a limit.
+     - The floorplan check of ``make signoff`` prints the reach by type of the revised layout; the README lists it
+   * - S-3
+     - The comparison with release 1.6 leaves out the GDS, whose seal ring and fill the flow draws after the layout, and the frozen-layer check compares the revised GDS with a base GDS that the same scripts drew. A copy of the fill script with 3.2 um Activ squares (3.4 um in the flow), run on the sealed base and revised layouts, gave a pair that passes the frozen-layer check, although the base's Activ and GatPoly fill changed (XOR of 71,521 and 3,177 um2 against the base GDS) and the summed files of ``check-base-release`` stay as they were.
+     - moderate
+     - ``check-base-release`` also compares a digest of the rebuilt base GDS, with the stream's dates left out, with that of release 1.6's GDS (``runs/release16_gds.sha256``, ``scripts/gds_digest.py``). Release 1.6's builds of runs R25 and R27 and the rebuilt base give the same digest.
+     - ``check-base-release`` in ``make signoff``; the digest check fails on release 1.5's GDS (run R22)
+
+The review also worked these points and found no fault:
+
+- A read of 0x07 whose sampling edge is the edge at which the flag sets returns 0, and the next read 1. A write to 0x07 enables no register group, since no write decode includes that address.
+- The flag's flip-flop (``spare_g14_sdfrbpq_1_0``) hangs on a leaf of the ungated core clock tree, with buffers alone back to the ``core_clk`` pad, as the register file's ungated registers do. Its reset comes from the core reset synchronizer's bypass multiplexer, not from the pipeline reset, and its scan enable from the ``scan_en`` pad through buffers alone, so it shifts with ``scan_en`` high and takes its data in bist mode. It sits in chain 5 between ``u_strip_ram2.din_q[0]`` and ``din_q[1]``, and every link of the eight chains in the chain record was found in the revised netlist.
+- The changed paths in the func, shift and bist modes, timed on the routed database with its own parasitics, hold 0.315 ns at the flag's data pin, 0.362 ns at its scan input, 0.347 ns at ``rdata[0]`` and 0.381 ns at the scan input of ``din_q[1]`` at the fast corner. At the slow corner their setup is 1.773 ns at the flag's data pin and 0.930 ns at ``rdata[0]`` (1.838 ns on the base), which is now the worst setup of the bist mode. Sign-off's ``slack`` passed all 57 items on the revised layout.
+- The hand-off netlists and the parasitics of all three corners, written again from the revised layout, hold the flag, all 46 patch nets and the revision bit on its tie-high cell.
+- The base built again from the RTL at revision 0 with the flow as it stands, in a folder of its own and with 4 threads, gave the synthesis netlist of ``build/deskew`` and release 1.6's final database, DEF, netlist and parasitics byte for byte. The stamps count the thread count, and the clock tree stage's stamp counts ``tools/flow.mk``, so a make with another thread count or after an edit there redoes the base, which comes out the same.
+
+No bench, equivalence or full sign-off run was made in the review. Those belong to the release run.
+
+Two more faults were found while the change's tests were written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-4
+     - A hand mutant of the flag without the write stage's valid bit in its set term passed every test. After a pass the write stage keeps the last add's operands, so the mutant sets the flag again after the next accepted ANALYSIS only if that last add saturated, which no case did.
+     - moderate
+     - The saturating case now ends on saturating adds, so the sequence's second pass reads 1 on the mutant.
+     - ``tests/cases/bad_saturation_valid``
+   * - S-5
+     - The bad cases of the change stage's clock tie and missing clear first passed because the simulator was not set, since they took any failure of the netlist bench as theirs.
+     - moderate
+     - They now pass only when the netlist bench fails with an error line on 0x07.
+     - ``tests/cases/bad_eco_clock_tie``, ``tests/cases/bad_eco_no_clear``

@@ -287,9 +287,9 @@ After ANALYSIS, the chip first clears its profiles, one word of one profile memo
 4. Scores: for each angle, S = sum of its 512 bins and Q = sum of their squares (41 bits), and the score is 512 Q - S x S (51 bits, never negative).
 5. ``PEAK`` is the angle with the highest score; on a tie, the lowest index. The chip then sets ``IRQ_STATUS.ANALYSIS_DONE``.
 
-A saturated bin flattens the variance of its profile, so the scores of a pass in which a bin saturated no longer measure that profile in full. From metal revision 1 (``REVISION`` 0x0601, see `Revision`_) ``SATURATION.ANY`` tells you so. It is set when a block's count c is added to a bin of any of the 16 profiles that holds v, with v + c > 65535. A bin that reaches exactly 65535 without a carry does not set it. It is cleared when an ANALYSIS command is accepted, in the first core cycle after the acceptance, while the pass opens its clock gates and before the profiles are cleared. It therefore covers the analysis pass in progress or, after ``IRQ_STATUS.ANALYSIS_DONE``, the last one, until the next ANALYSIS is accepted. A chip reset clears it. A refused command, a rotation pass, BIST, CORE_RESET and LINK_RESET leave it as it is, and a write to it is ignored and changes no other register.
+A saturated bin flattens the variance of its profile, so the scores of a pass in which a bin saturated no longer measure that profile in full. From metal revision 1 (``REVISION`` 0x0601, see `Revision`_) ``SATURATION.ANY`` tells you so. It is set when a block's count c is added to a bin of any of the 16 profiles that holds v, with v + c > 65535. A bin that reaches exactly 65535 without a carry does not set it. It is cleared when an ANALYSIS command is accepted, at the edge that ends the first core cycle after the acceptance, while the pass opens its clock gates and before the profiles are cleared, so it reads 0 from the second core cycle after the acceptance. It therefore covers the analysis pass in progress or, after ``IRQ_STATUS.ANALYSIS_DONE``, the last one, until the next ANALYSIS is accepted. A chip reset clears it. A refused command, a rotation pass, BIST, CORE_RESET and LINK_RESET leave it as it is, and a write to it is ignored and changes no other register.
 
-The flag is set at the core clock edge that ends the cycle in which the saturating bin is written back. A register read samples its register at one core clock edge. A read whose sampling edge is the edge at which the flag sets or clears returns the value from before that edge, and the next read returns the new value. If a bin saturated in the cycle in which an ANALYSIS command is accepted, the clear would win and the flag would read 0. This cannot happen, since a pass is only accepted while the chip is idle and no bin is added while it is idle.
+The flag is set at the core clock edge that ends the cycle in which the accumulator adds the saturating count. The profile memory stores that bin two edges later. A register read samples its register at one core clock edge. A read whose sampling edge is the edge at which the flag sets or clears returns the value from before that edge, and the next read returns the new value. A saturating add in the cycle of the clear is lost, because the clear wins. One in the cycle of the acceptance itself would set the flag for one cycle, until the clear. Neither can happen, since a pass is only accepted while the chip is idle and no bin is added while it is idle.
 
 Rotation pass
 -------------

@@ -29,6 +29,7 @@ STATUS = 0x02
 IRQ_STATUS = 0x03
 IRQ_ENABLE = 0x04
 BIST_FAIL = 0x05
+SATURATION = 0x07
 LINE_PIXELS = 0x08
 PAGE_LINES = 0x09
 THRESHOLD = 0x0A
@@ -83,6 +84,7 @@ REGISTER_NAMES = {
     IRQ_STATUS: "IRQ_STATUS",
     IRQ_ENABLE: "IRQ_ENABLE",
     BIST_FAIL: "BIST_FAIL",
+    SATURATION: "SATURATION",
     LINE_PIXELS: "LINE_PIXELS",
     PAGE_LINES: "PAGE_LINES",
     THRESHOLD: "THRESHOLD",
@@ -261,6 +263,10 @@ class AnalysisResult:
     dropped: list
     saturated: list
 
+    @property
+    def saturation(self):
+        return any(self.saturated)
+
     def neighbour_scores(self):
         previous = self.scores[self.peak - 1] if self.peak > 0 else 0
         following = self.scores[self.peak + 1] if self.peak < ANGLES - 1 else 0
@@ -294,8 +300,13 @@ def accumulate_profiles(counts, tans, bin_offset):
         dropped.append(int(np.count_nonzero(~inside & (counts > 0))))
 
     # Saturating adds of counts that are never negative end at the clipped total
-    saturated = [int(np.count_nonzero(totals[angle] > BIN_LIMIT)) for angle in range(ANGLES)]
+    saturated = [saturated_bins(totals[angle]) for angle in range(ANGLES)]
     return np.minimum(totals, BIN_LIMIT), dropped, saturated
+
+
+def saturated_bins(totals):
+    # One of a bin's adds carries past 65535 exactly when its unclipped total does, because no count is negative
+    return int(np.count_nonzero(np.asarray(totals) > BIN_LIMIT))
 
 
 def profile_score(profile):
@@ -576,8 +587,9 @@ def read_hex(path, end):
 # Register-level chip
 
 class Chip:
-    def __init__(self, taps):
+    def __init__(self, taps, revision=1):
         self.taps = check_taps(taps)
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -598,6 +610,7 @@ class Chip:
         self.outputs = []
         self.clamped = 0
         self.analysis = None
+        self.saturation = 0
 
     # Register access
 
@@ -608,6 +621,8 @@ class Chip:
             return self.status
         if address == IRQ_STATUS:
             return self.irq_status
+        if address == SATURATION:
+            return self.saturation if self.revision >= 1 else 0
         if address in self.plain:
             return self.plain[address]
         low = address & ~1
@@ -675,6 +690,8 @@ class Chip:
                 self.irq_status |= IRQ_REFUSED
                 return
             self.mode = "analysis" if action == CMD_ANALYSIS else "rotation"
+            if action == CMD_ANALYSIS:
+                self.saturation = 0
             self.status |= ST_BUSY | (ST_ANALYSIS if action == CMD_ANALYSIS else ST_ROTATION)
             self.buffer = []
             self.strip = 0
@@ -686,6 +703,11 @@ class Chip:
                 return
             self.status |= ST_BIST_PASS
             self.irq_status |= IRQ_BIST_DONE
+
+    def restore_settings(self):
+        fresh = Chip(self.taps, self.revision)
+        for name in ("plain", "pairs", "holding", "tans", "coefs", "coef_index"):
+            setattr(self, name, getattr(fresh, name))
 
     def stop(self):
         self.mode = None
@@ -723,6 +745,7 @@ class Chip:
     def finish_analysis(self, page):
         self.analysis = analyse_page(page, self.plain[THRESHOLD], self.plain[BIN_OFFSET], self.tans)
         self.peak = self.analysis.peak
+        self.saturation |= int(self.analysis.saturation)
         self.score_words = []
         for score in self.analysis.neighbour_scores():
             self.score_words += [(score >> (16 * word)) & 0xFFFF for word in range(4)]
@@ -745,11 +768,13 @@ class Chip:
         return strip_words(self.outputs)
 
 
-def replay_case(folder, taps):
+def play_case(chip, folder):
     folder = Path(folder)
-    chip = Chip(taps)
+    flags = []
     for word in read_hex(folder / "regs.hex", REGISTER_END):
         chip.write(word >> 16, word & 0xFFFF)
+        if word >> 16 == COMMAND:
+            flags.append(chip.read(SATURATION))
     starts = read_hex(folder / "starts.hex", REGISTER_END)
     if len(starts) % 6:
         raise ValueError(f"{folder}/starts.hex: {len(starts)} words is not six per strip")
@@ -767,11 +792,49 @@ def replay_case(folder, taps):
             if groups:
                 for start in groups.pop(0):
                     chip.write(start >> 16, start & 0xFFFF)
+    return flags
+
+
+def replay_case(folder, taps):
+    chip = Chip(taps)
+    play_case(chip, folder)
     return chip
+
+
+# Sequences of cases on one chip
+
+def sequence_passes(folder):
+    names = []
+    for text in (Path(folder) / "passes.txt").read_text().splitlines():
+        text = text.split("//")[0].strip()
+        if text:
+            names.append(text)
+    if not names:
+        raise ValueError(f"{folder}/passes.txt names no case")
+    return names
+
+
+def replay_sequence(folder, taps):
+    # Play the cases in turn after one reset, each from the reset settings as the testbench writes them, and
+    # read SATURATION after the reset, after each pass's command and after each pass
+    folder = Path(folder)
+    chip = Chip(taps)
+    flags = [chip.read(SATURATION)]
+    for name in sequence_passes(folder):
+        chip.restore_settings()
+        after_command = play_case(chip, folder.parent / name)
+        if len(after_command) != 1:
+            raise ValueError(f"{name}/regs.hex has {len(after_command)} COMMAND writes, not one")
+        if chip.mode is not None:
+            raise ValueError(f"{name}: pass did not finish")
+        flags += after_command + [chip.read(SATURATION)]
+    return chip, flags
 
 
 def compare_case(folder, taps):
     folder = Path(folder)
+    if (folder / "passes.txt").exists():
+        return compare_sequence(folder, taps)
     chip = replay_case(folder, taps)
     problems = []
     if chip.mode is not None:
@@ -788,6 +851,17 @@ def compare_case(folder, taps):
         if value != data:
             name = REGISTER_NAMES.get(address, f"0x{address:02X}")
             problems.append(f"{name} reads {value:04X}, result.hex has {data:04X}")
+    return chip, problems
+
+
+def compare_sequence(folder, taps):
+    chip, flags = replay_sequence(folder, taps)
+    expected = read_hex(Path(folder) / "flags.hex", REGISTER_END)
+    produced = [register_word(SATURATION, flag) for flag in flags]
+    problems = []
+    if produced != expected:
+        problems.append("flags.hex reads " + " ".join(f"{word:06X}" for word in expected)
+                        + ", the sequence gives " + " ".join(f"{word:06X}" for word in produced))
     return chip, problems
 
 

@@ -70,6 +70,17 @@ def edge_page(width, height, seed):
     return page
 
 
+def dark_page(width, height, seed, light=None):
+    generator = np.random.default_rng(seed)
+    ink = generator.integers(8, 96, size=(height, width))
+    page = rgb(ink, ink, ink + 16)
+
+    # Leave one pixel light, so that its block counts 255
+    if light is not None:
+        page[light] = 0xF0F0F0
+    return page
+
+
 def scene(width, height, seed):
     generator = np.random.default_rng(seed)
     y = np.arange(height)[:, None].astype(float)
@@ -116,12 +127,14 @@ def write_case(folder, taps, writes, words, outputs, starts, reads):
     return chip
 
 
-def analysis_case(folder, taps, page, writes):
+def analysis_case(folder, taps, page, writes, saturation=False):
     lines, width = page.shape
     writes = [(dm.LINE_PIXELS, width), (dm.PAGE_LINES, lines)] + writes + [(dm.COMMAND, dm.CMD_ANALYSIS)]
     reads = [dm.ID, dm.STATUS, dm.LINE_PIXELS, dm.PAGE_LINES, dm.THRESHOLD, dm.BIN_OFFSET]
     reads += [dm.TAN0 + angle for angle in range(dm.ANGLES)]
     reads += [dm.PEAK] + [dm.SCORE_PREV0 + word for word in range(12)]
+    if saturation:
+        reads.append(dm.SATURATION)
     chip = write_case(folder, taps, writes, dm.page_words(page), [], [], reads)
 
     # Report the expected figures
@@ -134,7 +147,22 @@ def analysis_case(folder, taps, page, writes):
     print("  scores " + " ".join(str(score) for score in result.scores))
     print("  dropped blocks per angle " + " ".join(str(count) for count in result.dropped))
     print("  saturated bins per angle " + " ".join(str(count) for count in result.saturated))
+    print(f"  fullest bin {int(result.profiles.max())}, SATURATION.ANY {int(result.saturation)}")
     return chip
+
+
+def sequence_case(folder, taps, names):
+    folder.mkdir(parents=True, exist_ok=True)
+    text = f"{header(taps)}, cases {' then '.join(names)} after one reset"
+    (folder / "passes.txt").write_text(f"// {text}\n" + "".join(f"{name}\n" for name in names))
+
+    # Read SATURATION after the reset, and after each command and pass
+    _, flags = dm.replay_sequence(folder, taps)
+    dm.write_hex(folder / "flags.hex", [dm.register_word(dm.SATURATION, flag) for flag in flags], 6,
+                 dm.REGISTER_END, text)
+    print(f"{folder.name}: {' then '.join(names)}, SATURATION after reset, each command and each pass: "
+          + " ".join(str(flag) for flag in flags))
+    return flags
 
 
 def rotation_case(folder, taps, theta, strip_count, strip_rows, coefs, seed):
@@ -220,6 +248,21 @@ def main(arguments=None):
     rotation_case(out / "rotate_neg", taps, -4.0, 3, 32, coefs, 22)
     _, strips, outputs = rotation_case(out / "identity", taps, 0.0, 2, 32, dm.reset_coefficients(taps), 23)
     identity_check(taps, strips, outputs)
+
+    # Saturation: with every tangent 0 and BIN_OFFSET 511, bin 511 of each angle takes all 256 full blocks, and
+    # the last block's adds carry past 65535 by one. One light pixel in the last block stops every bin at 65535.
+    # The scorer reads bin 511 last, so memory 0's output register still holds full bins when the next ANALYSIS
+    # is accepted, which shows a flag that sets without the write stage's valid.
+    flat = [(dm.BIN_OFFSET, dm.BINS - 1)] + [(dm.TAN0 + angle, 0) for angle in range(dm.ANGLES)]
+    width = 256 << dm.BLOCK_SHIFT
+    height = 1 << dm.BLOCK_SHIFT
+    analysis_case(out / "saturation_set", taps, dark_page(width, height, 41), flat, saturation=True)
+    analysis_case(out / "saturation_none", taps, text_page(256, 32, -2.0, 42), [], saturation=True)
+    analysis_case(out / "saturation_exact", taps, dark_page(width, height, 43, (7, width - 1)), flat,
+                  saturation=True)
+
+    # Put the exact page second, because the testbench's BIST after the saturating page clears the output registers
+    sequence_case(out / "saturation_sequence", taps, ["saturation_set", "saturation_exact", "saturation_none"])
     print("done")
     return 0
 

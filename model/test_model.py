@@ -18,6 +18,8 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
 CASE_TAPS = 2
 CASE_NAMES = ["analysis", "analysis_edge", "rotate_pos", "rotate_neg", "identity"]
+SATURATION_CASES = ["saturation_set", "saturation_none", "saturation_exact"]
+SEQUENCE_CASES = ["saturation_sequence"]
 ALL_TAPS = range(dm.TAPS_MIN, dm.TAPS_MAX + 1)
 
 
@@ -172,7 +174,40 @@ def check_analysis_answers():
     assert dm.block_counts(page, 128).tolist() == [[0, 32], [64, 8]]
 
 
-KNOWN_ANSWERS = [check_filter_answers, check_fixed_point_answers, check_analysis_answers]
+def stepwise_saturation(counts, tans, bin_offset):
+    # Add block by block, as the chip does, and flag any add that carries past 65535
+    rows, columns = counts.shape
+    bins = np.zeros((dm.ANGLES, dm.BINS), dtype=np.int64)
+    flag = False
+    for block_y in range(rows):
+        for block_x in range(columns):
+            for angle in range(dm.ANGLES):
+                index = dm.bin_index(block_x, block_y, tans[angle], bin_offset)
+                if 0 <= index < dm.BINS:
+                    total = bins[angle][index] + counts[block_y][block_x]
+                    flag |= total > dm.BIN_LIMIT
+                    bins[angle][index] = min(total, dm.BIN_LIMIT)
+    return flag, bins
+
+
+def saturation_of(counts, tans, bin_offset=0):
+    return dm.AnalysisResult(counts, None, [], 0, [], dm.accumulate_profiles(counts, tans, bin_offset)[2]).saturation
+
+
+def check_saturation_answers():
+    flat = [0] * dm.ANGLES
+    full = np.full((1, 256), 256, dtype=np.int64)
+    assert saturation_of(full, flat), "256 blocks of 256 in one bin reach 65536"
+    exact = full.copy()
+    exact[0, 100] = 255
+    assert not saturation_of(exact, flat), "a bin at exactly 65535 carries nothing"
+    assert not saturation_of(full[:, :255], flat)
+    # The reset tangents spread one block row over two bins, and put 256 blocks of two rows in one
+    assert not saturation_of(full, dm.tan_table(), 36)
+    assert saturation_of(np.full((2, 256), 256, dtype=np.int64), dm.tan_table(), 36)
+
+
+KNOWN_ANSWERS = [check_filter_answers, check_fixed_point_answers, check_analysis_answers, check_saturation_answers]
 
 
 def test_known_answers():
@@ -189,6 +224,7 @@ def test_mutants_are_caught():
         "truncated bin shift": ("bin_index", lambda x, y, tan, offset: y + ((x * dm.to_signed(tan, 16)) >> 16) + offset),
         "score of 511 Q": ("profile_score", lambda profile: 511 * sum(int(v) ** 2 for v in profile) - sum(int(v) for v in profile) ** 2),
         "peak on last tie": ("find_peak", lambda scores: max(range(len(scores)), key=lambda a: (scores[a], a))),
+        "saturation at 65535": ("saturated_bins", lambda totals: int(np.count_nonzero(np.asarray(totals) >= dm.BIN_LIMIT))),
     }
     for name, (attribute, replacement) in mutants.items():
         original = getattr(dm, attribute)
@@ -228,6 +264,64 @@ def test_bin_drop_and_saturation():
     assert dropped[1] == 298 and profiles[1][0] == 512
     profiles, dropped, _ = dm.accumulate_profiles(np.ones((40, 1), dtype=np.int64), [0] * dm.ANGLES, 500)
     assert dropped[0] == 28 and profiles[0][511] == 1
+
+
+def test_saturation_flag_against_stepwise_adds():
+    generator = np.random.default_rng(9)
+    pages = [np.full((1, 256), 256, dtype=np.int64), np.full((2, 300), 256, dtype=np.int64)]
+    pages.append(generator.integers(200, 257, size=(3, 270)))
+    pages.append(generator.integers(240, 257, size=(2, 262)))
+    edge = np.full((1, 256), 256, dtype=np.int64)
+    edge[0, 255] = 255
+    pages.append(edge)
+    flat = [0] * dm.ANGLES
+    shown = []
+    for counts in pages:
+        for tans, offset in ((flat, 0), (dm.tan_table(), 36), ([0x0131] * dm.ANGLES, 0)):
+            flag, bins = stepwise_saturation(counts, tans, offset)
+            profiles, _, saturated = dm.accumulate_profiles(counts, tans, offset)
+            assert np.array_equal(bins, profiles), "clipped bins differ from the adds"
+            assert saturation_of(counts, tans, offset) == flag, (counts.shape, offset, flag)
+            shown.append(int(flag))
+    assert 0 in shown and 1 in shown
+    print(f"  {len(shown)} pages, {sum(shown)} of them saturating, agree with adds one block at a time")
+
+
+def test_saturation_register():
+    chip = dm.Chip(2)
+    assert chip.read(dm.SATURATION) == 0
+    chip.write(dm.LINE_PIXELS, 4096)
+    chip.write(dm.PAGE_LINES, 16)
+    chip.write(dm.TAN0 + 8, 0)
+    chip.write(dm.COMMAND, dm.CMD_ANALYSIS)
+    for word in dm.page_words(np.zeros((16, 4096), dtype=np.int64)):
+        chip.send(word)
+    assert chip.read(dm.SATURATION) == 1 and chip.analysis.saturated[8] == 1
+
+    # Leave it through writes, refusals, resets, BIST and a rotation
+    before = {address: chip.read(address) for address in dm.REGISTER_NAMES}
+    chip.write(dm.SATURATION, 0x0000)
+    chip.write(dm.SATURATION, 0xFFFF)
+    assert {address: chip.read(address) for address in dm.REGISTER_NAMES} == before
+    for command in (dm.CMD_CORE_RESET, dm.CMD_LINK_RESET, dm.CMD_CORE_RESET | dm.CMD_LINK_RESET, dm.CMD_BIST):
+        chip.write(dm.COMMAND, command)
+        assert chip.read(dm.SATURATION) == 1, command
+    chip.write(dm.COMMAND, dm.CMD_ROTATION)
+    chip.write(dm.COMMAND, dm.CMD_ANALYSIS)
+    assert chip.irq_status & dm.IRQ_REFUSED and chip.read(dm.SATURATION) == 1
+    chip.write(dm.COMMAND, dm.CMD_CORE_RESET)
+    assert chip.read(dm.SATURATION) == 1
+
+    # Clear it with the next accepted ANALYSIS, and with a chip reset
+    chip.write(dm.COMMAND, dm.CMD_ANALYSIS | dm.CMD_ROTATION)
+    assert chip.mode == "analysis" and chip.read(dm.SATURATION) == 0
+    chip.write(dm.COMMAND, dm.CMD_CORE_RESET)
+    chip.saturation = 1
+    chip.reset()
+    assert chip.read(dm.SATURATION) == 0
+    old = dm.Chip(2, revision=0)
+    old.saturation = 1
+    assert old.read(dm.SATURATION) == 0
 
 
 def check_deskew(page, direction):
@@ -349,18 +443,58 @@ def test_marker_error_aborts():
 # Committed vectors
 
 def test_cases_replay():
-    for name in CASE_NAMES:
+    for name in CASE_NAMES + SATURATION_CASES + SEQUENCE_CASES:
         chip, problems = dm.compare_case(CASES / name, CASE_TAPS)
         assert not problems, f"{name}: {problems}"
         assert not chip.irq_status & (dm.IRQ_PROTOCOL_ERROR | dm.IRQ_REFUSED | dm.IRQ_ABORTED), name
         print(f"  {name}: {len(chip.output_words())} output pixels match")
 
 
+def saturation_expected(folder):
+    # The testbench takes SATURATION from result.hex, and as 0 for a case that does not list it
+    reads = {word >> 16: word & 0xFFFF for word in dm.read_hex(folder / "result.hex", dm.REGISTER_END)}
+    return reads.get(dm.SATURATION, 0)
+
+
+def test_cases_saturation():
+    flags = {}
+    for name in CASE_NAMES + SATURATION_CASES:
+        chip = dm.replay_case(CASES / name, CASE_TAPS)
+        flag = chip.read(dm.SATURATION)
+        assert flag == saturation_expected(CASES / name), f"{name}: SATURATION {flag}"
+        flags[name] = flag
+    assert [flags[name] for name in CASE_NAMES] == [0] * len(CASE_NAMES), flags
+    assert flags["saturation_set"] == 1 and flags["saturation_none"] == 0 and flags["saturation_exact"] == 0
+
+    # Hold each saturation page at its edge in bin 511 of every angle, the scorer's last read, and end it
+    # with a block whose count would carry that bin past 65535 again
+    for name, total in (("saturation_set", 65536), ("saturation_exact", 65535)):
+        regs = dict((word >> 16, word & 0xFFFF) for word in dm.read_hex(CASES / name / "regs.hex", dm.REGISTER_END))
+        page = np.array([word & dm.WHITE for word in dm.read_hex(CASES / name / "in.hex", dm.PIXEL_END)])
+        counts = dm.block_counts(page.reshape(regs[dm.PAGE_LINES], regs[dm.LINE_PIXELS]), 128)
+        tans = [regs.get(dm.TAN0 + angle, value) for angle, value in enumerate(dm.tan_table())]
+        offset = regs.get(dm.BIN_OFFSET, 36)
+        sums = [np.bincount(dm.bin_index(*np.meshgrid(np.arange(counts.shape[1]), np.arange(counts.shape[0])),
+                                         tans[angle], offset).ravel(), counts.ravel(), minlength=dm.BINS)
+                for angle in range(dm.ANGLES)]
+        assert max(int(bins.max()) for bins in sums) == total, name
+        assert all(int(bins[dm.BINS - 1]) == total for bins in sums), f"{name}: not every bin 511 holds {total}"
+        last = int(counts[-1, -1])
+        assert min(total, dm.BIN_LIMIT) + last > dm.BIN_LIMIT, f"{name}: last block counts {last}"
+        print(f"  {name}: bin 511 of every angle {total}, last block {last}, SATURATION {flags[name]}")
+    _, sequence = dm.replay_sequence(CASES / "saturation_sequence", CASE_TAPS)
+    assert sequence == [0, 0, 1, 0, 0, 0, 0], sequence
+
+
 def test_cases_are_current():
     with tempfile.TemporaryDirectory() as folder:
         gen_cases.main(["--taps", str(CASE_TAPS), "--out", folder])
-        for name in CASE_NAMES:
+        for name in CASE_NAMES + SATURATION_CASES:
             for file in ("regs.hex", "in.hex", "out.hex", "result.hex", "starts.hex"):
+                fresh = (Path(folder) / name / file).read_bytes()
+                assert (CASES / name / file).read_bytes() == fresh, f"{name}/{file} differs from the generator"
+        for name in SEQUENCE_CASES:
+            for file in ("passes.txt", "flags.hex"):
                 fresh = (Path(folder) / name / file).read_bytes()
                 assert (CASES / name / file).read_bytes() == fresh, f"{name}/{file} differs from the generator"
 
@@ -402,6 +536,15 @@ def test_checks_fail_on_bad_input():
         (copy / "out.hex").write_text("\n".join(lines) + "\n")
         _, problems = dm.compare_case(copy, CASE_TAPS)
         expect_failure("case replay", lambda: _raise_if(problems))
+
+    # Expect the saturation flag after the second pass of the sequence
+    with tempfile.TemporaryDirectory() as folder:
+        for name in SATURATION_CASES + SEQUENCE_CASES:
+            shutil.copytree(CASES / name, Path(folder) / name)
+        flags = Path(folder) / "saturation_sequence" / "flags.hex"
+        flags.write_text(flags.read_text().replace("070000\nFFFFFF", "070001\nFFFFFF"))
+        _, problems = dm.compare_case(Path(folder) / "saturation_sequence", CASE_TAPS)
+        expect_failure("sequence replay", lambda: _raise_if(problems))
     print("  failed as expected: " + ", ".join(failures))
 
 
@@ -413,7 +556,8 @@ def main(argv=None):
     global CASES
     parser = argparse.ArgumentParser(description="Run the reference model's checks.")
     parser.add_argument("--cases", type=Path, default=CASES,
-                        help=f"folder that holds the vectors {', '.join(CASE_NAMES)} (tests/cases)")
+                        help=f"folder that holds the vectors {', '.join(CASE_NAMES + SATURATION_CASES + SEQUENCE_CASES)} "
+                             "(tests/cases)")
     arguments = parser.parse_args(argv)
     CASES = arguments.cases.resolve()
     print(f"Vectors from {CASES}", flush=True)

@@ -316,4 +316,16 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 779,651
      - signoff_r27.rst
 
-Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4. droop_changes.rst also holds the estimates of the release 1.5 changes on the R15 layout.
+   * - R28 metal revision 1 drawn on the R27 base
+     - cf8d171 (base layout of R27)
+     - revised layout; frozen, slack, electrical, structure, crossings
+     - +0.234 / +2.346 / +1.228
+     - 0
+     - +0.064
+     - 0
+     - not run
+     - 31,014 synthesized, 46 spares used
+     - 779,651
+     - eco_r28.rst
+
+Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4. droop_changes.rst also holds the estimates of the release 1.5 changes on the R15 layout, droop_r22_r27.rst compares the droop estimates of the release runs R22 and R27, and release16_layout.sha256 holds the sums of R27's final layout database, DEF, netlist and parasitics, written by sha256sum in its build folder, against which make signoff holds the base build.

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Chip testbench on a routed netlist
+# Chip testbench on a routed netlist or the RTL
 
 import argparse
+import glob
 import json
 import os
 import re
@@ -144,10 +145,15 @@ def report(future, plusargs, outcomes):
 
 def main():
     parser = argparse.ArgumentParser(description="Run the chip testbench on a routed netlist in place of the RTL, "
-                                                 "one simulation for each set of plusargs.")
-    parser.add_argument("--netlist", required=True, help="routed netlist of the chip")
-    parser.add_argument("--run", action="append", required=True,
+                                                 "or on the RTL, one simulation for each set of plusargs.")
+    design = parser.add_mutually_exclusive_group(required=True)
+    design.add_argument("--netlist", help="routed netlist of the chip")
+    design.add_argument("--rtl", help="folder of RTL to simulate in place of a netlist, such as rtl")
+    parser.add_argument("--define", action="append", default=[],
+                        help="macro for the RTL and the bench, such as DESKEW_REVISION_0; give it once for each")
+    parser.add_argument("--run", action="append", default=[],
                         help='plusargs of one run, such as "+test=spi +revision=1"; give it once for each run')
+    parser.add_argument("--bench-runs", action="store_true", help="also run every set of plusargs of design.json's bench")
     parser.add_argument("--work", default="build/checks/netlist_bench")
     parser.add_argument("--jobs", type=int, default=4, help="simulations at a time")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each simulation")
@@ -160,7 +166,18 @@ def main():
         return 1
 
     # Check the runs
-    runs = [shlex.split(run) for run in arguments.run]
+    try:
+        bench = bench_settings()
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL input: {error}")
+        return 1
+    if arguments.bench_runs and not bench.get("plusargs"):
+        print("FAIL input: design.json: bench has no plusargs")
+        return 1
+    runs = [shlex.split(run) for run in (bench["plusargs"] if arguments.bench_runs else []) + arguments.run]
+    if not runs:
+        print("FAIL setup: no run given")
+        return 1
     for plusargs in runs:
         if not plusargs or any(not word.startswith("+") for word in plusargs):
             print(f"FAIL setup: run '{' '.join(plusargs)}' must be plusargs alone")
@@ -171,12 +188,20 @@ def main():
         return 1
     jobs = max(1, min(arguments.jobs, len(runs)))
 
-    # Gather the kit models, the netlist and the bench
+    # Gather the kit models, the netlist or the RTL, and the bench
     try:
-        bench = bench_settings()
-        netlist = os.path.abspath(arguments.netlist)
+        if arguments.rtl:
+            label = f"the RTL in {arguments.rtl}"
+            chip = sorted(glob.glob(os.path.join(os.path.abspath(arguments.rtl), "*.sv")))
+            if not chip:
+                raise FileNotFoundError(os.path.join(arguments.rtl, "*.sv"))
+        else:
+            label = arguments.netlist
+            chip = [os.path.abspath(arguments.netlist)]
+        if arguments.define:
+            label += " with " + ", ".join(arguments.define)
         models = model_files()
-        sources = models + [netlist] + [os.path.join(ROOT, path) for path in bench["files"]]
+        sources = models + chip + [os.path.join(ROOT, path) for path in bench["files"]]
         missing = [path for path in sources if not os.path.isfile(path)]
         missing += [os.path.join(ROOT, data) for data in bench["data"] if not os.path.isdir(os.path.join(ROOT, data))]
         if missing:
@@ -186,8 +211,8 @@ def main():
         return 1
 
     # Write the file list
-    # The netlist has no timescale of its own and would take the one that the pad models leave
-    # in force, so a directive file with the bench's timescale is placed just before it.
+    # The netlist and the RTL have no timescale of their own and would take the one that the pad models
+    # leave in force, so a directive file with the bench's timescale is placed just before them.
     os.makedirs(arguments.work, exist_ok=True)
     work = os.path.abspath(arguments.work)
     timescale = os.path.join(work, "timescale.v")
@@ -195,12 +220,13 @@ def main():
         handle.write(f"`timescale {bench['timescale']}\n")
     sources.insert(len(models), timescale)
     sources = [f"+incdir+{os.path.join(ROOT, folder)}" for folder in bench.get("inc", [])] + sources
+    sources = [f"+define+{name}" for name in arguments.define] + sources
     files = os.path.join(work, "files.f")
     write_file_list(files, sources)
 
     # Simulate every run
     count = f"{len(runs)} run" + ("s" if len(runs) > 1 else "")
-    print(f"Running the chip testbench on {arguments.netlist}: {count}, {jobs} at a time, "
+    print(f"Running the chip testbench on {label}: {count}, {jobs} at a time, "
           f"time-out {arguments.timeout} s each")
     running = {}
     lock = threading.Lock()
@@ -237,11 +263,10 @@ def main():
     # Summarize
     failed = [" ".join(plusargs) for plusargs, passed in outcomes if not passed]
     if failed or len(outcomes) != len(runs):
-        print(f"FAIL netlist bench: {len(runs) - len(failed)} of {len(runs)} runs passed on {arguments.netlist}, "
+        print(f"FAIL netlist bench: {len(runs) - len(failed)} of {len(runs)} runs passed on {label}, "
               f"failed {', '.join(failed)} ({seconds:.0f} s)")
         return 1
-    print(f"Netlist bench passed: {len(runs)} of {len(runs)} runs printed BENCH PASS on {arguments.netlist} "
-          f"({seconds:.0f} s)")
+    print(f"Netlist bench passed: {len(runs)} of {len(runs)} runs printed BENCH PASS on {label} ({seconds:.0f} s)")
     return 0
 
 

@@ -10,6 +10,7 @@ module deskew_tb;
   localparam logic [6:0] IRQ_ENABLE  = 7'h04;
   localparam logic [6:0] BIST_FAIL   = 7'h05;
   localparam logic [6:0] REVISION    = 7'h06;
+  localparam logic [6:0] SATURATION  = 7'h07;
   localparam logic [6:0] LINE_PIXELS = 7'h08;
   localparam logic [6:0] PAGE_LINES  = 7'h09;
   localparam logic [6:0] THRESHOLD   = 7'h0A;
@@ -22,6 +23,9 @@ module deskew_tb;
   localparam logic [6:0] COEF_DATA   = 7'h21;
   localparam logic [6:0] PEAK        = 7'h30;
   localparam logic [6:0] TAN0        = 7'h40;
+
+  // An address that no revision defines
+  localparam logic [6:0] UNDEFINED   = 7'h0C;
 
   // Command bits
   localparam logic [15:0] CMD_ANALYSIS   = 16'h0001;
@@ -93,7 +97,11 @@ module deskew_tb;
   int    errors = 0;
   bit    checks_on = 1'b0;
   int    taps = 4;
+`ifdef DESKEW_REVISION_0
   int    revision = 0;
+`else
+  int    revision = 1;
+`endif
   int    base_layers = 6;
 
   // Case files
@@ -129,6 +137,12 @@ module deskew_tb;
   bit    bist_passed = 1'b0;
   bit    configured = 1'b0;
   real   command_time = -1.0;
+
+  // SATURATION.ANY as the bench expects it at metal revision 1, and the loaded case's value
+  bit    saturation_flag = 1'b0;
+  bit    case_saturation = 1'b0;
+  bit    probe_saturation = 1'b0;
+  bit    probe_flag = 1'b0;
 
   // Design under test
   deskew_chip dut (
@@ -234,6 +248,15 @@ module deskew_tb;
                        what, address, value, expected, mask));
   endtask
 
+  // Read SATURATION, which reads 0 at metal revision 0 where address 0x07 is undefined
+  task automatic expect_saturation(input string what, input bit flag);
+    expect_register(what, SATURATION, (revision >= 1) ? {15'h0000, flag} : 16'h0000, 16'hFFFF);
+  endtask
+
+  // A chip reset clears the flag
+  always @(negedge rst_n)
+    saturation_flag = 1'b0;
+
   // Write a register with the 24th edge of spi_sclk at a given time. The SPI
   // model opens a frame half a period before its first of 24 edges.
   localparam real SPI_WRITE_EDGE_NS = 1175.0;
@@ -335,6 +358,10 @@ module deskew_tb;
     for (int i = 0; i < regs_count; i++)
       if (regs_entries[i][22:16] == COMMAND)
         pass_command = regs_entries[i][15:0];
+    case_saturation = 1'b0;
+    for (int i = 0; i < result_count; i++)
+      if (result_entries[i][22:16] == SATURATION)
+        case_saturation = result_entries[i][0];
     for (int i = 0; i < result_count; i++)
       if (result_entries[i][22:16] == ID && result_entries[i][3:0] != 4'(taps))
         report($sformatf("%s was generated for TAPS = %0d, and the chip has TAPS = %0d",
@@ -551,6 +578,14 @@ module deskew_tb;
     else
       write_at(COMMAND, pass_command, command_time);
     command_time = -1.0;
+
+    // An accepted ANALYSIS clears SATURATION before the profiles are cleared
+    if (pass_command[0])
+      saturation_flag = 1'b0;
+    if (probe_saturation) begin
+      expect_saturation("SATURATION right after ANALYSIS was accepted", probe_flag);
+      probe_saturation = 1'b0;
+    end
     #100;
     if (wait_for_clear && !rotation)
       #(2100.0 * core_period);
@@ -601,9 +636,10 @@ module deskew_tb;
     handler_stop();
     if (compare_results)
       for (int i = 0; i < result_count; i++)
-        expect_register($sformatf("%s result", name), result_entries[i][22:16],
-                        result_entries[i][15:0] | ((result_entries[i][22:16] == STATUS && bist_passed) ? 16'(1 << BIST_PASS) : 16'h0000),
-                        16'hFFFF);
+        if (result_entries[i][22:16] != SATURATION)
+          expect_register($sformatf("%s result", name), result_entries[i][22:16],
+                          result_entries[i][15:0] | ((result_entries[i][22:16] == STATUS && bist_passed) ? 16'(1 << BIST_PASS) : 16'h0000),
+                          16'hFFFF);
     u_spi.read(IRQ_STATUS, value);
     irq_seen = irq_seen | value[7:0];
     if (value[7:0] != 8'h00)
@@ -618,6 +654,11 @@ module deskew_tb;
       report($sformatf("%s: irq is high with every cause cleared", name));
     if (irq_allowed == 8'h00 && (value[LINK_OVERRUN] || value[PROTOCOL]))
       report($sformatf("%s: STATUS reads 0x%04h, an error bit is set", name, value));
+
+    // Take the case's SATURATION after an analysis pass, and keep it after a rotation pass
+    if (!rotation && irq_seen[done_bit])
+      saturation_flag = case_saturation;
+    expect_saturation($sformatf("%s: SATURATION after the pass", name), saturation_flag);
     last_rate = u_link.pixel_rate();
     $display("NOTE at %0.1f ns: %s done, %0d pixels in at %0.2f Mpixel/s, %0d out, %0d mismatches, li_ready low for %0d cycles",
              $realtime, name, u_link.sent_in_pass, last_rate, u_link.receive_index, u_link.mismatches,
@@ -944,6 +985,9 @@ module deskew_tb;
         report($sformatf("bist_done rose %0d core_clk periods after its fall, expected %0d",
                          bist_lengths[i], BIST_COMMAND_PERIODS));
     end
+
+    // Run the saturation sequence here, because sign-off's runs have no room for a run of its own
+    saturation_sequence();
   endtask
 
   // BIST schedule in rising edges of core_clk after the release of rst_n
@@ -1392,6 +1436,8 @@ module deskew_tb;
     masks[IRQ_ENABLE] = 16'h00FF;
     masks[BIST_FAIL] = 16'h01FF;
     masks[REVISION] = 16'hFFFF;
+    if (revision >= 1)
+      masks[SATURATION] = 16'h0001;
     masks[LINE_PIXELS] = 16'h3FFF;
     masks[PAGE_LINES] = 16'h3FFF;
     masks[THRESHOLD] = 16'h00FF;
@@ -1416,6 +1462,7 @@ module deskew_tb;
     expect_register("IRQ_ENABLE", IRQ_ENABLE, 16'h0000, 16'hFFFF);
     expect_register("BIST_FAIL", BIST_FAIL, 16'h0000, 16'hFFFF);
     expect_register("REVISION", REVISION, {8'(base_layers), 8'(revision)}, 16'hFFFF);
+    expect_saturation("SATURATION", 1'b0);
     expect_register("LINE_PIXELS", LINE_PIXELS, 16'd4960, 16'hFFFF);
     expect_register("PAGE_LINES", PAGE_LINES, 16'd7016, 16'hFFFF);
     expect_register("THRESHOLD", THRESHOLD, 16'd128, 16'hFFFF);
@@ -1484,7 +1531,7 @@ module deskew_tb;
     foreach (defined[i]) begin
       int a;
       a = defined[i];
-      if (a == COMMAND || a == IRQ_STATUS || a == COEF_DATA || a == ID || a == STATUS || a == BIST_FAIL || a == REVISION || a >= 'h30 && a <= 'h3C)
+      if (a == COMMAND || a == IRQ_STATUS || a == COEF_DATA || a == ID || a == STATUS || a == BIST_FAIL || a == REVISION || a == SATURATION || a >= 'h30 && a <= 'h3C)
         continue;
       for (int p = 0; p < 4; p++) begin
         logic [15:0] pattern;
@@ -1506,7 +1553,7 @@ module deskew_tb;
       logic [6:0] other;
       logic [15:0] pattern;
       a = defined[i];
-      if (a == COMMAND || a == IRQ_STATUS || a == COEF_DATA || a == ID || a == STATUS || a == BIST_FAIL || a == REVISION || a >= 'h30 && a <= 'h3C)
+      if (a == COMMAND || a == IRQ_STATUS || a == COEF_DATA || a == ID || a == STATUS || a == BIST_FAIL || a == REVISION || a == SATURATION || a >= 'h30 && a <= 'h3C)
         continue;
       other = (a == THRESHOLD) ? BIN_OFFSET : THRESHOLD;
       pattern = (a == COEF_INDEX) ? 16'h0039 : 16'h1C63 ^ 16'(a * 16'h0101);
@@ -1522,7 +1569,7 @@ module deskew_tb;
     foreach (defined[i])
       u_spi.read(7'(defined[i]), snapshot[defined[i]]);
     for (int a = 0; a < 128; a++)
-      if (a == ID || a == STATUS || a == BIST_FAIL || a == REVISION || (a >= 'h30 && a <= 'h3C) || masks[a] == 16'h0000 && a != COMMAND)
+      if (a == ID || a == STATUS || a == BIST_FAIL || a == REVISION || a == SATURATION || (a >= 'h30 && a <= 'h3C) || masks[a] == 16'h0000 && a != COMMAND)
         u_spi.write(7'(a), 16'hFFFF);
     foreach (defined[i])
       if (defined[i] != COMMAND)
@@ -1535,7 +1582,7 @@ module deskew_tb;
     u_spi.write(REVISION, ~{8'(base_layers), 8'(revision)});
     expect_register("REVISION after a write", REVISION, {8'(base_layers), 8'(revision)}, 16'hFFFF);
     expect_register("ID after a write to REVISION", ID, 16'hD5C0 + 16'(taps), 16'hFFFF);
-    expect_register("undefined address after a write to REVISION", 7'h07, 16'h0000, 16'hFFFF);
+    expect_register("undefined address after a write to REVISION", (revision >= 1) ? UNDEFINED : SATURATION, 16'h0000, 16'hFFFF);
     foreach (defined[i])
       if (defined[i] != COMMAND && defined[i] != REVISION)
         expect_register("register after a write to REVISION", 7'(defined[i]), snapshot[defined[i]], 16'hFFFF);
@@ -1799,6 +1846,128 @@ module deskew_tb;
     u_link.ready_mode = 0;
   endtask
 
+  // SATURATION through a saturating page, the commands and passes that leave it, and the next accepted
+  // ANALYSIS, which clears it. saturation_sequence/flags.hex gives the model's reading before the sequence,
+  // right after each command and after each pass.
+  task automatic saturation_sequence();
+    logic [23:0] flags [10];
+    for (int i = 0; i < 10; i++)
+      flags[i] = END_ENTRY;
+    $readmemh("tests/cases/saturation_sequence/flags.hex", flags);
+    if (flags[7] !== END_ENTRY || flags[6][22:16] !== SATURATION) begin
+      report("tests/cases/saturation_sequence/flags.hex does not hold seven readings of SATURATION");
+      return;
+    end
+    $display("NOTE at %0.1f ns: saturation sequence, SATURATION expected %0d %0d %0d %0d %0d %0d %0d", $realtime,
+             flags[0][0], flags[1][0], flags[2][0], flags[3][0], flags[4][0], flags[5][0], flags[6][0]);
+    if (saturation_flag !== flags[0][0])
+      report("SATURATION from earlier passes differs from its reading before the sequence");
+    expect_saturation("SATURATION before the saturating page", flags[0][0]);
+
+    // Saturate a bin
+    probe_saturation = 1'b1;
+    probe_flag = flags[1][0];
+    run_pass("saturation_set");
+    if (saturation_flag !== flags[2][0])
+      report("saturation_set/result.hex and saturation_sequence/flags.hex disagree");
+    leave_saturation(flags[2][0]);
+
+    // Clear it with the next accepted ANALYSIS, whose page fills every bin 511 to exactly 65535
+    probe_saturation = 1'b1;
+    probe_flag = flags[3][0];
+    run_pass("saturation_exact");
+    if (saturation_flag !== flags[4][0])
+      report("saturation_exact/result.hex and saturation_sequence/flags.hex disagree");
+
+    // Accept ANALYSIS while the profile memories' output registers hold the full bins and the write stage
+    // the last block's count
+    probe_saturation = 1'b1;
+    probe_flag = flags[5][0];
+    run_pass("saturation_none");
+    if (saturation_flag !== flags[6][0])
+      report("saturation_none/result.hex and saturation_sequence/flags.hex disagree");
+  endtask
+
+  // Check that a write to SATURATION, core and link resets, BIST, refused commands and a rotation pass
+  // leave it
+  task automatic leave_saturation(input bit flag);
+    logic [6:0] neighbours [12] = '{IRQ_STATUS, BIST_FAIL, REVISION, 7'h0F, 7'h17, 7'h27, 7'h47, STATUS,
+                                    IRQ_ENABLE, LINE_PIXELS, THRESHOLD, 7'h48};
+    logic [15:0] earlier [12];
+    logic [15:0] expected;
+    int cycles;
+
+    // Read the addresses one bit away while the flag is set. TAN7 is made even first, so that a read of
+    // 0x47 that took in the flag would show.
+    set_register(7'(TAN0 + 7), 16'hFECE);
+    foreach (neighbours[i]) begin
+      u_spi.read(neighbours[i], earlier[i]);
+      expected = (neighbours[i] >= LINE_PIXELS) ? shadow[neighbours[i]] : 16'h0000;
+      if ((neighbours[i] == IRQ_STATUS || neighbours[i] == BIST_FAIL || neighbours[i] >= LINE_PIXELS)
+          && earlier[i] !== expected)
+        report($sformatf("0x%02h reads 0x%04h while SATURATION is set, expected 0x%04h", neighbours[i],
+                         earlier[i], expected));
+    end
+
+    // Write every bit and none
+    u_spi.write(SATURATION, 16'hFFFF);
+    expect_saturation("SATURATION after a write of 0xFFFF", flag);
+    u_spi.write(SATURATION, 16'h0000);
+    expect_saturation("SATURATION after a write of 0", flag);
+    foreach (neighbours[i])
+      expect_register("register after writes to SATURATION", neighbours[i], earlier[i], 16'hFFFF);
+
+    // Core and link resets
+    u_spi.write(COMMAND, CMD_CORE_RESET);
+    #2000;
+    expect_saturation("SATURATION after CORE_RESET", flag);
+    u_spi.write(COMMAND, CMD_LINK_RESET);
+    #2000;
+    expect_saturation("SATURATION after LINK_RESET", flag);
+    expect_register("IRQ_STATUS after resets while idle", IRQ_STATUS, 16'h0000, 16'h00FF);
+
+    // BIST, with ANALYSIS refused while it runs
+    handler_start();
+    u_spi.write(COMMAND, CMD_BIST);
+    u_spi.write(COMMAND, CMD_ANALYSIS);
+    expect_saturation("SATURATION after ANALYSIS refused in BIST", flag);
+    count_bist(12006, 8.0 * core_period + 60.0, cycles);
+    #2000;
+    handler_stop();
+    if (!irq_seen[REFUSED] || !irq_seen[BIST_DONE])
+      report($sformatf("BIST with ANALYSIS: interrupt causes 0x%02h, expected BIST_DONE and REFUSED", irq_seen));
+    bist_passed = 1'b1;
+    expect_saturation("SATURATION after BIST", flag);
+
+    // A rotation pass, with ANALYSIS refused in mid-pass
+    load_case("identity");
+    start_pass();
+    while (u_link.send_index < u_link.send_count / 2)
+      #100;
+    u_spi.write(COMMAND, CMD_ANALYSIS);
+    expect_saturation("SATURATION after ANALYSIS refused in a rotation pass", flag);
+    irq_allowed = 8'h01 << REFUSED;
+    finish_pass("identity with ANALYSIS refused");
+    irq_allowed = 8'h00;
+    if (!irq_seen[REFUSED])
+      report("ANALYSIS in a rotation pass was not refused");
+    if (saturation_flag !== flag)
+      report("the bench changed its SATURATION over a rotation pass");
+  endtask
+
+  // The saturation sequence, then a chip reset that clears SATURATION and a bin filled to exactly 65535
+  task automatic test_saturation();
+    power_up();
+    u_link.skid = 8;
+    saturation_sequence();
+    run_pass("saturation_set");
+    chip_reset(100.0);
+    #1;
+    expect_saturation("SATURATION after rst_n", 1'b0);
+    check_ready_return("rst_n release", reset_end + 10 * 20.0);
+    run_pass("saturation_exact");
+  endtask
+
   // Zero angle, negative angle and partial blocks
   task automatic test_identity();
     power_up();
@@ -1839,6 +2008,7 @@ module deskew_tb;
       "spi":           test_spi();
       "protocol":      test_protocol(trials);
       "identity":      test_identity();
+      "saturation":    test_saturation();
       "random":        test_random();
       default:         report($sformatf("unknown test %s", test_name));
     endcase

@@ -7,7 +7,8 @@ rm -rf "$cases"
 mkdir -p "$cases"
 
 # Copy the vectors and change output word 9 of rotate_pos, counted from 0, on the file's line 11
-for name in analysis analysis_edge rotate_pos rotate_neg identity; do
+for name in analysis analysis_edge rotate_pos rotate_neg identity \
+    saturation_set saturation_none saturation_exact saturation_sequence; do
   cp -r "tests/cases/$name" "$cases/$name" || exit 1
 done
 awk 'NR == 1 { $0 = $0 ", word 9 changed by tests/cases/bad_model_vectors/run.sh" }
@@ -23,9 +24,14 @@ python3 model/test_model.py --cases "$cases" >"$work/test.log" 2>&1
 status=$?
 grep '^FAIL' "$work/test.log"
 tail -n 1 "$work/test.log"
-if [ "$status" -eq 1 ] && grep -q '^FAIL test_cases_replay: AssertionError: rotate_pos: .*out.hex differs at word 9 ' "$work/test.log"; then
+
+# Expect the replay and the generator comparison to fail on rotate_pos, and nothing else
+failures=$(grep -c '^FAIL' "$work/test.log")
+if [ "$status" -eq 1 ] && [ "$failures" -eq 2 ] \
+    && grep -q '^FAIL test_cases_replay: AssertionError: rotate_pos: .*out.hex differs at word 9 ' "$work/test.log" \
+    && grep -q '^FAIL test_cases_are_current: AssertionError: rotate_pos/out.hex differs from the generator' "$work/test.log"; then
   echo "bad_model_vectors: the model's test failed on the changed rotate_pos output, as it must"
   exit 0
 fi
-echo "bad_model_vectors: the model's test did not fail on the changed rotate_pos output (exit $status)"
+echo "bad_model_vectors: the model's test did not fail on the changed rotate_pos output alone (exit $status, $failures failed)"
 exit 1
