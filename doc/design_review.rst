@@ -626,9 +626,9 @@ Two more faults were found while the change's tests were written:
      - Fix
      - Covered by
    * - S-4
-     - A hand mutant of the flag without the write stage's valid bit in its set term passed every test. After a pass the write stage keeps the last add's operands, so the mutant sets the flag again after the next accepted ANALYSIS only if that last add saturated, which no case did.
+     - A hand mutant of the flag without the write stage's valid bit in its set term passed every test. The write stage's bin value is loaded from profile memory 0 on every edge of the analysis clock, the scorer's reads included, so the mutant sets the flag outside an add only when the last word that the scorer read holds a bin near 65535, which no case gave.
      - moderate
-     - The saturating case now ends on saturating adds, so the sequence's second pass reads 1 on the mutant.
+     - The saturating and exact pages write every ``TAN`` to 0 and ``BIN_OFFSET`` to 511, so bin 511, the scorer's last read, holds 65536 or 65535 in every angle, and the sequence runs the exact page after the saturating one. The mutant then reads 1 after the exact page's ANALYSIS.
      - ``tests/cases/bad_saturation_valid``
    * - S-5
      - The bad cases of the change stage's clock tie and missing clear first passed because the simulator was not set, since they took any failure of the netlist bench as theirs.
