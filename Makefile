@@ -505,8 +505,13 @@ HANDOFF_CORNERS = slow typ fast
 export HANDOFF
 
 .PHONY: handoff check-handoff
-handoff: $(BUILD)/repair.odb $(BUILD)/final.gds | $(LOGS)
-	@echo "== handoff"
+# The hand-off views are those of the revised chip; a make called on a build itself gives that build's
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+handoff check-handoff: $(ECO_BUILD)/final.gds
+	@$(REVISED) $@
+else
+handoff: $(BUILD)/final.gds | $(LOGS)
+	@echo "== handoff of $(BUILD)"
 	@mkdir -p $(HANDOFF)
 	@start=$$(date +%s); \
 	  $(call layout,flow/handoff.tcl,$(LOGS)/handoff.log); \
@@ -522,6 +527,7 @@ check-handoff: handoff
 	  echo "== case-$$case"; \
 	  $(MAKE) --no-print-directory check-case-$$case || exit 1; \
 	done
+endif
 
 FORCE:
 
