@@ -131,8 +131,9 @@ check-bist-fault-rtl:
 check-bist-fault-netlist:
 	@python3 scripts/bist_fault_sim.py --jobs 2 --def $(CHECK_DEF) --work $(CHECKS)/bist_fault_netlist
 
+# The routed netlist is taken as built: make signoff calls this on the revised build, which no stage may remake
 check-bist-fault-routed:
-	@$(MAKE) --no-print-directory repair
+	@test -s $(BUILD)/final.v || { echo "FAIL BIST fault simulation: no routed netlist $(BUILD)/final.v"; exit 1; }
 	@python3 scripts/bist_fault_sim.py --jobs 2 --netlist $(BUILD)/final.v --work $(CHECKS)/bist_fault_routed
 
 # Hold the RTL's base-layer set to the release table
