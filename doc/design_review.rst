@@ -614,7 +614,7 @@ The review also worked these points and found no fault:
 
 No bench, equivalence or full sign-off run was made in the review. Those belong to the release run.
 
-Two more faults were found while the change's tests were written:
+Four more faults were found while the change's tests were written and in the first release run:
 
 .. list-table::
    :header-rows: 1
@@ -635,3 +635,13 @@ Two more faults were found while the change's tests were written:
      - moderate
      - They now pass only when the netlist bench fails with an error line on 0x07.
      - ``tests/cases/bad_eco_clock_tie``, ``tests/cases/bad_eco_no_clear``
+   * - S-6
+     - The hand-off parasitics of the revised layout could not be read back (``syntax error`` at the net ``_24478_``). Moving ``REVISION`` bit 0 to its tie-high cell left that cell's old net without a pin, and the parasitics writer gave it an empty connection list. The review had found the patch's nets in the hand-off views but had not read them back.
+     - major
+     - The change stage removes every net that its edits leave without a pin, and says so.
+     - ``check-handoff`` in ``make signoff`` on the revised chip
+   * - S-7
+     - The first release run of 1.7 (R29) rebuilt the whole flow into the revised build during its project checks. The BIST fault simulation of the routed netlist made the repair stage first, and make does not pass ``-o`` to a make that a recipe calls, so the stage and all before it ran in ``build/deskew_eco`` and overwrote the revision 1 synthesis.
+     - major
+     - The check takes the routed netlist as built and fails if it is missing.
+     - release run R30

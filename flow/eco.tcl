@@ -174,6 +174,9 @@ proc eco_revision_bit {bit value} {
   if {$::eco_dry} {
     return
   }
+  if {[$to getNet] ne "NULL"} {
+    eco_touch [$to getNet]
+  }
   eco_rewire $from disconnect
   eco_rewire $to connect $net
   eco_touch $net
@@ -247,6 +250,21 @@ foreach name $::eco_cells {
 }
 if {[llength $open] > 0} {
   error "the change leaves inputs open: [join $open {; }]"
+}
+
+# Remove the nets that the change left without a pin, such as the old net of a revision tie
+# The parasitics writers give such a net an empty connection list, which readers refuse.
+foreach name $::eco_nets {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setDoNotTouch 0
+    odb::dbNet_destroy $net
+    set ::eco_nets [lsearch -all -inline -exact -not $::eco_nets $name]
+    puts "ECO: remove the net $name, which the change left without a pin"
+  }
 }
 
 # Route the changed nets again on the base layers
