@@ -26,7 +26,7 @@ export FLOW_DIR = flow
 LOGS = $(BUILD)/logs
 STAGES = floorplan pads macros pdn scan_insert place spares scan_stitch detail_place cts global_route decap route repair
 
-.PHONY: all synth $(STAGES) gds picture routed_picture spares_picture decap_picture clean versions FORCE
+.PHONY: all synth $(STAGES) gds picture routed_picture spares_picture revised_spares_picture decap_picture clean versions FORCE
 all: picture
 
 synth: $(BUILD)/synth.v
@@ -217,6 +217,11 @@ spares_picture: $(BUILD)/spares.png
 $(BUILD)/spares.png: $(BUILD)/detail_place.odb scripts/spares_png.py
 	@echo "== spares picture"
 	@python3 scripts/spares_png.py $(BUILD)/detail_place.def $@
+
+# Picture of the spares on the revised layout, those that metal revision 1 took in green
+revised_spares_picture: $(ECO_BUILD)/final.gds scripts/spares_png.py
+	@echo "== spares picture of the revised chip"
+	@python3 scripts/spares_png.py $(ECO_BUILD)/final.def $(ECO_BUILD)/spares.png --used $(ECO_BUILD)/spares_used.txt
 
 # Picture of the decap regions on the routed layout
 decap_picture: $(BUILD)/decap.png

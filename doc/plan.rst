@@ -674,7 +674,7 @@ The base build. The layout flow synthesizes the RTL with ``DESKEW_REVISION_0``, 
 
 The patch. The change stage (``make eco``, or ``make revised``, which builds the base first) works in ``build/deskew_eco``. It synthesizes revision 1 without the define. That netlist is never laid out: it is the reference for sign-off's equivalence, and it shows which clock and reset branches the flag's register sits on. The stage then maps the flag's module (``saturation_flag``) and the OR into bit 0 of the register file's answer register (``eco/saturation_patch.sv``) onto the spare cell types alone: ``inv_2``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``a22oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, the delay cell ``dlygate4sd3_1`` and a flip-flop with reset, for which the spare scan flip-flop ``sdfrbpq_1`` stands. The change script (``eco/saturation_flag.tcl``) stops on a cell of any other type, on a constant at a pin, since no spare input can take one, and on more than one register.
 
-The script draws the mapped netlist into the base's spares. Each input of the patch joins the output of the base register that the RTL names: the profile accumulator's ``token_valid[4]``, ``bin_value`` and ``add_weight``, the pass control's ``state``, and the register file's ``op_addr`` and ``op_write``. The data pin of the answer register ``rdata[0]`` moves from the read multiplexer's net to the output of the OR, whose other input takes that net. The script takes the cells in logic order from the inputs. Each cell's wanted place is the middle of its drivers that already have a spare and of the fixed pins that it drives, and the cell takes the free spare of its type nearest to that place, in x plus y, so that the deep set path runs through neighbouring groups. The flip-flop follows the cell that drives its data. It is clocked from the nearest leaf of the branch of the core clock that the RTL's register sits on in the revision 1 synthesis, the ungated branch of the register file. Its clock pin joins the clock net of the nearest base register on that branch, and its reset pin joins the core reset branch in the same way. It is stitched into the scan chain of its nearest scan flip-flop, just ahead of that flop: it takes that flop's scan enable, its scan input passes a spare delay cell from the old scan input net, and its output becomes that flop's scan input. The delay cell holds the scan input's hold time against a neighbour on a gated branch, which the first placement of the patch missed by 51 ps (run R28). The stage writes the chain record with the new flop in place and reports the chain. ``eco/revision_1.tcl`` moves bit 0 of ``REVISION`` to its tie-high cell, which raises the metal revision to 1. Only the changed nets are routed again, and the stage reports their wire length before and after.
+The script draws the mapped netlist into the base's spares. Each input of the patch joins the output of the base register that the RTL names: the profile accumulator's ``token_valid[4]``, ``bin_value`` and ``add_weight``, the pass control's ``state``, and the register file's ``op_addr`` and ``op_write``. The data pin of the answer register ``rdata[0]`` moves from the read multiplexer's net to the output of the OR, whose other input takes that net. The script takes the cells in logic order from the inputs. Each cell's wanted place is the middle of its drivers that already have a spare and of the fixed pins that it drives, and the cell takes the free spare of its type nearest to that place, in x plus y, so that the deep set path runs through neighbouring groups. The flip-flop follows the cell that drives its data. It is clocked from the nearest leaf of the branch of the core clock that the RTL's register sits on in the revision 1 synthesis, the ungated branch of the register file. Its clock pin joins the clock net of the nearest base register on that branch, and its reset pin joins the core reset branch in the same way. It is stitched into the scan chain of its nearest scan flip-flop, just ahead of that flop: it takes that flop's scan enable, its scan input passes a spare delay cell from the old scan input net, and its output becomes that flop's scan input. The delay cell holds the scan input's hold time against a neighbour on a gated branch, which the first placement of the patch missed by 51 ps (run R28). The stage writes the chain record with the new flop in place and reports the chain. ``eco/revision_1.tcl`` moves bit 0 of ``REVISION`` to its tie-high cell, which raises the metal revision to 1. Only the changed nets are routed again, and the stage reports their wire length before and after. A net that the edits leave without a pin, such as the old net of the revision bit's tie-high cell, is removed, because the parasitics writers give it an empty connection list that readers refuse.
 
 The revised build. ``build/deskew_eco`` holds the revised chip's routed database, netlist, DEF, parasitics and GDS, merged, sealed and filled as for the base, with the revision 1 synthesis beside them.
 
