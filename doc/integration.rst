@@ -470,6 +470,6 @@ Nothing changes at the pins. The pads, their order and positions, the bond pads 
 
 In the registers, revision 1 adds ``SATURATION`` at 0x07. Its bit 0 (``ANY``) is set when a bin of an analysis pass saturates and cleared when an ANALYSIS command is accepted, as the interface description gives in its sections Registers and Analysis pass. On release 1.6 and every earlier release 0x07 is undefined and reads 0. Every other register reads and behaves as in release 1.6.
 
-The flag's register is one of the spare scan flip-flops. The change stage clocks it from the core clock at a leaf that no clock gate stops, resets it from the core reset and stitches it into the chain of its nearest scan flip-flop, just ahead of that flop. That chain therefore holds one flop more than in release 1.6 and the other seven are unchanged. The change stage's log names the chain, and ``build/deskew_eco/scan_chains.txt`` gives the order of every chain of revision 1, from which its test patterns must be made.
+The flag's register is one of the spare scan flip-flops. The change stage clocks it from the core clock at a leaf that no clock gate stops, resets it from the core reset and stitches it into the chain of its nearest scan flip-flop, just ahead of that flop. In release 1.7 that is chain 5, which grows from 914 to 915 flops, with the flag (``spare_g14_sdfrbpq_1_0``) just ahead of ``u_core.u_strip_ram2.din_q[1]``, and the other seven chains are unchanged. ``build/deskew_eco/scan_chains.txt`` gives the order of every chain of revision 1, from which its test patterns must be made.
 
 BIST is unchanged: the same memories in the same sessions, and the same lengths, 10,260 rising edges from the pins and 10,257 periods from ``COMMAND.BIST``.

@@ -6,9 +6,59 @@ Every release of the deskew coprocessor is one commit, built from a clean checko
 Release 1.7
 -----------
 
+Release 1.7 is commit **a4ae78c**, signed off by run R30 on the revised chip. A first release run of commit de63872 (R29) signed off the revised chip but for its record, which still held release 1.6's figures, and its project checks rebuilt the flow inside the revised build, so it was stopped (design review S-6 and S-7).
+
 Release 1.7 is metal revision 1 of release 1.6's base layers. Every cell, fill and decap of release 1.6 stays in its place, and the change is drawn in the metal and via masks with spare cells. ``REVISION`` reads 0x0601 (``BASE_LAYERS`` 6, metal revision 1), and ``ID`` and the pins are those of release 1.6.
 
 The analysis pass now reports a saturated bin. The new read-only register ``SATURATION`` at 0x07 sets its bit 0 (``ANY``) when a block's count carries a bin of any profile past 65535, where the bin is held, and clears it when an ANALYSIS command is accepted. On release 1.6 the address is undefined and reads 0. The RTL describes revision 1, and with the define ``DESKEW_REVISION_0`` it gives release 1.6's design, from which the flow builds the base layers again. The change stage synthesizes revision 1, maps the flag and its read onto the spare cell types, puts each cell on the nearest free spare of its type, clocks and resets the flag's flip-flop from the branches of the RTL's register, stitches it into a scan chain and routes only the changed nets. Sign-off judges the revised chip, with its base layers, pins, pin order and outline held to the base layout, and the rebuilt base is compared byte for byte with release 1.6's final layout. The spare delay cell with which runs R12 to R26 tested the change stage is not part of release 1.7, although the test layout of run R26 also read 0x0601.
+
+The patch is 45 cells of the spare types and one spare delay cell ahead of the flag's scan input, in 10 of the 51 groups, with 117 nets routed again and 13,363 um of wire added. A first placement of the same patch, with the spares taken in name order, missed the flag's setup by 0.321 ns and its scan hold by 51 ps; taking them in logic order from the inputs met both with room (run R28). The flag's flip-flop hangs on the ungated core clock, resets with the chip reset and sits in scan chain 5, which grows from 914 to 915 flops. The patch spent the common gates of the groups around the analysis datapath, so a free ``nor2_1`` now lies up to 606 um from logic there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (R27)
+     - Release 1.7 (R30)
+   * - Base layers
+     - set 6
+     - set 6, rebuilt byte for byte; ``frozen`` 0 changes
+   * - Worst setup, func / shift / bist, slow
+     - +0.234 / +2.346 / +1.228 ns
+     - +0.234 / +2.346 / +0.983 ns
+   * - Worst hold, fast / slow
+     - +0.064 / +0.133 ns
+     - +0.064 / +0.133 ns
+   * - Spares used
+     - none
+     - 46 of 867, in 10 groups
+   * - Scan chains
+     - 914 to 919 flops
+     - 914 to 919 flops, chain 5 at 915
+   * - Workload droop, worst tile, each rail
+     - 15.2 mV (x15y7)
+     - 15.0 mV (x15y7)
+   * - BIST droop, worst tile, each rail
+     - 14.6 mV (x0y0)
+     - 14.6 mV (x0y0)
+   * - Static drop in BIST, first / second session
+     - 0.40% / 0.53%
+     - 0.40% / 0.53%
+   * - Power on the workload
+     - 26.35 mW
+     - 26.31 mW
+   * - ``ID`` / ``REVISION`` as built
+     - 0xD5C2 / 0x0600
+     - 0xD5C2 / 0x0601
+   * - Synthesized cells
+     - 31,014
+     - 30,996 (revision 1; the layout keeps the base's 31,014)
+   * - Coverage, lines / branches
+     - 98.8% / 96.6%
+     - 98.8% / 96.8%
+   * - Mutants, all / control
+     - 27 of 30, 15 of 20
+     - 27 of 30, 15 of 20
 
 Release 1.6 stays at commit e14aa38, and every earlier release at its own commit.
 

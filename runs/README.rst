@@ -328,4 +328,27 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 779,651
      - eco_r28.rst
 
+   * - R29 release 1.7, first clean checkout
+     - de63872
+     - whole sign-off of the revised chip; stopped in the project checks
+     - +0.234 / +2.346 / +0.983
+     - 0
+     - +0.064
+     - 0
+     - 0 (extra rules included)
+     - 30,996 synthesized (revision 1), 46 spares used
+     - 779,650
+     - signoff_r30.rst
+   * - R30 release 1.7
+     - a4ae78c
+     - base, revision 1, whole sign-off, droop estimate with BIST, release run
+     - +0.234 / +2.346 / +0.983
+     - 0
+     - +0.064
+     - 0
+     - 0 (extra rules included)
+     - 30,996 synthesized (revision 1), 46 spares used
+     - 779,650
+     - signoff_r30.rst
+
 Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4. droop_changes.rst also holds the estimates of the release 1.5 changes on the R15 layout, droop_r22_r27.rst compares the droop estimates of the release runs R22 and R27, and release16_layout.sha256 holds the sums of R27's final layout database, DEF, netlist and parasitics, written by sha256sum in its build folder, against which make signoff holds the base build.

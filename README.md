@@ -1,56 +1,52 @@
 # Inveruno-DSK deskew coprocessor
 
-The deskew coprocessor is a standalone IHP SG13G2 chip that sits beside the SoC of an office multifunction printer. It works in two passes over a page that the SoC holds in DRAM. In the analysis pass it converts the streamed RGB page to luma, counts dark pixels in 16 x 16 blocks and adds them into 16 projection profiles across ±4 degrees, then reports the angle with the highest variance and its neighbours over SPI. In the rotation pass it rotates the page in 128-column strips by three sequential shears, each a `TAPS`-tap, 32-phase polyphase filter on three 8-bit channels. Both passes run at one pixel every two cycles of the 120 MHz core clock, so the 50 Mpixel/s DDR links set the pace. The chip has 62 pads with bond pads, nine SRAM macros, memory BIST and eight scan chains, and is signed off flat as one level, `deskew`.
+The deskew coprocessor is a standalone IHP SG13G2 chip that sits beside the SoC of an office multifunction printer. It works in two passes over a page that the SoC holds in DRAM. In the analysis pass it converts the streamed RGB page to luma, counts dark pixels in 16 x 16 blocks and adds them into 16 projection profiles across ±4 degrees, then reports the angle with the highest variance and its neighbours over SPI. In the rotation pass it rotates the page in 128-column strips by three sequential shears, each a `TAPS`-tap, 32-phase polyphase filter on three 8-bit channels. Both passes run at one pixel every two cycles of the 120 MHz core clock, so the 50 Mpixel/s DDR links set the pace. The chip has 62 pads with bond pads, nine SRAM macros, memory BIST and eight scan chains, and is signed off flat as one level, `deskew`. From metal revision 1 a register tells firmware when an analysis pass held a bin at its ceiling.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of release 1.6 (run R27, commit e14aa38), with the link band under the north pads, the strip memories in the top and middle rows and the profile and row memories in the bottom row. [runs/droop.png](runs/droop.png) and [runs/bist_droop.png](runs/bist_droop.png) map the estimated droop of every tile on the workload and in BIST, [runs/decap.png](runs/decap.png) shows where the decoupling cells stand, with the few that the repair stage took out in magenta, and [runs/spares.png](runs/spares.png) the spare cell groups and revision ties.
+The picture is the routed chip of release 1.6 (run R27), whose cells release 1.7 keeps, with the link band under the north pads, the strip memories in the top and middle rows and the profile and row memories in the bottom row. [runs/droop.png](runs/droop.png) and [runs/bist_droop.png](runs/bist_droop.png) map the estimated droop of every tile of revision 1 on the workload and in BIST (run R30), [runs/decap.png](runs/decap.png) shows where the decoupling cells stand, and [runs/spares.png](runs/spares.png) the spare cell groups, with the 46 spares that revision 1 took in green (run R30).
 
 ## Status
 
-Release 1.6 is **signed off** at commit e14aa38. A `make signoff` from a clean checkout (run R27) and `signoff run --release` on the same build both gave this verdict:
+Release 1.7 is **signed off** at commit a4ae78c. It is metal revision 1 of release 1.6's base layers: the `SATURATION` register at 0x07, drawn in 46 spare cells and metal, with every cell, fill and decap of release 1.6 in its place. A `make signoff` from a clean checkout (run R30) builds the base, finds it byte for byte release 1.6's layout, draws the revision and signs off the revised chip. It and `signoff run --release` on the same build both gave this verdict:
 
 ```
-SIGNOFF PASS deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS deskew: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-Every project check on that build passed as well, and `signoff/pending` is empty. The figures below come from run R27 unless the row names another run. Its layout is byte for byte that of run R24, on which the change stage ran (R26). Release 1.6 adds a repair stage after detailed routing, which takes out only the decap that its cells need, and restores release 1.4's timing margins. [doc/releases.rst](doc/releases.rst) gives the history of releases 1.0 to 1.6.
+`frozen` held the base layers, pins, pin order and outline to release 1.6's layout with 0 changes (cells added 0, moved 0, resized 0, nets routed again 124), `equiv` proved the revised netlist against the revision 1 synthesis and `rtl` against the revision 1 RTL. Every project check on that build passed as well, and `signoff/pending` is empty. The figures below come from run R30 unless the row names another run. [doc/releases.rst](doc/releases.rst) gives the history of releases 1.0 to 1.7.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Power | at most 35.0 mW, workload, typical corner | 26.35 mW | R27 | closed |
-| Cells | about 32,000, `TAPS` 2 to 6 | 31,014 at `TAPS` = 2 (39,243 to 51,487 at 3 to 6) | R27; R1 | closed, `TAPS` = 2 |
-| Spare cells | groups within reach of all logic, kept through every step | 51 groups, 242 um reach | R27 | closed |
-| Revision | `REVISION` changeable in metal, base layers readable | 0x0600, 0x0601 after a metal change | R27; R26 | closed |
-| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | R27 | closed |
-| BIST length | at most 12,000 core cycles | 10,260 from the pins, 10,257 from `COMMAND.BIST` | R27 | closed |
-| BIST result over SPI | per-macro pass/fail | 9 of 9 memories, 13 of 13 faults | R27 | closed |
-| BIST schedule | March C- within the supply budget | two sessions by pass gate | R27 | closed |
-| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | +0.234 ns, `li_clk` to `lo_data[2]` (`output_setup`) | R27 | closed |
-| Setup, bist | 120 MHz capture | +1.228 ns | R27 | closed |
-| Setup, shift | 25 MHz | +2.346 ns | R27 | closed |
-| Hold | 50 ps uncertainty at slow and fast | +0.064 ns (fast), +0.133 ns (slow) | R27 | closed |
-| Timing margins | release 1.4's worst: setup +0.135 ns at slow in every mode, hold +0.059 ns at slow and fast | setup +0.234 / +2.346 / +1.228 ns (func / shift / bist), hold +0.064 ns | R27 | closed |
-| Repair after routing | a scripted stage on the routed layout that takes out only the decap its cells need | 19 delay cells, 20 decap cells (446 fF) taken out in 8 tiles, 0 cells moved; moved cells, spares, fill beside ties and closed tiles fail its checks | R27; R24 | closed |
-| Clock gating checks | every enable, mode and corner | met | R27 | closed |
-| Memory paths | 0.4 ns setup slack | +1.406 ns | R27 | closed |
-| Board timing | input and output windows ±1.5 ns, MISO 15 ns | met | R27 | closed |
-| Starting utilization | 52% | 51.56% | R27 | closed |
-| Die and core | at most 7,132,000 um2 | die 3840 x 1857.24 um, core 3120 x 1134.00 um | R27 | closed |
-| Scan chains | 8, lengths within 5% | 914 to 919 flops, shifted through the final netlist | R27 | closed |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.6% of branches | R27 | closed |
-| Mutants | 85% over all modules, 70% of control | 27 of 30, 15 of 20 | R27 | closed |
-| Routing, antenna, DRC, LVS | no violation | none, extra DRC rules included | R27 | closed |
-| Strict antenna deck | no marker | none | R27 | closed |
-| Static IR drop | 3% per rail | 0.18% (2.12 mV) | R27 | closed |
-| Static IR drop in BIST | 3% per rail | 0.40% and 0.53% in the two sessions | R27 | closed |
-| Decap | in the free rows, never moved by a metal change | 84,193 cells, 2.83 nF, unmoved by the change of R26 | R27; R26 | closed |
-| Dynamic droop, workload | 18 mV per rail, 16.2 mV with the design margin | 15.2 mV (tile x15y7) | R27 | closed, first-order estimate |
-| Dynamic droop, BIST | 18 mV per rail, 16.2 mV with the design margin | 14.6 mV (tile x0y0) | R27 | closed, first-order estimate |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no pair closer | R27 | closed |
-| CI | `.ci/run` within 15 minutes | 48 of 48 steps in 12.4 minutes at f720f65, beside the release run | CI | closed |
-
-Release 1.5's worst setup path was the link's output window (+0.093 ns). The path from the core reset synchronizer to `u_core.u_pass_ctrl.row[5]` is a recovery check, met with +1.879 ns. runs/repair_r24.rst lists release 1.5's paths under the targets by class and their fixes.
+| Base layers | release 1.6's, unchanged | base rebuilt byte for byte (database, DEF, netlist, parasitics, GDS but its dates); `frozen` 0 changes | R30 | closed |
+| Metal revision 1 | `SATURATION` in spare cells alone | 45 patch cells and 1 delay cell in 10 groups, 117 nets, 13,363 um of wire added | R30; R28 | closed |
+| Revision | `REVISION` changeable in metal, base layers readable | 0x0601 (0x0600 on the base) | R30 | closed |
+| Power | at most 35.0 mW, workload, typical corner | 26.31 mW | R30 | closed |
+| Cells | about 32,000, `TAPS` 2 to 6 | 30,996 at `TAPS` = 2 (revision 1 synthesis; the base 31,014) | R30 | closed, `TAPS` = 2 |
+| Spare cells | groups within reach of all logic, kept through every step | 51 groups, 242 um reach, 821 of 867 spares left | R30 | closed |
+| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | R30 | closed |
+| BIST length | at most 12,000 core cycles | 10,260 from the pins, 10,257 from `COMMAND.BIST` | R30 | closed |
+| BIST result over SPI | per-macro pass/fail | 9 of 9 memories, 13 of 13 faults | R30 | closed |
+| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | +0.234 ns, `li_clk` to `lo_data[2]` (`output_setup`), as on the base | R30 | closed |
+| Setup, bist | 120 MHz capture | +0.983 ns, `op_addr[5]` to `rdata[0]` through the patch (+1.228 on the base) | R30 | closed |
+| Setup, shift | 25 MHz | +2.346 ns | R30 | closed |
+| Hold | 50 ps uncertainty at slow and fast | +0.064 ns (fast), +0.133 ns (slow), as on the base | R30 | closed |
+| Timing margins | setup +0.135 ns at slow in every mode, hold +0.059 ns at slow and fast | met in every mode and corner on both revisions | R30 | closed |
+| Clock gating checks | every enable, mode and corner | met | R30 | closed |
+| Memory paths | 0.4 ns setup slack | +1.406 ns | R30 | closed |
+| Board timing | input and output windows ±1.5 ns, MISO 15 ns | met | R30 | closed |
+| Die and core | at most 7,132,000 um2 | die 3840 x 1857.24 um, core 3120 x 1134.00 um | R30 | closed |
+| Scan chains | 8, lengths within 5% | 914 to 919 flops (chain 5 915 with the flag), shifted through the final netlist | R30 | closed |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.8% of branches | R30 | closed |
+| Mutants | 85% over all modules, 70% of control | 27 of 30, 15 of 20 | R30 | closed |
+| Routing, antenna, DRC, LVS | no violation | none, extra DRC rules included | R30 | closed |
+| Strict antenna deck | no marker | none | R30 | closed |
+| Static IR drop | 3% per rail | 0.18% (2.12 mV) | R30 | closed |
+| Static IR drop in BIST | 3% per rail | 0.40% and 0.53% in the two sessions | R30 | closed |
+| Decap | in the free rows, never moved by a metal change | 84,193 cells, 2.83 nF, unmoved | R30 | closed |
+| Dynamic droop, workload | 18 mV per rail, 16.2 mV with the design margin | 15.0 mV (tile x15y7) | R30 | closed, first-order estimate |
+| Dynamic droop, BIST | 18 mV per rail, 16.2 mV with the design margin | 14.6 mV (tile x0y0) | R30 | closed, first-order estimate |
+| CI | `.ci/run` within 15 minutes | 54 of 54 steps in 12.9 minutes at a4ae78c, beside the release run | CI | closed |
 
 ## Not covered
 
@@ -58,16 +54,15 @@ The following is not covered by sign-off, or only estimated:
 
 - The droop figures are a first-order estimate, not a dynamic voltage-drop analysis of the layout, and they rest on the package requirement of the integration notes.
 - A droop also slows the clock buffers of the tile that droops, which the timing derate does not count apart from variation.
-- The repair stage has only padded hold paths so far. Its setup repair found nothing to do in any run, so a resized cell that needs new sites has not been placed by it.
-- Worst hold keeps 5 ps over its target of +0.059 ns at sign-off. The stage pads endpoints within 10 ps over the target in the layout tool's timer, which read 5 ps above sign-off here.
-- The repair stage closes droop tiles by the last release's estimate (runs/droop_r22.csv), not by an estimate of the layout it repairs. The estimate in `make signoff` then judges the repaired layout.
+- The patch spent the common gates around the analysis datapath: a free `nor2_1` now lies up to 606 um from some logic there, a `nand2_1` up to 451 um (246 to 270 um on the base), so a later revision there must reach farther.
+- The repair stage has only padded hold paths so far, and it closes droop tiles by the last release's estimate, not by one of the layout it repairs.
 - No oxide reliability limit is cited for the decap, because the kit's process specification could not be read on this machine.
 - DRC and LVS take the memories, pads and bond pads as the kit's black boxes and check only their pins and the metal around them. The hand-off timing models carry no path exceptions.
-- No ATPG tool is installed, and no test patterns are delivered, so the patterns of a revision must come from its own netlist.
-- The BIST checkers bind inside the design, so they run in `make check` and the droop traces but not in sign-off's bench. The mutant check simulates without the RTL's assertions.
+- No ATPG tool is installed, and no test patterns are delivered, so the patterns of a revision must come from its own netlist and chain record.
+- The BIST checkers and the flag's cycle-by-cycle test bind inside the design, so they run in `make check` but not in sign-off's bench. The mutant check simulates without the RTL's assertions.
 - Eight mutants survive, five of them in the control draw, and the [testbench notes](tb/README.rst) give each reason.
 - Releases 1.0 to 1.4 all read `BASE_LAYERS` 0, so the registers cannot tell them apart.
-- Sign-off's bench runs took 60 s in CI against its note of 40 s.
+- Sign-off's bench runs took 69 s against its note of 40 s.
 
 ## Using it
 
@@ -76,13 +71,13 @@ You need the machine's installed tools: the synthesis, layout and simulation too
 | Command | Result |
 |---|---|
 | `make check` | the test command that CI runs (about 12 minutes): sign-off's lock, design, bench and mutant checks, the flow through placement, equivalence of the placed netlist, BIST fault simulation on the placed netlist, the early sign-off run, the project's own checks and their bad inputs |
-| `make gds` | the sealed, filled chip in `build/deskew/final.gds`, after the repair stage (about ten minutes) |
+| `make gds` | the sealed, filled base chip (revision 0) in `build/deskew/final.gds`, after the repair stage (about ten minutes) |
 | `make repair` | the repair stage after detailed routing, which writes the final layout and `build/deskew/repair_decap.csv` |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, both netlists, a timing model and SPEF for each corner, and the SDC of each mode |
-| `make signoff` | the chip, the whole sign-off with the extra DRC rules and the strict antenna deck, and every project check (about two hours) |
-| `make check-droop` | the droop estimate of the last sign-off build, judged against the budget and the design margin, in `build/signoff/droop` (about two minutes, after `make check-bist-ir`) |
-| `make check-bist-ir` | the static drop and power tables of each BIST session (about 15 minutes) |
-| `make eco ECO_SCRIPTS=... ECO_REVISION=N` | a metal-only change in `build/deskew_eco`, checked by `make check-eco-frozen check-eco-equiv check-eco-bench` |
+| `make handoff` | the hand-off views of revision 1 in `build/handoff`: GDS, LEF, both netlists, a timing model and SPEF for each corner, and the SDC of each mode |
+| `make signoff` | the base and revision 1, the whole sign-off of the revised chip with the extra DRC rules and the strict antenna deck, and every project check (about two hours) |
+| `make check-droop BUILD=build/deskew_eco` | the droop estimate of the revised chip after `make signoff`, against the budget and the design margin, in `build/signoff/droop` (after `check-bist-ir` with the same `BUILD`) |
+| `make check-bist-ir BUILD=build/deskew_eco` | the static drop and power tables of each BIST session (about 15 minutes) |
+| `make revised` | metal revision 1 drawn on the base in `build/deskew_eco` (the base is built first), checked by `make check-eco-frozen check-eco-equiv check-eco-bench` |
 | `python3 model/gen_cases.py --taps 2 --out tests/cases` | the bench vectors from the reference model |
 
 `build/` holds every result and is never committed. You can link it to a folder elsewhere.
