@@ -120,6 +120,15 @@ check-xprop:
 check-memory-paths:
 	@DEF=$(CHECK_DEF) $(STA) scripts/memory_paths.tcl
 
+# Delay from scan_en to every scan and test enable of the routed revised chip, at SCAN_ENABLE_CORNER
+# A report for the tester's rule on changing scan_en, not a step of make check: every mode holds scan_en
+# by case analysis, so no mode's timing gives it.
+SCAN_ENABLE_CORNER ?= slow
+SCAN_ENABLE_SPEF = $(ECO_BUILD)/final$(if $(filter typ,$(SCAN_ENABLE_CORNER)),,_$(SCAN_ENABLE_CORNER)).spef
+.PHONY: report-scan-enable
+report-scan-enable: $(ECO_BUILD)/final.gds
+	@DEF=$(ECO_BUILD)/final.def SPEF=$(SCAN_ENABLE_SPEF) CORNER=$(SCAN_ENABLE_CORNER) $(STA) scripts/scan_enable_timing.tcl
+
 # BIST runs of the bench with the checkers bound to the memory wrappers, which sign-off's bench may not hold
 check-bist-schedule:
 	@sh scripts/bist_schedule.sh $(CHECKS)/bist_schedule
