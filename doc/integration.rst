@@ -227,7 +227,7 @@ The constraints disable no timing arc and set no clock groups.
 Clocks and reset
 ----------------
 
-``core_clk`` runs the core, the memories and the register file at 120 MHz. ``li_clk`` runs the input capture, the output link and the link side of both FIFOs, and ``spi_sclk`` runs the SPI port. The three clocks are asynchronous to each other. Keep ``core_clk`` running whenever the chip is in use and through every reset. Keep ``li_clk`` running without a break from before ``rst_n`` is released until the SoC has taken the last output pixel of a rotation pass. The chip samples ``lo_ready`` on ``li_clk``, so if you stop ``li_clk`` while ``lo_ready`` is low, the chip never sees it rise and keeps its output rows. ``spi_sclk`` runs only within frames and idles low between them.
+``core_clk`` runs the core, the memories and the register file at 120 MHz. ``li_clk`` runs the input capture, the output link and the link side of both FIFOs, and ``spi_sclk`` runs the SPI port. The three clocks are asynchronous to each other. Keep ``core_clk`` running through every reset. It may stop while no pass, BIST, SPI frame or pixel is under way, and start again with no reset. Keep ``li_clk`` running without a break from before ``rst_n`` is released until the SoC has taken the last output pixel of a rotation pass. The chip samples ``lo_ready`` on ``li_clk``, so if you stop ``li_clk`` while ``lo_ready`` is low, the chip never sees it rise and keeps its output rows. ``spi_sclk`` runs only within frames and idles low between them.
 
 To reset the chip, hold ``rst_n`` low for at least 100 ns with ``core_clk`` and ``li_clk`` running. Keep ``spi_cs_n`` high and ``spi_sclk`` low from before ``rst_n`` falls until after it rises, because the SPI logic's reset from ``rst_n`` is not synchronized to ``spi_sclk``. A chip reset clears every register, the coefficient table and the BIST result. ``STATUS.LINK_READY`` and ``li_ready`` are 1 again within 10 ``li_clk`` periods, and you may then start a pass. The soft resets ``COMMAND.CORE_RESET`` and ``COMMAND.LINK_RESET`` keep the registers, as the interface description, section Resets, explains.
 
@@ -281,7 +281,7 @@ To run BIST from the pins:
 
 The result must be read in func mode, because in test mode the SPI logic runs on ``core_clk``. In that mode the SPI frame logic is reset by ``rst_n`` alone and shifts ``spi_mosi`` in on ``core_clk``. With ``spi_mosi`` held low, the only frame it can assemble is a write to the read-only ``ID`` register, which changes nothing.
 
-To run BIST over SPI in func mode, with the chip idle and both FIFOs empty, write 0x0024 to ``IRQ_ENABLE`` (``BIST_DONE`` and ``REFUSED``) and 0x0004 to ``COMMAND`` (``COMMAND.BIST``). Wait for the ``BIST_DONE`` interrupt or for ``bist_done``, which rises exactly 10,257 ``core_clk`` periods after it falls, and read ``BIST_FAIL`` and ``STATUS.BIST_PASS``. The command is refused unless the chip is idle and both FIFOs are empty. While BIST runs, ``li_ready`` is low and passes are refused. BIST overwrites every memory, so profiles and strip data are lost.
+To run BIST over SPI in func mode, with the chip idle and both FIFOs empty, write 0x0024 to ``IRQ_ENABLE`` (``BIST_DONE`` and ``REFUSED``) and 0x0004 to ``COMMAND`` (``COMMAND.BIST``). Wait for the ``BIST_DONE`` interrupt or for ``bist_done``, which rises exactly 10,257 ``core_clk`` periods after the run starts (interface description, section Memory BIST), and read ``BIST_FAIL`` and ``STATUS.BIST_PASS``. The command is refused unless the chip is idle and both FIFOs are empty. While BIST runs, ``li_ready`` is low and passes are refused. BIST overwrites every memory, so profiles and strip data are lost.
 
 ``scripts/bist_fault_sim.py`` holds one output bit of each memory stuck in turn, and in one memory of each session a fault on the reads of word 0 and one on only the last read of word 511, and checks that BIST flags exactly that memory, started from the pins and over SPI, that the next BIST passes, and that each memory is accessed and clocked only in its own session. It runs on the RTL and on the routed netlist in ``make check``, and on the routed netlist in ``make signoff``.
 

@@ -92,12 +92,12 @@ A pixel is transferred at R(n) when ``li_valid`` is 1. The chip holds ``li_ready
 Output link
 -----------
 
-The chip returns ``li_clk`` as ``lo_clk`` and launches each output pixel edge-aligned to it: bits 23:12 and ``lo_valid``, ``lo_line``, ``lo_page`` change within 1.5 ns of the rising edge of ``lo_clk``, and bits 11:0 within 1.5 ns of the falling edge that follows. The SoC samples with its own delay. The chip sends a pixel in each ``lo_clk`` period in which it has one and has seen ``lo_ready`` high. After ``lo_ready`` falls at the pin, the chip sends at most 8 more pixels. While the link side of the chip is in reset, ``lo_clk`` is held low and ``lo_valid`` is 0.
+The chip returns ``li_clk`` as ``lo_clk`` and launches each output pixel edge-aligned to it: bits 23:12 and ``lo_valid``, ``lo_line``, ``lo_page`` change within 1.5 ns of the rising edge of ``lo_clk``, and bits 11:0 within 1.5 ns of the falling edge that follows. The SoC samples with its own delay. The chip sends a pixel in each ``lo_clk`` period in which it has one and has seen ``lo_ready`` high. After ``lo_ready`` falls at the pin, the chip sends at most 8 more pixels. While the link side of the chip is in reset, ``lo_clk`` is held low and ``lo_valid`` is 0. A core reset alone leaves ``lo_clk`` running.
 
 Link clock
 ----------
 
-``li_clk`` must run without a break from before ``rst_n`` is released until the SoC has taken the last output pixel of a rotation pass. The output link, and the link side of both FIFOs, run on it. While ``li_clk`` is stopped the chip can neither take nor return pixels, and ``lo_ready`` is not seen.
+``li_clk`` must run without a break from before ``rst_n`` is released until the SoC has taken the last output pixel of a rotation pass. It may then stop, and start again before the next pass, with no reset. The output link, and the link side of both FIFOs, run on it. While ``li_clk`` is stopped the chip can neither take nor return pixels, and ``lo_ready`` is not seen.
 
 SPI
 ---
@@ -112,7 +112,7 @@ SPI runs in mode 0 (``spi_sclk`` idle low, ``spi_mosi`` sampled on the rising ed
 Registers
 ---------
 
-Registers are 16 bits wide. Bits outside a register's fields read 0, and so does ``COMMAND``. Reads of undefined addresses return 0, and writes to them are ignored. Writes to read-only registers are ignored. W1C bits are cleared by writing 1. Configuration registers may only be changed while the chip is idle (``STATUS.BUSY`` = 0), except the strip start registers.
+Registers are 16 bits wide. Bits outside a register's fields read 0, and so does ``COMMAND``. Reads of undefined addresses return 0, and writes to them are ignored. Writes to read-only registers are ignored. W1C bits are cleared by writing 1. Configuration registers are those from ``LINE_PIXELS`` to ``COEF_DATA`` and the ``TAN`` registers. They may only be changed while the chip is idle (``STATUS.BUSY`` = 0), except the strip start registers. ``IRQ_STATUS`` and ``IRQ_ENABLE`` may be written at any time.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ Registers are 16 bits wide. Bits outside a register's fields read 0, and so does
      - ``STATUS``
      - RO
      - 0x0020
-     - 0 BUSY, 1 ANALYSIS, 2 ROTATION, 3 BIST_RUNNING, 4 BIST_PASS (all macros passed the last BIST), 5 LINK_READY (both FIFOs out of reset; 0 while they are in reset, so the value is 0 during and just after any reset), 6 LINK_OVERRUN, 7 PROTOCOL
+     - 0 BUSY, 1 ANALYSIS (an analysis pass is running), 2 ROTATION (a rotation pass is running), 3 BIST_RUNNING, 4 BIST_PASS (all macros passed the last BIST), 5 LINK_READY (both FIFOs out of reset; 0 while they are in reset, so the value is 0 during and just after any reset), 6 LINK_OVERRUN, 7 PROTOCOL
    * - 0x03
      - ``IRQ_STATUS``
      - W1C
@@ -258,7 +258,7 @@ Registers are 16 bits wide. Bits outside a register's fields read 0, and so does
      - see text
      - signed tangent of angle a, Q0.16
 
-A 32-bit register pair takes effect as a whole: writing ``_LO`` stores the low half in a holding register, and writing ``_HI`` updates all 32 bits. Reads return the halves of the value in effect, never the holding register.
+A 32-bit register pair takes effect as a whole: writing ``_LO`` stores the low half in a holding register, and writing ``_HI`` updates all 32 bits. Each pair has a holding register of its own, which a ``_HI`` write leaves as it is. Reads return the halves of the value in effect, never the holding register.
 
 ``COEF_DATA`` reads return the 9-bit field at ``COEF_INDEX``, not sign-extended, and do not move the index. A tap field of ``TAPS`` or more addresses no coefficient: a write there is ignored but still steps the index to tap 0 of the next phase, and a read returns 0. The index wraps from phase 31 to phase 0.
 
@@ -268,7 +268,7 @@ Commands
 --------
 
 - ANALYSIS starts an analysis pass, ROTATION a rotation pass. Either is refused while the chip is busy or BIST runs. A refused command sets ``IRQ_STATUS.REFUSED`` and changes nothing else.
-- BIST starts the memory BIST. It is refused unless the chip is idle and both FIFOs are empty.
+- BIST starts the memory BIST. It is refused unless the chip is idle and both FIFOs are empty. While pixels arrive, the FIFOs' state in the cycle in which the command is taken decides, so BIST may run or be refused.
 - CORE_RESET resets the core pipeline (see `Resets`_). The registers keep their values.
 - LINK_RESET resets the link side of the chip (see `Resets`_).
 
@@ -285,7 +285,7 @@ After ANALYSIS, the chip first clears its profiles, one word of one profile memo
 2. Blocks: pixel (x, y) belongs to block (bx, by) = (x >> 4, y >> 4). Its count is the number of dark pixels in it, 0 to 256. A partial block at the right or bottom edge counts the pixels that exist.
 3. Bins: for each angle a from 0 to 15, a block adds its count to bin b(a) = by + ((bx x TAN[a] + 32768) >>> 16) + ``BIN_OFFSET``, where >>> is an arithmetic shift. A block whose b(a) is outside 0 to 511 adds nothing to profile a. A bin saturates at 65535: a count that would carry it past 65535 leaves it at 65535 and, from metal revision 1, sets ``SATURATION.ANY``.
 4. Scores: for each angle, S = sum of its 512 bins and Q = sum of their squares (41 bits), and the score is 512 Q - S x S (51 bits, never negative).
-5. ``PEAK`` is the angle with the highest score; on a tie, the lowest index. The chip then sets ``IRQ_STATUS.ANALYSIS_DONE``.
+5. ``PEAK`` is the angle with the highest score; on a tie, the lowest index. The chip then sets ``IRQ_STATUS.ANALYSIS_DONE``. ``PEAK`` and the scores change only when ``ANALYSIS_DONE`` is set, and an abandoned pass leaves them as they were.
 
 A saturated bin flattens the variance of its profile, so the scores of a pass in which a bin saturated no longer measure that profile in full. From metal revision 1 (``REVISION`` 0x0601, see `Revision`_) ``SATURATION.ANY`` tells you so. It is set when a block's count c is added to a bin of any of the 16 profiles that holds v, with v + c > 65535. A bin that reaches exactly 65535 without a carry does not set it. It is cleared when an ANALYSIS command is accepted, at the edge that ends the first core cycle after the acceptance, while the pass opens its clock gates and before the profiles are cleared, so it reads 0 from the second core cycle after the acceptance. It therefore covers the analysis pass in progress or, after ``IRQ_STATUS.ANALYSIS_DONE``, the last one, until the next ANALYSIS is accepted. A chip reset clears it. A refused command, a rotation pass, BIST, CORE_RESET and LINK_RESET leave it as it is, and a write to it is ignored and changes no other register.
 
@@ -315,7 +315,7 @@ A rotation pass ends when the last pixel of the last strip has left the output F
 Protocol errors
 ---------------
 
-In either pass, a pixel whose ``li_line`` or ``li_page`` disagrees with the chip's own count of pixels and lines aborts the pass: the core pipeline is reset as by CORE_RESET, ``STATUS.PROTOCOL`` and ``IRQ_STATUS.PROTOCOL_ERROR`` are set, and the pixel is dropped. Pixels that arrive while no pass is running are taken and dropped, so the link never stalls. Pixels that follow the last pixel of a pass wait in the input FIFO until the pass has ended, and are then dropped. A pass takes pixels at most 6 ``core_clk`` periods after the end of the SPI frame that starts it (after the profiles are cleared, in the analysis pass), so the SoC starts sending after that time or after reading ``STATUS.BUSY``. A protocol error does not set ``IRQ_STATUS.ABORTED``, and a clamp of k(j) does not end the pass.
+In either pass, a pixel whose ``li_line`` or ``li_page`` disagrees with the chip's own count of pixels and lines aborts the pass: the core pipeline is reset as by CORE_RESET, ``STATUS.PROTOCOL`` and ``IRQ_STATUS.PROTOCOL_ERROR`` are set, and the pixel is dropped. Pixels that arrive while no pass is running are taken and dropped, so the link never stalls. Pixels that follow the last pixel of a pass wait in the input FIFO until the pass has ended, and are then dropped. A pass takes pixels at most 6 ``core_clk`` periods after ``spi_cs_n`` rises at the end of the SPI frame that starts it (after the profiles are cleared, in the analysis pass), so the SoC starts sending after that time or after reading ``STATUS.BUSY``. A protocol error does not set ``IRQ_STATUS.ABORTED``, and a clamp of k(j) does not end the pass.
 
 Resets
 ------
@@ -344,7 +344,7 @@ Resets
      - 50 ns
      - the SPI bit counter and shift register; a completed write is kept
 
-Every reset is asserted at once and released through a synchronizer in each clock domain that it reaches. Both FIFOs are reset on both sides by any of the first three resets. A FIFO accepts nothing until both of its sides are out of reset, so ``li_ready`` stays low until then. A core or link reset during a pass abandons the pass and sets ``IRQ_STATUS.ABORTED``. A link reset during a pass also resets the core pipeline, so no partial strip is left in the shears. After a chip, core or link reset, ``STATUS.LINK_READY`` and ``li_ready`` are 1 again within 10 ``li_clk`` periods, and you may then start a pass. The SPI logic leaves reset when ``spi_cs_n`` falls, half an ``spi_sclk`` period before the first rising edge.
+Every reset is asserted at once and released through a synchronizer in each clock domain that it reaches. Both FIFOs are reset on both sides by any of the first three resets. A FIFO accepts nothing until both of its sides are out of reset, so ``li_ready`` stays low until then. A core or link reset during a pass abandons the pass and sets ``IRQ_STATUS.ABORTED``. A link reset during a pass also resets the core pipeline, so no partial strip is left in the shears. After a chip, core or link reset, ``STATUS.LINK_READY`` and ``li_ready`` are 1 again within 10 ``li_clk`` periods, and you may then start a pass. With ``li_clk`` stopped, the FIFOs' link sides leave reset only when it runs again, so ``LINK_READY`` and ``li_ready`` stay 0 until then, and a pass accepted in the meantime runs once it does. The SPI logic leaves reset when ``spi_cs_n`` falls, half an ``spi_sclk`` period before the first rising edge.
 
 Memory BIST
 -----------
@@ -371,7 +371,7 @@ Each session takes 5,120 ``core_clk`` periods, 10 accesses to each of 512 words,
 
 BIST starts over SPI (``COMMAND.BIST``) or, with ``test_mode`` = 1 and ``scan_en`` = 0, two ``core_clk`` periods after ``rst_n`` is released. While it runs, ``li_ready`` is low, passes and a new ``COMMAND.BIST`` are refused. A core or link reset during BIST leaves it running, in either session, and it finishes at its normal time with its results. Only a chip reset stops it. BIST overwrites all memories, so profiles and strip data are lost.
 
-The run takes a fixed number of cycles. Started from the pins, BIST starts at the third rising edge of ``core_clk`` after the release of ``rst_n``, and ``bist_done`` rises at the 10,260th, counting the first rising edge after the release as the first. Started by ``COMMAND.BIST``, ``bist_done`` falls as the run starts and rises exactly 10,257 ``core_clk`` periods after its fall, whatever the phase of the command. Each BIST clears the results of the one before as it starts, so that afterwards ``BIST_FAIL`` gives only the memories that failed this run, even if an earlier run failed others.
+The run takes a fixed number of cycles. Started from the pins, BIST starts at the third rising edge of ``core_clk`` after the release of ``rst_n``, and ``bist_done`` rises at the 10,260th, counting the first rising edge after the release as the first. Started by ``COMMAND.BIST``, ``bist_done`` falls as the run starts and rises exactly 10,257 ``core_clk`` periods after its fall, whatever the phase of the command. In the first BIST after a reset ``bist_done`` is already low. The run then starts at the sixth or seventh rising edge of ``core_clk`` after the 24th rising edge of ``spi_sclk`` of the command, and ``bist_done`` rises 10,257 periods after that edge. A BIST from the pins also sets ``IRQ_STATUS.BIST_DONE``. Each BIST clears the results of the one before as it starts, so that afterwards ``BIST_FAIL`` gives only the memories that failed this run, even if an earlier run failed others.
 
 Revision
 --------
