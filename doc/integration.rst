@@ -294,6 +294,8 @@ shift                1              1            scan clock, 25 MHz (40 ns)
 capture (bist mode)  1              0            up to 120 MHz
 ===================  =============  ===========  ============================
 
+Change ``scan_en`` while ``core_clk`` is low, at least 10 ns before the next rising edge of ``core_clk``, after the last shift as after the last capture. At 120 MHz this is longer than a period, so leave a dead time before the first capture edge. On the routed chip of release 1.7 the pin, its buffer tree and the setup of the scan and test enables take up to 9.21 ns at the slow corner (run R31).
+
 Chain i runs from ``li_data[i]`` to ``lo_data[i]``. The lengths below come from ``build/deskew/scan_chains.txt`` of run R5 (commit f422c5d), which holds the order of every chain from scan in to scan out, and ``python3 scripts/check_floorplan.py --placed build/deskew/detail_place.def`` reports the same lengths for that build. They change with each synthesis, so take them from the build that you test.
 
 =====  ================  ================  =====

@@ -350,5 +350,16 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 30,996 synthesized (revision 1), 46 spares used
      - 779,650
      - signoff_r30.rst
+   * - R31 scan enable delay
+     - 6dfa22a
+     - revision 1 rebuilt as R30, report of ``scan_en`` to every scan and test enable at three corners
+     - not judged (report only): 9.212 arrival plus setup at slow
+     - 
+     - 
+     - 
+     - 
+     - 7,339 scan flops and 48 clock gates on ``scan_en``
+     - 
+     - scan_enable_r31.rst
 
 Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4. droop_changes.rst also holds the estimates of the release 1.5 changes on the R15 layout, droop_r22_r27.rst compares the droop estimates of the release runs R22 and R27, and release16_layout.sha256 holds the sums of R27's final layout database, DEF, netlist and parasitics, written by sha256sum in its build folder, against which make signoff holds the base build.
