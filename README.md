@@ -78,6 +78,7 @@ You need the machine's installed tools: the synthesis, layout and simulation too
 | `make check-droop BUILD=build/deskew_eco` | the droop estimate of the revised chip after `make signoff`, against the budget and the design margin, in `build/signoff/droop` (after `check-bist-ir` with the same `BUILD`) |
 | `make check-bist-ir BUILD=build/deskew_eco` | the static drop and power tables of each BIST session (about 15 minutes) |
 | `make revised` | metal revision 1 drawn on the base in `build/deskew_eco` (the base is built first), checked by `make check-eco-frozen check-eco-equiv check-eco-bench` |
+| `make report-scan-enable` | the delay from `scan_en` to every scan and test enable of the revised chip at one corner, the figure behind the tester's rule for changing `scan_en` (run R31) |
 | `python3 model/gen_cases.py --taps 2 --out tests/cases` | the bench vectors from the reference model |
 
 `build/` holds every result and is never committed. You can link it to a folder elsewhere.
