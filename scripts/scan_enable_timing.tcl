@@ -1,13 +1,4 @@
-# Delay from the scan_en pin to the scan enables, for the tester's dead time around capture
-#
-# Every mode holds scan_en by case analysis, so no mode's report times it. This report reads the routed
-# chip at one corner with the bist mode's constraints, frees scan_en, launches it at the rising edge of
-# core_clk with no input delay and takes, at every scan enable (SCE of the scan flops) and test enable
-# (SCE of the clock gates), the worst arrival plus the pin's setup. The clock's own delay
-# to the pin is not credited. It fails when a pin cannot be read, when no path is found, and when an
-# enable that no tie cell holds has no path from scan_en.
-#
-# Environment: DEF (routed layout), SPEF (its parasitics), CORNER (slow, typ or fast; slow by default).
+# Scan enable delay
 
 proc give_up {text} {
   puts "FAIL scan enable timing: $text"
@@ -19,7 +10,8 @@ foreach name {DEF SPEF} {
   }
 }
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-# Suffixes of the cell, pad and memory views at each corner
+
+# Pick the cell, pad and memory views of the corner
 set corners {
   slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
   typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
@@ -33,7 +25,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Read the corner's views and the layout
 foreach lib [list sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib sg13g2_io/lib/sg13g2_io_$pads.lib \
-    sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$memories.lib sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$memories.lib] {
+    sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$memories.lib \
+    sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$memories.lib] {
   if {[catch {read_liberty $kit/$lib} error]} {
     give_up "cannot read $lib: $error"
   }
@@ -64,11 +57,12 @@ puts "Parasitics: $::env(SPEF)"
 puts "Corner: $corner; constraints: constraints/bist.sdc with scan_en free, input delay 0 from core_clk"
 
 # Free scan_en and launch it at the clock edge
+# Every mode holds scan_en by case analysis, so no mode's timing gives this delay.
 set scan_en [get_ports scan_en]
 unset_case_analysis $scan_en
 set_input_delay -clock core_clk 0.0 $scan_en
 
-# Every scan and test enable, and the tie cells that hold the spare flops' enables
+# Collect every scan and test enable that no tie cell holds
 set enables [dict create]
 set tied 0
 foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf* || ref_name =~ sg13g2_slgcp*" *] {
@@ -89,7 +83,8 @@ if {[dict size $enables] == 0} {
 }
 puts "Enables: [dict size $enables] driven, $tied on tie cells (spare flops)"
 
-# Worst path to each enable, either edge of scan_en
+# Take the worst path to each enable, either edge of scan_en
+# The figure is arrival plus setup, with no credit for the clock's delay to the pin.
 set ends [find_timing_paths -from $scan_en -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
 set count [dict create flop 0 gate 0]
 set worst [dict create flop {-1 0 ""} gate {-1 0 ""}]
@@ -121,6 +116,7 @@ if {[llength $missing] != 0} {
   give_up "[llength $missing] enables have no timed path from scan_en, first [lindex $missing 0]"
 }
 
+# Report the worst enable of each kind and its path
 puts [format "%-6s %7s %12s %10s %10s  %s" kind pins "arrival, ns" "setup, ns" "sum, ns" "worst pin"]
 set total -1
 set total_pin ""
