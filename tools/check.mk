@@ -120,9 +120,8 @@ check-xprop:
 check-memory-paths:
 	@DEF=$(CHECK_DEF) $(STA) scripts/memory_paths.tcl
 
-# Delay from scan_en to every scan and test enable of the routed revised chip, at SCAN_ENABLE_CORNER
-# A report for the tester's rule on changing scan_en, not a step of make check: every mode holds scan_en
-# by case analysis, so no mode's timing gives it.
+# Report the delay from scan_en to every scan and test enable of the revised chip
+# This gives the tester's rule for changing scan_en and is no step of make check, since no mode times scan_en.
 SCAN_ENABLE_CORNER ?= slow
 SCAN_ENABLE_SPEF = $(ECO_BUILD)/final$(if $(filter typ,$(SCAN_ENABLE_CORNER)),,_$(SCAN_ENABLE_CORNER)).spef
 .PHONY: report-scan-enable
