@@ -100,7 +100,7 @@ module deskew_tb;
 `ifdef DESKEW_REVISION_0
   int    revision = 0;
 `else
-  int    revision = 1;
+  int    revision = 2;
 `endif
   int    base_layers = 6;
 
@@ -138,7 +138,7 @@ module deskew_tb;
   bit    configured = 1'b0;
   real   command_time = -1.0;
 
-  // SATURATION.ANY as the bench expects it at metal revision 1, and the loaded case's value
+  // SATURATION.ANY as the bench expects it from metal revision 1 on, and the loaded case's value
   bit    saturation_flag = 1'b0;
   bit    case_saturation = 1'b0;
   bit    probe_saturation = 1'b0;
@@ -1968,6 +1968,106 @@ module deskew_tb;
     run_pass("saturation_exact");
   endtask
 
+  // Check that li_ready stays low while li_clk is stopped after a core reset
+  real stopped_low_from = 0.0;
+  real stopped_low_to = 0.0;
+  real stopped_reset_edge = 0.0;
+
+  always @(posedge core_clk or li_ready)
+    if ($realtime >= stopped_low_from && $realtime < stopped_low_to && li_ready !== 1'b0) begin
+      report($sformatf("li_ready is high with li_clk stopped, %0.1f ns after the 24th edge of CORE_RESET",
+                       $realtime - stopped_reset_edge));
+      stopped_low_to = 0.0;
+    end
+
+  // Stop li_clk after a rotation pass, reset the core, accept ANALYSIS and start li_clk again
+  task automatic restart_trial(input int trial, input real offset);
+    real reset_edge;
+    real command_edge;
+    real restart;
+    logic [15:0] value;
+    $display("NOTE at %0.1f ns: restart trial %0d, li_clk to rise %0.1f ns after a rising edge of core_clk",
+             $realtime, trial, offset);
+
+    // Run a rotation pass after a chip reset
+    chip_reset(100.0);
+    #1000;
+    check_ready_return("rst_n release", reset_end + 10 * 20.0);
+    u_link.skid = 8;
+    run_pass("identity");
+
+    // Stop li_clk once the SoC has taken the last output pixel
+    u_link.stop_clock();
+    #1000;
+
+    // Reset the core
+    u_spi.write(COMMAND, CMD_CORE_RESET);
+    reset_edge = u_spi.last_write_edge;
+    stopped_reset_edge = reset_edge;
+    stopped_low_from = reset_edge + 6.0 * core_period + 20.0;
+    stopped_low_to = 1.0e18;
+    #(reset_edge + 1000.0 - $realtime);
+    expect_register("STATUS after CORE_RESET with li_clk stopped", STATUS, 16'h0000,
+                    16'(1 << LINK_READY) | 16'(1 << BUSY));
+    expect_register("IRQ_STATUS after CORE_RESET while idle", IRQ_STATUS, 16'h0000, 16'h00FF);
+
+    // Start an analysis pass, which must wait for li_clk
+    u_link.skid = 1;
+    load_case("analysis_edge");
+    start_pass();
+    command_edge = u_spi.last_write_edge;
+    u_spi.read(STATUS, value);
+    if (!value[BUSY] || value[LINK_READY])
+      report($sformatf("STATUS reads 0x%04h after ANALYSIS with li_clk stopped, expected BUSY without LINK_READY",
+                       value));
+    u_spi.read(IRQ_STATUS, value);
+    if (value[REFUSED] || irq_seen[REFUSED])
+      report("ANALYSIS with li_clk stopped was refused");
+
+    // Start li_clk 20 to 40 us after ANALYSIS, at the trial's offset from core_clk
+    #(command_edge + 20000.0 + 8000.0 * trial - $realtime);
+    @(posedge core_clk);
+    #(2.0 * core_period_seen + offset - 10.0);
+    restart = $realtime;
+    stopped_low_to = 0.0;
+    $display("NOTE at %0.1f ns: li_ready %b, %0.1f us after CORE_RESET and %0.1f us after ANALYSIS", $realtime,
+             li_ready, (restart - reset_edge) / 1000.0, (restart - command_edge) / 1000.0);
+    u_link.start_clock();
+
+    // Check li_ready after the restart, then the pass
+    #(restart + 10.0 + 10 * 20.0 - $realtime);
+    reset_end = restart;
+    check_ready_return("the restart of li_clk", restart + 10.0 + 10 * 20.0);
+    if (u_link.sent_in_pass == 0)
+      report("the SoC sent no pixel within 10 link periods of the restart");
+    else
+      $display("NOTE at %0.1f ns: li_ready rose %0.1f ns after the first rising edge, first pixel at rising edge %0d",
+               $realtime, ready_rose - restart - 10.0, int'((u_link.first_time - restart - 10.0) / 20.0) + 1);
+
+    // Finish the pass, or end it at a marker error without waiting for ANALYSIS_DONE
+    while (!irq_seen[PROTOCOL_ERROR] && !irq_seen[ANALYSIS_DONE] && !u_link.stream_done())
+      #100;
+    if (irq_seen[PROTOCOL_ERROR]) begin
+      report($sformatf("PROTOCOL_ERROR after the restart of li_clk, %0d pixels sent", u_link.send_index));
+      while (!u_link.stream_done())
+        #100;
+      #3000;
+      handler_stop();
+      u_link.stop_stream();
+    end else begin
+      finish_pass("analysis_edge after the restart of li_clk");
+    end
+    u_link.skid = 8;
+  endtask
+
+  // Core resets with li_clk stopped, at three offsets of the restart from core_clk
+  task automatic test_link_restart();
+    real offsets [3] = '{1.0, 3.8, 6.6};
+    power_up();
+    foreach (offsets[i])
+      restart_trial(i, offsets[i]);
+  endtask
+
   // Zero angle, negative angle and partial blocks
   task automatic test_identity();
     power_up();
@@ -2009,6 +2109,7 @@ module deskew_tb;
       "protocol":      test_protocol(trials);
       "identity":      test_identity();
       "saturation":    test_saturation();
+      "link_restart":  test_link_restart();
       "random":        test_random();
       default:         report($sformatf("unknown test %s", test_name));
     endcase

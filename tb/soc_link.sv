@@ -86,8 +86,50 @@ module soc_link (
     ready_history = '0;
   end
 
-  // Forwarded link clock, free running
-  always #10 li_clk = ~li_clk;
+  // Link clock control
+  bit  clock_enable = 1'b1;
+  bit  clock_stopped = 1'b0;
+
+  // Forwarded link clock, 20 ns period from time 0
+  initial begin
+    forever begin
+      #10;
+      li_clk = ~li_clk;
+
+      // Hold it low after a falling edge while a run has it stopped
+      if (!li_clk && !clock_enable) begin
+        clock_stopped = 1'b1;
+        wait (clock_enable);
+        clock_stopped = 1'b0;
+      end
+    end
+  end
+
+  // Stop li_clk low at its next falling edge
+  task automatic stop_clock();
+    clock_enable = 1'b0;
+    wait (clock_stopped);
+    $display("NOTE at %0.1f ns: li_clk stopped low", $realtime);
+  endtask
+
+  // Start li_clk again, with its first rising edge 10 ns from now
+  // The SoC forgets the li_ready levels from before the stop, so that with a skid of S its first pixel waits
+  // for li_ready high at an edge after the restart.
+  task automatic start_clock();
+    if (!clock_stopped) begin
+      errors++;
+      $display("ERROR at %0.1f ns: li_clk restarted while it was running", $realtime);
+      clock_enable = 1'b1;
+      return;
+    end
+    ready_history = '0;
+    clock_enable = 1'b1;
+    $display("NOTE at %0.1f ns: li_clk starts, first rising edge at %0.1f ns", $realtime, $realtime + 10.0);
+
+    // Choose the first pixel, as a falling edge would
+    #5;
+    choose_pixel();
+  endtask
 
   // Load a stream file, checking its format and terminator
   logic [27:0] words [DEPTH];
@@ -175,12 +217,30 @@ module soc_link (
     return 1000.0 * sent_in_pass / (last_time - first_time + 20.0);
   endfunction
 
-  // Choose the next link cycle's pixel half a period ahead of R(n)
+  // Choose the next link cycle's pixel half a period ahead of R(n), and
+  // send nothing while li_clk is stopped
   always @(negedge li_clk) begin
+    #5;
+    if (clock_stopped)
+      drive_idle();
+    else
+      choose_pixel();
+  end
+
+  // Idle pins
+  task automatic drive_idle();
+    li_valid = 1'b0;
+    li_line  = 1'b0;
+    li_page  = 1'b0;
+    li_data  = 12'h000;
+    low_half = 12'h000;
+  endtask
+
+  // Pixel by the skid rule
+  task automatic choose_pixel();
     logic [27:0] word;
     bit allowed;
     bit send;
-    #5;
     ready_history = {ready_history[7:0], li_ready};
     allowed = ignore_ready || ready_history[skid];
     send = 1'b0;
@@ -227,7 +287,7 @@ module soc_link (
       li_data  = idle_noise ? 12'($urandom) : 12'h000;
       low_half = idle_noise ? 12'($urandom) : 12'h000;
     end
-  end
+  endtask
 
   // Drive the falling-edge half
   always @(posedge li_clk) begin
