@@ -3,10 +3,10 @@
 DESIGN ?= deskew
 TOP ?= deskew_chip
 BUILD ?= build/$(DESIGN)
-# Metal revision 1, drawn on the base layers of $(BUILD)
+# Metal revision 2, drawn on the base layers of $(BUILD)
 ECO_BUILD ?= build/$(DESIGN)_eco
 RTL ?= $(sort $(wildcard rtl/*.sv))
-# The RTL is the design of metal revision 1; the base layers are built from revision 0, its own design
+# The RTL is the design of metal revision 2; the base layers are built from revision 0, its own design
 RTL_DEFINES ?= DESKEW_REVISION_0
 SDC ?= constraints/func.sdc
 SDC_FILES ?= $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl))
@@ -218,7 +218,7 @@ $(BUILD)/spares.png: $(BUILD)/detail_place.odb scripts/spares_png.py
 	@echo "== spares picture"
 	@python3 scripts/spares_png.py $(BUILD)/detail_place.def $@
 
-# Picture of the spares on the revised layout, those that metal revision 1 took in green
+# Picture of the spares on the revised layout, those that metal revision 2 took in green
 revised_spares_picture: $(ECO_BUILD)/final.gds scripts/spares_png.py
 	@echo "== spares picture of the revised chip"
 	@python3 scripts/spares_png.py $(ECO_BUILD)/final.def $(ECO_BUILD)/spares.png --used $(ECO_BUILD)/spares_used.txt
@@ -237,7 +237,7 @@ clean:
 	rm -rf $(BUILD)
 
 # Sign-off of the revised chip, then the project's own checks on the same build
-# The base is built first and compared with release 1.6's layout, then metal revision 1 is drawn on it. The
+# The base is built first and compared with release 1.6's layout, then metal revision 2 is drawn on it. The
 # memory-path check reads the routed design with the slow corner's parasitics.
 .PHONY: signoff check-base-release
 signoff: $(ECO_BUILD)/final.gds
@@ -300,11 +300,12 @@ check-antenna-strict:
 	  echo "strict antenna deck $$(( $$(date +%s) - start )) s"
 	@python3 scripts/count_markers.py $(STRICT_ANTENNA)/antenna.lyrdb --title "Strict antenna deck"
 
-# Metal revision 1 on the routed base layers
-# The base is built from the RTL at revision 0. The change stage synthesizes revision 1, maps the saturation flag's
-# logic onto the spare cell types, draws it in spares and routes the changed nets. Its build is the revised chip.
-ECO_SCRIPTS ?= eco/revision_1.tcl eco/saturation_flag.tcl
-ECO_REVISION ?= 1
+# Metal revision 2 on the routed base layers
+# The base is built from the RTL at revision 0. The change stage synthesizes revision 2, maps the saturation flag's
+# logic onto the spare cell types, draws it in spares, moves li_ready's reset onto the input FIFO's write-side reset
+# and routes the changed nets. Its build is the revised chip.
+ECO_SCRIPTS ?= eco/revision_2.tcl eco/saturation_flag.tcl eco/li_ready_reset.tcl
+ECO_REVISION ?= 2
 ECO_RTL_DEFINES ?=
 ECO_GDS ?= 1
 PATCH_TOP = saturation_patch
@@ -358,10 +359,12 @@ check-eco-frozen:
 	  { echo "FAIL frozen layers: $(BASE_GDS) is older than the base layout, run make gds"; exit 1; }
 	@$(MAKE) --no-print-directory check-frozen-layers CHANGED_GDS=$(ECO_BUILD)/final.gds
 
-# Run the testbench on the revised netlist, which must read its own revision and flag
+# Run the testbench on the revised netlist, which must read its own revision and flag and keep li_ready low
+# through a core reset with li_clk stopped
 check-eco-bench:
 	@python3 scripts/netlist_bench.py --netlist $(ECO_BUILD)/final.v --work $(ECO_BUILD)/checks/bench --jobs 3 \
-	  --run "+test=spi +revision=$(ECO_REVISION)" --run "+test=saturation +revision=$(ECO_REVISION)" --run "+test=bist"
+	  --run "+test=spi +revision=$(ECO_REVISION)" --run "+test=saturation +revision=$(ECO_REVISION)" --run "+test=bist" \
+	  --run "+test=link_restart +revision=$(ECO_REVISION)"
 
 # Prove the revised layout equal to the RTL at its revision
 check-eco-equiv:

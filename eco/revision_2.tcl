@@ -1,4 +1,4 @@
-# Revision 1
+# Revision 2
 
-# Move bit 0 of REVISION from its tie-low to its tie-high cell
-eco_revision_bit 0 1
+# Move bit 1 of REVISION from its tie-low to its tie-high cell
+eco_revision_bit 1 1

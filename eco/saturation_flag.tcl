@@ -3,7 +3,7 @@
 # The change stage maps the flag's module and the OR in front of the answer register onto the spare cell types
 # (eco/saturation_patch.sv). This script draws that netlist into spare cells of the base: its inputs are base
 # registers found by name, each cell takes the free spare of its type nearest to the pins it joins, and the flag's
-# flip-flop takes the clock and reset branches that the revision 1 netlist gives the RTL's register.
+# flip-flop takes the clock and reset branches that the revised netlist gives the RTL's register.
 set patch_netlist $::env(BUILD)/patch/saturation_patch.v
 set revised_netlist $::env(BUILD)/synth.v
 set patch_register u_core.u_regfile.u_saturation_flag.saturated
@@ -96,7 +96,7 @@ proc branch_source {net} {
   error "no source of a branch within 64 buffers"
 }
 
-# Net of the named register's pin in the revision 1 netlist, and a base register on the same net
+# Net of the named register's pin in the revised netlist, and a base register on the same net
 proc revised_branch {cells register pin} {
   set own ""
   dict for {name cell} $cells {
@@ -105,7 +105,7 @@ proc revised_branch {cells register pin} {
     }
   }
   if {$own eq ""} {
-    error "no register $register in the revision 1 netlist"
+    error "no register $register in the revised netlist"
   }
   dict for {name cell} $cells {
     if {[regsub {\$_[A-Z0-9_]+_$} $name {} plain] == 1 && $plain ne $register && [dict exists $cell pins $pin] && [dict get $cell pins $pin] eq $own &&
@@ -113,7 +113,7 @@ proc revised_branch {cells register pin} {
       return [branch_source [[$inst findITerm $pin] getNet]]
     }
   }
-  error "no register of the base shares $register/$pin in the revision 1 netlist"
+  error "no register of the base shares $register/$pin in the revised netlist"
 }
 
 # Nearest base register whose pin lies on the given branch, and the net on that pin
@@ -307,7 +307,7 @@ while {[llength $left] > 0} {
   }
 }
 
-# Find the flip-flop's clock and reset branches from the revision 1 netlist, and its nearest scan flip-flop
+# Find the flip-flop's clock and reset branches from the revised netlist, and its nearest scan flip-flop
 set flop_spare [dict get $spare_of $flop]
 set flop_place [inst_center [eco_instance $flop_spare]]
 set clock_source [revised_branch $revised $patch_register CLK]

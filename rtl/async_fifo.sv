@@ -9,6 +9,7 @@ module async_fifo #(
   output logic [4:0]       wr_free,
   output logic             wr_empty,
   output logic             wr_alive,
+  output logic             wr_rst_n,
   input  logic             rd_clk,
   output logic             rd_valid,
   input  logic             rd_ready,
@@ -21,7 +22,6 @@ module async_fifo #(
   input  logic             scan_en
 );
 
-  logic             wr_rst_n;
   logic             rd_rst_n;
   logic [WIDTH-1:0] storage [16];
 

@@ -59,6 +59,10 @@ module deskew_core #(
   logic [25:0] in_wr_data;
   logic [4:0]  in_wr_free;
   logic        in_wr_alive;
+`ifndef DESKEW_REVISION_0
+  // Input FIFO's write-side reset, for li_ready at metal revision 2
+  logic        in_wr_rst_n;
+`endif
   logic        in_rd_valid;
   logic        in_rd_ready;
   logic [25:0] in_rd_data;
@@ -341,6 +345,11 @@ module deskew_core #(
     .clk           (link_clk),
     .clk_n         (link_clk_n),
     .rst_n         (link_rst_n),
+`ifdef DESKEW_REVISION_0
+    .ready_rst_n   (link_rst_n),
+`else
+    .ready_rst_n   (in_wr_rst_n),
+`endif
     .li_data       (li_data),
     .li_valid      (li_valid),
     .li_line       (li_line),
@@ -365,6 +374,9 @@ module deskew_core #(
     .wr_free   (in_wr_free),
     .wr_empty  (in_wr_empty),
     .wr_alive  (in_wr_alive),
+`ifndef DESKEW_REVISION_0
+    .wr_rst_n  (in_wr_rst_n),
+`endif
     .rd_clk    (core_clk),
     .rd_valid  (in_rd_valid),
     .rd_ready  (in_rd_ready),
@@ -390,6 +402,7 @@ module deskew_core #(
     .wr_free   (out_wr_free),
     .wr_empty  (out_wr_empty),
     .wr_alive  (out_wr_alive),
+    .wr_rst_n  (),
     .rd_clk    (link_clk),
     .rd_valid  (out_rd_valid),
     .rd_ready  (out_rd_ready),

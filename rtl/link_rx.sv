@@ -3,6 +3,7 @@ module link_rx (
   input  logic        clk,
   input  logic        clk_n,
   input  logic        rst_n,
+  input  logic        ready_rst_n,
   input  logic [11:0] li_data,
   input  logic        li_valid,
   input  logic        li_line,
@@ -83,8 +84,10 @@ module link_rx (
   assign room        = wr_free >= room_needed;
 
   // Ready
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Clear it with the FIFO's write side, which every reset of this side reaches, because wr_alive would
+  // tell it only at the next clock edge and the clock may be stopped.
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
       li_ready <= 1'b0;
     end else begin
       li_ready <= wr_alive && room && !hold_sync;

@@ -5,12 +5,12 @@ module revision (
 );
 
   // Change with a metal-only revision of the layout
-  // The RTL is the design of metal revision 1. DESKEW_REVISION_0 gives revision 0, the design of the base
+  // The RTL is the design of metal revision 2. DESKEW_REVISION_0 gives revision 0, the design of the base
   // layers, from which the layout flow builds them.
 `ifdef DESKEW_REVISION_0
   localparam logic [7:0] REVISION = 8'h00;
 `else
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
 `endif
 
   // Change with a new set of base layers, and set REVISION back to 0

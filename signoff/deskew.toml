@@ -1,7 +1,7 @@
 include = "signoff/deskew.limits.toml"
 design = "design.json"
 
-# The layout under sign-off is metal revision 1, drawn in metal on the base layers of the base build
+# The layout under sign-off is metal revision 2, drawn in metal on the base layers of the base build
 [vars]
 build = "build/deskew_eco"
 base = "build/deskew"
@@ -175,11 +175,11 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "mode pads, held at one value in each mode"
 
-# Metal revision 1 keeps the base layers, the pins and the outline of revision 0's layout
+# Metal revision 2 keeps the base layers, the pins and the outline of revision 0's layout
 [frozen]
 start = "$base/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only revision: the flag of revision 1 is drawn in spare cells and metal on release 1.6's base layers"
+reason = "a metal-only revision: the saturation flag is drawn in spare cells and metal, and li_ready's reset is moved in metal, on release 1.6's base layers"
 
 # Scan
 

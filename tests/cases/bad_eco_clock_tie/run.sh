@@ -1,5 +1,5 @@
 #!/bin/sh
-# Revision 1 with the flag's flip-flop left with its clock on the spare tie must fail the bench on its netlist
+# Revision 2 with the flag's flip-flop left with its clock on the spare tie must fail the bench on its netlist
 set -u
 build=${BUILD:-build/deskew}
 work=${WORK:-build/checks/bad_eco_clock_tie}
@@ -23,7 +23,7 @@ open(sys.argv[1], "w").write(text)
 PATCH
 
 echo "Running the change stage with the flag's clock on its tie"
-if ! make --no-print-directory eco BUILD="$build" ECO_SCRIPTS="eco/revision_1.tcl $work/saturation_flag.tcl" \
+if ! make --no-print-directory eco BUILD="$build" ECO_SCRIPTS="eco/revision_2.tcl $work/saturation_flag.tcl" \
     ECO_BUILD="$work/eco" ECO_GDS=0 >"$work/eco.txt" 2>&1; then
   tail -n 5 "$work/eco.txt"
   echo "bad_eco_clock_tie: the change stage did not run"
@@ -32,7 +32,7 @@ fi
 grep -E '^ECO: (flag|[0-9]+ edits)' "$work/eco.txt"
 
 python3 scripts/netlist_bench.py --netlist "$work/eco/final.v" --work "$work/bench" --jobs 1 \
-  --run "+test=saturation +revision=1" >"$work/bench.log" 2>&1
+  --run "+test=saturation +revision=2" >"$work/bench.log" 2>&1
 status=$?
 grep -E '^(FAIL|  \| ERROR)' "$work/bench.log" | head -n 5
 if [ "$status" -ne 0 ] && grep -q '^FAIL netlist bench' "$work/bench.log" && grep -q '^  | ERROR.*0x07' "$work/bench.log"; then

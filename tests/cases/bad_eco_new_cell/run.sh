@@ -1,5 +1,5 @@
 #!/bin/sh
-# Revision 1 with one patch cell drawn as a new cell in place of a spare must fail sign-off's frozen check
+# Revision 2 with one patch cell drawn as a new cell in place of a spare must fail sign-off's frozen check
 set -u
 build=${BUILD:-build/deskew}
 work=${WORK:-build/checks/bad_eco_new_cell}
@@ -52,7 +52,7 @@ open(sys.argv[1], "w").write(text.replace(old, new))
 PATCH
 
 echo "Running the change stage with a new cell in place of a spare"
-if ! make --no-print-directory eco BUILD="$build" ECO_SCRIPTS="eco/revision_1.tcl $work/saturation_flag.tcl" \
+if ! make --no-print-directory eco BUILD="$build" ECO_SCRIPTS="eco/revision_2.tcl $work/saturation_flag.tcl" \
     ECO_BUILD="$work/eco" ECO_GDS=0 >"$work/eco.txt" 2>&1; then
   tail -n 5 "$work/eco.txt"
   echo "bad_eco_new_cell: the change stage did not run"

@@ -26,7 +26,7 @@ fi
 grep -E '^ECO: (flag|[0-9]+ edits)' "$work/eco.txt"
 
 python3 scripts/netlist_bench.py --netlist "$work/eco/final.v" --work "$work/bench" --jobs 1 \
-  --run "+test=saturation +revision=1" >"$work/bench.log" 2>&1
+  --run "+test=saturation +revision=2" >"$work/bench.log" 2>&1
 status=$?
 grep -E '^(FAIL|  \| ERROR)' "$work/bench.log" | head -n 5
 if [ "$status" -ne 0 ] && grep -q '^FAIL netlist bench' "$work/bench.log" && grep -q '^  | ERROR.*0x07' "$work/bench.log"; then
