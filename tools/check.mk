@@ -18,7 +18,7 @@ BAD_CASES = $(filter-out $(HANDOFF_CASES),$(ALL_BAD_CASES))
 MODES = func shift bist
 
 CHECK_STEPS = tools function flow $(addprefix placed-,layout $(MODES)) equiv early \
-  floorplan scan-shift xprop memory-paths bist-schedule bist-fault-rtl bist-fault-netlist base-layers revision-0 saturation saturation-timing model \
+  floorplan scan-shift xprop memory-paths bist-schedule bist-fault-rtl bist-fault-netlist base-layers revision-0 saturation saturation-timing link-restart model \
   $(addprefix case-,$(BAD_CASES))
 
 .PHONY: check mutants check-bist-fault-routed $(addprefix check-,$(CHECK_STEPS))
@@ -161,7 +161,7 @@ check-revision-0:
 	  if [ -n "$$missing" ]; then echo "FAIL revision 0: a run did not expect metal revision 0:" $$missing; exit 1; fi
 	@echo "Revision 0 passed: every run compiled with DESKEW_REVISION_0 expected REVISION 0x0600 and 0x07 at 0"
 
-# The saturation run at metal revision 1, which sign-off's runs leave out: the sequence, a chip reset and the
+# The saturation run at metal revision 2, which sign-off's runs leave out: the sequence, a chip reset and the
 # exact page
 SATURATION_WORK = $(CHECKS)/saturation
 SATURATION_RTL ?= rtl
@@ -169,9 +169,20 @@ SATURATION_RTL ?= rtl
 check-saturation:
 	@rm -rf $(SATURATION_WORK)
 	@python3 scripts/netlist_bench.py --rtl $(SATURATION_RTL) --run "+test=saturation" --jobs 1 --timeout 600 --work $(SATURATION_WORK)
-	@grep -q 'REVISION expected 0x..01 (BASE_LAYERS [0-9]*, metal revision 1)' $(SATURATION_WORK)/test_saturation/sim.log \
-	  || { echo "FAIL saturation: the run did not expect metal revision 1"; exit 1; }
-	@echo "Saturation passed at metal revision 1"
+	@grep -q 'REVISION expected 0x..02 (BASE_LAYERS [0-9]*, metal revision 2)' $(SATURATION_WORK)/test_saturation/sim.log \
+	  || { echo "FAIL saturation: the run did not expect metal revision 2"; exit 1; }
+	@echo "Saturation passed at metal revision 2"
+
+# The link restart run at metal revision 2: a core reset with li_clk stopped, then an analysis pass once li_clk
+# runs again
+LINK_RESTART_WORK = $(CHECKS)/link_restart
+
+check-link-restart:
+	@rm -rf $(LINK_RESTART_WORK)
+	@python3 scripts/netlist_bench.py --rtl rtl --run "+test=link_restart" --jobs 1 --timeout 600 --work $(LINK_RESTART_WORK)
+	@grep -q 'REVISION expected 0x..02 (BASE_LAYERS [0-9]*, metal revision 2)' $(LINK_RESTART_WORK)/test_link_restart/sim.log \
+	  || { echo "FAIL link restart: the run did not expect metal revision 2"; exit 1; }
+	@echo "Link restart passed at metal revision 2"
 
 # SATURATION's set and clear around an accepted ANALYSIS, cycle by cycle, on the register file and pass control
 check-saturation-timing:

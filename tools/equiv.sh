@@ -11,7 +11,7 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 top=${TOP:-deskew_chip}
 read -r -a sta <<< "${STA:-openroad -no_splash -exit}"
 read -r -a rtl <<< "${RTL_FILES:-$(ls rtl/*.sv | sort | tr '\n' ' ')}"
-# The base layers are built at revision 0; an empty RTL_DEFINES gives revision 1
+# The base layers are built at revision 0; an empty RTL_DEFINES gives the revised design
 read -r -a defines <<< "${RTL_DEFINES-DESKEW_REVISION_0}"
 export RTL_DEFINES="${defines[*]}"
 define_flags=()

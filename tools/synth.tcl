@@ -32,7 +32,7 @@ set_design_rules -same_polarity
 # Defines from the flow, such as the one that gives the base layers' own metal revision
 set defines {}
 if {![info exists ::env(RTL_DEFINES)]} {
-  error "RTL_DEFINES is not set: give it empty for revision 1"
+  error "RTL_DEFINES is not set: give it empty for the revised design"
 }
 foreach name [split [string trim $::env(RTL_DEFINES)]] {
   lappend defines -define $name
