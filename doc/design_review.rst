@@ -645,3 +645,35 @@ Four more faults were found while the change's tests were written and in the fir
      - major
      - The check takes the routed netlist as built and fails if it is missing.
      - release run R30
+
+Metal revision 2
+----------------
+
+Release 1.8 mends a fault of the link receiver that a sequence allowed by the interface description showed on release 1.7. The change was worked through on the RTL, the revised netlist and the revised layout in ``build/deskew_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T-1
+     - After a rotation pass the SoC stops ``li_clk`` low and writes ``CORE_RESET``. ``STATUS.LINK_READY`` reads 0, but the ``li_ready`` pin stays 1, because only the link reset cleared its register and the FIFO's reset reached it through the write side's alive flag at the next edge of ``li_clk``. An ANALYSIS accepted in the meantime then loses its first pixel: the SoC sends it at the second edge after the restart, on the level from before the stop, the FIFO's write side is not yet alive when the pixel reaches it, and the next pixel is taken as the first, so the pass ends with ``PROTOCOL_ERROR`` and no ``ANALYSIS_DONE``. With ``li_clk`` running, ``li_ready`` stayed high for up to one period after the reset was asserted.
+     - major
+     - The write-side reset of the input FIFO clears ``li_ready`` at once. Every reset that reaches the link reset requests the FIFO's reset in the same core cycle, so this one reset covers both, and in test mode it comes from ``rst_n`` through the FIFO's reset synchronizer. Revision 2 moves the register's reset pin to the nearest branch of that reset tree with room under the fanout limit of 8.
+     - ``make check-link-restart`` (the bench's ``link_restart`` run) and ``tests/cases/bad_link_restart_revision_0`` in ``make check``, ``link_restart`` on the revised netlist in ``check-eco-bench``, equivalence of the revised layout with the RTL at revision 2
+   * - T-2
+     - The first draw of the change joined ``li_ready`` to the branch of the write-side reset nearest to it, whose buffer already drove 8 pins. Sign-off's electrical check failed the fanout of that buffer (9, at most 8) in every mode and corner.
+     - moderate
+     - The change script takes the nearest branch whose net has fewer than 8 loads and prints its load count.
+     - sign-off's ``electrical`` check on the revised chip
+   * - T-3
+     - A SoC that keeps its ``li_ready`` reading from the last edge before a stop, and acts on it at the first edge after the restart, still sends its first pixel while the FIFO's write side is in reset, and loses it at revision 2 too. The interface description counts the skid from the first edge at which the SoC could see the low level, which after a stop is the first edge after the restart.
+     - minor
+     - Not fixed. The chip can't take a pixel while the FIFO is in reset. The bench's SoC model counts its skid only over the edges since the restart, and the testbench document lists the reading.
+     - the testbench document, Readings of the interface description and Not covered
+
+The old branch of the link reset keeps its buffer (``load_slew9571``), whose output now drives no pin. Its input stays on the link reset tree, so no input floats. In the change stage's report of run R32 the moved reset path holds +0.494 ns of removal slack at the fast corner and +17.575 ns of recovery slack at the slow corner, against +0.570 and +17.464 ns from the link reset before the change.

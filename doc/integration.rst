@@ -463,15 +463,17 @@ A test program made from the base netlist fails on a revised part, because it ca
 
 The stage was run on release 1.2 and again on release 1.3, each time with revision 1 and a spare delay cell on the worst hold path of its sign-off (runs R12 and R14, runs/eco_r12.rst and runs/eco_r14.rst). A change adds and removes no cell, so it leaves the decap in place, and the frozen-layer check compares the decap's base layers and the frozen layers' text labels with the base. The test changes of runs R12 to R26 were not run through the droop estimate again, since the spare that each took draws the charge of one more net. Release 1.7 runs every check of the project, the estimate included, on its revised layout.
 
-Metal revision 1
-~~~~~~~~~~~~~~~~
+Metal revisions 1 and 2
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.7 is metal revision 1 of release 1.6's base layers. Its ``REVISION`` reads 0x0601 (``BASE_LAYERS`` 6, metal revision 1), where release 1.6 reads 0x0600, and ``ID`` stays 0xD5C2. Read ``REVISION`` to tell the two apart, because ``ID`` is the same on both.
+Release 1.7 is metal revision 1 of release 1.6's base layers, and release 1.8 is metal revision 2 of the same base layers. Their ``REVISION`` reads 0x0601 and 0x0602 (``BASE_LAYERS`` 6, metal revision 1 or 2), where release 1.6 reads 0x0600, and ``ID`` stays 0xD5C2. Read ``REVISION`` to tell them apart, because ``ID`` is the same on all three. Revision 2 holds everything of revision 1 that this section gives, and changes one pin more (see the last paragraph).
 
-Nothing changes at the pins. The pads, their order and positions, the bond pads and the outline are those of release 1.6, and sign-off's frozen check holds the revised chip to them. Every cell, fill and decap stays in its place, and the change is drawn in metal with spare cells. The timing views do change, because the new wires load the nets that they join and bit 0 of the register file's answer register has one more gate before it. Take the hand-off views of revision 1 from its own build, not those of release 1.6.
+Nothing changes at the pins. The pads, their order and positions, the bond pads and the outline are those of release 1.6, and sign-off's frozen check holds the revised chip to them. Every cell, fill and decap stays in its place, and the change is drawn in metal with spare cells. The timing views do change, because the new wires load the nets that they join and bit 0 of the register file's answer register has one more gate before it. Take the hand-off views of each revision from its own build, not those of release 1.6.
 
 In the registers, revision 1 adds ``SATURATION`` at 0x07. Its bit 0 (``ANY``) is set when a bin of an analysis pass saturates and cleared when an ANALYSIS command is accepted, as the interface description gives in its sections Registers and Analysis pass. On release 1.6 and every earlier release 0x07 is undefined and reads 0. Every other register reads and behaves as in release 1.6.
 
-The flag's register is one of the spare scan flip-flops. The change stage clocks it from the core clock at a leaf that no clock gate stops, resets it from the core reset and stitches it into the chain of its nearest scan flip-flop, just ahead of that flop. In release 1.7 that is chain 5, which grows from 914 to 915 flops, with the flag (``spare_g14_sdfrbpq_1_0``) just ahead of ``u_core.u_strip_ram2.din_q[1]``, and the other seven chains are unchanged. ``build/deskew_eco/scan_chains.txt`` gives the order of every chain of revision 1, from which its test patterns must be made.
+The flag's register is one of the spare scan flip-flops. The change stage clocks it from the core clock at a leaf that no clock gate stops, resets it from the core reset and stitches it into the chain of its nearest scan flip-flop, just ahead of that flop. In release 1.7 that is chain 5, which grows from 914 to 915 flops, with the flag (``spare_g14_sdfrbpq_1_0``) just ahead of ``u_core.u_strip_ram2.din_q[1]``, and the other seven chains are unchanged. ``build/deskew_eco/scan_chains.txt`` gives the order of every chain of the revised chip, from which its test patterns must be made.
 
 BIST is unchanged: the same memories in the same sessions, and the same lengths, 10,260 rising edges from the pins and 10,257 periods from ``COMMAND.BIST``.
+
+Revision 2 clears the ``li_ready`` register with the input FIFO's write-side reset, in place of the link reset alone, so ``li_ready`` falls as soon as any reset of the FIFO is asserted, whether ``li_clk`` runs or not (see the interface description, Revision). The change moves the register's reset pin from a branch of the link reset tree to the branch of the write-side reset tree nearest to it. It takes no spare, so the spares, the scan chains and their order are those of revision 1. The buffer that drove the old branch stays in place with its output unloaded. Take the hand-off views of revision 2 from its own build.

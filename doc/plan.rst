@@ -668,17 +668,17 @@ The stage fails on a cell that moved or went against these rules, on an antenna 
 Metal revision flow
 -------------------
 
-Release 1.7 is metal revision 1 of release 1.6's base layers (section Engineering changes). The RTL describes revision 1. Every line that revision 1 adds lies under ```ifndef DESKEW_REVISION_0``, and with that define the RTL is release 1.6's design, revision 0. The flow reaches the revised chip in three steps: the base build, the patch and the revised build.
+Release 1.7 is metal revision 1 of release 1.6's base layers (section Engineering changes), and release 1.8 is metal revision 2 of the same base layers. The RTL describes revision 2. Every line that revisions 1 and 2 add lies under ```ifndef DESKEW_REVISION_0`` or its ```ifdef`` pair, and with that define the RTL is release 1.6's design, revision 0. The flow reaches the revised chip in three steps: the base build, the patch and the revised build.
 
 The base build. The layout flow synthesizes the RTL with ``DESKEW_REVISION_0``, which the Makefile sets by default (``RTL_DEFINES``). That synthesis gives release 1.6's netlist byte for byte, and from it the flow builds release 1.6's layout in ``build/deskew``, through the repair stage and the GDS.
 
-The patch. The change stage (``make eco``, or ``make revised``, which builds the base first) works in ``build/deskew_eco``. It synthesizes revision 1 without the define. That netlist is never laid out: it is the reference for sign-off's equivalence, and it shows which clock and reset branches the flag's register sits on. The stage then maps the flag's module (``saturation_flag``) and the OR into bit 0 of the register file's answer register (``eco/saturation_patch.sv``) onto the spare cell types alone: ``inv_2``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``a22oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, the delay cell ``dlygate4sd3_1`` and a flip-flop with reset, for which the spare scan flip-flop ``sdfrbpq_1`` stands. The change script (``eco/saturation_flag.tcl``) stops on a cell of any other type, on a constant at a pin, since no spare input can take one, and on more than one register.
+The patch. The change stage (``make eco``, or ``make revised``, which builds the base first) works in ``build/deskew_eco``. It synthesizes revision 2 without the define. That netlist is never laid out: it is the reference for sign-off's equivalence, and it shows which clock and reset branches the flag's register and ``li_ready`` sit on. The stage then maps the flag's module (``saturation_flag``) and the OR into bit 0 of the register file's answer register (``eco/saturation_patch.sv``) onto the spare cell types alone: ``inv_2``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``a22oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, the delay cell ``dlygate4sd3_1`` and a flip-flop with reset, for which the spare scan flip-flop ``sdfrbpq_1`` stands. The change script (``eco/saturation_flag.tcl``) stops on a cell of any other type, on a constant at a pin, since no spare input can take one, and on more than one register.
 
-The script draws the mapped netlist into the base's spares. Each input of the patch joins the output of the base register that the RTL names: the profile accumulator's ``token_valid[4]``, ``bin_value`` and ``add_weight``, the pass control's ``state``, and the register file's ``op_addr`` and ``op_write``. The data pin of the answer register ``rdata[0]`` moves from the read multiplexer's net to the output of the OR, whose other input takes that net. The script takes the cells in logic order from the inputs. Each cell's wanted place is the middle of its drivers that already have a spare and of the fixed pins that it drives, and the cell takes the free spare of its type nearest to that place, in x plus y, so that the deep set path runs through neighbouring groups. The flip-flop follows the cell that drives its data. It is clocked from the nearest leaf of the branch of the core clock that the RTL's register sits on in the revision 1 synthesis, the ungated branch of the register file. Its clock pin joins the clock net of the nearest base register on that branch, and its reset pin joins the core reset branch in the same way. It is stitched into the scan chain of its nearest scan flip-flop, just ahead of that flop: it takes that flop's scan enable, its scan input passes a spare delay cell from the old scan input net, and its output becomes that flop's scan input. The delay cell holds the scan input's hold time against a neighbour on a gated branch, which the first placement of the patch missed by 51 ps (run R28). The stage writes the chain record with the new flop in place and reports the chain. ``eco/revision_1.tcl`` moves bit 0 of ``REVISION`` to its tie-high cell, which raises the metal revision to 1. Only the changed nets are routed again, and the stage reports their wire length before and after. A net that the edits leave without a pin, such as the old net of the revision bit's tie-high cell, is removed, because the parasitics writers give it an empty connection list that readers refuse.
+The script draws the mapped netlist into the base's spares. Each input of the patch joins the output of the base register that the RTL names: the profile accumulator's ``token_valid[4]``, ``bin_value`` and ``add_weight``, the pass control's ``state``, and the register file's ``op_addr`` and ``op_write``. The data pin of the answer register ``rdata[0]`` moves from the read multiplexer's net to the output of the OR, whose other input takes that net. The script takes the cells in logic order from the inputs. Each cell's wanted place is the middle of its drivers that already have a spare and of the fixed pins that it drives, and the cell takes the free spare of its type nearest to that place, in x plus y, so that the deep set path runs through neighbouring groups. The flip-flop follows the cell that drives its data. It is clocked from the nearest leaf of the branch of the core clock that the RTL's register sits on in the revised synthesis, the ungated branch of the register file. Its clock pin joins the clock net of the nearest base register on that branch, and its reset pin joins the core reset branch in the same way. It is stitched into the scan chain of its nearest scan flip-flop, just ahead of that flop: it takes that flop's scan enable, its scan input passes a spare delay cell from the old scan input net, and its output becomes that flop's scan input. The delay cell holds the scan input's hold time against a neighbour on a gated branch, which the first placement of the patch missed by 51 ps (run R28). The stage writes the chain record with the new flop in place and reports the chain. ``eco/li_ready_reset.tcl`` then moves the reset pin of ``li_ready`` to the input FIFO's write-side reset, which the revised synthesis gives that register. It finds the reset's branch through a FIFO register that shares the net in the revised synthesis, and joins the branch at the FIFO register nearest to ``li_ready``. ``eco/revision_2.tcl`` moves bit 1 of ``REVISION`` to its tie-high cell, which raises the metal revision to 2. Only the changed nets are routed again, and the stage reports their wire length before and after. A net that the edits leave without a pin, such as the old net of the revision bit's tie-high cell, is removed, because the parasitics writers give it an empty connection list that readers refuse.
 
-The revised build. ``build/deskew_eco`` holds the revised chip's routed database, netlist, DEF, parasitics and GDS, merged, sealed and filled as for the base, with the revision 1 synthesis beside them.
+The revised build. ``build/deskew_eco`` holds the revised chip's routed database, netlist, DEF, parasitics and GDS, merged, sealed and filled as for the base, with the revision 2 synthesis beside them.
 
-Sign-off runs on the revised chip. Its ``frozen`` check compares the revised layout with the base layout and keeps ``base_layers`` (the same cells in the same places, fill and decap included), ``pins``, ``pin_order`` and ``outline``. ``equiv`` compares the revised netlist with the revision 1 synthesis, and ``rtl`` compares it with the revision 1 RTL. Every check of the project runs on the revised layout, the frozen-layer comparison of the two GDS files and the testbench on the revised netlist with ``+revision=1`` among them. The rebuilt base is compared with release 1.6's final layout byte for byte, so the layers that the revision leaves are shown to be release 1.6's own.
+Sign-off runs on the revised chip. Its ``frozen`` check compares the revised layout with the base layout and keeps ``base_layers`` (the same cells in the same places, fill and decap included), ``pins``, ``pin_order`` and ``outline``. ``equiv`` compares the revised netlist with the revision 2 synthesis, and ``rtl`` compares it with the revision 2 RTL. Every check of the project runs on the revised layout, the frozen-layer comparison of the two GDS files and the testbench on the revised netlist with ``+revision=2`` among them. The rebuilt base is compared with release 1.6's final layout byte for byte, so the layers that the revision leaves are shown to be release 1.6's own.
 
 RTL freeze
 ----------
@@ -700,6 +700,8 @@ Release 1.5 changes the RTL for the supply. Its reason is the droop estimate of 
 Release 1.6 changes one constant: ``BASE_LAYERS`` becomes 6. Its reason is the repair after routing (section Timing budgets), which adds delay cells and takes out decap in the base layers, so release 1.6 has a new set of base layers that firmware must tell from release 1.5's (section Revision register). Nothing else in the RTL changes, and the outline stays frozen.
 
 Release 1.7 adds the read-only ``SATURATION`` register at 0x07 and its ``saturation_flag`` module. The register file holds the flag and ORs its read bit into bit 0 of its answer register, the profile accumulator exports its write stage and the pass control its state. The reason is that a bin held at 65535 flattens the variance of its profile (interface description, section Analysis pass), and until now firmware could not see that a pass had held one. Every line of the change lies under ```ifndef DESKEW_REVISION_0``, the define with which the layout flow builds the base layers, so that the base layers stay those of release 1.6 and the change is drawn in metal as metal revision 1 (section Metal revision flow). ``REVISION`` reads 0x0601, and the outline stays frozen.
+
+Release 1.8 clears the ``li_ready`` register of the link receiver with the input FIFO's write-side reset, which the FIFO now exports, in place of the link reset. Its reason is a failing sequence: after a core reset with ``li_clk`` stopped, ``li_ready`` kept its level from before the stop, because the register learnt of the reset only through the FIFO's alive flag at the next edge of ``li_clk``, and the first pixel after the restart was lost. Every reset that reaches the link reset also requests the FIFO's reset in the same core cycle (the pass control's FIFO request includes its link request), so the one reset covers both, and in test mode it comes from ``rst_n`` like the others. The change lies under the define as release 1.7's does and is drawn in metal as metal revision 2. ``REVISION`` reads 0x0602, and the outline stays frozen.
 
 Engineering changes
 -------------------

@@ -361,5 +361,16 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 7,339 scan flops and 48 clock gates on ``scan_en``
      - 
      - scan_enable_r31.rst
+   * - R32 metal revision 2
+     - 9aa3c4a
+     - base rebuilt as R30, revision 2 drawn twice (the first draw failed the fanout check), electrical, slack, equivalence, netlist bench, scan enable report
+     - +0.234 / not run / not run
+     - 0
+     - +0.064
+     - 
+     - 
+     - 30,973 synthesized (revision 2), 46 spares used
+     - 
+     - eco_r32.rst
 
 Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4. droop_changes.rst also holds the estimates of the release 1.5 changes on the R15 layout, droop_r22_r27.rst compares the droop estimates of the release runs R22 and R27, and release16_layout.sha256 holds the sums of R27's final layout database, DEF, netlist and parasitics, written by sha256sum in its build folder, against which make signoff holds the base build.

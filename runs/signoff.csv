@@ -4,14 +4,14 @@ deskew,bench_pixel_rate_mpps,50
 deskew,cell_area_um2,779651
 deskew,core_area_um2,3.53808e+06
 deskew,die_area_um2,7.1318e+06
-deskew,excepted_endpoints,19704
+deskew,excepted_endpoints,19708
 deskew,exceptions,22
 deskew,hold_slack_ns,0.063963
 deskew,max_delays_ns,18.333
 deskew,multicycles,-1
 deskew,period_ns,8.333
-deskew,power_mw,26.3086
-deskew,setup_slack_ns,0.23415
-deskew,synth_cells,30996
-deskew,timed_endpoints,63162
-deskew,wire_length_um,2.90956e+06
+deskew,power_mw,26.3082
+deskew,setup_slack_ns,0.234147
+deskew,synth_cells,30973
+deskew,timed_endpoints,63164
+deskew,wire_length_um,2.90994e+06

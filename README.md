@@ -1,6 +1,6 @@
 # Inveruno-DSK deskew coprocessor
 
-The deskew coprocessor is a standalone IHP SG13G2 chip that sits beside the SoC of an office multifunction printer. It works in two passes over a page that the SoC holds in DRAM. In the analysis pass it converts the streamed RGB page to luma, counts dark pixels in 16 x 16 blocks and adds them into 16 projection profiles across ±4 degrees, then reports the angle with the highest variance and its neighbours over SPI. In the rotation pass it rotates the page in 128-column strips by three sequential shears, each a `TAPS`-tap, 32-phase polyphase filter on three 8-bit channels. Both passes run at one pixel every two cycles of the 120 MHz core clock, so the 50 Mpixel/s DDR links set the pace. The chip has 62 pads with bond pads, nine SRAM macros, memory BIST and eight scan chains, and is signed off flat as one level, `deskew`. From metal revision 1 a register tells firmware when an analysis pass held a bin at its ceiling.
+The deskew coprocessor is a standalone IHP SG13G2 chip that sits beside the SoC of an office multifunction printer. It works in two passes over a page that the SoC holds in DRAM. In the analysis pass it converts the streamed RGB page to luma, counts dark pixels in 16 x 16 blocks and adds them into 16 projection profiles across ±4 degrees, then reports the angle with the highest variance and its neighbours over SPI. In the rotation pass it rotates the page in 128-column strips by three sequential shears, each a `TAPS`-tap, 32-phase polyphase filter on three 8-bit channels. Both passes run at one pixel every two cycles of the 120 MHz core clock, so the 50 Mpixel/s DDR links set the pace. The chip has 62 pads with bond pads, nine SRAM macros, memory BIST and eight scan chains, and is signed off flat as one level, `deskew`. From metal revision 1 a register tells firmware when an analysis pass held a bin at its ceiling, and from metal revision 2 `li_ready` falls at once with any reset of the input FIFO, also while `li_clk` is stopped.
 
 ![Routed chip](runs/routed.png)
 
@@ -73,11 +73,11 @@ You need the machine's installed tools: the synthesis, layout and simulation too
 | `make check` | the test command that CI runs (about 12 minutes): sign-off's lock, design, bench and mutant checks, the flow through placement, equivalence of the placed netlist, BIST fault simulation on the placed netlist, the early sign-off run, the project's own checks and their bad inputs |
 | `make gds` | the sealed, filled base chip (revision 0) in `build/deskew/final.gds`, after the repair stage (about ten minutes) |
 | `make repair` | the repair stage after detailed routing, which writes the final layout and `build/deskew/repair_decap.csv` |
-| `make handoff` | the hand-off views of revision 1 in `build/handoff`: GDS, LEF, both netlists, a timing model and SPEF for each corner, and the SDC of each mode |
-| `make signoff` | the base and revision 1, the whole sign-off of the revised chip with the extra DRC rules and the strict antenna deck, and every project check (about two hours) |
+| `make handoff` | the hand-off views of revision 2 in `build/handoff`: GDS, LEF, both netlists, a timing model and SPEF for each corner, and the SDC of each mode |
+| `make signoff` | the base and revision 2, the whole sign-off of the revised chip with the extra DRC rules and the strict antenna deck, and every project check (about two hours) |
 | `make check-droop BUILD=build/deskew_eco` | the droop estimate of the revised chip after `make signoff`, against the budget and the design margin, in `build/signoff/droop` (after `check-bist-ir` with the same `BUILD`) |
 | `make check-bist-ir BUILD=build/deskew_eco` | the static drop and power tables of each BIST session (about 15 minutes) |
-| `make revised` | metal revision 1 drawn on the base in `build/deskew_eco` (the base is built first), checked by `make check-eco-frozen check-eco-equiv check-eco-bench` |
+| `make revised` | metal revision 2 drawn on the base in `build/deskew_eco` (the base is built first), checked by `make check-eco-frozen check-eco-equiv check-eco-bench` |
 | `make report-scan-enable` | the delay from `scan_en` to every scan and test enable of the revised chip at one corner, the figure behind the tester's rule for changing `scan_en` (run R31) |
 | `python3 model/gen_cases.py --taps 2 --out tests/cases` | the bench vectors from the reference model |
 
