@@ -3,6 +3,66 @@ Releases
 
 Every release of the deskew coprocessor is one commit, built from a clean checkout and signed off by ``make signoff`` and ``signoff run --release`` on the same build. The newest release comes first. Each section names the commit and the release run, says what changed from the release before, and gives the figures of both releases side by side. You find the report excerpts of each run in its record, which the run table lists.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit **cbb5fd9**, signed off by run R33 on the revised chip.
+
+Release 1.8 is metal revision 2 of release 1.6's base layers. It holds everything of release 1.7 and moves one pin more in metal. ``REVISION`` reads 0x0602 (``BASE_LAYERS`` 6, metal revision 2), and ``ID`` and the pins are those of release 1.6.
+
+``li_ready`` now falls as soon as any reset of the input FIFO is asserted, whether ``li_clk`` runs or not. Up to release 1.7 its register was cleared by the link reset alone and saw the other resets of the FIFO only at the next edge of ``li_clk``, so a core reset with ``li_clk`` stopped after a rotation pass left ``li_ready`` high. The SoC then sent the first pixel of the next page at the restart, the FIFO's write side was not yet alive to take it, and the pass ended with ``PROTOCOL_ERROR``. The register now takes the FIFO's write-side reset, which every reset of the link side asserts, and the change stage moves its reset pin to the nearest branch of that reset tree with room under the fanout limit. The change takes no spare and adds no cell. A first draw on a branch that already drove 8 pins failed sign-off's fanout check and was replaced (run R32). The bench's new ``link_restart`` run checks the sequence on the RTL, on the revised netlist and, as a bad case, on the design of the base layers, where it must fail (design review T-1 to T-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7 (R30)
+     - Release 1.8 (R33)
+   * - Base layers
+     - set 6, rebuilt byte for byte; ``frozen`` 0 changes
+     - set 6, rebuilt byte for byte; ``frozen`` 0 changes
+   * - Nets routed again, wire added
+     - 117, 13,363 um
+     - 119, 13,740 um
+   * - Worst setup, func / shift / bist, slow
+     - +0.234 / +2.346 / +0.983 ns
+     - +0.234 / +2.346 / +0.986 ns
+   * - Worst hold, fast / slow
+     - +0.064 / +0.133 ns
+     - +0.064 / +0.133 ns
+   * - Spares used
+     - 46 of 867, in 10 groups
+     - 46 of 867, in 10 groups
+   * - Scan chains
+     - 914 to 919 flops, chain 5 at 915
+     - 914 to 919 flops, chain 5 at 915
+   * - Workload droop, worst tile, each rail
+     - 15.0 mV (x15y7)
+     - 15.0 mV (x15y7)
+   * - BIST droop, worst tile, each rail
+     - 14.6 mV (x0y0)
+     - 14.6 mV (x0y0)
+   * - Static drop in BIST, first / second session
+     - 0.40% / 0.53%
+     - 0.40% / 0.53%
+   * - Power on the workload
+     - 26.31 mW
+     - 26.31 mW
+   * - ``ID`` / ``REVISION`` as built
+     - 0xD5C2 / 0x0601
+     - 0xD5C2 / 0x0602
+   * - Synthesized cells (sign-off's count)
+     - 30,996 (revision 1)
+     - 30,973 (revision 2; the layout keeps the base's 31,014)
+   * - Coverage, lines / branches
+     - 98.8% / 96.8%
+     - 98.8% / 96.8%
+   * - Mutants, all / control
+     - 27 of 30, 15 of 20
+     - 27 of 30, 15 of 20
+
+Release 1.7 stays at commit a4ae78c, and every earlier release at its own commit.
+
 Release 1.7
 -----------
 

@@ -372,5 +372,16 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 30,973 synthesized (revision 2), 46 spares used
      - 
      - eco_r32.rst
+   * - R33 release 1.8
+     - cbb5fd9
+     - base, revision 2, whole sign-off, droop estimate with BIST, release run
+     - +0.234 / +2.346 / +0.986
+     - 0
+     - +0.064
+     - 0
+     - 0 (extra rules included)
+     - 30,973 synthesized (revision 2), 46 spares used
+     - 779,650
+     - signoff_r33.rst
 
 Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4. droop_changes.rst also holds the estimates of the release 1.5 changes on the R15 layout, droop_r22_r27.rst compares the droop estimates of the release runs R22 and R27, and release16_layout.sha256 holds the sums of R27's final layout database, DEF, netlist and parasitics, written by sha256sum in its build folder, against which make signoff holds the base build.

@@ -4,49 +4,50 @@ The deskew coprocessor is a standalone IHP SG13G2 chip that sits beside the SoC 
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of release 1.6 (run R27), whose cells release 1.7 keeps, with the link band under the north pads, the strip memories in the top and middle rows and the profile and row memories in the bottom row. [runs/droop.png](runs/droop.png) and [runs/bist_droop.png](runs/bist_droop.png) map the estimated droop of every tile of revision 1 on the workload and in BIST (run R30), [runs/decap.png](runs/decap.png) shows where the decoupling cells stand, and [runs/spares.png](runs/spares.png) the spare cell groups, with the 46 spares that revision 1 took in green (run R30).
+The picture is the routed chip of release 1.6 (run R27), whose cells releases 1.7 and 1.8 keep, with the link band under the north pads, the strip memories in the top and middle rows and the profile and row memories in the bottom row. [runs/droop.png](runs/droop.png) and [runs/bist_droop.png](runs/bist_droop.png) map the estimated droop of every tile of revision 1 on the workload and in BIST (run R30, which run R33 repeats on revision 2 at the same figures), [runs/decap.png](runs/decap.png) shows where the decoupling cells stand, and [runs/spares.png](runs/spares.png) the spare cell groups, with the 46 spares that revisions 1 and 2 take in green (run R30).
 
 ## Status
 
-Release 1.7 is **signed off** at commit a4ae78c. It is metal revision 1 of release 1.6's base layers: the `SATURATION` register at 0x07, drawn in 46 spare cells and metal, with every cell, fill and decap of release 1.6 in its place. A `make signoff` from a clean checkout (run R30) builds the base, finds it byte for byte release 1.6's layout, draws the revision and signs off the revised chip. It and `signoff run --release` on the same build both gave this verdict:
+Release 1.8 is **signed off** at commit cbb5fd9. It is metal revision 2 of release 1.6's base layers: the `SATURATION` register at 0x07 of revision 1, drawn in 46 spare cells and metal, and `li_ready` cleared by the input FIFO's write-side reset, so that it is low through a core reset while `li_clk` is stopped, drawn by moving one reset pin in metal. Every cell, fill and decap of release 1.6 stays in its place. A `make signoff` from a clean checkout (run R33) builds the base, finds it byte for byte release 1.6's layout, draws the revision and signs off the revised chip. It and `signoff run --release` on the same build both gave this verdict:
 
 ```
 SIGNOFF PASS deskew: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-`frozen` held the base layers, pins, pin order and outline to release 1.6's layout with 0 changes (cells added 0, moved 0, resized 0, nets routed again 124), `equiv` proved the revised netlist against the revision 1 synthesis and `rtl` against the revision 1 RTL. Every project check on that build passed as well, and `signoff/pending` is empty. The figures below come from run R30 unless the row names another run. [doc/releases.rst](doc/releases.rst) gives the history of releases 1.0 to 1.7.
+`frozen` held the base layers, pins, pin order and outline to release 1.6's layout with 0 changes (cells added 0, moved 0, resized 0, nets routed again 126), `equiv` proved the revised netlist against the revision 2 synthesis and `rtl` against the revision 2 RTL. Every project check on that build passed as well, the bench's `link_restart` run on the revised netlist among them, and `signoff/pending` is empty. The figures below come from run R33 unless the row names another run. [doc/releases.rst](doc/releases.rst) gives the history of releases 1.0 to 1.8.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Base layers | release 1.6's, unchanged | base rebuilt byte for byte (database, DEF, netlist, parasitics, GDS but its dates); `frozen` 0 changes | R30 | closed |
-| Metal revision 1 | `SATURATION` in spare cells alone | 45 patch cells and 1 delay cell in 10 groups, 117 nets, 13,363 um of wire added | R30; R28 | closed |
-| Revision | `REVISION` changeable in metal, base layers readable | 0x0601 (0x0600 on the base) | R30 | closed |
-| Power | at most 35.0 mW, workload, typical corner | 26.31 mW | R30 | closed |
-| Cells | about 32,000, `TAPS` 2 to 6 | 30,996 at `TAPS` = 2 (revision 1 synthesis; the base 31,014) | R30 | closed, `TAPS` = 2 |
-| Spare cells | groups within reach of all logic, kept through every step | 51 groups, 242 um reach, 821 of 867 spares left | R30 | closed |
-| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | R30 | closed |
-| BIST length | at most 12,000 core cycles | 10,260 from the pins, 10,257 from `COMMAND.BIST` | R30 | closed |
-| BIST result over SPI | per-macro pass/fail | 9 of 9 memories, 13 of 13 faults | R30 | closed |
-| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | +0.234 ns, `li_clk` to `lo_data[2]` (`output_setup`), as on the base | R30 | closed |
-| Setup, bist | 120 MHz capture | +0.983 ns, `op_addr[5]` to `rdata[0]` through the patch (+1.228 on the base) | R30 | closed |
-| Setup, shift | 25 MHz | +2.346 ns | R30 | closed |
-| Hold | 50 ps uncertainty at slow and fast | +0.064 ns (fast), +0.133 ns (slow), as on the base | R30 | closed |
-| Timing margins | setup +0.135 ns at slow in every mode, hold +0.059 ns at slow and fast | met in every mode and corner on both revisions | R30 | closed |
-| Clock gating checks | every enable, mode and corner | met | R30 | closed |
-| Memory paths | 0.4 ns setup slack | +1.406 ns | R30 | closed |
-| Board timing | input and output windows ±1.5 ns, MISO 15 ns | met | R30 | closed |
-| Die and core | at most 7,132,000 um2 | die 3840 x 1857.24 um, core 3120 x 1134.00 um | R30 | closed |
-| Scan chains | 8, lengths within 5% | 914 to 919 flops (chain 5 915 with the flag), shifted through the final netlist | R30 | closed |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.8% of branches | R30 | closed |
-| Mutants | 85% over all modules, 70% of control | 27 of 30, 15 of 20 | R30 | closed |
-| Routing, antenna, DRC, LVS | no violation | none, extra DRC rules included | R30 | closed |
-| Strict antenna deck | no marker | none | R30 | closed |
-| Static IR drop | 3% per rail | 0.18% (2.12 mV) | R30 | closed |
-| Static IR drop in BIST | 3% per rail | 0.40% and 0.53% in the two sessions | R30 | closed |
-| Decap | in the free rows, never moved by a metal change | 84,193 cells, 2.83 nF, unmoved | R30 | closed |
-| Dynamic droop, workload | 18 mV per rail, 16.2 mV with the design margin | 15.0 mV (tile x15y7) | R30 | closed, first-order estimate |
-| Dynamic droop, BIST | 18 mV per rail, 16.2 mV with the design margin | 14.6 mV (tile x0y0) | R30 | closed, first-order estimate |
-| CI | `.ci/run` within 15 minutes | 54 of 54 steps in 12.9 minutes at a4ae78c, beside the release run | CI | closed |
+| Base layers | release 1.6's, unchanged | base rebuilt byte for byte (database, DEF, netlist, parasitics, GDS but its dates); `frozen` 0 changes | R33 | closed |
+| Metal revision 1 | `SATURATION` in spare cells alone | 45 patch cells and 1 delay cell in 10 groups | R33; R28 | closed |
+| Metal revision 2 | `li_ready` low while the input FIFO's write side is in reset, `li_clk` running or stopped | reset pin moved to the write-side reset tree, no cell added; 119 nets and 13,740 um of wire added with revision 1; `link_restart` passes on the RTL and the revised netlist, fails on revision 0 | R33; R32 | closed |
+| Revision | `REVISION` changeable in metal, base layers readable | 0x0602 (0x0600 on the base) | R33 | closed |
+| Power | at most 35.0 mW, workload, typical corner | 26.31 mW | R33 | closed |
+| Cells | about 32,000, `TAPS` 2 to 6 | 30,973 at `TAPS` = 2 (revision 2 synthesis; the base 31,014) | R33 | closed, `TAPS` = 2 |
+| Spare cells | groups within reach of all logic, kept through every step | 51 groups, 242 um reach, 821 of 867 spares left | R33 | closed |
+| Pixel rate | at least 49.0 Mpixel/s | 50.00 Mpixel/s | R33 | closed |
+| BIST length | at most 12,000 core cycles | 10,260 from the pins, 10,257 from `COMMAND.BIST` | R33 | closed |
+| BIST result over SPI | per-macro pass/fail | 9 of 9 memories, 13 of 13 faults | R33 | closed |
+| Setup, func | 120 MHz at slow, 1.08 V, 125 C, OCV 5% | +0.234 ns, `li_clk` to `lo_data[2]` (`output_setup`), as on the base | R33 | closed |
+| Setup, bist | 120 MHz capture | +0.986 ns, `op_addr[5]` to `rdata[0]` through the patch (+1.228 on the base) | R33 | closed |
+| Setup, shift | 25 MHz | +2.346 ns | R33 | closed |
+| Hold | 50 ps uncertainty at slow and fast | +0.064 ns (fast), +0.133 ns (slow), as on the base | R33 | closed |
+| Timing margins | setup +0.135 ns at slow in every mode, hold +0.059 ns at slow and fast | met in every mode and corner on both revisions | R33 | closed |
+| Clock gating checks | every enable, mode and corner | met | R33 | closed |
+| Memory paths | 0.4 ns setup slack | +1.406 ns | R33 | closed |
+| Board timing | input and output windows ±1.5 ns, MISO 15 ns | met | R33 | closed |
+| Die and core | at most 7,132,000 um2 | die 3840 x 1857.24 um, core 3120 x 1134.00 um | R33 | closed |
+| Scan chains | 8, lengths within 5% | 914 to 919 flops (chain 5 915 with the flag), shifted through the final netlist | R33 | closed |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.8% of branches | R33 | closed |
+| Mutants | 85% over all modules, 70% of control | 27 of 30, 15 of 20 | R33 | closed |
+| Routing, antenna, DRC, LVS | no violation | none, extra DRC rules included | R33 | closed |
+| Strict antenna deck | no marker | none | R33 | closed |
+| Static IR drop | 3% per rail | 0.18% (2.12 mV) | R33 | closed |
+| Static IR drop in BIST | 3% per rail | 0.40% and 0.53% in the two sessions | R33 | closed |
+| Decap | in the free rows, never moved by a metal change | 84,193 cells, 2.83 nF, unmoved | R33 | closed |
+| Dynamic droop, workload | 18 mV per rail, 16.2 mV with the design margin | 15.0 mV (tile x15y7) | R33 | closed, first-order estimate |
+| Dynamic droop, BIST | 18 mV per rail, 16.2 mV with the design margin | 14.6 mV (tile x0y0) | R33 | closed, first-order estimate |
+| CI | `.ci/run` within 15 minutes | 56 of 56 steps in 14.6 minutes at cbb5fd9, beside the release run | CI | closed |
 
 ## Not covered
 
@@ -62,7 +63,9 @@ The following is not covered by sign-off, or only estimated:
 - The BIST checkers and the flag's cycle-by-cycle test bind inside the design, so they run in `make check` but not in sign-off's bench. The mutant check simulates without the RTL's assertions.
 - Eight mutants survive, five of them in the control draw, and the [testbench notes](tb/README.rst) give each reason.
 - Releases 1.0 to 1.4 all read `BASE_LAYERS` 0, so the registers cannot tell them apart.
-- Sign-off's bench runs took 69 s against its note of 40 s.
+- Sign-off's bench runs took 58 s in run R33 against its note of 40 s.
+- Revision 2 protects a SoC that reads `li_ready` again after it restarts `li_clk`. A SoC that sends its first pixel at the first edge after the restart on a reading from before the stop still loses it, because the FIFO is then in reset (design review T-3). A link reset with `li_clk` stopped is not simulated.
+- `rtl` proved 6,654 of the 6,795 registers of revision 2 against the RTL, where it proved 6,717 of revision 1. The other 141 compare points, in the decimator's luma and its neighbours, rest on 64 random runs of 20,000 cycles without a difference.
 
 ## Using it
 
