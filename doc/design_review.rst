@@ -671,9 +671,9 @@ Release 1.8 mends a fault of the link receiver that a sequence allowed by the in
      - The change script takes the nearest branch whose net has fewer than 8 loads and prints its load count.
      - sign-off's ``electrical`` check on the revised chip
    * - T-3
-     - A SoC that keeps its ``li_ready`` reading from the last edge before a stop, and acts on it at the first edge after the restart, still sends its first pixel while the FIFO's write side is in reset, and loses it at revision 2 too. The interface description counts the skid from the first edge at which the SoC could see the low level, which after a stop is the first edge after the restart.
+     - A SoC that keeps its ``li_ready`` reading from the last edge before a stop, and acts on it at the first edge after the restart, still sends its first pixel while the FIFO's write side is in reset, and loses it at revision 2 too, without ``LINK_OVERRUN``. The skid rule of the interface description allowed that input, and its sentence on dropped pixels named only a full FIFO.
      - minor
-     - Not fixed. The chip can't take a pixel while the FIFO is in reset. The bench's SoC model counts its skid only over the edges since the restart, and the testbench document lists the reading.
-     - the testbench document, Readings of the interface description and Not covered
+     - The chip can't take a pixel while the FIFO is in reset, so the input is excluded. The interface description, Input link, requires the first pixel of the next pass after a chip, core or link reset or a protocol error to follow a rising edge of ``li_clk`` at which ``li_ready`` is high, states that such a pixel is dropped without ``LINK_OVERRUN``, and does not count a reading from before ``li_clk`` stopped.
+     - ``link_restart``, whose SoC model sends its first pixel after the restart only after an edge with ``li_ready`` high, on the RTL and the revised netlist
 
 The old branch of the link reset keeps its buffer (``load_slew9571``), whose output now drives no pin. Its input stays on the link reset tree, so no input floats. In the change stage's report of run R32 the moved reset path holds +0.494 ns of removal slack at the fast corner and +17.575 ns of recovery slack at the slow corner, against +0.570 and +17.464 ns from the link reset before the change.

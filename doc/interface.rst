@@ -85,7 +85,7 @@ Data is valid from 3 ns before to 2 ns after the edge that samples it. The SoC t
    li_valid   1           -      1             -
    sampled    R(0): ABC  F(0): DEF  R(1): 123  F(1): 456
 
-A pixel is transferred at R(n) when ``li_valid`` is 1. The chip holds ``li_ready`` high while its 16-entry input FIFO has room for at least 10 more pixels beyond those already captured and not yet written. After ``li_ready`` falls, the SoC may send at most 8 more pixels, counted in ``li_clk`` periods from the first rising edge at which it could see the low level. The chip drops a pixel that arrives with its input FIFO full and sets ``STATUS.LINK_OVERRUN``.
+A pixel is transferred at R(n) when ``li_valid`` is 1. The chip holds ``li_ready`` high while its 16-entry input FIFO has room for at least 10 more pixels beyond those already captured and not yet written. After ``li_ready`` falls, the SoC may send at most 8 more pixels, counted in ``li_clk`` periods from the first rising edge at which it could see the low level. After a chip, core or link reset or a protocol error, send the first pixel of the next pass only after a rising edge of ``li_clk`` at which ``li_ready`` is high, because a pixel that arrives while the input FIFO is in reset is dropped without setting ``LINK_OVERRUN``. A reading of ``li_ready`` from before ``li_clk`` stopped does not count. The chip drops a pixel that arrives with its input FIFO full and sets ``STATUS.LINK_OVERRUN``.
 
 ``li_line`` marks the first pixel of each line (of each strip row in the rotation pass), and ``li_page`` marks the first pixel of a page (of each strip). ``li_page`` is only valid together with ``li_line``.
 

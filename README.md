@@ -64,7 +64,7 @@ The following is not covered by sign-off, or only estimated:
 - Eight mutants survive, five of them in the control draw, and the [testbench notes](tb/README.rst) give each reason.
 - Releases 1.0 to 1.4 all read `BASE_LAYERS` 0, so the registers cannot tell them apart.
 - Sign-off's bench runs took 58 s in run R33 against its note of 40 s.
-- Revision 2 protects a SoC that reads `li_ready` again after it restarts `li_clk`. A SoC that sends its first pixel at the first edge after the restart on a reading from before the stop still loses it, because the FIFO is then in reset (design review T-3). A link reset with `li_clk` stopped is not simulated.
+- A link reset with `li_clk` stopped is not simulated: `link_restart` resets only the core while the clock is stopped.
 - `rtl` proved 6,654 of the 6,795 registers of revision 2 against the RTL, where it proved 6,717 of revision 1. The other 141 compare points, in the decimator's luma and its neighbours, rest on 64 random runs of 20,000 cycles without a difference.
 
 ## Using it
