@@ -21,44 +21,55 @@ CHECK_STEPS = tools function flow $(addprefix placed-,layout $(MODES)) equiv ear
   floorplan scan-shift xprop memory-paths bist-schedule bist-fault-rtl bist-fault-netlist base-layers revision-0 saturation saturation-timing link-restart model \
   $(addprefix case-,$(BAD_CASES))
 
-.PHONY: check mutants check-bist-fault-routed $(addprefix check-,$(CHECK_STEPS))
+# Steps that read only the RTL, the model and their own inputs, never the layout build
+CHECK_RTL_STEPS = $(filter $(CHECK_STEPS),bist-schedule bist-fault-rtl base-layers revision-0 saturation \
+  saturation-timing link-restart model $(addprefix case-,bad_bist_fault_none bad_bist_schedule \
+  bad_saturation_clear bad_saturation_valid bad_revision_0_flag bad_link_restart_revision_0 bad_model_vectors))
+CHECK_LAYOUT_STEPS = $(filter-out function $(CHECK_RTL_STEPS),$(CHECK_STEPS))
 
-# Run every step, count passes and failures, and fail at the end if any step failed
-# The function step simulates on its own and takes half the time, so it runs beside the others and is
-# reported last.
+.PHONY: check mutants check-lane check-bist-fault-routed $(addprefix check-,$(CHECK_STEPS))
+
+# Run every step in three lanes side by side, count passes and failures, and fail at the end if any step
+# failed or left no result
+# The function step runs sign-off alone, the RTL lane the steps that need no layout, and the layout lane
+# the flow and all that reads it. The function and RTL lanes are logged and printed after the layout lane.
 check:
 	@mkdir -p $(CHECKS)
-	@passed=0; failed=0; missed=""; : >$(CHECKS)/times.txt; \
-	start=$$(date +%s); \
-	{ $(MAKE) --no-print-directory check-function >$(CHECKS)/function.log 2>&1; echo $$? >$(CHECKS)/function.status; \
-	  echo "function $$(( $$(date +%s) - start )) s" >$(CHECKS)/function.time; } & \
+	@: >$(CHECKS)/times.txt; \
+	{ start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory check-function >$(CHECKS)/function.log 2>&1; then result=passed; \
+	  else result=FAILED; fi; \
+	  echo "function $$result $$(( $$(date +%s) - start )) s" >>$(CHECKS)/times.txt; } & \
 	function=$$!; \
-	echo "== function, beside the other steps, logged in $(CHECKS)/function.log"; \
-	for step in $(filter-out function,$(CHECK_STEPS)); do \
-	  echo "== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory check-$$step; then \
-	    result=passed; passed=$$((passed + 1)); \
-	  else \
-	    result=FAILED; failed=$$((failed + 1)); missed="$$missed $$step"; \
-	  fi; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  echo "$$step $$result $$seconds s" >>$(CHECKS)/times.txt; \
-	  echo "-- $$step $$result in $$seconds s"; \
+	$(MAKE) --no-print-directory check-lane LANE_STEPS="$(CHECK_RTL_STEPS)" >$(CHECKS)/rtl.log 2>&1 & \
+	rtl=$$!; \
+	echo "== function and the RTL lane, beside the layout lane, logged in $(CHECKS)/function.log and $(CHECKS)/rtl.log"; \
+	$(MAKE) --no-print-directory check-lane LANE_STEPS="$(CHECK_LAYOUT_STEPS)"; \
+	wait $$rtl; echo "== RTL lane"; cat $(CHECKS)/rtl.log; \
+	wait $$function; echo "== function"; cat $(CHECKS)/function.log; \
+	passed=0; failed=0; missed=""; \
+	for step in $(CHECK_STEPS); do \
+	  result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(CHECKS)/times.txt); \
+	  case "$$result" in \
+	    passed) passed=$$((passed + 1));; \
+	    FAILED) failed=$$((failed + 1)); missed="$$missed $$step";; \
+	    *) failed=$$((failed + 1)); missed="$$missed $$step(no-result)";; \
+	  esac; \
 	done; \
-	wait $$function; \
-	echo "== function"; cat $(CHECKS)/function.log; \
-	seconds=$$(awk '{ print $$2 }' $(CHECKS)/function.time 2>/dev/null); \
-	if [ "$$(cat $(CHECKS)/function.status 2>/dev/null)" = 0 ]; then \
-	  result=passed; passed=$$((passed + 1)); \
-	else \
-	  result=FAILED; failed=$$((failed + 1)); missed="$$missed function"; \
-	fi; \
-	echo "function $$result $$seconds s" >>$(CHECKS)/times.txt; \
-	echo "-- function $$result in $$seconds s"; \
 	if [ -n "$$missed" ]; then echo "Failed steps:$$missed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
+
+# Run the steps of LANE_STEPS in order, go on after a failure, and add each result to the times
+check-lane:
+	@for step in $(LANE_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory check-$$step; then result=passed; else result=FAILED; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$$step $$result $$seconds s" >>$(CHECKS)/times.txt; \
+	  echo "-- $$step $$result in $$seconds s"; \
+	done
 
 # Name the version of every tool, and fail on one that is missing
 check-tools:
