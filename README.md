@@ -47,7 +47,7 @@ SIGNOFF PASS deskew: 31 passed; not applicable: rebuilt, levels, faults
 | Decap | in the free rows, never moved by a metal change | 84,193 cells, 2.83 nF, unmoved | R33 | closed |
 | Dynamic droop, workload | 18 mV per rail, 16.2 mV with the design margin | 15.0 mV (tile x15y7) | R33 | closed, first-order estimate |
 | Dynamic droop, BIST | 18 mV per rail, 16.2 mV with the design margin | 14.6 mV (tile x0y0) | R33 | closed, first-order estimate |
-| CI | `.ci/run` within 15 minutes | 56 of 56 steps in 14.6 minutes at cbb5fd9, beside the release run | CI | closed |
+| CI | `.ci/run` within 15 minutes | 56 of 56 steps in 11.6 minutes at 919f574 on an idle machine, with the RTL-only steps in a lane of their own; 17.6 minutes here and 23.0 minutes in CI's own run of 314ed63 with every step but `function` in one lane | CI | met here; not yet timed on CI's own machine |
 
 ## Not covered
 
