@@ -170,7 +170,7 @@ check-revision-0:
 	  --run "+test=identity" --run "+test=saturation" --jobs 2 --timeout 600 --work $(REVISION_0_WORK)
 	@missing=$$(grep -L 'REVISION expected 0x..00 (BASE_LAYERS [0-9]*, metal revision 0)' $(REVISION_0_WORK)/*/sim.log); \
 	  if [ -n "$$missing" ]; then echo "FAIL revision 0: a run did not expect metal revision 0:" $$missing; exit 1; fi
-	@echo "Revision 0 passed: every run compiled with DESKEW_REVISION_0 expected REVISION 0x0600 and 0x07 at 0"
+	@echo "Revision 0 passed: every run compiled with DESKEW_REVISION_0 expected REVISION 0x0700 and 0x07 at 0"
 
 # The saturation run at metal revision 2, which sign-off's runs leave out: the sequence, a chip reset and the
 # exact page
