@@ -237,14 +237,16 @@ clean:
 	rm -rf $(BUILD)
 
 # Sign-off of the revised chip, then the project's own checks on the same build
-# The base is built first and compared with release 1.6's layout, then metal revision 2 is drawn on it. The
-# memory-path check reads the routed design with the slow corner's parasitics.
+# The base is built first and compared with release 1.9's base layers, then metal revision 2 is drawn on it. The
+# memory-path check reads the routed design with the slow corner's parasitics. The kit's decks read the pad ring
+# beside sign-off.
 .PHONY: signoff check-base-release
 signoff: $(ECO_BUILD)/final.gds
 	@mkdir -p build/signoff
 	@status=0; \
 	  $(MAKE) --no-print-directory check-base-release || status=1; \
 	  $(REVISED) check-antenna-strict > build/signoff/antenna_strict.txt 2>&1 & antenna=$$!; \
+	  $(REVISED) check-pad-ring > build/signoff/pad_ring.txt 2>&1 & pad_ring=$$!; \
 	  signoff run signoff/deskew.toml -j $(NUM_THREADS) --out build/signoff/deskew > build/signoff/deskew.txt 2>&1 || status=1; \
 	  cat build/signoff/deskew.txt; \
 	  $(REVISED) check-bist-ir POWER_OUT=build/signoff/deskew > build/signoff/bist_ir.txt 2>&1 & bist_ir=$$!; \
@@ -262,20 +264,31 @@ signoff: $(ECO_BUILD)/final.gds
 	    check-droop-repair-worst-tile POWER_OUT=build/signoff/deskew || status=1; \
 	  wait $$antenna || status=1; \
 	  cat build/signoff/antenna_strict.txt; \
+	  wait $$pad_ring || status=1; \
+	  cat build/signoff/pad_ring.txt; \
 	  grep "^SIGNOFF" build/signoff/deskew.txt; exit $$status
 
-# The base build must give release 1.6's layout byte for byte
-# The GDS carries the time of its writing, so its digest leaves the dates out.
-BASE_RELEASE_SUMS = runs/release16_layout.sha256
-BASE_RELEASE_GDS = runs/release16_gds.sha256
+# The base build must give release 1.9's base layers, set 7, byte for byte
+# The GDS carries the time of its writing, so its digest leaves the dates out. make record-base-release writes both
+# records from a base build.
+BASE_RELEASE = 1.9
+BASE_RELEASE_SUMS = runs/release19_layout.sha256
+BASE_RELEASE_GDS = runs/release19_gds.sha256
+BASE_RELEASE_FILES = final.odb final.def final.v final_slow.spef final_fast.spef
 
+.PHONY: record-base-release
 check-base-release: $(BUILD)/final.gds
-	@echo "== base layout against release 1.6"
+	@echo "== base layout against release $(BASE_RELEASE)"
 	@cd $(BUILD) && sha256sum --check $(CURDIR)/$(BASE_RELEASE_SUMS) || \
-	  { echo "FAIL base layout: $(BUILD) is not release 1.6's layout"; exit 1; }
+	  { echo "FAIL base layout: $(BUILD) is not release $(BASE_RELEASE)'s layout"; exit 1; }
 	@python3 scripts/gds_digest.py $(BUILD)/final.gds --check $(BASE_RELEASE_GDS) || \
-	  { echo "FAIL base layout: $(BUILD)/final.gds is not release 1.6's GDS"; exit 1; }
-	@echo "base layout: release 1.6's final layout and GDS, byte for byte but the GDS's dates"
+	  { echo "FAIL base layout: $(BUILD)/final.gds is not release $(BASE_RELEASE)'s GDS"; exit 1; }
+	@echo "base layout: release $(BASE_RELEASE)'s final layout and GDS, byte for byte but the GDS's dates"
+
+record-base-release: $(BUILD)/final.gds
+	@cd $(BUILD) && sha256sum $(BASE_RELEASE_FILES) > $(CURDIR)/$(BASE_RELEASE_SUMS)
+	@python3 scripts/gds_digest.py $(BUILD)/final.gds | awk '{ print $$1 "  final.gds" }' > $(BASE_RELEASE_GDS)
+	@cat $(BASE_RELEASE_SUMS) $(BASE_RELEASE_GDS)
 
 # Strict antenna deck on the final GDS
 # The kit's antenna deck counts a diode that only a higher metal joins, which protects no gate while the lower
@@ -299,6 +312,41 @@ check-antenna-strict:
 	  ! grep -q "^ERROR" $(STRICT_ANTENNA)/antenna.log || { grep -A2 "^ERROR" $(STRICT_ANTENNA)/antenna.log; exit 1; }; \
 	  echo "strict antenna deck $$(( $$(date +%s) - start )) s"
 	@python3 scripts/count_markers.py $(STRICT_ANTENNA)/antenna.lyrdb --title "Strict antenna deck"
+
+# The kit's decks on the pad ring of the final GDS
+# Sign-off reads each pad as a black box, so rules that pads break where they meet are not seen there. The band
+# of the seal ring, bond pads, pads, corners and I/O fillers is cut out of the final GDS and both of the kit's
+# decks read it in full, side by side. A marker of a required rule fails the check; the markers of the rules
+# that the kit only recommends, whose names end in R, are listed as misses.
+PAD_RING ?= build/signoff/pad_ring
+PAD_RING_DEPTH = 330
+PAD_RING_THREADS ?= 3
+PAD_RING_RECOMMENDED = ^[A-Za-z0-9]+\.[a-z0-9]*R(_|$$)
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+.PHONY: check-pad-ring
+check-pad-ring:
+	@test -s $(BUILD)/final.gds || { echo "FAIL pad ring decks: no $(BUILD)/final.gds"; exit 1; }
+	@mkdir -p $(PAD_RING)
+	@echo "== kit decks on the pad ring of $(BUILD)/final.gds"
+	@python3 scripts/pad_ring_cut.py $(BUILD)/final.gds $(PAD_RING)/pad_ring.gds --depth $(PAD_RING_DEPTH) --top $(TOP)
+	@start=$$(date +%s); status=0; \
+	  for deck in main:ihp-sg13g2.drc maximal:rule_decks/sg13g2_maximal.drc; do \
+	    klayout -b -r $(KIT_DRC)/$${deck#*:} -rd input=$(abspath $(PAD_RING))/pad_ring.gds -rd topcell=$(TOP)_pad_ring \
+	      -rd report=$(abspath $(PAD_RING))/$${deck%%:*}.lyrdb -rd threads=$(PAD_RING_THREADS) -rd run_mode=deep \
+	      > $(PAD_RING)/$${deck%%:*}.log 2>&1 & \
+	    eval "pid_$${deck%%:*}=$$!"; \
+	  done; \
+	  for deck in main maximal; do \
+	    eval "wait \$$pid_$$deck" && ! grep -q "^ERROR" $(PAD_RING)/$$deck.log || \
+	      { echo "FAIL pad ring decks: the $$deck deck stopped"; tail -n 20 $(PAD_RING)/$$deck.log; status=1; }; \
+	  done; \
+	  echo "kit decks on the pad ring $$(( $$(date +%s) - start )) s"; \
+	  for deck in main maximal; do \
+	    python3 scripts/count_markers.py $(PAD_RING)/$$deck.lyrdb --title "Kit's $$deck deck on the pad ring" \
+	      --recommended '$(PAD_RING_RECOMMENDED)' || status=1; \
+	  done; \
+	  exit $$status
 
 # Metal revision 2 on the routed base layers
 # The base is built from the RTL at revision 0. The change stage synthesizes revision 2, maps the saturation flag's

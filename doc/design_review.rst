@@ -677,3 +677,33 @@ Release 1.8 mends a fault of the link receiver that a sequence allowed by the in
      - ``link_restart``, whose SoC model sends its first pixel after the restart only after an edge with ``li_ready`` high, on the RTL and the revised netlist
 
 The old branch of the link reset keeps its buffer (``load_slew9571``), whose output now drives no pin. Its input stays on the link reset tree, so no input floats. In the change stage's report of run R32 the moved reset path holds +0.494 ns of removal slack at the fast corner and +17.575 ns of recovery slack at the slow corner, against +0.570 and +17.464 ns from the link reset before the change.
+
+Pad ring
+--------
+
+Release 1.9 mends faults of the pad ring that sign-off does not see, because its decks read each of the kit's pads as a black box. The pad ring of release 1.8's GDS was cut out and read in full by the kit's two DRC decks, and the new base layers of set 7 were built and judged with the changes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - Where an IOVdd pad abuts the next pad on its right, their contacts stand closer than the kit's 0.18 um (Cnt.b). Release 1.8's north row abutted ``u_pad_iovdd1`` with ``u_pad_iovss1`` and ``u_pad_iovdd2`` with ``u_pad_iovss2``: 82 markers at x = 1920 and 3440 um in the kit's main deck. The other edges have fillers between all their pads.
+     - serious
+     - A 1 um I/O filler (``sg13g2_Filler200``) stands between the pads of each pair in ``pads_apart``, and the pad stage checks that the pads of each pair lie next to each other on one edge and 1 um apart. The die is 2 um wider (3842 um) and 1.26 um lower (1855.98 um) to stay within the specification's area bound, which makes a new set of base layers, set 7 (``REVISION`` 0x0702).
+     - ``check-pad-ring`` in ``make signoff``: the kit's main and maximal decks on the pad ring of the final GDS, failing on any marker of a required rule; ``tests/cases/bad_pad_ring_abutted`` in ``make check`` (an abutting pair fails on Cnt.b, the pair with the filler passes); the check fails on release 1.8's GDS with the 82 Cnt.b markers
+   * - P-2
+     - The new pad ring moved the placement, and the output window of the forwarded clock lost its setup target at the slow corner: +0.117 ns at ``lo_data[0]`` against the 0.135 ns target. The selects of the 16 link output multiplexers, ``lo_clk``'s among them, lay on leaves of the link clock tree 0.19 ns apart, which took that much of the window, and the centring of the forwarded clock's delay cell could not win it back.
+     - moderate
+     - The selects hang on a branch of their own, out of the clock tree builder's reach: a root beside the link clock multiplexer, a buffer at the selects' middle and four leaves of four selects (``flow/cts.tcl``). Their setup slacks at the slow corner now lie within 0.055 ns of each other.
+     - the repair stage's window and path class reports; sign-off's ``slack``
+   * - P-3
+     - A ``buf_1`` that repair put on a scan enable net drove 0.31 pF on the detailed routes against its 0.30 pF limit, under it on the global routes, and the repair stage stopped on it. The timer's own design repair, tried in the repair stage, moved cells to make room, fill and a kept scan enable buffer among them, and left two cells overlapping.
+     - moderate
+     - Design repair on the global routes aims 20% under each capacitance limit (``grt_cap_margin``), and the repair stage sizes up each driver that still breaks a slew, capacitance or fanout limit on the routed parasitics, and places the larger cell with its own placement.
+     - the repair stage's limit check with the scan enable free, which fails the stage; sign-off's ``electrical``

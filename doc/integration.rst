@@ -1,12 +1,12 @@
 Deskew coprocessor integration
 ==============================
 
-The deskew coprocessor (top level ``deskew_chip``) is a standalone IHP SG13G2 die that sits on the board beside the printer SoC. The SoC sends it pages over the input link, takes rotated strips back over the output link and programs it over SPI. The outline is frozen with a die of 3840 x 1857.24 um and a core of 3120 x 1134.00 um, whose lower left corner is at (360, 362.88) um. The die carries 62 pads, 44 for signals and 18 for supplies. Pins, registers and both passes are described in the interface description, and the way to program an analysis or a rotation pass is given there in the sections Analysis pass and Rotation pass.
+The deskew coprocessor (top level ``deskew_chip``) is a standalone IHP SG13G2 die that sits on the board beside the printer SoC. The SoC sends it pages over the input link, takes rotated strips back over the output link and programs it over SPI. The die is 3842 x 1855.98 um and the core 3120 x 1134.00 um, whose lower left corner is at (360, 362.88) um. The die carries 62 pads, 44 for signals and 18 for supplies. Pins, registers and both passes are described in the interface description, and the way to program an analysis or a rotation pass is given there in the sections Analysis pass and Rotation pass.
 
 Pads
 ----
 
-The table lists the pads in the order in which the layout flow places them. Positions count from the west end of the north and south edges and from the south end of the east and west edges. The centre is the distance of the pad's centre from the die's south-west corner along its edge, taken from ``build/deskew/final.def`` of the routed build of run R5 (commit f422c5d), whose layout the release run R7 built again unchanged. The north edge holds the link pads, the input link at its west end and the output link at its east end, with pad supply pairs at both ends and between the two groups. The west edge holds the SPI port, ``rst_n`` and ``irq``, the south edge ``core_clk``, the test pins and ``bist_done``, and the east edge supplies only.
+The table lists the pads in the order in which the layout flow places them. Positions count from the west end of the north and south edges and from the south end of the east and west edges. The centre is the distance of the pad's centre from the die's south-west corner along its edge, printed by ``scripts/pad_table.py`` from ``build/deskew/final.def`` of the base build of run R34. Up to release 1.8 the die was 3840 x 1857.24 um, and the centres of the north pads from ``u_pad_iovss1`` on lay 1 or 2 um further west, those of the south pads 1 um further west and those of the east and west pads 1 or 2 um further north. The north edge holds the link pads, the input link at its west end and the output link at its east end, with pad supply pairs at both ends and between the two groups. The west edge holds the SPI port, ``rst_n`` and ``irq``, the south edge ``core_clk``, the test pins and ``bist_done``, and the east edge supplies only.
 
 =====  ========  ===========  ====================  =======================  ===============
 Edge   Position  Centre (um)  Instance              Cell                     Signal
@@ -31,51 +31,51 @@ north  17        1640         ``u_pad_li_data_2``   ``sg13g2_IOPadIn``       ``l
 north  18        1720         ``u_pad_li_data_1``   ``sg13g2_IOPadIn``       ``li_data[1]``
 north  19        1800         ``u_pad_li_data_0``   ``sg13g2_IOPadIn``       ``li_data[0]``
 north  20        1880         ``u_pad_iovdd1``      ``sg13g2_IOPadIOVdd``    ``IOVDD``
-north  21        1960         ``u_pad_iovss1``      ``sg13g2_IOPadIOVss``    ``IOVSS``
-north  22        2040         ``u_pad_lo_data_0``   ``sg13g2_IOPadOut16mA``  ``lo_data[0]``
-north  23        2120         ``u_pad_lo_data_1``   ``sg13g2_IOPadOut16mA``  ``lo_data[1]``
-north  24        2200         ``u_pad_lo_data_2``   ``sg13g2_IOPadOut16mA``  ``lo_data[2]``
-north  25        2280         ``u_pad_lo_data_3``   ``sg13g2_IOPadOut16mA``  ``lo_data[3]``
-north  26        2360         ``u_pad_lo_data_4``   ``sg13g2_IOPadOut16mA``  ``lo_data[4]``
-north  27        2440         ``u_pad_lo_data_5``   ``sg13g2_IOPadOut16mA``  ``lo_data[5]``
-north  28        2520         ``u_pad_lo_clk``      ``sg13g2_IOPadOut16mA``  ``lo_clk``
-north  29        2600         ``u_pad_lo_data_6``   ``sg13g2_IOPadOut16mA``  ``lo_data[6]``
-north  30        2680         ``u_pad_lo_data_7``   ``sg13g2_IOPadOut16mA``  ``lo_data[7]``
-north  31        2760         ``u_pad_lo_data_8``   ``sg13g2_IOPadOut16mA``  ``lo_data[8]``
-north  32        2840         ``u_pad_lo_data_9``   ``sg13g2_IOPadOut16mA``  ``lo_data[9]``
-north  33        2920         ``u_pad_lo_data_10``  ``sg13g2_IOPadOut16mA``  ``lo_data[10]``
-north  34        3000         ``u_pad_lo_data_11``  ``sg13g2_IOPadOut16mA``  ``lo_data[11]``
-north  35        3080         ``u_pad_lo_valid``    ``sg13g2_IOPadOut16mA``  ``lo_valid``
-north  36        3160         ``u_pad_lo_line``     ``sg13g2_IOPadOut16mA``  ``lo_line``
-north  37        3240         ``u_pad_lo_page``     ``sg13g2_IOPadOut16mA``  ``lo_page``
-north  38        3320         ``u_pad_lo_ready``    ``sg13g2_IOPadIn``       ``lo_ready``
-north  39        3400         ``u_pad_iovdd2``      ``sg13g2_IOPadIOVdd``    ``IOVDD``
-north  40        3480         ``u_pad_iovss2``      ``sg13g2_IOPadIOVss``    ``IOVSS``
+north  21        1961         ``u_pad_iovss1``      ``sg13g2_IOPadIOVss``    ``IOVSS``
+north  22        2041         ``u_pad_lo_data_0``   ``sg13g2_IOPadOut16mA``  ``lo_data[0]``
+north  23        2121         ``u_pad_lo_data_1``   ``sg13g2_IOPadOut16mA``  ``lo_data[1]``
+north  24        2201         ``u_pad_lo_data_2``   ``sg13g2_IOPadOut16mA``  ``lo_data[2]``
+north  25        2281         ``u_pad_lo_data_3``   ``sg13g2_IOPadOut16mA``  ``lo_data[3]``
+north  26        2361         ``u_pad_lo_data_4``   ``sg13g2_IOPadOut16mA``  ``lo_data[4]``
+north  27        2441         ``u_pad_lo_data_5``   ``sg13g2_IOPadOut16mA``  ``lo_data[5]``
+north  28        2521         ``u_pad_lo_clk``      ``sg13g2_IOPadOut16mA``  ``lo_clk``
+north  29        2601         ``u_pad_lo_data_6``   ``sg13g2_IOPadOut16mA``  ``lo_data[6]``
+north  30        2681         ``u_pad_lo_data_7``   ``sg13g2_IOPadOut16mA``  ``lo_data[7]``
+north  31        2761         ``u_pad_lo_data_8``   ``sg13g2_IOPadOut16mA``  ``lo_data[8]``
+north  32        2841         ``u_pad_lo_data_9``   ``sg13g2_IOPadOut16mA``  ``lo_data[9]``
+north  33        2921         ``u_pad_lo_data_10``  ``sg13g2_IOPadOut16mA``  ``lo_data[10]``
+north  34        3001         ``u_pad_lo_data_11``  ``sg13g2_IOPadOut16mA``  ``lo_data[11]``
+north  35        3081         ``u_pad_lo_valid``    ``sg13g2_IOPadOut16mA``  ``lo_valid``
+north  36        3161         ``u_pad_lo_line``     ``sg13g2_IOPadOut16mA``  ``lo_line``
+north  37        3241         ``u_pad_lo_page``     ``sg13g2_IOPadOut16mA``  ``lo_page``
+north  38        3321         ``u_pad_lo_ready``    ``sg13g2_IOPadIn``       ``lo_ready``
+north  39        3401         ``u_pad_iovdd2``      ``sg13g2_IOPadIOVdd``    ``IOVDD``
+north  40        3482         ``u_pad_iovss2``      ``sg13g2_IOPadIOVss``    ``IOVSS``
 west   1         380          ``u_pad_iovss3``      ``sg13g2_IOPadIOVss``    ``IOVSS``
 west   2         502          ``u_pad_iovdd3``      ``sg13g2_IOPadIOVdd``    ``IOVDD``
-west   3         624          ``u_pad_rst_n``       ``sg13g2_IOPadIn``       ``rst_n``
-west   4         746          ``u_pad_irq``         ``sg13g2_IOPadOut16mA``  ``irq``
+west   3         623          ``u_pad_rst_n``       ``sg13g2_IOPadIn``       ``rst_n``
+west   4         745          ``u_pad_irq``         ``sg13g2_IOPadOut16mA``  ``irq``
 west   5         867          ``u_pad_vss0``        ``sg13g2_IOPadVss``      ``VSS``
-west   6         989          ``u_pad_vdd0``        ``sg13g2_IOPadVdd``      ``VDD``
-west   7         1111         ``u_pad_spi_miso``    ``sg13g2_IOPadOut16mA``  ``spi_miso``
-west   8         1232         ``u_pad_spi_mosi``    ``sg13g2_IOPadIn``       ``spi_mosi``
-west   9         1354         ``u_pad_spi_cs_n``    ``sg13g2_IOPadIn``       ``spi_cs_n``
-west   10        1476         ``u_pad_spi_sclk``    ``sg13g2_IOPadIn``       ``spi_sclk``
+west   6         988          ``u_pad_vdd0``        ``sg13g2_IOPadVdd``      ``VDD``
+west   7         1110         ``u_pad_spi_miso``    ``sg13g2_IOPadOut16mA``  ``spi_miso``
+west   8         1231         ``u_pad_spi_mosi``    ``sg13g2_IOPadIn``       ``spi_mosi``
+west   9         1353         ``u_pad_spi_cs_n``    ``sg13g2_IOPadIn``       ``spi_cs_n``
+west   10        1475         ``u_pad_spi_sclk``    ``sg13g2_IOPadIn``       ``spi_sclk``
 south  1         520          ``u_pad_vdd1``        ``sg13g2_IOPadVdd``      ``VDD``
 south  2         920          ``u_pad_vss1``        ``sg13g2_IOPadVss``      ``VSS``
 south  3         1320         ``u_pad_test_mode``   ``sg13g2_IOPadIn``       ``test_mode``
 south  4         1720         ``u_pad_core_clk``    ``sg13g2_IOPadIn``       ``core_clk``
-south  5         2120         ``u_pad_scan_en``     ``sg13g2_IOPadIn``       ``scan_en``
-south  6         2520         ``u_pad_bist_done``   ``sg13g2_IOPadOut16mA``  ``bist_done``
-south  7         2920         ``u_pad_vss2``        ``sg13g2_IOPadVss``      ``VSS``
-south  8         3320         ``u_pad_vdd2``        ``sg13g2_IOPadVdd``      ``VDD``
-east   1         472          ``u_pad_vss3``        ``sg13g2_IOPadVss``      ``VSS``
-east   2         776          ``u_pad_vdd3``        ``sg13g2_IOPadVdd``      ``VDD``
-east   3         1080         ``u_pad_iovdd4``      ``sg13g2_IOPadIOVdd``    ``IOVDD``
-east   4         1385         ``u_pad_iovss4``      ``sg13g2_IOPadIOVss``    ``IOVSS``
+south  5         2121         ``u_pad_scan_en``     ``sg13g2_IOPadIn``       ``scan_en``
+south  6         2521         ``u_pad_bist_done``   ``sg13g2_IOPadOut16mA``  ``bist_done``
+south  7         2921         ``u_pad_vss2``        ``sg13g2_IOPadVss``      ``VSS``
+south  8         3321         ``u_pad_vdd2``        ``sg13g2_IOPadVdd``      ``VDD``
+east   1         471          ``u_pad_vss3``        ``sg13g2_IOPadVss``      ``VSS``
+east   2         775          ``u_pad_vdd3``        ``sg13g2_IOPadVdd``      ``VDD``
+east   3         1079         ``u_pad_iovdd4``      ``sg13g2_IOPadIOVdd``    ``IOVDD``
+east   4         1383         ``u_pad_iovss4``      ``sg13g2_IOPadIOVss``    ``IOVSS``
 =====  ========  ===========  ====================  =======================  ===============
 
-Every pad is 80 um wide and 180 um deep. The north pads abut at an 80 um pitch, and the pads of the other edges are spread evenly between the 180 um corner cells. The pad row stands 140 um inside the die edge. The inner 70 um of that margin holds a 70 x 70 um bond pad outside each pad, which carries the pad's port, and the outer 70 um holds the kit's seal ring, which the GDS step adds. A bond pad has the same centre along the edge as its pad, and its centre lies 105 um inside the die edge (105.24 um on the north edge, in R5).
+Every pad is 80 um wide and 180 um deep. The north pads stand at an 80 um pitch, but for a 1 um I/O filler between ``u_pad_iovdd1`` and ``u_pad_iovss1`` and another between ``u_pad_iovdd2`` and ``u_pad_iovss2``, since an IOVdd pad breaks the kit's contact spacing where the next pad abuts it on its right. The pads of the other edges are spread evenly between the 180 um corner cells, with I/O fillers between them. The pad row stands 140 um inside the die edge. The inner 70 um of that margin holds a 70 x 70 um bond pad outside each pad, which carries the pad's port, and the outer 70 um holds the kit's seal ring, which the GDS step adds. A bond pad has the same centre along the edge as its pad, and its centre lies 105 um inside the die edge (105.98 um on the north edge).
 
 The core runs from ``VDD`` at 1.2 V and the pad ring from ``IOVDD`` at 3.3 V. Sign-off reads the kit's libraries at 1.08 V and 3.0 V at 125 C (slow), 1.2 V and 3.3 V at 25 C (typical) and 1.32 V and 3.6 V at -40 C (fast). Each of the four core supply pairs joins the core ring through a 30 um strap of its own, so the pairs share the core current, and the grid is sized for 100 mA from an estimate of 60 mW, doubled. The pad ring's rails join the five ``IOVDD`` and ``IOVSS`` pairs by abutment, and three of those pairs stand beside the 17 outputs of the north edge that switch with the link. Every supply pad must be connected on the board.
 
@@ -466,13 +466,13 @@ The stage was run on release 1.2 and again on release 1.3, each time with revisi
 Metal revisions 1 and 2
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.7 is metal revision 1 of release 1.6's base layers, and release 1.8 is metal revision 2 of the same base layers. Their ``REVISION`` reads 0x0601 and 0x0602 (``BASE_LAYERS`` 6, metal revision 1 or 2), where release 1.6 reads 0x0600, and ``ID`` stays 0xD5C2. Read ``REVISION`` to tell them apart, because ``ID`` is the same on all three. Revision 2 holds everything of revision 1 that this section gives, and changes one pin more (see the last paragraph).
+Release 1.7 is metal revision 1 of release 1.6's base layers, and release 1.8 is metal revision 2 of the same base layers. Their ``REVISION`` reads 0x0601 and 0x0602 (``BASE_LAYERS`` 6, metal revision 1 or 2), where release 1.6 reads 0x0600, and ``ID`` stays 0xD5C2. Release 1.9 is metal revision 2 on base layers of set 7, built from release 1.6's design with the pad ring of section Pads, and reads 0x0702. Read ``REVISION`` to tell them apart, because ``ID`` is the same on all four. Revision 2 holds everything of revision 1 that this section gives, and changes one pin more (see the last paragraph).
 
-Nothing changes at the pins. The pads, their order and positions, the bond pads and the outline are those of release 1.6, and sign-off's frozen check holds the revised chip to them. Every cell, fill and decap stays in its place, and the change is drawn in metal with spare cells. The timing views do change, because the new wires load the nets that they join and bit 0 of the register file's answer register has one more gate before it. Take the hand-off views of each revision from its own build, not those of release 1.6.
+Nothing changes at the pins. The pads, their order and positions, the bond pads and the outline are those of the base layers, release 1.6's for releases 1.7 and 1.8 and set 7's for release 1.9, and sign-off's frozen check holds the revised chip to them. Every cell, fill and decap stays in its place, and the change is drawn in metal with spare cells. The timing views do change, because the new wires load the nets that they join and bit 0 of the register file's answer register has one more gate before it. Take the hand-off views of each revision from its own build, not those of release 1.6.
 
 In the registers, revision 1 adds ``SATURATION`` at 0x07. Its bit 0 (``ANY``) is set when a bin of an analysis pass saturates and cleared when an ANALYSIS command is accepted, as the interface description gives in its sections Registers and Analysis pass. On release 1.6 and every earlier release 0x07 is undefined and reads 0. Every other register reads and behaves as in release 1.6.
 
-The flag's register is one of the spare scan flip-flops. The change stage clocks it from the core clock at a leaf that no clock gate stops, resets it from the core reset and stitches it into the chain of its nearest scan flip-flop, just ahead of that flop. In release 1.7 that is chain 5, which grows from 914 to 915 flops, with the flag (``spare_g14_sdfrbpq_1_0``) just ahead of ``u_core.u_strip_ram2.din_q[1]``, and the other seven chains are unchanged. ``build/deskew_eco/scan_chains.txt`` gives the order of every chain of the revised chip, from which its test patterns must be made.
+The flag's register is one of the spare scan flip-flops. The change stage clocks it from the core clock at a leaf that no clock gate stops, resets it from the core reset and stitches it into the chain of its nearest scan flip-flop, just ahead of that flop. In release 1.7 that is chain 5, which grows from 914 to 915 flops, with the flag (``spare_g14_sdfrbpq_1_0``) just ahead of ``u_core.u_strip_ram2.din_q[1]``, and the other seven chains are unchanged. In release 1.9 it is chain 6, which grows from 918 to 919 flops, with the flag (``spare_g12_sdfrbpq_1_0``) just ahead of ``u_core.u_regfile.tan[231]``. ``build/deskew_eco/scan_chains.txt`` gives the order of every chain of the revised chip, from which its test patterns must be made.
 
 BIST is unchanged: the same memories in the same sessions, and the same lengths, 10,260 rising edges from the pins and 10,257 periods from ``COMMAND.BIST``.
 

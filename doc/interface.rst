@@ -376,11 +376,11 @@ The run takes a fixed number of cycles. Started from the pins, BIST starts at th
 Revision
 --------
 
-``ID`` names the chip and its ``TAPS`` and never changes. You tell the parts apart by ``REVISION``, whose bits 15:8 (``BASE_LAYERS``) give the number of the set of base layers and bits 7:0 the metal revision of the layout. A change of metal and via masks alone leaves ``BASE_LAYERS`` as it is and counts the metal revision up by one. A new set of base layers takes the next ``BASE_LAYERS`` value and starts the metal revision again at 0. Writes to ``REVISION`` are ignored.
+``ID`` names the chip and its ``TAPS`` and never changes. You tell the parts apart by ``REVISION``, whose bits 15:8 (``BASE_LAYERS``) give the number of the set of base layers and bits 7:0 the metal revision of the layout. A change of metal and via masks alone leaves ``BASE_LAYERS`` as it is and counts the metal revision up by one. A new set of base layers takes the next ``BASE_LAYERS`` value. Built from a new design, it starts the metal revision again at 0. Built from the design of the set before it, its metal revision 0 is that design, and a metal revision drawn on it keeps the number of the change that it carries, so that the same metal revision does the same on both sets. Writes to ``REVISION`` are ignored.
 
-Up to release 1.6 every release had its own set of base layers, numbered from 0 at release 1.0, so release 1.5 reads ``BASE_LAYERS`` 5 and release 1.6, whose repair after routing adds cells, reads 6. Release 1.7 is metal revision 1 of release 1.6's base layers. It keeps ``BASE_LAYERS`` 6 and reads ``REVISION`` 0x0601, where release 1.6 reads 0x0600. Release 1.8 is metal revision 2 of the same base layers and reads 0x0602. Releases 1.0 and 1.1 have no ``REVISION`` register and read 0 at address 0x06, as at any undefined address. Releases 1.2 to 1.4 give the metal revision alone and read 0 in bits 15:8. The registers therefore do not tell releases 1.0 to 1.4 apart.
+Up to release 1.6 every release had its own set of base layers, numbered from 0 at release 1.0, so release 1.5 reads ``BASE_LAYERS`` 5 and release 1.6, whose repair after routing adds cells, reads 6. Release 1.7 is metal revision 1 of release 1.6's base layers. It keeps ``BASE_LAYERS`` 6 and reads ``REVISION`` 0x0601, where release 1.6 reads 0x0600. Release 1.8 is metal revision 2 of the same base layers and reads 0x0602. Release 1.9 is metal revision 2 of set 7, which is built from the design of set 6 with a new pad ring, and reads 0x0702. It behaves at the pins and in the registers as release 1.8 does, but for ``REVISION``. Releases 1.0 and 1.1 have no ``REVISION`` register and read 0 at address 0x06, as at any undefined address. Releases 1.2 to 1.4 give the metal revision alone and read 0 in bits 15:8. The registers therefore do not tell releases 1.0 to 1.4 apart.
 
-Release 1.7 adds ``SATURATION`` at address 0x07. On every earlier release, release 1.6 at metal revision 0 included, 0x07 is undefined and reads 0, so a 0 there does not show that no bin saturated. Read ``REVISION`` first, and use ``SATURATION`` only on a part that reads ``BASE_LAYERS`` 6 with a metal revision of 1 or more. Apart from ``REVISION`` and ``SATURATION``, release 1.7 behaves at the pins and in the registers as release 1.6 does.
+Release 1.7 adds ``SATURATION`` at address 0x07. On every earlier release, release 1.6 at metal revision 0 included, 0x07 is undefined and reads 0, so a 0 there does not show that no bin saturated. Read ``REVISION`` first, and use ``SATURATION`` only on a part that reads ``BASE_LAYERS`` 6 or 7 with a metal revision of 1 or more. Apart from ``REVISION`` and ``SATURATION``, release 1.7 behaves at the pins and in the registers as release 1.6 does.
 
 Release 1.8 holds ``li_ready`` low from the moment any reset of the input FIFO is asserted, as `Resets`_ gives. Up to release 1.7, ``li_ready`` falls only at the next rising edge of ``li_clk``. A core reset while ``li_clk`` is stopped then leaves ``li_ready`` at its level from before the stop, and the pixel that the SoC sends on that level after the restart is lost without ``LINK_OVERRUN``. On those releases, keep ``li_clk`` running through a core reset until ``li_ready`` is high again.
 
@@ -417,6 +417,9 @@ Release 1.8 holds ``li_ready`` low from the moment any reset of the input FIFO i
    * - 1.8
      - 0xD5C2
      - 0x0602
+   * - 1.9
+     - 0xD5C2
+     - 0x0702
 
 You find the length of a BIST run from ``BASE_LAYERS``, counted in rising edges of ``core_clk`` as in `Memory BIST`_:
 
@@ -436,7 +439,11 @@ You find the length of a BIST run from ``BASE_LAYERS``, counted in rising edges 
      - 10,260
      - 10,257
    * - 6
-     - 1.6, 1.7
+     - 1.6, 1.7, 1.8
+     - 10,260
+     - 10,257
+   * - 7
+     - 1.9
      - 10,260
      - 10,257
 

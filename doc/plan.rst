@@ -373,17 +373,17 @@ Floorplan
 
 The figures in this section and the two that follow come from two runs of the layout flow with one thread. Neither run is routed, so wires are estimated from the placement. The placed run is the flow from synthesis to detailed placement at commit ec3870d, with ``TAPS`` = 2. The clock-tree run takes the same design on through the power grid and clock-tree stages that followed that commit (``flow/pdn.tcl`` and ``flow/cts.tcl``). Both runs give the same floorplan, placement and chains.
 
-The 40 north pads set the width of the die. Each pad is 80 um wide and 180 um deep, each corner cell is 180 um wide, and the pad row stands 140 um inside the die edge, 70 um for the bond pad and 70 um for the seal ring::
+The 40 north pads set the width of the die. Each pad is 80 um wide and 180 um deep, each corner cell is 180 um wide, and the pad row stands 140 um inside the die edge, 70 um for the bond pad and 70 um for the seal ring. An IOVdd pad breaks the kit's contact spacing (Cnt.b) where the next pad abuts it on its right, so a 1 um I/O filler (``sg13g2_Filler200``) stands between ``u_pad_iovdd1`` and ``u_pad_iovss1`` and between ``u_pad_iovdd2`` and ``u_pad_iovss2`` (``pads_apart`` in ``flow/settings.tcl``). The other edges have room for fillers between all their pads::
 
-   die width  = 40 x 80 + 2 x 180 + 2 x (70 + 70) = 3200 + 360 + 280 = 3840 um
+   die width  = 40 x 80 + 2 x 1 + 2 x 180 + 2 x (70 + 70) = 3200 + 2 + 360 + 280 = 3842 um
 
-The core starts 360 um inside each die edge, which is the 140 um offset, the 180 um pad depth and a 40 um gap for the core ring. Its height gives a starting utilization of 52% over the standard cells and the nine macros (1,246,129 um2), rounded up to whole rows of 3.78 um. At ``TAPS`` = 2 synthesis gives 32,778 cells of 591,393 um2::
+The core starts 360 um inside the west and south die edges, which is the 140 um offset, the 180 um pad depth and a 40 um gap for the core ring, and keeps its width of 3120 um from the die of 3840 um that the north pads gave up to release 1.8, so it stands 362 um inside the east edge. Its height gives a starting utilization of 52% over the standard cells and the nine macros (1,246,129 um2), rounded up to whole rows of 3.78 um. At ``TAPS`` = 2 synthesis gives 32,778 cells of 591,393 um2::
 
    core width  = 3840 - 2 x 360 = 3120 um
    core height = (591,393 + 1,246,129) / (0.52 x 3120) = 1132.6 um, so 300 rows = 1134.00 um
-   die height  = 362.88 + 1134.00 + 360 = 1856.88 um, so 1857.24 um on the 0.42 um track grid
+   die height  = 362.88 + 1134.00 + 360 = 1856.88 um, so 1855.98 um on the 0.42 um track grid
 
-The core's lower edge is 360 um rounded up to a whole row, 362.88 um. The die height therefore follows ``TAPS``:
+The core's lower edge is 360 um rounded up to a whole row, 362.88 um. The die height is rounded down to the track grid, since 3842 x 1857.24 um would exceed the specification's bound on the die area (7,132,000 um2), so the north pad row stands 38.12 um above the core in place of 40. The die is 7,130,675 um2. Up to release 1.8 the north pads abutted, and the die was 3840 x 1857.24 um. The die height follows ``TAPS``; the table gives the figures of the runs at the RTL freeze, with that die:
 
 .. list-table::
    :header-rows: 1
@@ -668,9 +668,9 @@ The stage fails on a cell that moved or went against these rules, on an antenna 
 Metal revision flow
 -------------------
 
-Release 1.7 is metal revision 1 of release 1.6's base layers (section Engineering changes), and release 1.8 is metal revision 2 of the same base layers. The RTL describes revision 2. Every line that revisions 1 and 2 add lies under ```ifndef DESKEW_REVISION_0`` or its ```ifdef`` pair, and with that define the RTL is release 1.6's design, revision 0. The flow reaches the revised chip in three steps: the base build, the patch and the revised build.
+Release 1.7 is metal revision 1 of release 1.6's base layers (section Engineering changes), and release 1.8 is metal revision 2 of the same base layers. Release 1.9 is metal revision 2 of base layers of set 7, built from the same design with the pad ring of section Floorplan. The RTL describes revision 2. Every line that revisions 1 and 2 add lies under ```ifndef DESKEW_REVISION_0`` or its ```ifdef`` pair, and with that define the RTL is release 1.6's design, revision 0. The flow reaches the revised chip in three steps: the base build, the patch and the revised build.
 
-The base build. The layout flow synthesizes the RTL with ``DESKEW_REVISION_0``, which the Makefile sets by default (``RTL_DEFINES``). That synthesis gives release 1.6's netlist byte for byte, and from it the flow builds release 1.6's layout in ``build/deskew``, through the repair stage and the GDS.
+The base build. The layout flow synthesizes the RTL with ``DESKEW_REVISION_0``, which the Makefile sets by default (``RTL_DEFINES``). That synthesis gives release 1.6's design with ``BASE_LAYERS`` 7, and from it the flow builds the base layers of set 7 in ``build/deskew``, through the repair stage and the GDS.
 
 The patch. The change stage (``make eco``, or ``make revised``, which builds the base first) works in ``build/deskew_eco``. It synthesizes revision 2 without the define. That netlist is never laid out: it is the reference for sign-off's equivalence, and it shows which clock and reset branches the flag's register and ``li_ready`` sit on. The stage then maps the flag's module (``saturation_flag``) and the OR into bit 0 of the register file's answer register (``eco/saturation_patch.sv``) onto the spare cell types alone: ``inv_2``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``a22oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, the delay cell ``dlygate4sd3_1`` and a flip-flop with reset, for which the spare scan flip-flop ``sdfrbpq_1`` stands. The change script (``eco/saturation_flag.tcl``) stops on a cell of any other type, on a constant at a pin, since no spare input can take one, and on more than one register.
 
@@ -678,12 +678,12 @@ The script draws the mapped netlist into the base's spares. Each input of the pa
 
 The revised build. ``build/deskew_eco`` holds the revised chip's routed database, netlist, DEF, parasitics and GDS, merged, sealed and filled as for the base, with the revision 2 synthesis beside them.
 
-Sign-off runs on the revised chip. Its ``frozen`` check compares the revised layout with the base layout and keeps ``base_layers`` (the same cells in the same places, fill and decap included), ``pins``, ``pin_order`` and ``outline``. ``equiv`` compares the revised netlist with the revision 2 synthesis, and ``rtl`` compares it with the revision 2 RTL. Every check of the project runs on the revised layout, the frozen-layer comparison of the two GDS files and the testbench on the revised netlist with ``+revision=2`` among them. The rebuilt base is compared with release 1.6's final layout byte for byte, so the layers that the revision leaves are shown to be release 1.6's own.
+Sign-off runs on the revised chip. Its ``frozen`` check compares the revised layout with the base layout and keeps ``base_layers`` (the same cells in the same places, fill and decap included), ``pins``, ``pin_order`` and ``outline``. ``equiv`` compares the revised netlist with the revision 2 synthesis, and ``rtl`` compares it with the revision 2 RTL. Every check of the project runs on the revised layout, the frozen-layer comparison of the two GDS files and the testbench on the revised netlist with ``+revision=2`` among them. The rebuilt base is compared byte for byte with the final layout of release 1.9's base build, recorded by ``make record-base-release``, so the layers that the revision leaves are shown to be those of set 7.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 236c561. It is unchanged since commit 3f09dc0, after which the bench, the whole sign-off and the layout of the first full sign-off ran on it. The freeze gives a die of 3840 x 1857.24 um (7,131,802 um2) and a core of 3120 x 1134.00 um (3,538,080 um2) from 52% starting utilization. A later change to the RTL needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 236c561. It is unchanged since commit 3f09dc0, after which the bench, the whole sign-off and the layout of the first full sign-off ran on it. The freeze gives a die of 3840 x 1857.24 um (7,131,802 um2) and a core of 3120 x 1134.00 um (3,538,080 um2) from 52% starting utilization. Release 1.9 keeps the core and changes the die to 3842 x 1855.98 um (7,130,675 um2) for the fillers in the north pad row (section Floorplan). A later change to the RTL needs a reason from a report, a review or a failing test.
 
 One change followed, at commit 20b2c56. The review of the first full pass (C-3 in the design review) found a BIST escape that the mutant check had shown: each collar qualified its compare with its own registered read enable, so a read that never reached the macro skipped its check. The collars now compare on the sequencer's read schedule. The change adds three flops to each collar and leaves the datapath as it was, and the outline stays frozen. The floorplan stage takes the die and core above as fixed values and reports the starting utilization, which the floorplan check holds to 52% within one point (51.95% with the changed RTL).
 
@@ -776,7 +776,7 @@ Every input of a spare is tied low through a tie cell, at most 8 inputs on each 
 Revision register
 ~~~~~~~~~~~~~~~~~
 
-``REVISION`` (0x06, read-only) gives the metal revision in bits 7:0, 0 in release 1.2. From release 1.5 its bits 15:8 (``BASE_LAYERS``) give the number of the set of base layers, 5 in release 1.5 and 6 in release 1.6, as a constant of the ``revision`` module (``BASE_LAYERS``) that synthesis folds into the read multiplexer, so it lies in the base layers and a metal-only change leaves it. The interface description lists what each release reads, and ``make check`` fails unless the RTL's value is that of the newest release listed and differs from every earlier one. Each bit comes from a ``revision_tie`` wrapper, one file like the clock gate's, which places a tie-high cell (``sg13g2_tiehi``) and a tie-low cell (``sg13g2_tielo``) and drives the bit from one of them. Synthesis keeps both cells, and the layout keeps both with the bit's net (``set_dont_touch``), because repair otherwise merges ties that drive the same value. The unused tie has no net, so the spare cell stage puts it beside the used one, and the floorplan check holds each pair within 10 um with exactly one tie driving the bit's net into the register file's read multiplexer. A revision moves the net from one tie's output to the other's. The new wire runs on Metal2 to Metal5 with vias from ``Via1``, and the metal fill around it is drawn again, so the change touches the metal and via masks only and leaves the other tie's output open. The bits have no flops, so the value holds from power-up and is the same in every mode. ``ID`` keeps its value. The RTL of a revision is the base RTL with the revision's fix, if it has one, and the constant ``REVISION`` of the ``revision`` module raised, and the changed layout is proved equal to it. A revision that only counts up the register changes that constant alone. The testbench takes the expected metal revision from its ``+revision`` argument, 0 by default, and ``BASE_LAYERS`` from ``+base_layers``, 6 by default, so the same bench checks a revision's netlist.
+``REVISION`` (0x06, read-only) gives the metal revision in bits 7:0, 0 in release 1.2. From release 1.5 its bits 15:8 (``BASE_LAYERS``) give the number of the set of base layers, 5 in release 1.5, 6 in releases 1.6 to 1.8 and 7 in release 1.9, as a constant of the ``revision`` module (``BASE_LAYERS``) that synthesis folds into the read multiplexer, so it lies in the base layers and a metal-only change leaves it. The interface description lists what each release reads, and ``make check`` fails unless the RTL's value is that of the newest release listed and differs from every earlier one. Each bit comes from a ``revision_tie`` wrapper, one file like the clock gate's, which places a tie-high cell (``sg13g2_tiehi``) and a tie-low cell (``sg13g2_tielo``) and drives the bit from one of them. Synthesis keeps both cells, and the layout keeps both with the bit's net (``set_dont_touch``), because repair otherwise merges ties that drive the same value. The unused tie has no net, so the spare cell stage puts it beside the used one, and the floorplan check holds each pair within 10 um with exactly one tie driving the bit's net into the register file's read multiplexer. A revision moves the net from one tie's output to the other's. The new wire runs on Metal2 to Metal5 with vias from ``Via1``, and the metal fill around it is drawn again, so the change touches the metal and via masks only and leaves the other tie's output open. The bits have no flops, so the value holds from power-up and is the same in every mode. ``ID`` keeps its value. The RTL of a revision is the base RTL with the revision's fix, if it has one, and the constant ``REVISION`` of the ``revision`` module raised, and the changed layout is proved equal to it. A revision that only counts up the register changes that constant alone. The testbench takes the expected metal revision from its ``+revision`` argument, 0 by default, and ``BASE_LAYERS`` from ``+base_layers``, 7 by default, so the same bench checks a revision's netlist.
 
 The change stage
 ~~~~~~~~~~~~~~~~

@@ -85,6 +85,62 @@ if {$branch_index == 0} {
   error "no capture flop matches $cts_capture_flops"
 }
 
+# Hang the link output muxes' selects on a branch of their own
+# Each link output, lo_clk included, changes when its mux select follows li_clk, so the skew between the selects
+# takes from the output window. On the leaves of a tree balanced for all the link flops they can lie 0.2 ns apart
+# at the slow corner. A root beside the link clock mux drives a buffer at the selects' middle, and that buffer
+# drives leaves of a few selects in a row. The branch is shorter than the tree, which moves lo_clk and the data
+# together and takes the selects earlier against the output registers on the tree, on the side of the mux's clock
+# gating check that is short.
+set select_pins {}
+foreach inst [[block] getInsts] {
+  if {[string match $cts_select_muxes [$inst getName]]} {
+    lappend select_pins [$inst findITerm S]
+  }
+}
+if {[llength $select_pins] != $cts_select_count} {
+  error "[llength $select_pins] mux selects match $cts_select_muxes, not $cts_select_count"
+}
+set select_nets [lsort -unique [lmap iterm $select_pins {[$iterm getNet] getName}]]
+if {[llength $select_nets] != 1} {
+  error "the link output mux selects lie on [llength $select_nets] nets: $select_nets"
+}
+set trunk [[[[block] findNet [lindex $select_nets 0]] getFirstOutput] getInst]
+set source_net [[$trunk findITerm A] getNet]
+if {$source_net ni $kept_nets} {
+  error "the link output mux selects hang behind [$trunk getName], which no link clock mux drives"
+}
+set ordered [lsort -integer -command {apply {{a b} {expr {[lindex [center [$a getInst]] 0] - [lindex [center [$b getInst]] 0]}}}} \
+  $select_pins]
+set middle [odb::dbInst_create [block] [$db findMaster $cts_select_root] link_select_middle_buffer]
+set middle_net [odb::dbNet_create [block] link_select_middle]
+$middle_net setSigType CLOCK
+[$middle findITerm X] connect $middle_net
+set root [odb::dbInst_create [block] [$db findMaster $cts_select_root] link_select_buffer]
+set root_net [odb::dbNet_create [block] link_select]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $source_net
+[$root findITerm X] connect $root_net
+[$middle findITerm A] connect $root_net
+place_at $root {*}[center [[$source_net getFirstOutput] getInst]]
+lappend kept_nets $root_net $middle_net
+set leaf_x {}
+set leaf_y {}
+set leaves 0
+for {set start 0} {$start < [llength $ordered]} {incr start $cts_select_leaf_size} {
+  set group [lrange $ordered $start [expr {$start + $cts_select_leaf_size - 1}]]
+  lassign [buffer_pins $group [$db findMaster $cts_select_leaf] "link_select_$leaves"] leaf leaf_net
+  [$leaf findITerm A] connect $middle_net
+  lappend kept_nets $leaf_net
+  lassign [center $leaf] x y
+  lappend leaf_x $x
+  lappend leaf_y $y
+  incr leaves
+}
+place_at $middle [expr {round([mean $leaf_x])}] [expr {round([mean $leaf_y])}]
+puts "Select branch: [llength $select_pins] link output mux selects from [[[$source_net getFirstOutput] getInst] getName],\
+  $leaves leaves"
+
 # Keep the link clock pad's own short nets, up to the muxes, unbuffered
 set pad_net [[[[block] findInst $cts_link_clock_pad] findITerm p2c] getNet]
 lappend kept_nets $pad_net

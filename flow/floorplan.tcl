@@ -23,13 +23,21 @@ foreach inst [[block] getInsts] {
 puts [format "Standard cells: %d, %.0f um2" $cell_count $cell_area]
 puts [format "Macros: %.0f um2" $macro_area]
 
-# Check the frozen die width against the north pads
+# Check the die width against the north pads and the fillers kept between them
 set db [ord::get_db]
 set pad_length 0.0
+set north {}
 foreach pad [read_pad_list] {
   lassign $pad edge instance cell
   if {$edge eq "north"} {
     set pad_length [expr {$pad_length + [microns [[$db findMaster $cell] getWidth]]}]
+    lappend north $instance
+  }
+}
+set spacer [microns [[$db findMaster $pads_spacer] getWidth]]
+foreach {left right} $pads_apart {
+  if {$left in $north} {
+    set pad_length [expr {$pad_length + $spacer}]
   }
 }
 set corner [microns [[$db findMaster $pads_corner] getWidth]]
@@ -37,7 +45,7 @@ set ring_offset [expr {$floorplan_bond_pad + $floorplan_seal_ring}]
 set pad_width [expr {$pad_length + 2 * $corner + 2 * $ring_offset}]
 lassign $floorplan_die die_width die_height
 if {abs($pad_width - $die_width) > 1e-3} {
-  error "the north pads need a die $pad_width um wide, not the frozen $die_width um"
+  error "the north pads need a die $pad_width um wide, not the $die_width um of the settings"
 }
 
 # Take the outline frozen with the RTL

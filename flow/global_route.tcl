@@ -26,7 +26,7 @@ report_corners "Global routes"
 global_route -start_incremental
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin
-repair_design_free -slew_margin $grt_slew_margin
+repair_design_free -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 detailed_placement -max_displacement $detail_max_displacement
 global_route -end_incremental
 check_placement -verbose

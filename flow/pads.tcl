@@ -39,6 +39,24 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Keep each pair of pads that may not abut next to each other on one edge, the narrowest filler apart
+set spacer [microns [[$db findMaster $pads_spacer] getWidth]]
+set spaced {}
+foreach {left right} $pads_apart {
+  set found 0
+  foreach {edge row} $edges {
+    set names [lmap inst [dict get $by_edge $edge] {$inst getName}]
+    set index [lsearch -exact $names $left]
+    if {$index >= 0 && [lindex $names [expr {$index + 1}]] eq $right} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    error "pads $left and $right, kept apart, are not next to each other on one edge of the pad list"
+  }
+  dict set spaced $left $spacer
+}
+
 # Spread each edge's pads evenly between the corners, in the order of the list
 set die [[block] getDieArea]
 set corner [microns [[$db findMaster $pads_corner] getWidth]]
@@ -54,6 +72,9 @@ foreach {edge row} $edges {
   set used 0.0
   foreach inst $pads {
     set used [expr {$used + [microns [[$inst getMaster] getWidth]]}]
+    if {[dict exists $spaced [$inst getName]]} {
+      set used [expr {$used + $spacer}]
+    }
   }
   set gap [expr {($span - $used) / [llength $pads]}]
   if {$gap < 0} {
@@ -64,6 +85,9 @@ foreach {edge row} $edges {
     set width [microns [[$inst getMaster] getWidth]]
     place_pad -row $row -location [expr {floor($position)}] [$inst getName]
     set position [expr {$position + $width + $gap}]
+    if {[dict exists $spaced [$inst getName]]} {
+      set position [expr {$position + $spacer}]
+    }
   }
 }
 
@@ -75,6 +99,18 @@ foreach {edge row} $edges {
 connect_by_abutment
 remove_io_rows
 global_connect
+
+# Check that each pair kept apart has the filler's width between its pads
+foreach {left right} $pads_apart {
+  set one [[[block] findInst $left] getBBox]
+  set two [[[block] findInst $right] getBBox]
+  set apart [microns [expr {max([$two xMin] - [$one xMax], [$one xMin] - [$two xMax], [$two yMin] - [$one yMax], \
+    [$one yMin] - [$two yMax])}]]
+  if {$apart < $spacer - 1e-3} {
+    error [format "pads %s and %s are %.3f um apart, not the %.3f um of %s" $left $right $apart $spacer $pads_spacer]
+  }
+  puts [format "Pads %s and %s: %.2f um apart" $left $right $apart]
+}
 
 # Put a bond pad outside each pad, with the chip's port on it
 read_lef $::env(FLOW_HOME)/$pads_bond_lef

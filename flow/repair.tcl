@@ -109,6 +109,60 @@ set window_cells [center_forward_clock $cts_forward_delays $cts_forward_trims $c
 repair_timing -setup -setup_margin [expr {$flow_setup_target + $repair_setup_margin}] -skip_cell_moves \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_placing_again
 
+# Size up each driver that breaks its slew, capacitance or fanout limit on the routed parasitics, with the scan
+# enable free
+# A net can read under its limit on the global routes and over it on the detailed ones: a scan enable buffer
+# drove 0.31 pF against its 0.30 pF limit after routing. The timer's own design repair moves cells, fill
+# included, so the next size of the same cell takes the net here, and the placement below puts it.
+proc size_up_violators {} {
+  global scan_enable_pad flow_dont_use
+  set net [[[[block] findInst $scan_enable_pad] findITerm pad] getNet]
+  set port [get_ports [[lindex [$net getBTerms] 0] getName]]
+  unset_case_analysis $port
+  with_output_to_variable rules {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set_case_analysis 0 $port
+  set drivers {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*VIOLATED} $rules] {
+    set inst [[block] findInst [file dirname $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isPad]} {
+      continue
+    }
+    set iterm [$inst findITerm [file tail $pin]]
+    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+      set inst [[[$iterm getNet] getFirstOutput] getInst]
+    }
+    dict set drivers [$inst getName] $inst
+  }
+  set sized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    set larger {}
+    if {![$inst isDoNotTouch] && [regexp {^(.*_)([0-9]+)$} $master -> base drive]} {
+      foreach size {2 4 8 16} {
+        set banned [expr {[[ord::get_db] findMaster $base$size] eq "NULL"}]
+        foreach pattern $flow_dont_use {
+          if {[string match $pattern $base$size]} {
+            set banned 1
+          }
+        }
+        if {$size > $drive && !$banned} {
+          set larger $base$size
+          break
+        }
+      }
+    }
+    if {$larger eq ""} {
+      puts "Limit broken behind $name ($master), which has no larger size to take"
+      continue
+    }
+    replace_cell $name $larger
+    puts "Sized up $name from $master to $larger"
+    incr sized
+  }
+  puts "Drivers sized up for their limits: $sized"
+}
+size_up_violators
+
 # Pad each endpoint under the hold target, or within the selection over it, with the smallest delay cell that lifts
 # it past the target and margin without taking its setup under the target
 # The timer's own hold repair, on parasitics read from extraction, went on to pad 1,573 paths that met the target.

@@ -35,9 +35,10 @@ set flow_hold_target 0.059
 set flow_dont_use {sg13g2_IOPad* sg13g2_sdfbbp_* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # Floorplan
-# The outline is frozen with the RTL: the die width comes from the north pads, and the core height gave 52%
-# starting utilization with the frozen netlist (see the plan, section Floorplan).
-set floorplan_die {3840.00 1857.24}
+# The die width comes from the north pads and the fillers kept between them, and the core height gave 52%
+# starting utilization with the frozen netlist (see the plan, section Floorplan). The die height keeps the die
+# area within the specification's bound.
+set floorplan_die {3842.00 1855.98}
 set floorplan_core {360.00 362.88 3480.00 1496.88}
 set floorplan_utilization 0.52
 set floorplan_bond_pad 70
@@ -51,6 +52,10 @@ set pads_corner sg13g2_Corner
 set pads_bond_master bondpad_70x70
 set pads_bond_lef platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 set pads_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+# Pairs of pads, left then right along their edge, that break the kit's contact and via spacing where they abut:
+# an IOVdd pad against the next pad on its right. The narrowest filler goes between them.
+set pads_apart {u_pad_iovdd1 u_pad_iovss1 u_pad_iovdd2 u_pad_iovss2}
+set pads_spacer sg13g2_Filler200
 
 # Macros
 set macros_link_band 60
@@ -152,6 +157,12 @@ set cts_capture_root sg13g2_buf_8
 set cts_capture_leaf sg13g2_buf_4
 set cts_link_clock_pad u_pad_li_clk
 set cts_capture_inverter {sg13g2_inv_2 Y}
+# Give the link output muxes' selects, the forwarded clock's among them, a branch of their own, 4 selects a leaf
+set cts_select_muxes {u_core.u_link_tx.*_mux.u_mux}
+set cts_select_count 16
+set cts_select_root sg13g2_buf_16
+set cts_select_leaf sg13g2_buf_4
+set cts_select_leaf_size 4
 set cts_forward_pin {u_core.u_lo_clk_mux.u_mux A0}
 set cts_forward_delay sg13g2_dlygate4sd2_1
 # Sizes of the forwarded clock's delay cell, and the cells that may stand behind it, to centre the output window
@@ -173,6 +184,9 @@ set grt_hold_margin 0.05
 # multiplexer left at its limit (2.51 ns) on the global routes read 3.18 ns at sign-off, which extracts
 # the detailed routes with 12% more capacitance at the slow corner.
 set grt_slew_margin 30
+# Capacitance repair aims under each driver's limit by this share, in percent, for the same reason: two scan
+# enable buffers left under their 0.30 pF limit on the global routes read 0.32 and 0.34 pF on the detailed routes.
+set grt_cap_margin 20
 # Every cell pin of the kit's slow timing view has this slew limit, in ns
 set grt_slew_limit 2.507
 set grt_slew_buffer sg13g2_buf_4

@@ -13,8 +13,9 @@ module revision (
   localparam logic [7:0] REVISION = 8'h02;
 `endif
 
-  // Change with a new set of base layers, and set REVISION back to 0
-  localparam logic [7:0] BASE_LAYERS = 8'h06;
+  // Change with a new set of base layers. Set 7 is built from the design of set 6 with a new pad ring, so the
+  // metal revisions drawn on it keep their numbers; a set built from a new design sets REVISION back to 0.
+  localparam logic [7:0] BASE_LAYERS = 8'h07;
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_bit
     revision_tie #(

@@ -384,4 +384,4 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 779,650
      - signoff_r33.rst
 
-Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4. droop_changes.rst also holds the estimates of the release 1.5 changes on the R15 layout, droop_r22_r27.rst compares the droop estimates of the release runs R22 and R27, and release16_layout.sha256 holds the sums of R27's final layout database, DEF, netlist and parasitics, written by sha256sum in its build folder, against which make signoff holds the base build.
+Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4. droop_changes.rst also holds the estimates of the release 1.5 changes on the R15 layout, droop_r22_r27.rst compares the droop estimates of the release runs R22 and R27, and release19_layout.sha256 and release19_gds.sha256 hold the sums of the final layout database, DEF, netlist and parasitics of release 1.9's base build and the digest of its GDS without dates, written by make record-base-release, against which make signoff holds the base build.

@@ -102,7 +102,7 @@ module deskew_tb;
 `else
   int    revision = 2;
 `endif
-  int    base_layers = 6;
+  int    base_layers = 7;
 
   // Case files
   logic [23:0] regs_entries [ENTRIES];

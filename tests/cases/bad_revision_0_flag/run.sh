@@ -5,7 +5,7 @@ work=${WORK:-build/checks/bad_revision_0_flag}
 rm -rf "$work/rtl"
 mkdir -p "$work/rtl"
 
-# Copy the RTL and keep the flag at revision 0, with REVISION still reading 0x0600
+# Copy the RTL and keep the flag at revision 0, with REVISION still reading 0x0700
 for file in rtl/*.sv; do
   if [ "$file" = rtl/revision.sv ]; then
     cp "$file" "$work/rtl/"
