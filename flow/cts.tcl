@@ -37,6 +37,21 @@ proc buffer_pins {pins master name} {
   return [list $buffer $net]
 }
 
+# Order clock pins from west to east and hang each run of a few of them on a leaf buffer of its own under a net
+# Returns each leaf buffer with its net.
+proc hang_leaves {pins size master prefix parent} {
+  set ordered [lsort -integer -command {apply {{a b} {expr {[lindex [center [$a getInst]] 0] - [lindex [center [$b getInst]] 0]}}}} \
+    $pins]
+  set leaves {}
+  for {set start 0} {$start < [llength $ordered]} {incr start $size} {
+    set group [lrange $ordered $start [expr {$start + $size - 1}]]
+    lassign [buffer_pins $group $master "${prefix}_[expr {[llength $leaves] / 2}]"] leaf net
+    [$leaf findITerm A] connect $parent
+    lappend leaves $leaf $net
+  }
+  return $leaves
+}
+
 # Hang the input link's capture flops on short branches of their own
 # The input pads pass a falling edge of li_clk about 1 ns later than a rising one, so the falling-edge capture
 # holds only behind a short tree (DR-9). Behind each link clock mux one buffer feeds leaves of four capture
@@ -61,7 +76,6 @@ foreach net [[block] getNets] {
   place_at $trunk {*}[center $driver]
   set_dont_touch [get_cells [$trunk getName]]
 
-  set ordered [lsort -integer -command {apply {{a b} {expr {[lindex [center [$a getInst]] 0] - [lindex [center [$b getInst]] 0]}}}} $pins]
   set root [odb::dbInst_create [block] [$db findMaster $cts_capture_root] "capture_clock_${branch_index}_buffer"]
   set root_net [odb::dbNet_create [block] "capture_clock_$branch_index"]
   $root_net setSigType CLOCK
@@ -70,10 +84,8 @@ foreach net [[block] getNets] {
   place_at $root {*}[center $driver]
   lappend kept_nets $net $root_net
   set leaves 0
-  for {set start 0} {$start < [llength $ordered]} {incr start $cts_capture_leaf_size} {
-    set group [lrange $ordered $start [expr {$start + $cts_capture_leaf_size - 1}]]
-    lassign [buffer_pins $group [$db findMaster $cts_capture_leaf] "capture_clock_${branch_index}_$leaves"] leaf leaf_net
-    [$leaf findITerm A] connect $root_net
+  foreach {leaf leaf_net} [hang_leaves $pins $cts_capture_leaf_size [$db findMaster $cts_capture_leaf] \
+                             "capture_clock_$branch_index" $root_net] {
     lappend kept_nets $leaf_net
     incr leaves
   }
@@ -110,8 +122,6 @@ set source_net [[$trunk findITerm A] getNet]
 if {$source_net ni $kept_nets} {
   error "the link output mux selects hang behind [$trunk getName], which no link clock mux drives"
 }
-set ordered [lsort -integer -command {apply {{a b} {expr {[lindex [center [$a getInst]] 0] - [lindex [center [$b getInst]] 0]}}}} \
-  $select_pins]
 set middle [odb::dbInst_create [block] [$db findMaster $cts_select_root] link_select_middle_buffer]
 set middle_net [odb::dbNet_create [block] link_select_middle]
 $middle_net setSigType CLOCK
@@ -127,10 +137,8 @@ lappend kept_nets $root_net $middle_net
 set leaf_x {}
 set leaf_y {}
 set leaves 0
-for {set start 0} {$start < [llength $ordered]} {incr start $cts_select_leaf_size} {
-  set group [lrange $ordered $start [expr {$start + $cts_select_leaf_size - 1}]]
-  lassign [buffer_pins $group [$db findMaster $cts_select_leaf] "link_select_$leaves"] leaf leaf_net
-  [$leaf findITerm A] connect $middle_net
+foreach {leaf leaf_net} [hang_leaves $select_pins $cts_select_leaf_size [$db findMaster $cts_select_leaf] link_select \
+                           $middle_net] {
   lappend kept_nets $leaf_net
   lassign [center $leaf] x y
   lappend leaf_x $x
