@@ -15,7 +15,6 @@ if {![string match u_core.u_in_fifo.u_wr_reset.* $ready_source]} {
 }
 
 # Take the FIFO register nearest to li_ready on a net of that branch with room under the Liberty fanout limit
-set ready_fanout 8
 lassign [inst_center $ready] ready_x ready_y
 set ready_best ""
 foreach inst [[block] getInsts] {
@@ -26,7 +25,7 @@ foreach inst [[block] getInsts] {
   set loads [llength [lmap pin [[$iterm getNet] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
   lassign [inst_center $inst] x y
   set distance [expr {abs($x - $ready_x) + abs($y - $ready_y)}]
-  if {$loads >= $ready_fanout || ($ready_best ne "" && $distance >= [lindex $ready_best 0])} {
+  if {$loads >= $eco_fanout || ($ready_best ne "" && $distance >= [lindex $ready_best 0])} {
     continue
   }
   if {[branch_source [$iterm getNet]] eq $ready_source} {
@@ -34,7 +33,7 @@ foreach inst [[block] getInsts] {
   }
 }
 if {$ready_best eq ""} {
-  error "no net of the branch $ready_source has room for li_ready under a fanout of $ready_fanout"
+  error "no net of the branch $ready_source has room for li_ready under a fanout of $eco_fanout"
 }
 lassign $ready_best -> ready_neighbour ready_loads
 set ready_net [eco_pin_net [$ready_neighbour getName] RESET_B]

@@ -65,6 +65,10 @@ proc eco_register {name} {
   return [dict get $::registers $name]
 }
 
+proc input_loads {net} {
+  return [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -116,7 +120,8 @@ proc revised_branch {cells register pin} {
   error "no register of the base shares $register/$pin in the revised netlist"
 }
 
-# Nearest base register whose pin lies on the given branch, and the net on that pin
+# Nearest base register whose pin lies on a net of the given branch with room for one more pin under the fanout
+# limit
 proc nearest_on_branch {pin source location} {
   set best ""
   foreach inst [[block] getInsts] {
@@ -124,7 +129,7 @@ proc nearest_on_branch {pin source location} {
       continue
     }
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [input_loads [$iterm getNet]] >= $::eco_fanout} {
       continue
     }
     lassign [inst_center $inst] x y
@@ -137,7 +142,7 @@ proc nearest_on_branch {pin source location} {
     }
   }
   if {$best eq ""} {
-    error "no register of the base on branch $source"
+    error "no register of the base on branch $source with room under a fanout of $::eco_fanout"
   }
   return [lindex $best 1]
 }
@@ -350,6 +355,48 @@ foreach net $patch_nets {
 }
 eco_create_net eco_saturation_answer
 
+# Give a base register's output a spare buffer where the patch's pins would take it past the fanout limit
+# The buffer takes the patch's pins and the scan input that the register drives, whose shift path has time to
+# spare, so that the register's own net gains only the buffer.
+set patch_loads [dict create]
+dict for {name cell} $cells {
+  dict for {pin net} [dict get $cell pins] {
+    if {[dict exists $fixed $net] && $net ni {answer answer_base}} {
+      dict incr patch_loads [[dict get $fixed $net] getName]
+    }
+  }
+}
+set taps [dict create]
+dict for {register count} $patch_loads {
+  set net [[[eco_instance $register] findITerm Q] getNet]
+  set loads [input_loads $net]
+  if {$loads + $count <= $eco_fanout} {
+    continue
+  }
+  set moved [lmap pin [$net getITerms] {expr {[[$pin getMTerm] getName] eq "SCD" ? $pin : [continue]}}]
+  if {[llength $moved] == 0 || $loads - [llength $moved] + 1 > $eco_fanout || [llength $moved] + $count > $eco_fanout} {
+    error "$register drives $loads pins and the patch $count more, which no buffer behind its scan input brings under\
+      a fanout of $eco_fanout"
+  }
+  lassign [free_spare buf_2 [inst_center [eco_instance $register]] $taken] distance tap
+  lappend taken $tap
+  eco_use_spare $tap
+  set tap_net eco_saturation_tap_[dict size $taps]
+  eco_create_net $tap_net
+  eco_connect $tap A [$net getName]
+  eco_connect $tap X $tap_net
+  foreach pin $moved {
+    set name [[$pin getInst] getName]
+    eco_disconnect $name SCD
+    eco_connect $name SCD $tap_net
+  }
+  dict set taps $register $tap_net
+  if {!$::eco_dry} {
+    puts "ECO: $register drives $loads pins and the patch $count more: $tap takes the patch's pins and\
+      [llength $moved] scan input behind it, [format %.1f [expr {$distance / 1000.0}]] um from the register"
+  }
+}
+
 # Put the answer register's data behind the patch
 set answer_data [eco_pin_net [$answer getName] D]
 eco_disconnect [$answer getName] D
@@ -367,6 +414,8 @@ dict for {name cell} $cells {
       set target $answer_data
     } elseif {$net eq "answer"} {
       set target eco_saturation_answer
+    } elseif {[dict exists $fixed $net] && [dict exists $taps [[dict get $fixed $net] getName]]} {
+      set target [dict get $taps [[dict get $fixed $net] getName]]
     } elseif {[dict exists $fixed $net]} {
       set target [eco_pin_net [[dict get $fixed $net] getName] Q]
     } else {
@@ -379,7 +428,14 @@ dict for {name cell} $cells {
 # Stitch the flag's flip-flop into the chain ahead of its nearest scan flip-flop
 set chain_name [$chain_inst getName]
 set chain_data [eco_pin_net $chain_name SCD]
-eco_connect $flop_spare SCE [eco_pin_net $chain_name SCE]
+# Take the scan enable from the nearest scan flip-flop on the chain neighbour's branch with room under the fanout
+# limit
+set scan_source [branch_source [[eco_iterm $chain_name SCE] getNet]]
+set scan_inst [nearest_on_branch SCE $scan_source $flop_place]
+eco_connect $flop_spare SCE [eco_pin_net [$scan_inst getName] SCE]
+if {!$::eco_dry} {
+  puts "ECO: flag scan enable from [$scan_inst getName] (branch $scan_source)"
+}
 
 # Put a spare delay cell ahead of the flag's scan input
 # The flag sits on the ungated core clock branch and its chain neighbour mostly on a gated one, whose earlier
@@ -447,5 +503,8 @@ if {!$::eco_dry} {
     dict incr types [dict get $spare_types [dict get $cells $name type]]
   }
   dict incr types dlygate4sd3_1
+  if {[dict size $taps] > 0} {
+    dict incr types buf_2 [dict size $taps]
+  }
   puts "ECO: spares used by type: $types, [llength $taken] cells in [dict size $used] groups"
 }

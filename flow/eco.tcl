@@ -252,6 +252,23 @@ if {[llength $open] > 0} {
   error "the change leaves inputs open: [join $open {; }]"
 }
 
+# Stop on a changed net that drives more pins than the Liberty fanout limit
+set over {}
+foreach name $::eco_nets {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+  if {$loads > $eco_fanout} {
+    lappend over "$name drives $loads pins"
+  }
+}
+if {[llength $over] > 0} {
+  error "the change takes nets past a fanout of $eco_fanout: [join $over {; }]"
+}
+puts "ECO: every changed net drives $eco_fanout pins or fewer"
+
 # Remove the nets that the change left without a pin, such as the old net of a revision tie
 # The parasitics writers give such a net an empty connection list, which readers refuse.
 foreach name $::eco_nets {

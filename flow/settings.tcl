@@ -232,3 +232,7 @@ set repair_tile_share 0.02
 # A new cell's sites lie within this distance, and a femtofarad of decap taken counts as this many microns
 set repair_search_radius 60
 set repair_decap_cost 0.5
+
+# Metal revisions
+# Liberty's fanout limit, which every net that a change touches keeps
+set eco_fanout 8
