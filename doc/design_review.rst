@@ -601,7 +601,7 @@ The tenth review read the change of release 1.7 (the ``SATURATION`` register and
    * - S-3
      - The comparison with release 1.6 leaves out the GDS, whose seal ring and fill the flow draws after the layout, and the frozen-layer check compares the revised GDS with a base GDS that the same scripts drew. A copy of the fill script with 3.2 um Activ squares (3.4 um in the flow), run on the sealed base and revised layouts, gave a pair that passes the frozen-layer check, although the base's Activ and GatPoly fill changed (XOR of 71,521 and 3,177 um2 against the base GDS) and the summed files of ``check-base-release`` stay as they were.
      - moderate
-     - ``check-base-release`` also compares a digest of the rebuilt base GDS, with the stream's dates left out, with that of release 1.6's GDS (``runs/release16_gds.sha256``, ``scripts/gds_digest.py``). Release 1.6's builds of runs R25 and R27 and the rebuilt base give the same digest.
+     - ``check-base-release`` also compares a digest of the rebuilt base GDS, with the stream's dates left out, with that of the base release's GDS (``scripts/gds_digest.py``; release 1.6's until release 1.8, ``runs/release19_gds.sha256`` of set 7 since release 1.9). Release 1.6's builds of runs R25 and R27 and the rebuilt base gave the same digest, and so did the base builds of set 7 here and in run R34.
      - ``check-base-release`` in ``make signoff``; the digest check fails on release 1.5's GDS (run R22)
 
 The review also worked these points and found no fault:
@@ -707,3 +707,10 @@ Release 1.9 mends faults of the pad ring that sign-off does not see, because its
      - moderate
      - Design repair on the global routes aims 20% under each capacitance limit (``grt_cap_margin``), and the repair stage sizes up each driver that still breaks a slew, capacitance or fanout limit on the routed parasitics, and places the larger cell with its own placement.
      - the repair stage's limit check with the scan enable free, which fails the stage; sign-off's ``electrical``
+   * - P-4
+     - The first revised chip on set 7 failed sign-off's electrical check in every mode and corner: the flag's flip-flop took its clock from a leaf that already drove 8 pins and its reset from a branch net with 8, and the patch tapped ``u_core.u_pass_ctrl.state[0]``, whose output drove 8, each one over the Liberty fanout limit of 8. On set 6 the nets that the change script chose had room by chance.
+     - serious
+     - The change script takes the nearest register of the clock, reset and scan enable branch whose net has room. Where a patch input would take a base register past the limit, a spare ``buf_2`` takes the patch's pins and the scan input behind it (``state[0]`` in release 1.9). The change stage stops on any changed net over ``eco_fanout``, which caught the flag's scan enable net before the script took it from a net with room.
+     - the change stage's fanout check; sign-off's ``electrical`` on the revised chip
+
+The kit's decks also list markers of rules that the kit only recommends, on the bond pads and the pads around them, which the check prints as misses and does not fail: Pad.fR (Metal2 to TopMetal2 leaving a pad opening for at least 7 um, 781 markers), Pad.kR (no TopVia2 under the pad opening, 576, inside the flow platform's bond pad cell) and Pad.d1R (11.2 um from a pad opening to Activ, here the pad cell's own Activ 8.14 um from its bond pad's opening). The decks report a marker once per cell variant where they can, so Pad.d1R gives 17 markers on release 1.8 and 80 on release 1.9 for the same spacing at every pad. Meeting them needs another bond pad cell or pad arrangement than the kit's and the flow platform's, which this release does not change.

@@ -448,7 +448,7 @@ Engineering changes
 
 Every release from 1.2 on can be revised by a change of the metal and via masks alone. The specification's section Engineering changes gives the plan. Frozen are every layer but ``Metal1`` to ``Metal5``, ``TopMetal1``, ``TopMetal2`` and their vias, that is the wells, ``Activ``, ``GatPoly``, the implants, ``Cont``, their fill, the recognition layers and the seal ring. A revision therefore uses only cells that are already placed.
 
-Spare cells stand in 51 groups of 17, named ``spare_gNN_<cell>_<k>``, with their tie cells ``spare_gNN_tie_<k>``. Each group holds two ``inv_2``, two ``buf_2``, one ``dlygate4sd3_1``, two ``nand2_1``, two ``nor2_1``, one each of ``a22oi_1``, ``o21ai_1``, ``a21oi_1``, ``xor2_1`` and ``mux2_1``, two ``sdfrbpq_1`` and one ``antennanp`` diode. Every logic cell lies within 250 um, in x plus y, of a group. Every spare input is tied low, every output is open, and the spare flops sit in reset outside the chains. The spare cell stage's log (``build/deskew/logs/spares.log``) lists each group with its place, and ``runs/spares.png``, drawn from the placed layout of the release build, marks the groups in red and the revision ties in blue.
+Spare cells stand in 57 groups of 17 in release 1.9 (51 up to release 1.8), named ``spare_gNN_<cell>_<k>``, with their tie cells ``spare_gNN_tie_<k>``. Each group holds two ``inv_2``, two ``buf_2``, one ``dlygate4sd3_1``, two ``nand2_1``, two ``nor2_1``, one each of ``a22oi_1``, ``o21ai_1``, ``a21oi_1``, ``xor2_1`` and ``mux2_1``, two ``sdfrbpq_1`` and one ``antennanp`` diode. Every logic cell lies within 250 um, in x plus y, of a group. Every spare input is tied low, every output is open, and the spare flops sit in reset outside the chains. The spare cell stage's log (``build/deskew/logs/spares.log``) lists each group with its place, and ``runs/spares.png``, drawn from the placed layout of the release build, marks the groups in red and the revision ties in blue.
 
 ``REVISION`` (0x06) reads the metal revision in bits 7:0, 0 in release 1.2, and from release 1.5 the number of the set of base layers in bits 15:8 (``BASE_LAYERS``, 5 in release 1.5 and 6 in releases 1.6 and 1.7), which a metal-only change leaves. Each of its eight bits is drawn as a tie-high and a tie-low cell side by side (``u_core.u_revision.gen_bit[i].u_tie.u_high`` and ``u_low``), and the bit's net runs from the tie of its value. ``ID`` does not change with a revision, so firmware tells the parts apart by ``REVISION``.
 

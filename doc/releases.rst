@@ -3,10 +3,76 @@ Releases
 
 Every release of the deskew coprocessor is one commit, built from a clean checkout and signed off by ``make signoff`` and ``signoff run --release`` on the same build. The newest release comes first. Each section names the commit and the release run, says what changed from the release before, and gives the figures of both releases side by side. You find the report excerpts of each run in its record, which the run table lists.
 
+Release 1.9
+-----------
+
+Release 1.9 is commit **6eddf98**, signed off by run R34 on the revised chip.
+
+Release 1.9 is metal revision 2 on a new set of base layers, set 7, built from release 1.6's design with a new pad ring. ``REVISION`` reads 0x0702 (``BASE_LAYERS`` 7, metal revision 2), and ``ID`` stays 0xD5C2. At the pins and in the registers it behaves as release 1.8, but for ``REVISION``.
+
+Up to release 1.8 the north pads abutted, and an IOVdd pad breaks the kit's contact spacing (Cnt.b, 0.18 um) against the pad on its right. Sign-off reads the pads as black boxes and did not see it; the kit's main deck on the pad ring of release 1.8's GDS gives 82 Cnt.b markers, at ``u_pad_iovdd1`` | ``u_pad_iovss1`` and ``u_pad_iovdd2`` | ``u_pad_iovss2``. A 1 um I/O filler now stands between each pair, so the die is 3842 x 1855.98 um (7,130,675 um2) in place of 3840 x 1857.24 um, and the pads move by up to 2 um (integration notes, section Pads). ``make signoff`` runs the kit's main and maximal decks on the pad ring, which pass on every required rule (design review, section Pad ring). The new placement also brought three layout changes: the link output multiplexers' selects on a clock branch of their own, a capacitance margin on the global routes with sizing in the repair stage, and a change stage that keeps every changed net within the fanout limit of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.8 (R33)
+     - Release 1.9 (R34)
+   * - Base layers
+     - set 6, rebuilt byte for byte; ``frozen`` 0 changes
+     - set 7, rebuilt byte for byte against its record; ``frozen`` 0 changes
+   * - Die
+     - 3840 x 1857.24 um
+     - 3842 x 1855.98 um
+   * - Kit's decks on the pad ring, required rules
+     - main deck: 82 Cnt.b markers (not run in R33; read afterwards on its GDS)
+     - 0 markers in both decks
+   * - Nets routed again, wire added
+     - 119, 13,740 um
+     - 117, 14,000 um
+   * - Worst setup, func / shift / bist, slow
+     - +0.234 / +2.346 / +0.986 ns
+     - +0.215 / +2.991 / +0.215 ns
+   * - Worst hold, fast / slow
+     - +0.064 / +0.133 ns
+     - +0.062 / +0.174 ns
+   * - Spares used
+     - 46 of 867, in 10 groups
+     - 47 of 969, in 10 groups
+   * - Scan chains
+     - 914 to 919 flops, chain 5 at 915
+     - 913 to 919 flops, chain 6 at 919
+   * - Workload droop, worst tile, each rail
+     - 15.0 mV (x15y7)
+     - 15.1 mV (x15y7)
+   * - BIST droop, worst tile, each rail
+     - 14.6 mV (x0y0)
+     - 14.8 mV (x0y0)
+   * - Static drop in BIST, first / second session
+     - 0.40% / 0.53%
+     - 0.42% / 0.53%
+   * - Power on the workload
+     - 26.31 mW
+     - 26.43 mW
+   * - ``ID`` / ``REVISION`` as built
+     - 0xD5C2 / 0x0602
+     - 0xD5C2 / 0x0702
+   * - Synthesized cells (sign-off's count)
+     - 30,973 (revision 2; the layout keeps the base's 31,014)
+     - 31,084 (revision 2)
+   * - Coverage, lines / branches
+     - 98.8% / 96.8%
+     - 98.8% / 96.8%
+   * - Mutants, all / control
+     - 27 of 30, 15 of 20
+     - 27 of 30, 15 of 20
+
+Release 1.8 stays at commit cbb5fd9, and every earlier release at its own commit.
+
 Release 1.8
 -----------
 
-Release 1.8 is commit **cbb5fd9**, signed off by run R33 on the revised chip.
+Release 1.8 is commit **cbb5fd9**, signed off by run R33 on the revised chip. Its pad ring breaks the kit's contact spacing where two supply pads abut (see release 1.9).
 
 Release 1.8 is metal revision 2 of release 1.6's base layers. It holds everything of release 1.7 and moves one pin more in metal. ``REVISION`` reads 0x0602 (``BASE_LAYERS`` 6, metal revision 2), and ``ID`` and the pins are those of release 1.6.
 

@@ -383,5 +383,16 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
      - 30,973 synthesized (revision 2), 46 spares used
      - 779,650
      - signoff_r33.rst
+   * - R34 release 1.9
+     - 245b197, release run at 6eddf98
+     - base of set 7 with the new pad ring, revision 2, whole sign-off (``record`` failed on release 1.8's figures, renewed in 6eddf98), the kit's decks on the pad ring, droop estimate with BIST, release run
+     - +0.215 / +2.991 / +0.215
+     - 0
+     - +0.062
+     - 0
+     - 0 (extra rules included); pad ring 0 required, 1,437 recommended
+     - 31,084 synthesized (revision 2), 47 spares used
+     - 784,871
+     - signoff_r34.rst
 
 Two records stand beside the table without a run of their own: decap_m1b.rst, the Metal1 probe of decap placed after routing on the R11 layout, and bist_schedules.rst, the droop estimate of each BIST schedule tried on the R13 layout before release 1.4. droop_changes.rst also holds the estimates of the release 1.5 changes on the R15 layout, droop_r22_r27.rst compares the droop estimates of the release runs R22 and R27, and release19_layout.sha256 and release19_gds.sha256 hold the sums of the final layout database, DEF, netlist and parasitics of release 1.9's base build and the digest of its GDS without dates, written by make record-base-release, against which make signoff holds the base build.
